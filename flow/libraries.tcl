@@ -1,0 +1,34 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# the platform's views, which sign-off reads too; physical ones unless a database brought them
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/$sram.lef
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) {
+      read_lef $lef
+    }
+  }
+}
+
+# timing views
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform/lib/${sram}_$sram_corner.lib
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+# wire parasitics
+source $platform/setRC.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}

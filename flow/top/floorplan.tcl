@@ -1,0 +1,68 @@
+source flow/top/settings.tcl
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+# scan flip-flops, ahead of the grid
+puts "scan: [scan_swap] flip-flops swapped"
+
+# slices, west to east
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+    lappend slices [list $index $inst]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / 1000.0}]
+set slice_rows [expr {round([[[lindex $slices 0] getMaster] getHeight] / 3780.0)}]
+
+# outline: a plain row at the south and north edges, the south strip, the slices and the north strip,
+# with a gap row between the slices and each strip
+# the centre channel is wider, to hold the TopMetal1 feeders of the centre tap
+set edge [expr {$edge_sites * 0.48}]
+set lefts {}
+set x $edge
+foreach inst $slices {
+  lappend lefts $x
+  set sites [expr {[llength $lefts] == [llength $slices] / 2 ? $centre_channel_sites : $channel_sites}]
+  set x [expr {$x + $slice_width + $sites * 0.48}]
+}
+set width [format %.2f [expr {[lindex $lefts end] + $slice_width + $edge}]]
+set height [format %.2f [expr {(2 + $south_rows + 2 * $gap_rows + $slice_rows + $north_rows) * 3.78}]]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 3.78 $width [expr {$height - 3.78}]" -site CoreSite
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# slices in a row above the south strip; rows stay only in the strips
+set slice_bottom [expr {(1 + $south_rows + $gap_rows) * 3.78}]
+set slice_top [expr {$slice_bottom + $slice_rows * 3.78}]
+set north_bottom [expr {$slice_top + $gap_rows * 3.78}]
+foreach inst $slices x $lefts {
+  place_macro -macro_name [$inst getName] -location [list $x $slice_bottom] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x [expr {$centre_channel_sites * 0.48}] -halo_width_y [expr {$gap_rows * 3.78}] -row_min_width 10
+
+# pins: host port at the centre of the north edge, clock and reset in its middle, the TAP and scan at
+# the west end of the north strip, each channel group beneath its slice
+set centre [expr {$width / 2}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
+set_io_pin_constraint -pin_names [get_ports host_*] -region top:[expr {$centre - 600}]-[expr {$centre + 600}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$north_bottom-[expr {$height - 3.78}]
+foreach inst $slices {
+  set index [lsearch $slices $inst]
+  set x [expr {[[$inst getBBox] xMin] / 1000.0}]
+  set_io_pin_constraint -pin_names [get_ports ch${index}_*] -region bottom:$x-[expr {$x + $slice_width}]
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10
+
+write_db $::env(RESULTS)/1_floorplan.odb
+write_def $::env(RESULTS)/1_floorplan.def
