@@ -1,5 +1,5 @@
 module merge_slice #(
-  parameter int BANKS = 4
+  parameter int BANKS = merge_pkg::BANKS
 ) (
   input  logic        clk,
   input  logic        rst_n,
