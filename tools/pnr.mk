@@ -1,0 +1,73 @@
+PNR_LEVELS := merge_slice merge_top
+PNR_DIR := build/pnr
+PNR_RUN := laypnr -threads 4 -exit
+PNR_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PNR_CHECK := openroad -no_init -exit
+
+merge_slice_NETLIST ?= build/synth/merge_slice/synth.v
+merge_top_NETLIST ?= build/synth/merge_top/synth.v
+merge_slice_FLOW := flow/slice
+merge_top_FLOW := flow/top
+merge_top_VIEWS := $(addprefix $(PNR_DIR)/merge_slice/,merge_slice.lef merge_slice_slow.lib merge_slice_typ.lib merge_slice_fast.lib)
+merge_top_BLOCKS := BLOCK_LEFS=$(PNR_DIR)/merge_slice/merge_slice.lef BLOCK_LIBS=$(PNR_DIR)/merge_slice/merge_slice_CORNER.lib
+PNR_COMMON := flow/libraries.tcl flow/scan.tcl
+
+.PHONY: pnr check-floorplan check-floorplan-cases
+pnr: $(addprefix place-,$(PNR_LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan-cases
+
+# $(1) level; a failed step shows the end of its log
+define pnr_level
+$(1)_ENV = NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc RESULTS=$(PNR_DIR)/$(1) $$($(1)_BLOCKS)
+$(1)_SETTINGS := $$($(1)_FLOW)/settings.tcl
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+floorplan-$(1): $(PNR_DIR)/$(1)/1_floorplan.odb
+pdn-$(1): $(PNR_DIR)/$(1)/2_pdn.odb
+place-$(1): $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/placement.png
+
+$(PNR_DIR)/$(1)/1_floorplan.odb: $$($(1)_NETLIST) constraints/$(1).sdc $$($(1)_FLOW)/floorplan.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_VIEWS)
+	mkdir -p $(PNR_DIR)/$(1)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/floorplan.tcl > $(PNR_DIR)/$(1)/1_floorplan.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/1_floorplan.log; exit 1; }
+
+$(PNR_DIR)/$(1)/2_pdn.odb: $(PNR_DIR)/$(1)/1_floorplan.odb $$($(1)_FLOW)/pdn.tcl $$($(1)_SETTINGS)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/pdn.tcl > $(PNR_DIR)/$(1)/2_pdn.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/2_pdn.log; exit 1; }
+
+$(PNR_DIR)/$(1)/3_place.odb: $(PNR_DIR)/$(1)/2_pdn.odb $$($(1)_FLOW)/place.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/place.tcl > $(PNR_DIR)/$(1)/3_place.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/3_place.log; exit 1; }
+	grep -h -A4 '^wns\|^tns\|^worst slack\|^Design area\|scan chains\|^Endpoint' $(PNR_DIR)/$(1)/3_place.log | grep -v '^--\|^Endpoint\|^ *Delay\|^---'
+
+$(PNR_DIR)/$(1)/placement.png: $(PNR_DIR)/$(1)/3_place.odb flow/picture.tcl
+	DEF=$(PNR_DIR)/$(1)/3_place.def IMAGE=$$@ $$($(1)_BLOCKS) $(PNR_PICTURE) flow/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/picture.log; exit 1; }
+
+check-floorplan-$(1): $(PNR_DIR)/$(1)/3_place.odb scripts/check_floorplan.tcl
+	DEF=$(PNR_DIR)/$(1)/3_place.def SETTINGS=$$($(1)_SETTINGS) $$($(1)_BLOCKS) $(PNR_CHECK) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/$(1)/check_floorplan.log 2>&1; status=$$$$?; \
+	    grep '^pass\|^FAIL\|^      \|^check_floorplan' $(PNR_DIR)/$(1)/check_floorplan.log; exit $$$$status
+endef
+
+$(eval $(call pnr_level,merge_slice))
+$(eval $(call pnr_level,merge_top))
+
+# the slice as the top sees it: an abstract and one timing view a corner, each written in a session of its own
+.PHONY: views-merge_slice
+views-merge_slice: $(merge_top_VIEWS)
+$(PNR_DIR)/merge_slice/merge_slice.lef $(PNR_DIR)/merge_slice/merge_slice_slow.lib &: $(PNR_DIR)/merge_slice/3_place.odb flow/slice/views.tcl
+	CORNER=slow $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_slow.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_slow.log; exit 1; }
+$(PNR_DIR)/merge_slice/merge_slice_typ.lib $(PNR_DIR)/merge_slice/merge_slice_fast.lib: $(PNR_DIR)/merge_slice/merge_slice_%.lib: \
+    $(PNR_DIR)/merge_slice/3_place.odb flow/slice/views.tcl
+	CORNER=$* $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_$*.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_$*.log; exit 1; }
+
+# the check must fail on each fault that its bad input holds
+check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expected
+	mkdir -p $(PNR_DIR)/cases
+	DEF=tests/cases/floorplan_bad.def SETTINGS=flow/slice/settings.tcl $(PNR_CHECK) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/cases/floorplan_bad.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(PNR_DIR)/cases/floorplan_bad.log | awk '{print $$2}' > $(PNR_DIR)/cases/floorplan_bad.failed
+	diff tests/cases/floorplan_bad.expected $(PNR_DIR)/cases/floorplan_bad.failed
