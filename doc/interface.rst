@@ -159,7 +159,9 @@ one cycle                                                 so the write is held; 
 lookup and any slice event, one cycle                     events take effect for the next cycle's lookup
 two lookups on one unit in consecutive cycles             the second sees the entry that the first allocated
 last sector of a write and the close command              the close command reaches the slice after the sector's
-                                                          last beat
+                                                          last beat; it takes one dispatch cycle of its slice, so
+                                                          a first sector for that slice in the next cycle waits
+                                                          one cycle
 two program credits for one slice, one cycle              not possible: a slice port carries one credit a cycle
 program credits of several slices, one cycle              each marks its entry done; completions leave one a cycle,
                                                           lowest entry first
@@ -217,8 +219,9 @@ returns one credit and releases the write held on the tag's hazard entry, and on
 The channel sequencer must:
 
 - grant no credit while ``chk_ready`` is low;
-- after ``chk_ready`` falls, finish or cancel every read and program sent before, and discard their returns and
-  credits, before it grants a new credit;
+- after ``chk_ready`` falls, finish or cancel every read and program sent before, and send none of their
+  returns or credits once ``chk_ready`` has risen again; the first new grant comes after that (the protocol
+  model shows that a program credit from before two resets in one round trip is otherwise taken as current);
 - return the eight sectors of a read in any order, each once, with the command's tag; sectors of different reads
   may interleave only at sector boundaries;
 - take a program command's 512 beats in sector order after the command.

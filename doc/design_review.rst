@@ -1,0 +1,211 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each finding below gives the failing case, its severity, the fix now in Specification or Interface, and the test or
+run that covers it. A serious case loses data, hangs the block or breaks a limit, and a minor one costs throughput
+or area or leaves a check weak.
+
+Bench runs are named by their plusarg (``test=hazard``). The message model and the pipeline model are
+``model/messages.m`` and ``model/pipeline.m``. At this revision no covering run has been made, and the last column
+says so for each case.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - Write A (one sector of unit U, header in cycle 0) and write B (another sector of U, header in cycle 64). If
+       the slice ended the fill itself when A's last beat landed, its event would reach the table about three
+       cycles later, so B's lookup in cycle 66 would still see FILL and join a bank whose read had gone. B's
+       sector is lost, or the merge and the fill meet on the single-port macro.
+     - serious
+     - The table alone ends a fill. It marks the entry closed when it dispatches the last sector and sends a close
+       command behind it, and the slice reads the unit only on that command. No decision of the table rests on
+       state that only the slice holds.
+     - ``model/pipeline.m`` with the dispatch and event delays. Bench run ``test=hazard``, two writes to one unit
+       with the header spacing swept from 64 to 80 cycles.
+     - not yet run
+   * - R2
+     - Slice 0 has U1 outstanding on one channel of its group and U2 on another, and the second answers first.
+       Untagged returns put U2's sectors into U1's bank with valid CRCs, and U2's program credit releases U1's
+       entry early.
+     - serious
+     - Read commands, returns, read credits and program credits carry a tag of bank, entry and generation, and
+       returns are matched to banks by the tag.
+     - ``model/messages.m``, in which the channel reorders returns and credits. Bench run ``test=reorder``.
+     - not yet run
+   * - R3
+     - ``rst_n`` alone while channel 2 still owes the return of unit X. After reset the slice believes its credits
+       are full and reads unit Y, and X's data fills Y's sectors with valid CRCs. The full credit count can also
+       overrun the channel's queue.
+     - serious
+     - The generation bit toggles at each reset of the slice, stale returns and credits are taken and dropped,
+       and credit counters start at zero until the channel grants them.
+     - Bench run ``test=reset_clk``, with ``rst_n`` in mid-traffic while returns and credits are in flight, then
+       an access in the first cycle after the reset.
+     - not yet run
+   * - R4
+     - Beat 17 of a host sector is corrupt. The CRC is checked at the last beat, when 63 beats are already in the
+       bank, and the drain then computes a fresh, valid CRC over the bad data. A merged flash sector fails the
+       same way.
+     - serious
+     - A per-sector error mask is set by either check. The drain sends a marked sector with an inverted CRC, and
+       the write's completion has status 1.
+     - Bench run ``test=crc``, corrupting the last beat of a host sector and one beat of a merged flash sector,
+       then checking the program port's CRC and the completion status.
+     - not yet run
+   * - R5
+     - MBIST starts while ``u_bank2`` of slice 1 holds a unit in FETCH. ``A_BIST_EN`` rises, the March test
+       overwrites the staged sectors, and a running drain reads March data with fresh CRCs. The datasheet also
+       forbids an access in the cycle around an ``A_BIST_EN`` change, and a start bit still set in the TAP would
+       start MBIST again after a reset of ``clk`` alone.
+     - serious
+     - A run closes the host port, lets writes in flight finish and waits for free banks and an empty table.
+       ``A_MEN`` is low for one cycle around each ``A_BIST_EN`` change. The start crosses as a toggle, so no
+       reset creates one.
+     - Bench run ``test=mbist``, starting in each bank state with traffic in flight. Bench run
+       ``test=reset_clk`` with a start pending. MBIST in a simulation of the final netlist.
+     - not yet run
+   * - R6
+     - Nothing powered the top's cells along the south edge, where each of the 1,208 channel ports needs a port
+       buffer and an antenna diode at the edge of the hardened block, because the top's grid ended at the slices'
+       north bands.
+     - serious
+     - A south strip of 25 um holds the buffers and diodes, fed by narrow TopMetal1 straps down the channels and
+       edge margins to a TopMetal2 pair. The channel port registers stay inside the slices.
+     - Placement run of the top with the grid check clean, and the project's floorplan check of the strip and the
+       straps.
+     - not yet run
+   * - R7
+     - The north strip at 90 um has about 300 usable horizontal tracks on Metal3 and Metal5, and must carry about
+       250 through nets besides the wiring of 22,000 cells.
+     - serious
+     - The strip's height follows from 68% utilization, and each slice keeps a band of Metal5 free over its north
+       logic rows for the through nets (Specification, Floorplan).
+     - Global route of the top with no overflow, with its congestion map kept in the run record.
+     - not yet run
+   * - R8
+     - A pin channel of 60 um gives about 200 usable tracks against about 300 nets that leave a facing pair of
+       macros. The hold time of the macro inputs (1.05 ns for ``A_DIN`` at the slow corner) also needs about one
+       delay cell per input.
+     - serious
+     - Pin channels of 120 um, with the delay cells counted in their area.
+     - Global route of the slice with no overflow, and hold at the slow and fast corners in the first full pass.
+     - not yet run
+   * - R9
+     - A write of all eight sectors still fetches the unit from flash and discards it, holding the bank for a round
+       trip and 512 merge cycles. Successive full units then keep the host rate only while the round trip stays
+       under 512 cycles.
+     - minor
+     - A write with all eight valid bits set goes from FILL straight to DRAIN.
+     - Bench run ``test=fullunit``, in which the program data equals the host data and no read command is sent.
+     - not yet run
+   * - R10
+     - One Update-DR writes start, algorithm and background together. Bits synchronized separately can resolve in
+       different ``clk`` cycles, so a run could start with one stale setting.
+     - minor
+     - Only the start request crosses, as a toggle. The settings are taken as quasi-static data when the
+       synchronized start is seen, and requests during a run are dropped.
+     - Crossing check of the sign-off run with the scheme listed. Bench run ``test=mbist`` with every algorithm and
+       background.
+     - not yet run
+   * - R11
+     - The TAP's flip-flops on the top's ``clk`` chains would make shift paths between the asynchronous
+       ``jtag_tck`` and ``clk``.
+     - minor
+     - The TAP's flip-flops form a chain of their own, ``scan_in[20]`` to ``scan_out[20]``, shifted on
+       ``jtag_tck``.
+     - Scan shift simulation through every chain, the TAP's included.
+     - not yet run
+   * - R12
+     - The plan's die exceeded the estimate of 6.2 mm2 for the block, and utilization was not defined.
+     - minor
+     - Utilization counts cells and macros over the region, as sign-off does, and the top's counts its cells over
+       the north and south strips. The outline is set from the first synthesis and fixed at RTL freeze.
+     - The project's utilization check, run on every placement.
+     - not yet run
+
+Two figures of the plan were corrected during the review. The macro's signal pins run from 3.3 to 781.2 um, and the
+SRAM read path leaves about 0.32 ns after the capture register's setup, before the early macro clock is counted
+(Specification, Memories).
+
+These were checked and held: 64 beats per sector with the header and CRC as sideband, 512 cycles per drain, 7 of 9
+cycles from header to bank write, one macro access per bank per cycle apart from R1, one sector per 128 cycles for
+random single-sector writes as the bank-limited rate, the split of the IR drop limit into 1.0% and 0.6%, the port
+budgets, and the dispatch across the block in registered steps.
+
+Review of the interface
+-----------------------
+
+A second review worked through the port and protocol contract. Its six cases are settled in Interface, and
+Specification, Settled cases states them as rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - state
+   * - C1
+     - Two programs outstanding from one bank share a tag, so a program credit could release the wrong hazard
+       entry.
+     - serious
+     - Settled. The tag carries the hazard entry index (5 bits), and a credit releases only that entry
+       (Interface, Tags).
+     - ``model/messages.m``. Bench run ``test=reorder``, returning the program credits of two programs from one
+       bank in reverse order.
+     - not yet run
+   * - C2
+     - A flash CRC error in a sector that the host rewrote would mark the good host data.
+     - serious
+     - Settled. A flash-return CRC error marks only sectors whose host valid bit is clear, and host errors always
+       mark (Interface, CRC).
+     - Bench run ``test=crc``, with a flash CRC error in a host-written sector and a completion status of 0.
+     - not yet run
+   * - C3
+     - The channel cannot know the generation for its first credits, so a slice could hang after reset.
+     - serious
+     - Settled. The slice shows its generation on ``chk_gen`` beside ``chk_ready``. Initial grants carry it with
+       ``prog_credit_init`` high and release no entry (Interface, Commands and credits).
+     - ``model/messages.m``. Bench run ``test=reset_clk``, in which the grants after each reset use the new
+       generation.
+     - not yet run
+   * - C4
+     - Starting MBIST in the middle of a host write would deadlock, because the write's remaining sectors could
+       never be taken.
+     - serious
+     - Settled. The host port closes only at a write boundary (Interface, Test access).
+     - Bench run ``test=mbist``, with the start requested in the middle of a write of eight sectors.
+     - not yet run
+   * - C5
+     - A reset of either clock domain alone could create an MBIST start.
+     - serious
+     - Settled. The toggle, its synchronizer and the last-seen copy are reset by ``rst_n`` only (Interface, Test
+       access).
+     - Bench runs ``test=reset_clk``, ``test=reset_tck`` and ``test=reset_both``, with a reset in each cycle of
+       the start's crossing.
+     - not yet run
+   * - C6
+     - After two resets within one round trip the generation is back at its old value, so an old return could be
+       taken as new data.
+     - serious
+     - Settled. After ``chk_ready`` falls, the channel sequencer finishes or cancels every earlier read and
+       program and discards their responses before any new credit (Interface, Commands and credits).
+     - ``model/messages.m`` with two resets in one round trip. Bench run ``test=reset_clk``, with two ``rst_n``
+       pulses less than 800 cycles apart while reads are outstanding.
+     - not yet run

@@ -1,0 +1,114 @@
+Integration notes
+=================
+
+``merge_top`` is delivered as a hard block for the controller's top level. It sits between the host buffer manager
+to the north and the four channel sequencers to the south, with the TAP and scan ports on its west edge. It needs
+one function clock, the test clock, two resets, the scan controls, and supply at ten taps on its north edge. Its
+size and floorplan are given in Specification, Floorplan, and its ports and protocols in Interface.
+
+Clocks and resets
+-----------------
+
+================= ==============================================================================================
+signal            what the block expects
+================= ==============================================================================================
+``clk``           130 MHz in function and 25 MHz in scan shift, entering at the centre of the north edge
+``jtag_tck``      20 MHz at most and asynchronous to ``clk``, and it may stop while the TAP is idle
+``rst_n``         asserted at power-up, and each time for at least the minimum length of Interface, Resets, with
+                  asynchronous assertion and release, and with or without ``clk`` running
+``jtag_trst_n``   asserted at power-up, and each time for at least the minimum length of Interface, Resets,
+                  asynchronous
+``scan_en``       low in function
+``scan_mode``     low in function, high in scan test
+================= ==============================================================================================
+
+The port budgets of Specification, Port budgets are the share of each cycle that the chip's logic outside may take.
+The Liberty model gives the timing of every port against the ``clk`` pin with the block's own clock tree included,
+so the chip's clock tree balances the block like any other sink.
+
+``rst_n`` clears the whole function of the block and ``jtag_trst_n`` only the TAP. Their effects are given in
+Interface, Resets. Writes in flight when ``rst_n`` asserts are lost without completion, so the host buffer manager
+must treat every write without a completion as not done and send it again after ``host_in_ready`` rises.
+
+Host buffer manager
+-------------------
+
+The host buffer manager sends writes and configuration packets as given in Interface, Host port. It sends the
+sectors of a write back to back, each of 64 beats, and takes completions in any order. A completion with status 1
+means that a sector of the unit failed its CRC and was sent to the channel with an inverted CRC, so the write must
+be treated as failed.
+
+Channel sequencers
+------------------
+
+Each channel sequencer serves one slice through the ``chk_`` ports beneath it and must keep the rules of Interface,
+Commands and credits. At the chip level they mean the following.
+
+- The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
+  Initial program credits have ``prog_credit_init`` high.
+- It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
+  it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
+  generation in the tags is a second guard and does not replace this.
+- It returns each read as eight whole sectors in any order, with the command's tag, and interleaves reads only at
+  sector boundaries.
+- It takes a program's 512 beats in sector order after the program command, and may hold ``prog_ready`` low at any
+  time. It rejects a sector whose CRC does not match, which is how the block marks a sector in error.
+- It sends the program credit with the command's tag when the program has finished. The block sends the host
+  completion of the write only after that credit.
+
+Test
+----
+
+The chip's test controller drives ``scan_en``, ``scan_mode`` and the 21 scan chains, of which chain 20 shifts on
+``jtag_tck`` and the others on ``clk`` (Specification, Scan). MBIST is run through the TAP. A run closes the host
+port at the next write boundary and keeps it closed until the run ends, so the host buffer manager sees
+``host_in_ready`` low for the run and the writes in flight before it (Specification, MBIST).
+
+Pins and supply
+---------------
+
+========== ========================================= ============================================================
+edge       ports                                     placement
+========== ========================================= ============================================================
+north      ``host_*``, ``clk``, ``rst_n`` (226)      ``clk`` and ``rst_n`` at the centre, the host ports beside
+south      ``ch0_*`` to ``ch3_*`` (1,208)            group k beneath ``u_slicek``, groups 0 to 3 from west to east
+west       ``jtag_*``, ``scan_*`` (49)               near the north end, beside the TAP
+east       none
+========== ========================================= ============================================================
+
+Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
+Pair i (0 to 4) is centred at (2i+1)/10 of the die width. The block has no other supply connection, and its IR
+figures cover the drop from these taps to its cells. The currents at the taps are estimated in Specification, Strap
+sizing. The block uses every layer up to TopMetal2, and no chip routing across it is planned.
+
+The IDCODE has the manufacturer field 0x000 until the chip team assigns one, as Interface, Test access states.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/merge_top/`` and
+``build/handoff/merge_slice/``. Each file is named after its level, and after its corner or mode where a view has
+more than one.
+
+=========== =================================== ==================================================================
+view        files                               content
+=========== =================================== ==================================================================
+GDS         ``LEVEL.gds``                       routed layout, for the top with the four slices merged in
+LEF         ``LEVEL.lef``                       abstract with pins, obstructions and supply pins
+Liberty     ``LEVEL_slow.lib``,                 timing model in func mode at the slow (1.08 V, 125 C) and fast
+            ``LEVEL_fast.lib``                  corners
+netlist     ``LEVEL.v``                         routed netlist with the scan chains stitched
+SPEF        ``LEVEL.spef``                      extracted parasitics of the routed layout
+SDC         ``LEVEL_func.sdc``,                 constraints of each mode
+            ``LEVEL_shift.sdc``
+=========== =================================== ==================================================================
+
+The slice's views are the partition abstract and timing models that the top is built with. The IR drop and current
+density figures at peak power are reported with the sign-off run of each level.
+
+Not yet delivered
+-----------------
+
+At this revision none of the views above has been built, and neither level is signed off. The IR drop and current
+density figures, the MBIST simulation of the final netlist and the peak power from the bench's activity follow
+from the first routed layouts. Until then the sizes and currents in Specification are estimates.

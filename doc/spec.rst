@@ -1,0 +1,544 @@
+Specification
+=============
+
+The write merge engine (``merge_top``) turns small host writes into whole 4 KB mapping units for flash programming.
+A host write of one to eight 512-byte sectors is stored in a staging bank at its sector positions, and a valid mask
+of eight bits records which sectors the host wrote. The slice that owns the unit's flash channel group then reads
+the unit from flash, writes only the sectors that the host did not write, and drains the complete unit to the
+program port. Each sector carries a CRC-32, which is checked on the host stream and on the flash-return stream and
+generated again on the drain.
+
+The block is built in IHP SG13G2 for 130 MHz (7.692 ns) at the slow corner (1.08 V, 125 C). It has two levels. The
+hardened partition ``merge_slice`` is placed four times (``u_slice0`` to ``u_slice3``, west to east), and the top
+``merge_top`` holds the host side, the hazard table, the test logic and the four slices. Ports, packet formats,
+registers and protocol rules are defined in Interface and are not repeated here.
+
+Function and data flow
+----------------------
+
+Host sectors arrive on the north edge, one 64-bit beat a cycle, with the header and the CRC carried as sideband
+signals on the first and last beat. The top registers each beat, decodes the header and looks the unit up in the
+hazard table. The first sector of a write takes a table entry and a free bank of the slice given by ``unit[1:0]``,
+and the beats of the write then follow a registered dispatch path to that slice. The slice writes beat k of sector
+s into word 64s + k of the bank, sets the valid bit of the sector and checks its CRC.
+
+In the cycle in which the table dispatches the last sector of a write, it marks the entry closed and sends a close
+command behind that sector. On the close command the slice sends a read command for the unit to its channel group,
+unless all eight sectors were written by the host. The eight returned sectors come back in any order. Each returned
+sector whose valid bit is clear is written into the bank, and the CRC of each returned sector is checked. Once all
+eight have returned, the bank waits for the drain, which reads the 512 words in order, regenerates the CRC of each
+sector and sends the unit after a program command. When the channel returns the program credit of the unit, the
+slice reports it to the table, which sends the completion of the write to the host and frees the entry.
+
+A bank holds one unit. It is written by one stream at a time (host fill, then flash merge) and read only by the
+drain. The single-port macro therefore needs no arbitration. In one slice at most one bank fills, one merges and
+one drains at a time, and the others wait out their flash round trip.
+
+Units
+-----
+
+========= ======================== ==================================================================================
+level     unit                     function
+========= ======================== ==================================================================================
+top       host ingress             host port registers, header decode, skid buffer, back-pressure
+top       configuration            decodes configuration packets, holds the registers, answers reads as completions
+top       hazard table             32 entries in flip-flops, lookup and update in one cycle, bank allocation
+top       dispatch                 registered broadcast of host beats and close commands to the slices
+top       completion               collects slice events, releases entries, sends completions to the host
+top       MBIST controller         March algorithms on all 16 macros at once, compares the four slices' results
+top       TAP                      IEEE 1149.1 controller with BYPASS, IDCODE and the MBIST registers
+slice     stream crossbar          routes the host, flash-return and drain streams to and from the banks
+slice     bank sequencers          one per bank, FREE, FILL, FETCH, MERGE, DRAIN
+slice     merge and CRC datapath   sector merge under the valid mask, CRC check on both inbound streams, CRC
+                                   generation on the drain
+slice     flash command logic      read and program commands, credit counters, tag checks
+slice     BIST port logic          drives the BIST pins of each macro and compares its read data
+slice     bank memory              ``merge_sram`` wrapping one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``u_bank0`` to
+                                   ``u_bank3``)
+========= ======================== ==================================================================================
+
+The number of banks per slice is the parameter ``BANKS`` (2 to 4), set to 4. Sub-page write throughput scales with
+it, because each bank is held for a full flash round trip.
+
+Pipeline and latency
+--------------------
+
+The path from the host port to the macro is fully registered. Cycle 0 is the cycle in which the header and first
+beat are accepted.
+
+===== ============================================================= ===============================================
+cycle stage                                                         place
+===== ============================================================= ===============================================
+0     header and first beat accepted                                host pins, north edge
+1     input register, header decode                                 centre of the north strip
+2     hazard lookup and update, bank allocation                     centre of the north strip
+3     dispatch register                                             centre of the north strip
+4     dispatch register                                             north strip, above the target slice
+5     slice input register                                          north edge of the slice
+6     crossbar and CRC, bank write registers                        pin channel of the bank
+7     macro write edge (end of cycle 7)                             macro
+===== ============================================================= ===============================================
+
+Header to bank write is therefore 7 cycles, against the limit of 9. Slice events reach the table through a register
+at the slice pin and one above the slice, and arrive two to three cycles after the slice acted. Because of that
+delay, no decision of the table rests on a bank state that only the slice knows. The table learns that a bank is
+free from ``evt_free_valid`` and uses it from the cycle after the event arrives.
+
+The hazard lookup compares the unit of the new header with all 32 entries, finds a free entry and a free bank, and
+writes the entry, all in cycle 2. Back-to-back lookups on the same unit need no bypass, because the second lookup
+reads the entry that the first has just written.
+
+Ordering and hazards
+--------------------
+
+The table holds a new write against a unit that has a fill, read, merge, drain or program outstanding, from the
+write's first sector until its completion has been sent. The entry is released by the program credit of the unit,
+so a later read of the unit returns the new data. The outcomes where requests meet on one unit, bank, credit or
+port are given in Interface, Hazard rules. Tags, credits and the bank sequence are given in Interface, Channel
+protocol.
+
+These rules, and what each state does with each message, are model-checked with two Murphi models before the table
+and bank sequencer RTL is written. The message model lets the channel reorder returns and credits and includes
+resets. The pipeline model follows the table cycle by cycle with the three-cycle dispatch delay and the event
+delay, and with only the stalls that this document states.
+
+Settled cases
+^^^^^^^^^^^^^
+
+Six cases found in review of the interface are settled by the rules below. Design review lists them with the runs
+that cover them.
+
+1. Two programs outstanding from one bank (the bank drained unit U, took unit V and drained it before the credit of
+   U returned) carry the same bank number and generation. The tag therefore also carries the hazard entry index,
+   and a program credit releases only the entry in its tag.
+2. A flash-return CRC error marks a sector only where the host valid bit is clear, because the bank keeps the
+   host's data in the other sectors. A host CRC error always marks its sector.
+3. Because the channel sequencer cannot know the generation for its first credits after a reset, the slice shows it
+   on ``chk_gen`` beside ``chk_ready``. Initial program credits carry it with ``prog_credit_init`` high and release
+   no entry.
+4. An MBIST run closes the host port only at a write boundary. A write in progress therefore finishes before the
+   run starts.
+5. The MBIST start toggle, its synchronizer, the last-seen copy and the held MBIST settings are reset by ``rst_n``
+   only. A reset of either clock domain alone therefore cannot create a start.
+6. After ``chk_ready`` falls, the channel sequencer finishes or cancels every earlier read and program and discards
+   their responses before it grants a new credit. The generation bit alone is not enough, because two resets within
+   one round trip bring it back to its old value.
+
+CRC and configuration
+---------------------
+
+The CRC (polynomial, initial value, bit and byte order) is defined in Interface, CRC. Each slice computes it over
+one 64-bit beat a cycle and has the CRC of a sector in the cycle after its last beat. Checking is enabled by
+register ``CTRL``, and a configuration write takes effect for the next packet that passes the decode stage.
+
+Configuration arrives as one-beat packets on the host port. The packet format and the registers are given in
+Interface, Sectors and packets and Interface, Configuration registers. There is no register bus.
+
+Throughput
+----------
+
+The host port takes one beat a cycle and a sector in 64 cycles (1.04 GB/s at 130 MHz). A drain reads one word a
+cycle and sends a unit in 512 cycles while the other banks of the slice fill or wait.
+
+The channel model of the bench answers a read command with the first return beat 800 cycles later. An uncontended
+write of n sectors that needs a read then holds its bank as follows.
+
+============================================ ====================
+phase                                        cycles
+============================================ ====================
+fill, up to the close command                64n + 7
+read command sent                            about 2
+flash round trip to the first return beat    800
+merge of eight returned sectors              512
+drain, program command and 512 beats         about 514
+**bank held**                                **about 64n + 1,840**
+============================================ ====================
+
+A bank is held for about 1,900 cycles after a one-sector write and 2,290 after a seven-sector write. The four banks
+of a slice therefore start a partial unit every 530 cycles or so at an average write of 4.5 sectors. This matches
+the 512 cycles of a drain, so four banks keep the drain busy at this round trip. With two banks the slice sustains
+half of that. A write of all eight sectors goes from FILL straight to DRAIN and holds its bank for about 1,030
+cycles.
+
+Random single-sector writes are limited by the banks. Each costs its slice 512 merge and 512 drain cycles, so the
+four slices take one sector every 128 cycles at most. Writes of more than about two sectors on average are limited
+by the host port instead, since four slices finish a partial unit every 133 cycles or so.
+
+Bench figures
+^^^^^^^^^^^^^
+
+The workload run (bench run ``test=workload``) measures the throughput and gives the activity for power analysis.
+It sends 96 writes back to back (about 28,000 cycles), with ``host_cpl_ready`` held high and no other packet
+between the first and the last write. Each write has one to eight sectors (uniformly chosen), distinct random
+sector indices and a random unit, except that ``unit[1:0]`` is the number of the write modulo 4. The channel groups
+are taken in turn because a random choice sends bursts of writes to one slice, whose banks are then all held, and
+the run would measure bank waits rather than the port. Each slice then gets one write every 1,152 cycles on
+average. About two of its four banks are in use at a time, and its drain is busy 44% of the time.
+
+The channel model of the run keeps up to seven credits of each kind at the slice and returns the eight sectors of a
+read back to back after the round trip. It holds ``chk_prog_ready`` high and returns the program credit within 800
+cycles of the last beat of a program. An entry is then held for about 2,900 cycles on average, and about 10 of the
+32 entries are in use.
+
+====================== ========================================================================= ========
+figure                 definition                                                                limit
+====================== ========================================================================= ========
+host_cycles_per_sector cycles from the cycle of the first accepted beat of a write sector to       64
+                       that of the last, both counted, divided by the number of write sectors
+                       accepted in the workload run
+drain_cycles_per_unit  cycles from the first to the last program beat of a unit, both counted,      512
+                       with ``prog_ready`` high throughout, worst unit of the workload run
+header_to_write_cycles value of register ``LATENCY`` read after a one-sector write sent to an       9
+                       idle block, once the workload's traffic has drained
+====================== ========================================================================= ========
+
+A run without a hold gives 64 cycles per sector. Any cycle in which the port holds a write therefore puts the first
+figure over its limit.
+
+Clocks, modes and resets
+------------------------
+
+================= ====================== =========== ==============================================================
+clock             frequency              mode        sinks
+================= ====================== =========== ==============================================================
+``clk``           130 MHz (7.692 ns)     func        all registers except the TAP's, and the 16 macros
+``clk``           25 MHz (40 ns)         shift       scan shift of chains 0 to 19, with ``scan_mode`` high
+``jtag_tck``      20 MHz (50 ns)         func, shift the TAP, and scan chain 20 in shift
+================= ====================== =========== ==============================================================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 50 ps, in all modes at the slow and fast corners, with an OCV
+derate of 5%. MBIST runs at speed in func mode. Its enable comes from a register, and the functional and the BIST
+inputs of the macros are both timed in func.
+
+``clk`` enters at the centre of the north edge. The clock tree of the top starts in the north strip and feeds its
+registers and the clock pin of each slice, which builds its own tree. The top balances its sinks against the
+insertion delay that the timing model of the slice gives. In each slice the clock pins of the macros are clocked at
+least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Port budgets
+^^^^^^^^^^^^
+
+Each port is registered at the boundary, with no logic between the pin and its register. The budgets below are the
+input and output delays that the chip outside takes, measured from the mean clock arrival at the port registers.
+The ``chk_`` registers are inside the slices, and the top adds only a port buffer and an antenna diode in the south
+strip.
+
+=============================== ============== =============
+ports                           edge           budget
+=============================== ============== =============
+``host_*``                      north          3.1 ns
+``ch0_*`` to ``ch3_*``          south          3.5 ns
+``jtag_tms``, ``tdi``, ``tdo``  west           20 ns
+``scan_*`` (shift mode)         west           20 ns
+=============================== ============== =============
+
+The budgets of the slice ports follow from the routing of the top and are kept in the unlocked sign-off
+configuration of the slice.
+
+Clock crossings and timing exceptions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``clk`` and ``jtag_tck`` domains meet only at the TAP's MBIST registers. The start request crosses to ``clk``
+as a toggle through a two-flop synchronizer. The algorithm and background are held in a register on the TAP side
+and taken as quasi-static data when the synchronized toggle changes. The ``done`` and ``busy`` flags cross to
+``jtag_tck`` through a two-flop synchronizer, and the rest of the status is read as quasi-static data qualified by
+``done``. No chain crosses between the clocks.
+
+================================================ ==================================================================
+exception                                        reason
+================================================ ==================================================================
+no hold check between ``clk`` and ``jtag_tck``   the clocks are asynchronous, and the only paths between them are
+                                                 the crossings above
+maximum delay of one ``clk`` period on each      quasi-static data must arrive before the synchronized qualifier
+crossing path, in both directions                that releases it, which takes at least one full ``clk`` period
+no hold check from ``rst_n`` and                 assertion is asynchronous by design, and the synchronizers time
+``jtag_trst_n``, and a release bounded by one    the release
+period of their clock
+``scan_mode`` and ``scan_en`` held 0 in func, 1  they select the reset bypass and scan shift, and are static in
+in shift                                         each mode
+``scan_out`` unchecked in func                   the chain outputs carry no function data
+================================================ ==================================================================
+
+Resets
+^^^^^^
+
+The effect and minimum length of each reset are given in Interface, Resets. This section gives the reasons for
+them.
+
+Both resets assert asynchronously. All control registers (states, valid bits, counters, pointers, credit counters
+and the valid bits of the table) have an asynchronous reset and clear at assertion without a clock edge. Data
+registers have no reset. Each of them is qualified by a valid bit that has one, and no pipeline needs clock edges
+to empty. The clock gates have no reset either, but their enables come from registers that clear, and each gate
+closes at the first low phase of the clock. A macro access launched on the last edge before assertion completes,
+and none follows, because the macro enables clear with the registers that drive them. No port takes a transfer
+while the logic behind it is in reset.
+
+``rst_n`` alone clears the whole ``clk`` domain. It is released through a synchronizer in the top and one in each
+slice (asynchronous assertion, release after two edges, bypassed by ``scan_mode``). Each slice toggles its
+generation when its reset ends, then raises ``evt_ready`` and ``chk_ready``, and the top opens the host port when
+all four slices are ready. The generation register is the only control register without a reset, because it must
+keep its value across a reset. Its power-up value is arbitrary, and the RTL writes the toggle so that an unknown
+value becomes known at the first end of reset, which keeps ``chk_gen`` known in four-state simulation. An MBIST run
+in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, and the macros see no access around
+the change. Their contents are then undefined, which is harmless because all banks are empty after reset.
+
+The minimum of 16 ``clk`` cycles (123 ns) is set by the one crossing that clears only with clock edges. The
+``done`` and ``busy`` synchronizer on the TAP side is reset by ``jtag_trst_n`` only, since it belongs to the TAP.
+After ``rst_n`` clears the two flags, it keeps their old values for at most two ``jtag_tck`` periods (100 ns). A
+reset of 16 cycles therefore ends after ``MBIST_STAT`` has dropped them, and a capture of ``MBIST_STAT`` in the
+first ``jtag_tck`` cycle after the reset shows no run from before it. If ``jtag_tck`` is stopped during the reset,
+the synchronizer empties in the first two cycles after it starts, before a Capture-DR can be reached. ``done``
+means that a run has ended since the last ``rst_n``.
+
+``jtag_trst_n`` alone puts the TAP into Test-Logic-Reset with IDCODE selected and clears all TAP registers at
+assertion. Nothing in the ``clk`` domain is touched. Because the start toggle and the held settings are reset by
+``rst_n`` only, a run requested before the TAP reset starts with the settings that were requested, and a run in
+progress finishes and sets ``done``. The status synchronizer clears with the TAP and refills from ``clk`` within
+two ``jtag_tck`` edges, well before a Capture-DR of ``MBIST_STAT`` can follow, because the instruction must first
+be loaded. No crossing therefore needs ``jtag_tck`` edges during this reset. The minimum of 2 ``jtag_tck`` cycles
+(100 ns) is far above the minimum reset pulse of the flip-flops and the skew of the TAP's reset net.
+
+Both resets together clear both domains as above, and the longer minimum applies, which is the 123 ns of ``rst_n``.
+They may end in either order. After both have ended, the toggle, its synchronizer and its copy agree, so no run
+starts, and the TAP is in Test-Logic-Reset.
+
+Memories
+--------
+
+Each bank is one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, and a unit of 512 words of 64 bits fills one macro. The macro
+is 784.48 x 191.34 um (0.150 mm2). Its signal pins are on Metal2 along one long edge, from 3.3 to 781.2 um, and its
+supply pins are Metal4 stripes across the macro. Metal1 to Metal4 are blocked over the macro, and only Metal5
+crosses it. ``A_BM`` and ``A_BIST_BM`` are tied high, since merges are whole sectors, and ``A_DLY`` is tied high as
+the datasheet of the macro requires.
+
+The read path sets the floorplan of the slice. ``A_DOUT`` goes straight into capture registers placed within 40 um
+of the pins, with no logic between, and the clock pin of the macro is clocked at least 0.2 ns before them.
+
+========================================================================================== =======
+read path item, from the slow Liberty of the macro and of the cells                        ns
+========================================================================================== =======
+clock period                                                                               7.692
+setup uncertainty                                                                          -0.250
+``A_CLK`` to ``A_DOUT`` (6.496 ns at 0.19 ns clock slew and 10 fF) with the 5% late derate -6.821
+setup of ``sg13g2_sdfrbpq_1`` at 0.08 ns data slew and 0.19 ns clock slew                  -0.306
+left for the wire and the clock skew, before the early macro clock                         0.315
+========================================================================================== =======
+
+The 10 fF load allows the input pin of the register and about 40 um of wire, which is why the capture registers sit
+that close. The early macro clock adds its 0.2 ns to the margin and covers the OCV of the unshared clock branches.
+
+The write side (address, data, enables and their BIST counterparts) is registered in the same pin channel. The hold
+requirement of the macro is large (1.05 ns for ``A_DIN`` at the slow corner with sharp slews). Even with the early
+macro clock, each of the 152 inputs of a macro needs about one delay cell (``sg13g2_dlygate4sd3_1``). Their area is
+counted in the pin channel.
+
+The datasheet forbids an access in the cycle before and after ``A_BIST_EN`` changes, and the macro ignores its
+functional pins while ``A_BIST_EN`` is high. MBIST therefore starts only on a quiet block.
+
+Test
+----
+
+Scan
+^^^^
+
+Every flip-flop is a scan flip-flop, and ``scan_mode`` bypasses the reset synchronizers. There are 21 chains: four
+in each slice, four in the top and one through the TAP, numbered as in Interface, TAP and scan. Chains 0 to 19
+shift on ``clk`` at 25 MHz. The TAP's flip-flops form chain 20, shifted on ``jtag_tck``. No shift path therefore
+joins the two clocks. Lockup latches are placed where a chain enters or leaves a slice, and no chain ends on the
+first stage of a synchronizer. Chains are stitched by location after the first global placement and are balanced
+within each level.
+
+MBIST
+^^^^^
+
+MBIST is run from the TAP through ``MBIST_CTRL`` and read through ``MBIST_STAT`` (Interface, Test access). When the
+synchronized start is seen, the controller takes the settings and closes the host port at the next write boundary.
+It lets the writes in flight finish with their completions and waits until all banks are free and the table is
+empty. It then holds ``A_MEN`` low for one cycle, raises ``bist_en`` and broadcasts each March operation to all 16
+macros, one operation a cycle. Each slice compares the read word of each bank with the expected word of the
+address, background and inversion, and returns one fail bit per bank five cycles after the operation. The
+controller compares the results of the four slices in each read cycle. It keeps a sticky fail bit per macro and the
+slice, bank and address of the first fail. It leaves BIST through the same one-cycle gap, and the block then takes
+traffic again with empty banks.
+
+The ``clk`` side follows the start toggle in each cycle and acts on a change only while no run is pending or
+running. A request made during a run is therefore dropped, and not kept for later.
+
+============== ================ ============ ===============
+algorithm      operations       cycles       time at 130 MHz
+============== ================ ============ ===============
+March C-       10N              5,120        39.4 us
+MATS+          5N               2,560        19.7 us
+March X        6N               3,072        23.6 us
+============== ================ ============ ===============
+
+The times exclude the wait for writes in flight and the entry and exit gaps. MBIST is shown in a simulation of the
+final netlist.
+
+TAP
+^^^
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and the two MBIST registers, and no
+boundary register. Codes and register layouts are given in Interface, Test access.
+
+Floorplan
+---------
+
+The outline is long, between the host buffer manager to the north and the four channel sequencers to the south,
+which fix its height. The slices sit in a row, west to east, above a south strip, and the top's logic lies in a
+north strip. The host port is on the north edge with ``clk`` and ``rst_n`` at its centre, the channel ports of each
+slice are on the south edge beneath it, and the TAP and scan ports are on the west edge. Signals use Metal1 to
+Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
+synthesis at RTL freeze by the utilization targets.
+
+Utilization counts cells and macros over the region, as sign-off does. The area estimates take a scan flip-flop at
+63.5 um2 (``sg13g2_sdfrbpq_1``) and the other cells at 10 um2 on average.
+
+Slice
+^^^^^
+
+The four macros form one column on the west side of the slice, in facing pairs. From north to south these are
+``u_bank0`` (R0, pins south), a pin channel, ``u_bank1`` (MX, pins north), an 8 um keep-out without rows (the 4 um
+halos of both macros), then ``u_bank2`` and ``u_bank3`` in the same way. The pin channels hold the write, capture
+and BIST registers of each bank and its hold delay cells. The logic column east of the macros runs from the north
+interface (dispatch, events, BIST) to the south interface (flash ports and CRC), with the crossbar and the bank
+sequencers level with the pin channels. Full-width logic rows lie above and below the macro column.
+
+================================ ===================================================================================
+size                             derivation
+================================ ===================================================================================
+macros, 0.600 mm2                4 x 784.48 x 191.34 um
+cells, 0.347 mm2                 about 2,000 flip-flops (864 of them are the registers beside the macros) at
+                                 63.5 um2, and 22,000 other cells at 10 um2
+outline, 1.53 mm2                (0.600 + 0.347) mm2 / 0.62
+macro column, 1,013 um           4 x 191.34 um + 2 pin channels of 120 um + 8 um keep-out
+slice, 1,250 x 1,220 um          column plus about 100 um of logic rows above and below, and 1.53 mm2 / 1,220 um
+================================ ===================================================================================
+
+About 300 nets leave a facing pair at the east end of its pin channel. Each bank has 76 write inputs (64 data, 9
+address, 3 enables), 64 captured read bits and about 10 BIST nets, and the BIST broadcast is shared by the pair.
+These run on Metal3 and Metal5, the horizontal layers, at a pitch of 0.42 um.
+
+================================ ===================================================================================
+pin channel                      derivation
+================================ ===================================================================================
+tracks, 571                      2 layers x 120 um / 0.42 um
+usable tracks, 400               70% of them, after the Metal5 supply straps and the channel cells' own wiring
+use, 75%                         300 nets / 400 tracks (a 60 um channel would give 200 tracks)
+cell area, 34%                   2 banks x (216 registers x 63.5 um2 + 152 delay cells x 16.3 um2) = 32,400 um2
+                                 in 120 x 784 um
+================================ ===================================================================================
+
+Top
+^^^
+
+The north strip holds the host ingress, the hazard table, the dispatch root, the completion unit and the MBIST
+controller at its centre, beneath the host pins, and one dispatch and event stage above each slice. The TAP sits at
+its west end beside its pins. The south strip holds a port buffer and an antenna diode for each of the 1,208
+channel ports, each beneath its pin. The channels between slices and the edge margins are plain apart from narrow
+TopMetal1 supply straps.
+
+The busiest point of the north strip, west of the centre, carries about 250 through nets: the dispatch trunk (138
+bits), the MBIST broadcast and results, the events of the slices beyond, the scan chains of the slices further
+east, and the TAP's MBIST registers.
+
+================================ ===================================================================================
+size                             derivation
+================================ ===================================================================================
+top cells, 0.488 mm2             5,000 flip-flops at 63.5 um2 and 17,000 other cells at 10 um2
+south strip cells, 0.018 mm2     1,208 x (``sg13g2_buf_2`` 9.1 um2 + ``sg13g2_antennanp`` 5.4 um2)
+strips, 0.743 mm2                (0.488 + 0.018) mm2 / 0.68
+south strip, 25 um               two rows (7.6 um) of buffers and diodes at 46% use under a TopMetal2 pair, and
+                                 the keep-out to the slices and the die edge
+north strip, 122 um              (0.743 mm2 - 25 um x 5,060 um) / 5,060 um
+north strip tracks, 407          70% of 2 layers x 122 um / 0.42 um
+Metal5 band over slices, 60 um   tracks for 500 usable, so that through nets take at most half: (500 - 407) / 0.7
+                                 x 0.42 um = 56 um
+channel between slices, 20 um    a TopMetal1 pair and its spacing to the slices (limit 50 um)
+die width, 5,100 um              4 x 1,250 + 3 x 20 + 2 edge margins of 20 um
+die height, 1,390 um             25 + 1,220 + 122 um, and 10 um margins at the north and south edges
+die, 7.1 mm2                     5,100 x 1,390 um, 3.7:1
+================================ ===================================================================================
+
+Each slice keeps the Metal5 band free over its north logic rows for the through nets of the top, rather than the
+north strip growing below 68% utilization. The die is larger than the first estimate of 6.2 mm2 for the block,
+because four slices at 62% already take 6.1 mm2.
+
+Power grid
+----------
+
+================ ======================================================== ========================================
+level            layers                                                   feed
+================ ======================================================== ========================================
+slice            Metal1 rails, Metal5 straps over the macros crossing     TopMetal1 straps over a band along the
+                 their Metal4 stripes, TopMetal1 straps north to south    slice's north edge are its supply pins
+                 over the whole slice
+top              TopMetal1 and TopMetal2 over the north strip, TopMetal2  five VDD and five VSS taps on TopMetal2
+                 over the slices' north bands, narrow TopMetal1 straps    on the north edge, pair i centred at
+                 down the channels and edge margins to a TopMetal2 pair   (2i+1)/10 of the die width
+                 over the south strip
+================ ======================================================== ========================================
+
+Because the slice takes its supply only at its north band, its IR figure contains the drop along its TopMetal1
+straps to its south side, and the top's figure contains the drop from the taps to the slices' pins. The two add.
+The limit of 2% per rail at 1.25 times peak power is 1.6% at peak power, because the drop is proportional to the
+current. It is split as 1.0% for the top and 0.6% for the slice, which is 12 mV and 7.2 mV of the 1.2 V supply.
+
+Peak power
+^^^^^^^^^^
+
+Peak power is the larger of full load (all slices filling, merging and draining random data) and MBIST on all 16
+macros. The figures below are an estimate from the typical Liberty at 1.2 V and the cell counts above. Each macro
+takes 80.0 pJ a write and 68.9 pJ a read, a clocked scan flip-flop about 0.035 pJ a cycle (its clock pin and its
+share of the clock tree, with no credit for clock gating), and another cell about 0.011 pJ a toggle.
+
+At full load each slice merges and drains one word a cycle and one bank in the block fills. The macros then see
+four writes, four reads and one host write a cycle. In MBIST all 16 macros are accessed in each cycle, counted as
+writes. Other cells toggle at 15% at full load and at 5% in MBIST.
+
+================================ ============== ==============
+contributor                      full load      MBIST
+================================ ============== ==============
+16 macros                        88 mW          166 mW
+13,000 flip-flops, all clocked   59 mW          59 mW
+105,000 other cells              23 mW          8 mW
+**total**                        **170 mW**     **233 mW**
+================================ ============== ==============
+
+Peak power is therefore MBIST, about 0.23 W, of which each slice draws 52 mW and the top 24 mW. The power analysis
+of the layout uses the activity of the workload and MBIST bench runs and replaces this estimate.
+
+Strap sizing
+^^^^^^^^^^^^
+
+At 1.25 times peak power each rail carries 0.24 A, about 49 mA a tap if the taps shared it equally. The centre tap
+also feeds the central logic of the top, about 69 mA. The limits are 70% of the DC current limits in the technology
+LEF (per micron of width for metal, per cut for vias).
+
+===================================== ========== ================ ==================================================
+element                               current    limit at 70%     size
+===================================== ========== ================ ==================================================
+TopMetal2 strap beside each tap       85 mA      11.2 mA/um       8 um a rail, sized 25% above the centre tap
+                                                                  because taps do not share equally
+TopVia2 at each tap                   85 mA      7 mA a cut       13 cuts a rail
+TopMetal1 across a slice              54 mA      10.5 mA/um       5.2 um a rail (the IR drop needs more, below)
+TopVia1 to the Metal5 over a macro    10.8 mA    0.98 mA a cut    12 cuts a rail
+Metal5 over a macro                   10.8 mA    1.4 mA/um        8 um a rail
+Via4 to the macro's Metal4 stripes    10.8 mA    0.28 mA a cut    40 cuts a rail, spread over the stripes
+macro Metal4 stripe                   10.8 mA    3.9 mA a stripe  met when the cuts reach at least 3 stripes
+===================================== ========== ================ ==================================================
+
+The macro current is one write a cycle (80.0 pJ at 130 MHz), and it is counted in full on each of VDD and VDDARRAY
+because the split between them is not given.
+
+Over each macro the Metal5 straps take about 16 um of its 191 um height, which leaves most of the Metal5 tracks
+across the macro for signals.
+
+TopMetal2 straps wider than 5 um keep 5 um from any TopMetal2 line that runs beside them for more than 50 um (rule
+TM2.bR), in power straps and rings as well.
+
+The IR drop sets the widths along the long runs. A slice draws 43 mA at peak through its north band, spread evenly over 1,220 um, and the drop at its south side is I x 0.021 ohm/sq x 1,220 um / (2W). Holding it to 5 mV, out of 7.2 mV for the slice, takes W = 112 um of TopMetal1 a rail across the slice, and the rest is left for Metal5, the
+vias and the Metal1 rails. In the top, each tap feeds a segment of 1,020 um, which draws 35 mA at peak, half to
+each side. Holding the drop along the TopMetal2 between taps to 6 mV, out of 12 mV for the top, takes 11 um of TopMetal2
+a rail over the north strip.
