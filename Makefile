@@ -1,0 +1,43 @@
+SHELL := bash
+.DEFAULT_GOAL := all
+LEVELS := merge_slice merge_top
+SIGNOFF_JOBS ?= 4
+
+# stages are redone when the content of an input changed, not its date
+CONTENT_DATES := $(shell scripts/content_dates.sh)
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: all bench mutants early check model ci signoff clean
+all: synth pnr views-merge_slice
+
+# bench and sources, as sign-off judges them
+bench: $(addprefix bench-,$(LEVELS))
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$*-bench
+
+mutants: $(addprefix mutants-,$(LEVELS))
+mutants-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*-mutants
+
+# constraints and taps on the placed design
+early: $(addprefix early-,$(LEVELS))
+early-%: build/pnr/%/3_place.odb
+	signoff run signoff/$*.toml --early build/pnr/$*/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/$*-early
+
+check: check-floorplan
+
+# protocol models, outside CI
+model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	bash model/run.sh
+
+ci:
+	bash scripts/ci.sh
+
+signoff: all
+	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/synth build/pnr build/signoff build/content
