@@ -44,6 +44,8 @@ module merge_stream #(
   logic            tag_current;
   logic            tag_waiting;
   logic            tag_entry;
+  logic [3:0][7:0] received;
+  logic            tag_repeat;
   logic            accepted;
   logic            host_wrote;
   logic [5:0]      beat_index;
@@ -91,9 +93,26 @@ module merge_stream #(
   assign tag_current = return_tag[7] == generation;
   assign tag_waiting = merging_padded[tag_bank];
   assign tag_entry = entry_padded[tag_bank] == return_tag[6:2];
-  assign accepted = return_valid && port_open && tag_current && tag_waiting && tag_entry;
+  assign tag_repeat = received[tag_bank][return_sector];
+  assign accepted = return_valid && port_open && tag_current && tag_waiting && tag_entry && !tag_repeat;
   assign host_wrote = valid_padded[tag_bank][return_sector];
   assign beat_index = return_sos ? 6'd0 : next_index;
+
+  // a bank stays in MERGE until the check of its eighth sector lands, two cycles after the last
+  // beat. a later copy of a sector under the same tag is dropped there, not written to the bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (!merging_padded[b]) begin
+          received[b] <= 8'd0;
+        end else if (accepted && return_eos && tag_bank == 2'(b)) begin
+          received[b][return_sector] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
