@@ -1,16 +1,23 @@
 PNR_LEVELS := merge_slice merge_top
-PNR_DIR := build/pnr
-PNR_RUN := laypnr -threads 4 -exit
+PNR_DIR ?= build/pnr
+PNR_THREADS ?= 4
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(PNR_THREADS) -exit
+PNR_RUN_ROUTE = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads 8 -exit
+PNR_GDS := klayout -zz -r
 PNR_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PNR_CHECK := openroad -no_init -exit
 
 merge_slice_NETLIST ?= build/synth/merge_slice/synth.v
 merge_top_NETLIST ?= build/synth/merge_top/synth.v
+PNR_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+merge_slice_GDS := $(PNR_KIT_GDS)
+merge_top_GDS := $(PNR_DIR)/merge_slice/final.gds $(PNR_KIT_GDS)
 merge_slice_FLOW := flow/slice
 merge_top_FLOW := flow/top
 merge_top_VIEWS := $(addprefix $(PNR_DIR)/merge_slice/,merge_slice.lef merge_slice_slow.lib merge_slice_typ.lib merge_slice_fast.lib)
 merge_top_BLOCKS := BLOCK_LEFS=$(PNR_DIR)/merge_slice/merge_slice.lef BLOCK_LIBS=$(PNR_DIR)/merge_slice/merge_slice_CORNER.lib
-PNR_COMMON := flow/libraries.tcl flow/scan.tcl
+PNR_COMMON := flow/libraries.tcl flow/scan.tcl tools/pnr_hooks.tcl
 
 .PHONY: pnr check-floorplan check-floorplan-cases
 pnr: $(addprefix place-,$(PNR_LEVELS))
@@ -21,10 +28,13 @@ define pnr_level
 $(1)_ENV = NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc RESULTS=$(PNR_DIR)/$(1) $$($(1)_BLOCKS)
 $(1)_SETTINGS := $$($(1)_FLOW)/settings.tcl
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
 floorplan-$(1): $(PNR_DIR)/$(1)/1_floorplan.odb
 pdn-$(1): $(PNR_DIR)/$(1)/2_pdn.odb
 place-$(1): $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/placement.png
+cts-$(1): $(PNR_DIR)/$(1)/4_cts.odb
+route-$(1): $(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/routing.png
+gds-$(1): $(PNR_DIR)/$(1)/final.gds
 
 $(PNR_DIR)/$(1)/1_floorplan.odb: $$($(1)_NETLIST) constraints/$(1).sdc $$($(1)_FLOW)/floorplan.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_VIEWS)
 	mkdir -p $(PNR_DIR)/$(1)
@@ -40,6 +50,26 @@ $(PNR_DIR)/$(1)/3_place.odb: $(PNR_DIR)/$(1)/2_pdn.odb $$($(1)_FLOW)/place.tcl $
 	    || { tail -n 20 $(PNR_DIR)/$(1)/3_place.log; exit 1; }
 	grep -h -A4 '^wns\|^tns\|^worst slack\|^Design area\|scan chains\|^Endpoint' $(PNR_DIR)/$(1)/3_place.log | grep -v '^--\|^Endpoint\|^ *Delay\|^---'
 
+$(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/cts.tcl > $(PNR_DIR)/$(1)/4_cts.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/4_cts.log; exit 1; }
+	grep -h 'ahead of its\|^Design area\|^wns\|^tns\|^worst slack\|CTS-0901' $(PNR_DIR)/$(1)/4_cts.log
+
+# detailed routing takes most of the time, so this stage gets more threads
+$(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+	$$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/5_route.log; exit 1; }
+	grep -h 'overflow\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
+
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS)
+	DEF=$(PNR_DIR)/$(1)/final.def GDS=$$@ CELL_GDS="$$($(1)_GDS)" $$($(1)_BLOCKS) $(PNR_GDS) scripts/merge_gds.py \
+	    > $(PNR_DIR)/$(1)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
+	tail -n 3 $(PNR_DIR)/$(1)/gds.log
+
+$(PNR_DIR)/$(1)/routing.png: $(PNR_DIR)/$(1)/final.def flow/picture.tcl
+	DEF=$(PNR_DIR)/$(1)/final.def IMAGE=$$@ WIRES=1 $$($(1)_BLOCKS) $(PNR_PICTURE) flow/picture.tcl > $(PNR_DIR)/$(1)/picture_route.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/$(1)/picture_route.log; exit 1; }
+
 $(PNR_DIR)/$(1)/placement.png: $(PNR_DIR)/$(1)/3_place.odb flow/picture.tcl
 	DEF=$(PNR_DIR)/$(1)/3_place.def IMAGE=$$@ $$($(1)_BLOCKS) $(PNR_PICTURE) flow/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/picture.log; exit 1; }
@@ -53,14 +83,14 @@ endef
 $(eval $(call pnr_level,merge_slice))
 $(eval $(call pnr_level,merge_top))
 
-# the slice as the top sees it: an abstract and one timing view a corner, each written in a session of its own
+# the routed slice as the top sees it: an abstract and one timing view a corner, each written in a session of its own
 .PHONY: views-merge_slice
 views-merge_slice: $(merge_top_VIEWS)
-$(PNR_DIR)/merge_slice/merge_slice.lef $(PNR_DIR)/merge_slice/merge_slice_slow.lib &: $(PNR_DIR)/merge_slice/3_place.odb flow/slice/views.tcl
+$(PNR_DIR)/merge_slice/merge_slice.lef $(PNR_DIR)/merge_slice/merge_slice_slow.lib &: $(PNR_DIR)/merge_slice/5_route.odb flow/slice/views.tcl
 	CORNER=slow $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_slow.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_slow.log; exit 1; }
 $(PNR_DIR)/merge_slice/merge_slice_typ.lib $(PNR_DIR)/merge_slice/merge_slice_fast.lib: $(PNR_DIR)/merge_slice/merge_slice_%.lib: \
-    $(PNR_DIR)/merge_slice/3_place.odb flow/slice/views.tcl
+    $(PNR_DIR)/merge_slice/5_route.odb flow/slice/views.tcl
 	CORNER=$* $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_$*.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_$*.log; exit 1; }
 
