@@ -4,8 +4,12 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+# a stage that repairs hold sets corners before it sources this file, and gets one scene a corner
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 # the platform's views, which sign-off reads too; physical ones unless a database brought them
 if {[[ord::get_db] getTech] eq "NULL"} {
@@ -20,15 +24,30 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 }
 
 # timing views
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $platform/lib/${sram}_$sram_corner.lib
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty [string map [list CORNER $corner] $lib]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scene $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  read_liberty {*}$scene $platform/lib/${sram}_[dict get $sram_corners $corner].lib
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$scene [string map [list CORNER $corner] $lib]
+    }
   }
 }
+set corner [lindex $corners 0]
 
 # wire parasitics
 source $platform/setRC.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# a hook may add the router's own options to some commands
+proc router_options {command} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}

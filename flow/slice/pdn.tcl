@@ -53,5 +53,22 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# through band: the top's nets cross the slice on Metal4 and Metal5 above the macro column, so the slice's own
+# signals keep off those layers there; the blockage follows the grid, which it would otherwise cut
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + round($macro_halo * 1000))}]
+  }
+}
+if {[$die yMax] - $band_bottom < round($through_band * 1000)} {
+  error "the north band holds [expr {([$die yMax] - $band_bottom) / 1000.0}] um, under the through band of $through_band um"
+}
+foreach layer {Metal4 Metal5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] 0 [expr {[$die yMax] - round($through_band * 1000)}] [$die xMax] [$die yMax]
+}
+
 write_db $::env(RESULTS)/2_pdn.odb
 write_def $::env(RESULTS)/2_pdn.def

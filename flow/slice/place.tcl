@@ -25,7 +25,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 puts "scan chains: [scan_stitch clk $ports] flip-flops"
-repair_design -case_ports
+# every port gets a buffer, and scan_en its buffer tree, with the case analysis lifted; the SDC is read again
+# because the timer does not follow the chains' database edits, which drops the exceptions on the scan ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
+repair_design
+read_sdc $::env(SDC)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,11 +1,18 @@
 set design merge_slice
 
 # floorplan
+# 62% over the outline: 226,000 um2 of placed cells and 600,400 um2 of macros need 1,332,900 um2; the macro
+# column and its pin channels (1,005 um) with a north and a south band of 108 um make 323 rows, so 1,085 um wide
 set rows 323
-set sites 2605
-set channel 120.0
+set sites 2260
+# pin channels: at 120 um the global route overfilled 628 gcell edges where a pair's 300 nets leave the
+# channel eastwards, at 140 um 88, each by one track
+set channel 140.0
 set macro_halo 4.0
 set register_band 40.0
+# Metal4 and Metal5 left to the top along the north edge; without them 1,013 nets crossed the top's strips at
+# slice 2 against 772 tracks
+set through_band 80.0
 set north_pins {disp_* cfg_* bist_* evt_* scan_* clk rst_n}
 set south_pins {flash_*}
 set utilization 0.62
@@ -17,3 +24,21 @@ set supply_pin_layer TopMetal1
 # placement and routing
 set signal_layers Metal2-Metal5
 set scan_chains 4
+
+# clock tree
+set tree_cluster 8
+# longest wire between cells of the tree; at 200 um the tree had 15 to 18 levels and 1.6 ns of latency, at
+# 1,000 um 7 to 9 levels and 1.4 ns, with equal skew
+set tree_buffer_distance 1000.0
+# the read path leaves about 0.32 ns after clock to A_DOUT, so each macro is clocked at least this much earlier
+set macro_lead 0.2
+set macro_buffer_delay 0.25
+set macro_clock_buffer sg13g2_buf_8
+# hold of the macros' inputs is up to about 1 ns at the slow corner
+set hold_margin 0.1
+
+# routing
+# detailed routing starts only if setup on the global routes misses by less than this
+set route_slack_limit 0.1
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

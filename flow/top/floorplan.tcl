@@ -57,12 +57,23 @@ set centre [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
 set_io_pin_constraint -pin_names [get_ports host_*] -region top:[expr {$centre - 600}]-[expr {$centre + 600}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$north_bottom-[expr {$height - 3.78}]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10
+
+# each channel port lies straight beneath its slice pin, on the same layer, so the south strip carries no
+# wire along the edge
 foreach inst $slices {
   set index [lsearch $slices $inst]
-  set x [expr {[[$inst getBBox] xMin] / 1000.0}]
-  set_io_pin_constraint -pin_names [get_ports ch${index}_*] -region bottom:$x-[expr {$x + $slice_width}]
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^ch${index}_(.*)\$" [$bterm getName] -> pin]} {
+      continue
+    }
+    set iterm [$inst findITerm flash_$pin]
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    place_pin -pin_name [$bterm getName] -layer [$layer getName] -pin_size [list [expr {[$box dx] / 1000.0}] 0.72] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] 0] -force_to_die_boundary
+  }
 }
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

@@ -83,7 +83,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 30.0 
   -offset [expr {$north_bottom + 8.0 - $core_bottom}] -number_of_straps 4
 add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 6.0 -pitch 100.0 -starts_with POWER \
   -offset [expr {$slice_top - 37.0 - $core_bottom}] -number_of_straps 1
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 100.0 -offset 7.5 -number_of_straps 1
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 3.0 -pitch 100.0 -offset 0.2 -number_of_straps 1
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

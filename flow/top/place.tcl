@@ -30,7 +30,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # global placement
-global_placement -timing_driven -density 0.85
+# the north strip holds nearly all the own cells, at about 76%; lower aims, and room for wires beyond it, spread the
+# hazard and ingress logic into the south strip
+global_placement -timing_driven -density 0.85 {*}[router_options global_placement]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -91,7 +93,12 @@ foreach slice $slices {
     scan_output $block "scan_out\[[expr {4 * $index + $chain}]\]" [$pin getNet]
   }
 }
-repair_design -case_ports
+# every port gets a buffer, and scan_en its buffer tree, with the case analysis lifted; the SDC is read again
+# because the timer does not follow the chains' database edits, which drops the exceptions on the scan ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
+repair_design
+read_sdc $::env(SDC)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
