@@ -128,7 +128,9 @@ Write completion
 Each write gets exactly one completion, with its id, once the program credit of its unit has returned from the
 channel. Its status is 1 if any sector of the unit was marked in error (see CRC), else 0. Each configuration
 packet gets one completion, with status 2 for an unknown register address or a write to a read-only register.
-Completions leave in any order, and the order between a configuration completion and write completions is free.
+Completions leave in any order, and the order between a configuration completion and write completions is free. A
+completion is loaded only into an empty output register, so ``host_cpl_valid`` is low for at least one cycle after
+each transfer.
 
 Hazard rules
 ^^^^^^^^^^^^
@@ -163,8 +165,8 @@ last sector of a write and the close command              the close command reac
                                                           a first sector for that slice in the next cycle waits
                                                           one cycle
 two program credits for one slice, one cycle              not possible: a slice port carries one credit a cycle
-program credits of several slices, one cycle              each marks its entry done; completions leave one a cycle,
-                                                          lowest entry first
+program credits of several slices, one cycle              each marks its entry done; completions leave one every
+                                                          second cycle, lowest entry first
 read return or credit with a stale tag                    taken (``ret_ready`` high) and dropped
 completion port held by the host                          completions wait in the table; entries stay in use
 ========================================================= ==========================================================

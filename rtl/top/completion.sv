@@ -81,7 +81,9 @@ module completion (
   end
 
   // output register, alternating between configuration and write completions
-  assign output_open = !host_cpl_valid | host_cpl_ready;
+  // a completion is loaded only into an empty output register, so that host_cpl_ready goes straight into the
+  // valid and transfer registers with no logic ahead of them
+  assign output_open = !host_cpl_valid;
   assign take_config = output_open & slot_valid & (!pick_found | !last_config);
   assign take_write  = output_open & pick_found & !take_config;
 
