@@ -32,42 +32,79 @@ step() {
   fi
 }
 
-# placed setup slack of a level from its placement log, against the listed misses
+# placed setup slack of a level, against the trial target of 5% of the period
 placed_slack() {
   local level=$1
   local wns
   wns=$(awk '/^wns max/ {print $3}' "build/pnr/$level/3_place.log" | tail -n 1)
   [ -n "$wns" ] || { echo "no slack line in the placement log"; return 1; }
-  echo "placed setup WNS of $level: $wns ns"
-  awk -v wns="$wns" 'BEGIN { exit !(wns >= 0) }'
+  echo "placed setup WNS of $level: $wns ns (target -0.38 ns)"
+  awk -v wns="$wns" 'BEGIN { exit !(wns >= -0.38) }'
 }
 
-# the bench under sign-off runs beside the flow
-make bench-merge_top > "$log/bench-merge_top.log" 2>&1 &
-bench_top=$!
+# routed level: no router or antenna violation, setup and hold met on extracted wires
+routed() {
+  local level=$1
+  local log="build/pnr/$level/5_route.log"
+  local drc wns hold antenna
+  drc=$(awk '/DRT-0199/ {count = $NF} END {print count}' "$log")
+  antenna=$(awk '/ANT-0002/ {count = $(NF - 2)} END {print count}' "$log")
+  wns=$(awk '/^wns max/ {value = $3} END {print value}' "$log")
+  hold=$(awk '/^worst slack min/ {value = $4} END {print value}' "$log")
+  echo "routed $level: router violations $drc, antenna nets $antenna, setup WNS $wns ns, hold WNS $hold ns"
+  [ -n "$drc" ] && [ -n "$antenna" ] && [ -n "$wns" ] && [ -n "$hold" ] || { echo "a figure is missing from $log"; return 1; }
+  awk -v drc="$drc" -v antenna="$antenna" -v wns="$wns" -v hold="$hold" \
+    'BEGIN { exit !(drc == 0 && antenna == 0 && wns >= 0 && hold >= 0) }'
+}
+
+# steps that run beside the flow, judged at the end
+background_names=()
+background_pids=()
+background() {
+  local name=$1
+  shift
+  "$@" > "$log/$name.log" 2>&1 &
+  background_names+=("$name")
+  background_pids+=($!)
+}
+
+collect() {
+  local index name
+  for index in "${!background_names[@]}"; do
+    name=${background_names[$index]}
+    echo "== $name"
+    if wait "${background_pids[$index]}"; then
+      passed=$((passed + 1))
+      echo "pass $name"
+    elif pending_has "$name"; then
+      passed=$((passed + 1))
+      echo "pass $name (a listed miss in signoff/pending)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL $name"
+    fi
+    tail -n 12 "$log/$name.log"
+  done
+}
+
+# the bench and its mutants under sign-off, at both levels
+background mutants-merge_top make mutants-merge_top SIGNOFF_JOBS=3
+background mutants-merge_slice make mutants-merge_slice SIGNOFF_JOBS=3
 
 step synth make synth
-step place-merge_slice make place-merge_slice views-merge_slice
-step place-merge_top make place-merge_top
-step slack-merge_slice placed_slack merge_slice
-step slack-merge_top placed_slack merge_top
+step flow-merge_slice make route-merge_slice gds-merge_slice views-merge_slice
+step placed-merge_slice placed_slack merge_slice
+step routed-merge_slice routed merge_slice
+step flow-merge_top make route-merge_top gds-merge_top
+step placed-merge_top placed_slack merge_top
+step routed-merge_top routed merge_top
 step check-floorplan make check-floorplan
 step early-merge_slice make early-merge_slice
 step early-merge_top make early-merge_top
 step eqcheck make eqcheck
 
-echo "== bench-merge_top"
-if wait "$bench_top"; then
-  passed=$((passed + 1))
-  echo "pass bench-merge_top"
-else
-  failed=$((failed + 1))
-  failures+=(bench-merge_top)
-  echo "FAIL bench-merge_top"
-fi
-tail -n 30 "$log/bench-merge_top.log"
-step bench-merge_slice make bench-merge_slice
-tail -n 12 "$log/bench-merge_slice.log"
+collect
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
