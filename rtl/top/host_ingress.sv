@@ -223,12 +223,14 @@ module host_ingress (
     head_stamp
   } = head;
 
-  // two beats can still arrive after ready falls, one in the port register and one on the pins
+  // two beats can still arrive after ready falls, one in the port register and one on the pins; ready follows
+  // the registered count, one slot earlier than the next count would allow, to keep the hazard lookup off
+  // this path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_in_ready <= 1'b0;
     end else begin
-      host_in_ready <= slices_ready && (count_next + {2'd0, host_in_ready} <= 3'(DEPTH - 1));
+      host_in_ready <= slices_ready && (count + {2'd0, host_in_ready} <= 3'(DEPTH - 2));
     end
   end
 
