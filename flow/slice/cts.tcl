@@ -95,10 +95,10 @@ foreach macro $macros {
     error "no tree net ahead of the capture registers of [$macro getName]"
   }
   lset tree_nets [lindex $best 3] 2 [expr {[lindex $tree_nets [lindex $best 3] 2] + 1}]
-  set name [regsub -all {\W} [$macro getName] _]_clock
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set name [regsub -all {\W} [$macro getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
   [$buffer findITerm A] connect [lindex $best 0]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   [$macro findITerm A_CLK] connect $net
