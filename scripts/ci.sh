@@ -47,7 +47,7 @@ routed() {
   local level=$1
   local log="build/pnr/$level/5_route.log"
   local drc wns hold antenna
-  drc=$(awk '/DRT-0199/ {count = $NF} END {print count}' "$log")
+  drc=$(awk '/DRT-0199/ {count = $NF; sub(/\.$/, "", count)} END {print count}' "$log")
   antenna=$(awk '/ANT-0002/ {count = $(NF - 2)} END {print count}' "$log")
   wns=$(awk '/^wns max/ {value = $3} END {print value}' "$log")
   hold=$(awk '/^worst slack min/ {value = $4} END {print value}' "$log")

@@ -1,10 +1,14 @@
 include = "signoff/merge_slice.limits.toml"
 design = "designs/merge_slice.json"
 
+# layout results; -D pnr=FOLDER judges another build
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/merge_slice/synth.v"
-def = "build/pnr/merge_slice/final.def"
-gds = "build/pnr/merge_slice/final.gds"
+def = "$pnr/merge_slice/final.def"
+gds = "$pnr/merge_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/merge_top.limits.toml"
 design = "designs/merge_top.json"
 
+# layout results; -D pnr=FOLDER judges another build
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/merge_top/synth.v"
-def = "build/pnr/merge_top/final.def"
-gds = "build/pnr/merge_top/final.gds"
+def = "$pnr/merge_top/final.def"
+gds = "$pnr/merge_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "merge_slice"
-lef = "build/pnr/merge_slice/merge_slice.lef"
-gds = "build/pnr/merge_slice/final.gds"
-lib = { slow = "build/pnr/merge_slice/merge_slice_slow.lib", typical = "build/pnr/merge_slice/merge_slice_typ.lib", fast = "build/pnr/merge_slice/merge_slice_fast.lib" }
+lef = "$pnr/merge_slice/merge_slice.lef"
+gds = "$pnr/merge_slice/final.gds"
+lib = { slow = "$pnr/merge_slice/merge_slice_slow.lib", typical = "$pnr/merge_slice/merge_slice_typ.lib", fast = "$pnr/merge_slice/merge_slice_fast.lib" }
 
 # scan ports keep their shift budget in function, where the chains carry no data
 [[timing.port]]
