@@ -8,7 +8,7 @@ CONTENT_DATES := $(shell scripts/content_dates.sh)
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all bench mutants early check model ci signoff clean
+.PHONY: all bench mutants early check model ci signoff pictures clean
 all: synth pnr views-merge_slice
 
 # bench and sources, as sign-off judges them
@@ -38,6 +38,11 @@ ci:
 signoff: all
 	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS)
+
+# pictures of the routed levels for the documents, from their GDS
+pictures: gds-merge_slice gds-merge_top
+	GDS=build/pnr/merge_top/final.gds IMAGE=doc/pictures/merge_top_routing.png WIDTH=1000 klayout -zz -r scripts/gds_picture.py
+	GDS=build/pnr/merge_slice/final.gds IMAGE=doc/pictures/merge_slice_routing.png WIDTH=600 klayout -zz -r scripts/gds_picture.py
 
 clean:
 	rm -rf build/synth build/pnr build/signoff build/content

@@ -7,16 +7,19 @@ Each finding below gives the failing case, its severity, the fix now in Specific
 run that covers it. A serious case loses data, hangs the block or breaks a limit, and a minor one costs throughput
 or area or leaves a check weak.
 
-Bench runs are named by their plusarg (``test=hazard``). The message model and the pipeline model are
-``model/messages.m`` and ``model/pipeline.m``. At this revision no covering run has been made, and the last column
-says so for each case.
+Bench runs are named by their plusarg (``test=hazard``) and are tasks of ``tb/merge_tb.sv``. The message model and
+the pipeline model are ``model/messages.m`` and ``model/pipeline.m``, and their runs are named as in Protocol
+models, Runs. The last column gives the result of the covering runs as of 24 December 2026. The bench results come
+from the CI run on the working tree after 8ed5beb (``make ci``), in which all 12 bench runs passed under sign-off at
+both levels. The model results come from ``make model`` on the models of 4215b3a, and the layout results from the
+runs listed in Runs.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30 22 7
+   :widths: 4 28 7 26 20 15
 
    * - id
      - failing case
@@ -33,9 +36,10 @@ Review of the plan
      - The table alone ends a fill. It marks the entry closed when it dispatches the last sector and sends a close
        command behind it, and the slice reads the unit only on that command. No decision of the table rests on
        state that only the slice holds.
-     - ``model/pipeline.m`` with the dispatch and event delays. Bench run ``test=hazard``, two writes to one unit
-       with the header spacing swept from 64 to 80 cycles.
-     - not yet run
+     - ``model/pipeline.m`` with the dispatch and event delays, runs pipeline_close_slot, pipeline_close_lane and
+       pipeline_slice_ends_fill. Bench run ``test=hazard``, two writes to one unit with the header spacing swept
+       from 64 to 80 cycles.
+     - passed, and pipeline_slice_ends_fill fails as expected
    * - R2
      - Slice 0 has U1 outstanding on one channel of its group and U2 on another, and the second answers first.
        Untagged returns put U2's sectors into U1's bank with valid CRCs, and U2's program credit releases U1's
@@ -43,8 +47,9 @@ Review of the plan
      - serious
      - Read commands, returns, read credits and program credits carry a tag of bank, entry and generation, and
        returns are matched to banks by the tag.
-     - ``model/messages.m``, in which the channel reorders returns and credits. Bench run ``test=reorder``.
-     - not yet run
+     - ``model/messages.m``, in which the channel reorders returns and credits (runs messages_traffic and
+       messages_reset). Bench run ``test=reorder``.
+     - passed
    * - R3
      - ``rst_n`` alone while channel 2 still owes the return of unit X. After reset the slice believes its credits
        are full and reads unit Y, and X's data fills Y's sectors with valid CRCs. The full credit count can also
@@ -54,7 +59,7 @@ Review of the plan
        and credit counters start at zero until the channel grants them.
      - Bench run ``test=reset_clk``, with ``rst_n`` in mid-traffic while returns and credits are in flight, then
        an access in the first cycle after the reset.
-     - not yet run
+     - passed
    * - R4
      - Beat 17 of a host sector is corrupt. The CRC is checked at the last beat, when 63 beats are already in the
        bank, and the drain then computes a fresh, valid CRC over the bad data. A merged flash sector fails the
@@ -64,7 +69,7 @@ Review of the plan
        the write's completion has status 1.
      - Bench run ``test=crc``, corrupting the last beat of a host sector and one beat of a merged flash sector,
        then checking the program port's CRC and the completion status.
-     - not yet run
+     - passed
    * - R5
      - MBIST starts while ``u_bank2`` of slice 1 holds a unit in FETCH. ``A_BIST_EN`` rises, the March test
        overwrites the staged sectors, and a running drain reads March data with fresh CRCs. The datasheet also
@@ -74,35 +79,44 @@ Review of the plan
      - A run closes the host port, lets writes in flight finish and waits for free banks and an empty table.
        ``A_MEN`` is low for one cycle around each ``A_BIST_EN`` change. The start crosses as a toggle, so no
        reset creates one.
-     - Bench run ``test=mbist``, starting in each bank state with traffic in flight. Bench run
-       ``test=reset_clk`` with a start pending. MBIST in a simulation of the final netlist.
-     - not yet run
+     - Bench run ``test=mbist``, starting in FILL, FETCH, MERGE and DRAIN with traffic in flight. Bench run
+       ``test=reset_clk``, with ``rst_n`` after a run while the start bit is still set in the TAP. MBIST in a
+       simulation of the final netlist.
+     - bench runs passed. The netlist simulation is not yet run, because the top has no routed netlist without
+       violations.
    * - R6
      - Nothing powered the top's cells along the south edge, where each of the 1,208 channel ports needs a port
        buffer and an antenna diode at the edge of the hardened block, because the top's grid ended at the slices'
        north bands.
      - serious
-     - A south strip of 25 um holds the buffers and diodes, fed by narrow TopMetal1 straps down the channels and
-       edge margins to a TopMetal2 pair. The channel port registers stay inside the slices.
-     - Placement run of the top with the grid check clean, and the project's floorplan check of the strip and the
-       straps.
-     - not yet run
+     - A south strip of 25 um (three rows since the outline from utilization) holds the buffers and diodes, fed by
+       narrow TopMetal1 straps down the channels and edge margins to a TopMetal2 pair. The channel port registers
+       stay inside the slices.
+     - Placement run of the top with the grid check clean, and the project's floorplan check
+       (``scripts/check_floorplan.tcl``) of the strip, the supply pins and the strap spacing.
+     - passed in CI, with every supply shape connected and all 9 checks of the floorplan check passed. Routing the
+       strip fails on track count (Runs, Top routed with violations in the south strip).
    * - R7
      - The north strip at 90 um has about 300 usable horizontal tracks on Metal3 and Metal5, and must carry about
        250 through nets besides the wiring of 22,000 cells.
      - serious
      - The strip's height follows from 68% utilization, and each slice keeps a band of Metal5 free over its north
        logic rows for the through nets (Specification, Floorplan).
-     - Global route of the top with no overflow, with its congestion map kept in the run record.
-     - not yet run
+     - Global route of the top with no overflow, with the congestion kept in the run record (Runs, Top routed
+       with violations in the south strip).
+     - failed. The first route stopped on 1,013 through nets against 772 tracks, which the slice's 80 um through
+       band answered. The second left 1,578 gcell edges without free tracks and 2,101 router violations, most in
+       the south strip beneath ``u_slice3``.
    * - R8
      - A pin channel of 60 um gives about 200 usable tracks against about 300 nets that leave a facing pair of
        macros. The hold time of the macro inputs (1.05 ns for ``A_DIN`` at the slow corner) also needs about one
        delay cell per input.
      - serious
      - Pin channels of 120 um, with the delay cells counted in their area.
-     - Global route of the slice with no overflow, and hold at the slow and fast corners in the first full pass.
-     - not yet run
+     - Global route of the slice with no overflow, and hold at the slow and fast corners in the first full pass
+       (Runs, Slice routed without violations).
+     - passed in CI, with the channels at 140 um after 120 um overfilled 628 gcell edges. No edge without free
+       tracks, 0 router violations, hold +0.25 ns slow and +0.10 ns fast.
    * - R9
      - A write of all eight sectors still fetches the unit from flash and discards it, holding the bank for a round
        trip and 512 merge cycles. Successive full units then keep the host rate only while the round trip stays
@@ -110,16 +124,16 @@ Review of the plan
      - minor
      - A write with all eight valid bits set goes from FILL straight to DRAIN.
      - Bench run ``test=fullunit``, in which the program data equals the host data and no read command is sent.
-     - not yet run
+     - passed
    * - R10
      - One Update-DR writes start, algorithm and background together. Bits synchronized separately can resolve in
        different ``clk`` cycles, so a run could start with one stale setting.
      - minor
      - Only the start request crosses, as a toggle. The settings are taken as quasi-static data when the
        synchronized start is seen, and requests during a run are dropped.
-     - Crossing check of the sign-off run with the scheme listed. Bench run ``test=mbist`` with every algorithm and
-       background.
-     - not yet run
+     - Crossing check of the sign-off run with the scheme listed in ``signoff/merge_top.toml``. Bench run
+       ``test=mbist`` with algorithms 0, 1, 2 and 5 (run as 0) and all four backgrounds.
+     - bench run passed. The crossing check is not yet run, because no full sign-off run has been made.
    * - R11
      - The TAP's flip-flops on the top's ``clk`` chains would make shift paths between the asynchronous
        ``jtag_tck`` and ``clk``.
@@ -127,14 +141,17 @@ Review of the plan
      - The TAP's flip-flops form a chain of their own, ``scan_in[20]`` to ``scan_out[20]``, shifted on
        ``jtag_tck``.
      - Scan shift simulation through every chain, the TAP's included.
-     - not yet run
+     - not yet run, because no shift simulation was among the runs of that day. The chains are stitched
+       (floorplan check in CI).
    * - R12
      - The plan's die exceeded the estimate of 6.2 mm2 for the block, and utilization was not defined.
      - minor
      - Utilization counts cells and macros over the region, as sign-off does, and the top's counts its cells over
        the north and south strips. The outline is set from the first synthesis and fixed at RTL freeze.
-     - The project's utilization check, run on every placement.
-     - not yet run
+     - The project's utilization check (``scripts/check_floorplan.tcl``), run on every placement, which must fail
+       on ``tests/cases/floorplan_bad.def``.
+     - passed in CI at 0.626 for the slice and 0.698 for the top. It failed at the plan's slice outline (0.538),
+       and the outline was then set from utilization (Runs, Slice outline from utilization).
 
 Two figures of the plan were corrected during the review. The macro's signal pins run from 3.3 to 781.2 um, and the
 SRAM read path leaves about 0.32 ns after the capture register's setup, before the early macro clock is counted
@@ -153,7 +170,7 @@ Specification, Settled cases states them as rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30 22 7
+   :widths: 4 28 7 26 20 15
 
    * - id
      - failing case
@@ -167,45 +184,49 @@ Specification, Settled cases states them as rules.
      - serious
      - Settled. The tag carries the hazard entry index (5 bits), and a credit releases only that entry
        (Interface, Tags).
-     - ``model/messages.m``. Bench run ``test=reorder``, returning the program credits of two programs from one
-       bank in reverse order.
-     - not yet run
+     - ``model/messages.m``, run messages_no_entry_tag. Bench run ``test=reorder``, returning the program credits
+       of two programs from one bank in reverse order.
+     - passed, and messages_no_entry_tag fails as expected
    * - C2
      - A flash CRC error in a sector that the host rewrote would mark the good host data.
      - serious
      - Settled. A flash-return CRC error marks only sectors whose host valid bit is clear, and host errors always
        mark (Interface, CRC).
-     - Bench run ``test=crc``, with a flash CRC error in a host-written sector and a completion status of 0.
-     - not yet run
+     - ``model/messages.m``, run messages_mark_all. Bench run ``test=crc``, with a flash CRC error in a
+       host-written sector and a completion status of 0.
+     - passed, and messages_mark_all fails as expected
    * - C3
      - The channel cannot know the generation for its first credits, so a slice could hang after reset.
      - serious
      - Settled. The slice shows its generation on ``chk_gen`` beside ``chk_ready``. Initial grants carry it with
        ``prog_credit_init`` high and release no entry (Interface, Commands and credits).
-     - ``model/messages.m``. Bench run ``test=reset_clk``, in which the grants after each reset use the new
-       generation.
-     - not yet run
+     - ``model/messages.m``, runs messages_no_generation and messages_init_unmarked. Bench run ``test=reset_clk``,
+       in which the grants after each reset use the new generation.
+     - passed, and both model runs fail as expected
    * - C4
      - Starting MBIST in the middle of a host write would deadlock, because the write's remaining sectors could
        never be taken.
      - serious
      - Settled. The host port closes only at a write boundary (Interface, Test access).
-     - Bench run ``test=mbist``, with the start requested in the middle of a write of eight sectors.
-     - not yet run
+     - ``model/messages.m``, run messages_close_at_once. Bench run ``test=mbist``, with the start requested in the
+       middle of a write of eight sectors.
+     - passed, and messages_close_at_once fails as expected
    * - C5
      - A reset of either clock domain alone could create an MBIST start.
      - serious
      - Settled. The toggle, its synchronizer and the last-seen copy are reset by ``rst_n`` only (Interface, Test
        access).
-     - Bench runs ``test=reset_clk``, ``test=reset_tck`` and ``test=reset_both``, with a reset in each cycle of
-       the start's crossing.
-     - not yet run
+     - ``model/messages.m``, runs messages_toggle_kept and messages_toggle_trst. Bench runs ``test=reset_tck``
+       and ``test=reset_both``, with a reset in each cycle of the start's crossing, and ``test=reset_clk``, with
+       ``rst_n`` after a run.
+     - passed, and both model runs fail as expected
    * - C6
      - After two resets within one round trip the generation is back at its old value, so an old return could be
        taken as new data.
      - serious
      - Settled. After ``chk_ready`` falls, the channel sequencer finishes or cancels every earlier read and
        program and discards their responses before any new credit (Interface, Commands and credits).
-     - ``model/messages.m`` with two resets in one round trip. Bench run ``test=reset_clk``, with two ``rst_n``
-       pulses less than 800 cycles apart while reads are outstanding.
-     - not yet run
+     - ``model/messages.m`` with two resets in one round trip, runs messages_grant_two_resets and
+       messages_no_cancel. Bench run ``test=reset_clk``, with two ``rst_n`` pulses less than 800 cycles apart while
+       reads are outstanding.
+     - passed, and both model runs fail as expected

@@ -86,29 +86,37 @@ The IDCODE has the manufacturer field 0x000 until the chip team assigns one, as 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/merge_top/`` and
-``build/handoff/merge_slice/``. Each file is named after its level, and after its corner or mode where a view has
-more than one.
+Each view is built by the layout target that makes it, into ``build/pnr/LEVEL/``, where LEVEL is ``merge_top`` or
+``merge_slice``. No target yet collects them into one folder.
 
-=========== =================================== ==================================================================
-view        files                               content
-=========== =================================== ==================================================================
-GDS         ``LEVEL.gds``                       routed layout, for the top with the four slices merged in
-LEF         ``LEVEL.lef``                       abstract with pins, obstructions and supply pins
-Liberty     ``LEVEL_slow.lib``,                 timing model in func mode at the slow (1.08 V, 125 C) and fast
-            ``LEVEL_fast.lib``                  corners
-netlist     ``LEVEL.v``                         routed netlist with the scan chains stitched
-SPEF        ``LEVEL.spef``                      extracted parasitics of the routed layout
-SDC         ``LEVEL_func.sdc``,                 constraints of each mode
-            ``LEVEL_shift.sdc``
-=========== =================================== ==================================================================
+=========== ====================================== ============================= =====================================
+view        files                                  target                        content
+=========== ====================================== ============================= =====================================
+GDS         ``final.gds``                          ``make gds-LEVEL``            routed layout, for the top with the
+                                                                                 four slices merged in
+LEF         ``merge_slice.lef``                    ``make views-merge_slice``    abstract of the slice with pins,
+                                                                                 obstructions and supply pins
+Liberty     ``merge_slice_slow.lib``,              ``make views-merge_slice``    timing model of the slice in func
+            ``merge_slice_typ.lib``,                                             mode at the slow (1.08 V, 125 C),
+            ``merge_slice_fast.lib``                                             typical and fast corners
+netlist     ``final.v``                            ``make route-LEVEL``          routed netlist with the scan chains
+                                                                                 stitched
+SPEF        ``final.spef``                         ``make route-LEVEL``          extracted parasitics of the routed
+                                                                                 layout
+SDC         ``constraints/LEVEL.sdc``              none, kept in the source      constraints of both modes, chosen by
+                                                                                 ``TIMING_MODE`` (``func`` or
+                                                                                 ``shift``)
+=========== ====================================== ============================= =====================================
 
-The slice's views are the partition abstract and timing models that the top is built with. The IR drop and current
-density figures at peak power are reported with the sign-off run of each level.
+The slice's abstract and timing views are the ones that the top is built with. No target writes an abstract or a
+timing model of the top yet. The IR drop and current density figures at peak power are reported with the sign-off
+run of each level.
 
 Not yet delivered
 -----------------
 
-At this revision none of the views above has been built, and neither level is signed off. The IR drop and current
-density figures, the MBIST simulation of the final netlist and the peak power from the bench's activity follow
-from the first routed layouts. Until then the sizes and currents in Specification are estimates.
+The slice routes without violations, and its GDS, netlist, SPEF, abstract and timing views are built from that
+layout. The top does not yet route without violations and its extraction fails, so it has no GDS, SPEF or routed
+timing (Runs, Top routed with violations in the south strip). Neither level is signed off. The IR drop and current
+density figures, the MBIST simulation of the final netlist and the peak power from the bench's activity follow from
+a routed top. Until then the sizes and currents in Specification are estimates.

@@ -30,6 +30,12 @@ eight have returned, the bank waits for the drain, which reads the 512 words in 
 sector and sends the unit after a program command. When the channel returns the program credit of the unit, the
 slice reports it to the table, which sends the completion of the write to the host and frees the entry.
 
+Completions leave through one output register. The completion unit loads a completion only into an empty output
+register, so ``host_cpl_ready`` goes straight into the valid and transfer registers and none of the unit's pick
+logic lies behind the port. ``host_cpl_valid`` is therefore low for at least one cycle after each transfer, and the
+port carries at most one completion every second cycle (Interface, Write completion). The workload run needs one
+completion every 290 cycles or so (96 writes in about 28,000 cycles), so this rate costs no throughput.
+
 A bank holds one unit. It is written by one stream at a time (host fill, then flash merge) and read only by the
 drain. The single-port macro therefore needs no arbitration. In one slice at most one bank fills, one merges and
 one drains at a time, and the others wait out their flash round trip.
@@ -390,7 +396,8 @@ which fix its height. The slices sit in a row, west to east, above a south strip
 north strip. The host port is on the north edge with ``clk`` and ``rst_n`` at its centre, the channel ports of each
 slice are on the south edge beneath it, and the TAP and scan ports are on the west edge. Signals use Metal1 to
 Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
-synthesis at RTL freeze by the utilization targets.
+synthesis at RTL freeze by the utilization targets. Outline from the first synthesis gives the outline that
+followed.
 
 Utilization counts cells and macros over the region, as sign-off does. The area estimates take a scan flip-flop at
 63.5 um2 (``sg13g2_sdfrbpq_1``) and the other cells at 10 um2 on average.
@@ -465,6 +472,51 @@ Each slice keeps the Metal5 band free over its north logic rows for the through 
 north strip growing below 68% utilization. The die is larger than the first estimate of 6.2 mm2 for the block,
 because four slices at 62% already take 6.1 mm2.
 
+Outline from the first synthesis
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis gives about a third of the estimated cells, 8,230 for each slice and 9,816 for the top, so both outlines
+were set again from the utilization targets with the cell area of the first placements. The sizes below
+replace those of the first estimate where they differ. Rows are 3.78 um high and sites 0.48 um wide, and each
+outline keeps a plain row at its north and south edges for the outer rails.
+
+================================ ===================================================================================
+slice                            derivation
+================================ ===================================================================================
+placed cells, 226,000 um2        standard cells after placement and repair
+outline, 1,332,900 um2           (226,000 + 600,400) um2 / 0.62
+pin channels, 140 um             at 120 um the global route overfilled 628 gcell edges where the 300 nets of a
+                                 facing pair leave the channel, and at 140 um 88 edges, each by one track
+height, 323 rows (1,220.9 um)    the macro column, 4 x 191.34 um + 2 x 140 um = 1,045.4 um, with a band of logic
+                                 rows of 87.8 um above and below it
+die height, 1,228.5 um           323 rows and the two edge rows
+width, 1,084.8 um                1,332,900 um2 / 1,228.5 um = 1,085 um, rounded down to 2,260 sites
+through band, 80 um              Metal4 and Metal5 along the north edge carry only the grid, and are left to the
+                                 through nets of the top. Without the band 1,013 nets had to cross the area over
+                                 slices 1 and 2 on 772 tracks.
+================================ ===================================================================================
+
+================================ ===================================================================================
+top                              derivation
+================================ ===================================================================================
+own cells, 331,900 um2           standard cells after placement, the port buffers and antenna diodes included
+rows, 488,100 um2                331,900 um2 / 0.68
+29 rows                          488,100 um2 / (3.78 um x 4,456.3 um), 26 in the north strip and 3 in the south
+                                 strip
+south strip, 3 rows (11.3 um)    the 1,208 port buffers and as many diodes take 15,300 um2, a third of the strip
+north strip, 26 rows (98.3 um)   the rest of the 29 rows
+channels, 20.2 um                42 sites, a TopMetal1 pair and its spacing to the slices (limit 50 um)
+centre channel, 36.5 um          76 sites, for the TopMetal1 feeders of the centre tap
+die width, 4,456.3 um            4 x 1,084.8 um + 2 x 20.2 um + 36.5 um + 2 edge margins of 20.2 um
+die height, 1,353.2 um           358 rows: 2 edge rows, 3 south rows, a gap row on each side of the slices, the
+                                 325 rows of the slices' height and 26 north rows
+die, 6.03 mm2                    4,456.3 x 1,353.2 um, 3.3:1
+================================ ===================================================================================
+
+The die is now close to the requirements' estimate of 6.2 mm2. It is shorter than 4:1 because its height is set by
+the slices, whose height the macro column fixes. The floorplan check measures each placement against these targets
+(0.626 for the slice and 0.698 for the top in the CI run of 24 December 2026).
+
 Power grid
 ----------
 
@@ -484,6 +536,8 @@ Because the slice takes its supply only at its north band, its IR figure contain
 straps to its south side, and the top's figure contains the drop from the taps to the slices' pins. The two add.
 The limit of 2% per rail at 1.25 times peak power is 1.6% at peak power, because the drop is proportional to the
 current. It is split as 1.0% for the top and 0.6% for the slice, which is 12 mV and 7.2 mV of the 1.2 V supply.
+The top takes the larger share because its straps carry the current of the whole block from the taps, while the
+straps of a slice carry only its own.
 
 Peak power
 ^^^^^^^^^^
@@ -508,6 +562,11 @@ contributor                      full load      MBIST
 
 Peak power is therefore MBIST, about 0.23 W, of which each slice draws 52 mW and the top 24 mW. The power analysis
 of the layout uses the activity of the workload and MBIST bench runs and replaces this estimate.
+
+The synthesized netlists have 13,364 flip-flops and about 29,400 other cells for the block (four slices of 2,384 and
+5,846, and the top's 3,828 and 5,988), against the 13,000 and 105,000 of the table. With these counts full load
+comes to about 155 mW and MBIST to about 229 mW, because the flip-flops and macros dominate. MBIST stays the peak
+at about 0.23 W, and the strap sizes below stand.
 
 Strap sizing
 ^^^^^^^^^^^^
@@ -538,7 +597,9 @@ across the macro for signals.
 TopMetal2 straps wider than 5 um keep 5 um from any TopMetal2 line that runs beside them for more than 50 um (rule
 TM2.bR), in power straps and rings as well.
 
-The IR drop sets the widths along the long runs. A slice draws 43 mA at peak through its north band, spread evenly over 1,220 um, and the drop at its south side is I x 0.021 ohm/sq x 1,220 um / (2W). Holding it to 5 mV, out of 7.2 mV for the slice, takes W = 112 um of TopMetal1 a rail across the slice, and the rest is left for Metal5, the
-vias and the Metal1 rails. In the top, each tap feeds a segment of 1,020 um, which draws 35 mA at peak, half to
-each side. Holding the drop along the TopMetal2 between taps to 6 mV, out of 12 mV for the top, takes 11 um of TopMetal2
+The IR drop sets the widths along the long runs. A slice draws 43 mA at peak through its north band, spread evenly
+over 1,220 um, and the drop at its south side is I x 0.021 ohm/sq x 1,220 um / (2W). Holding it to 5 mV, out of
+7.2 mV for the slice, takes W = 112 um of TopMetal1 a rail across the slice, and the rest is left for Metal5, the vias
+and the Metal1 rails. In the top, each tap feeds a segment of 1,020 um, which draws 35 mA at peak, half to each
+side. Holding the drop along the TopMetal2 between taps to 6 mV, out of 12 mV for the top, takes 11 um of TopMetal2
 a rail over the north strip.

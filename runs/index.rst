@@ -1,0 +1,200 @@
+Runs
+====
+
+Every run below was made on 24 December 2026. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
+stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
+times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
+design area that the layout tool reports (cells and blocks, with its utilization of the core). A record gives the
+cause, the fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 8 8 12 8 12 20 6
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router DRC
+     - area (um2)
+     - command, time, tree
+     - record
+   * - first synthesis, slice
+     - synthesis, 7,804 cells
+     - +0.80 (estimate)
+     - 0
+     -
+     -
+     -
+     - 773,123 with the macros
+     - trial script, 07:21, after 4f11046
+     - 01
+   * - first synthesis, top
+     - synthesis, 9,816 cells
+     - +0.02 (estimate), -0.35 before repair
+     - -0.84 before repair
+     -
+     -
+     -
+     - 246,423
+     - trial script, 07:38, after 14e368a
+     - 01
+   * - protocol models
+     - 17 runs, each passed or failed as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make model``, 08:05, models of 4215b3a
+     -
+   * - slice at the committed outline
+     - placement, floorplan check failed (0.538)
+     - 0.00
+     - 0.00
+     - -0.70
+     -
+     -
+     - 826,379 (54%)
+     - ``make place-merge_slice``, 08:01, after 3e93de1
+     - 02
+   * - slice sign-off timing
+     - ``slack`` and ``electrical`` passed
+     - +0.684
+     -
+     - +0.076
+     -
+     -
+     -
+     - ``signoff run signoff/merge_slice.toml --only slack,electrical``, 10:20, after f6f24dd
+     - 03
+   * - top, first route
+     - global route stopped
+     - -1.08 (placed)
+     - -5.96 (placed)
+     - +0.33 (placed)
+     - 1,013 nets on 772 tracks
+     -
+     -
+     - ``make route-merge_top``, 10:32, after f6f24dd
+     - 04
+   * - top, second route
+     - detailed route, extraction refused
+     - -0.05 (global routes)
+     - -0.12 (global routes)
+     - +0.09 (global routes)
+     - 1,578 edges without free tracks
+     - 2,101
+     - 5,694,311 (95%) after the clock tree
+     - ``make route-merge_top``, 10:52 to 11:08, after f6f24dd
+     - 04
+   * - mutants, top
+     - failed, 24 of 30 caught (80% against 85%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff run signoff/merge_top.toml`` with ``mutants``, 14:31 to 14:40, after 8e67afa
+     -
+   * - synthesis, slice
+     - synthesis, 8,230 cells
+     - +0.47 (estimate)
+     - 0
+     -
+     -
+     -
+     - 780,491 with the macros
+     - ``make ci``, 14:52, after 8ed5beb
+     - 01
+   * - synthesis, top
+     - synthesis, 9,816 cells
+     - +0.02 (estimate)
+     -
+     -
+     -
+     -
+     - 246,423
+     - ``make ci``, 14:52, after 8ed5beb
+     - 01
+   * - slice placement
+     - placement, floorplan check passed (0.626)
+     - -0.15
+     - -0.15
+     - -0.70
+     -
+     -
+     - 833,965 (63%)
+     - ``make ci``, 14:52, after 8ed5beb
+     - 02, 05
+   * - slice clock tree
+     - clock tree
+     - met
+     - 0
+     - +0.10
+     -
+     -
+     - 853,145 (64%)
+     - ``make ci``, 14:52, after 8ed5beb
+     - 03
+   * - slice routing
+     - routed, extracted, views written
+     - +0.64
+     - 0
+     - +0.10
+     - none without free tracks (854 edges over adjusted capacity)
+     - 0
+     - 854,997 (65%)
+     - ``make ci``, 14:53, after 8ed5beb
+     - 03
+   * - top placement
+     - placement, floorplan check passed (0.698)
+     - -0.57
+     - -0.63
+     - +0.29
+     -
+     -
+     - 5,682,207 (95%)
+     - ``make ci``, 14:53, after 8ed5beb
+     - 05
+   * - bench under sign-off, both levels
+     - 12 runs passed, host port at 66.94 cycles a sector
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make bench-merge_top``, ``make bench-merge_slice`` in ``make ci``, 14:52 to 14:57, after 8ed5beb
+     - 05
+   * - early sign-off and equivalence, both levels
+     - passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make early`` and the equivalence step in ``make ci``, 14:54, after 8ed5beb
+     - 05
+
+Records
+-------
+
+============================== ======================================================
+file                           record
+============================== ======================================================
+``01_first_synthesis.rst``     First synthesis
+``02_slice_outline.rst``       Slice outline from utilization
+``03_slice_routed.rst``        Slice routed without violations
+``04_top_routed.rst``          Top routed with violations in the south strip
+``05_ci_baseline.rst``         CI baseline of the working tree
+============================== ======================================================
+
+No run has yet taken the top through routing without violations, measured the IR drop or current density of either
+level, or run the full sign-off command.
