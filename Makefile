@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 CONTENT_DATES := $(shell scripts/content_dates.sh)
 
 include $(sort $(wildcard tools/*.mk))
+include scripts/checks.mk
 
 .PHONY: all bench mutants early check model ci signoff pictures clean
 all: synth pnr views-merge_slice

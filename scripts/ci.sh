@@ -106,6 +106,12 @@ step eqcheck make eqcheck
 
 collect
 
+# the project's own checks of the targets that sign-off does not measure, each also on its bad input
+for name in $(make -s -f scripts/checks.mk own-check-names); do
+  step "check-$name" make "check-$name" CHECK_HAZARD_LOG=build/signoff/merge_top-mutants/bench/run.test=hazard.log
+done
+step own-checks-cases make own-checks-cases
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

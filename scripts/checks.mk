@@ -1,0 +1,146 @@
+CHECKS_DIR ?= build/checks
+CHECKS_PNR ?= build/pnr
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD ?= openroad -no_init -exit
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_TECH_LEF := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
+CHECKS_KIT_LEFS := $(CHECKS_TECH_LEF) $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# the databases under check
+CHECK_SLICE_DEF ?= $(CHECKS_PNR)/merge_slice/final.def
+CHECK_SLICE_NETLIST ?= $(CHECKS_PNR)/merge_slice/final.v
+CHECK_SLICE_SPEF ?= $(CHECKS_PNR)/merge_slice/final.spef
+CHECK_SLICE_GDS ?= $(CHECKS_PNR)/merge_slice/final.gds
+CHECK_SLICE_LEF ?= $(CHECKS_PNR)/merge_slice/merge_slice.lef
+CHECK_SLICE_LIB ?= $(CHECKS_PNR)/merge_slice/merge_slice_CORNER.lib
+CHECK_TOP_DEF ?= $(CHECKS_PNR)/merge_top/final.def
+CHECK_TOP_NETLIST ?= $(CHECKS_PNR)/merge_top/final.v
+CHECK_TOP_SPEF ?= $(CHECKS_PNR)/merge_top/final.spef
+CHECK_TOP_GDS ?= $(CHECKS_PNR)/merge_top/final.gds
+CHECK_HAZARD_LOG ?= build/signoff/merge_top-bench/bench/run.test=hazard.log
+
+# peak power in watts, until the summaries of the peak-power runs replace the estimate
+CHECK_PEAK_POWER_W ?= 0.25
+CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, no peak-power run is given
+CHECK_PEAK_POWER_RUNS ?=
+
+OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization latency-figures
+.PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
+own-checks: $(addprefix check-,$(OWN_CHECKS))
+own-checks-cases: $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
+.PHONY: own-check-names
+own-check-names:
+	@echo $(OWN_CHECKS)
+
+# static power grid analysis of both levels, shared by the drop and current density checks
+.PHONY: checks-power-grid
+checks-power-grid:
+	$(CHECKS_PYTHON) scripts/ir_drop.py analyse --out $(CHECKS_DIR)/power_grid --peak-w $(CHECK_PEAK_POWER_W) \
+	    --peak-origin "$(CHECK_PEAK_POWER_ORIGIN)" $(if $(CHECK_PEAK_POWER_RUNS),--peak-from $(CHECK_PEAK_POWER_RUNS)) --slice-def $(CHECK_SLICE_DEF) --slice-netlist $(CHECK_SLICE_NETLIST) \
+	    --slice-lef $(CHECK_SLICE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) --lefs $(CHECKS_KIT_LEFS) \
+	    --openroad "$(CHECKS_OPENROAD)"
+
+check-ir-drop: checks-power-grid
+	$(CHECKS_PYTHON) scripts/ir_drop.py judge --out $(CHECKS_DIR)/power_grid
+
+check-current-density: checks-power-grid
+	$(CHECKS_PYTHON) scripts/current_density.py --analysis $(CHECKS_DIR)/power_grid --tech-lef $(CHECKS_TECH_LEF)
+
+# TopMetal2 spacing on the GDS of each level, or on its DEF while the GDS is not written
+check-tm2-spacing:
+	$(CHECKS_PYTHON) scripts/tm2_spacing.py $(or $(wildcard $(CHECK_TOP_GDS)),$(CHECK_TOP_DEF)) $(or $(wildcard $(CHECK_SLICE_GDS)),$(CHECK_SLICE_DEF)) \
+	    --lefs $(CHECKS_KIT_LEFS)
+
+# clock trees: one timing session for each level, mode and corner
+CHECKS_CORNER_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib \
+    $(CHECKS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib
+# a top routed without parasitics of its own gets them extracted here
+CHECKS_TOP_PARASITICS := $(or $(wildcard $(CHECK_TOP_SPEF)),$(CHECKS_DIR)/clocks/merge_top/extracted.spef)
+checks_slice_env = LEFS="$(CHECKS_KIT_LEFS)" DEF=$(CHECK_SLICE_DEF) SPEF=$(CHECK_SLICE_SPEF) SDC=constraints/merge_slice.sdc \
+    LIBS="$(call CHECKS_CORNER_LIBS,$(2))"
+checks_top_env = LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DEF) SPEF=$(CHECKS_TOP_PARASITICS) SDC=constraints/merge_top.sdc \
+    LIBS="$(call CHECKS_CORNER_LIBS,$(2)) $(subst CORNER,$(2),$(CHECK_SLICE_LIB))"
+
+# extracted again only when the layout is newer; the layout's own make rule is left alone, so a check never
+# starts a routing run
+.PHONY: checks-top-parasitics
+checks-top-parasitics:
+	mkdir -p $(CHECKS_DIR)/clocks/merge_top
+	[ $(CHECKS_TOP_PARASITICS) -nt $(CHECK_TOP_DEF) ] || { LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DEF) SPEF=$(CHECKS_TOP_PARASITICS) \
+	    EXTRACT_RULES=$(CHECKS_PLATFORM)/rcx_patterns.rules $(CHECKS_OPENROAD) scripts/clock_tree.tcl \
+	    > $(CHECKS_DIR)/clocks/merge_top/extract.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/clocks/merge_top/extract.log; exit 1; }; }
+
+# $(1) level, $(2) mode, $(3) corner
+define checks_clock_session
+.PHONY: checks-clocks-$(1)-$(2)-$(3)
+checks-clocks-$(1)-$(2)-$(3): $(if $(and $(filter merge_top,$(1)),$(filter $(CHECKS_DIR)/%,$(CHECKS_TOP_PARASITICS))),checks-top-parasitics)
+	mkdir -p $(CHECKS_DIR)/clocks/$(1)
+	$(call checks_$(if $(filter merge_top,$(1)),top,slice)_env,$(2),$(3)) TIMING_MODE=$(2) OUT=$(CHECKS_DIR)/clocks/$(1)/$(2)_$(3) \
+	    $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_DIR)/clocks/$(1)/$(2)_$(3).log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/clocks/$(1)/$(2)_$(3).log; exit 1; }
+CHECKS_CLOCK_SESSIONS += checks-clocks-$(1)-$(2)-$(3)
+endef
+$(foreach level,merge_slice merge_top,$(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(eval $(call checks_clock_session,$(level),$(mode),$(corner))))))
+
+check-clock-slew: $(CHECKS_CLOCK_SESSIONS)
+	$(CHECKS_PYTHON) scripts/clock_slew.py --sessions $(CHECKS_DIR)/clocks
+
+check-clock-tree: $(filter %-func-slow %-func-fast,$(CHECKS_CLOCK_SESSIONS))
+	$(CHECKS_PYTHON) scripts/clock_tree.py --sessions $(CHECKS_DIR)/clocks
+
+check-utilization:
+	$(CHECKS_PYTHON) scripts/utilization.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)
+
+CHECK_HAZARD_RTL := rtl/common/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/top/hazard_table.sv
+check-latency-figures:
+	$(CHECKS_PYTHON) scripts/latency_figures.py --hazard-log "$(CHECK_HAZARD_LOG)" \
+	    --rtl $(CHECK_HAZARD_RTL) --out $(CHECKS_DIR)/latency
+
+# each check must fail on its bad input, with the failures that its .expected file lists
+CHECKS_CASES := $(CHECKS_DIR)/cases
+# $(1) case name, $(2) command
+define checks_expect_failure
+	mkdir -p $(CHECKS_CASES)
+	$(2) > $(CHECKS_CASES)/$(1).log 2>&1; test $$? -eq 1 || { cat $(CHECKS_CASES)/$(1).log; exit 1; }
+	while read -r pattern; do grep -Eq -- "$$pattern" $(CHECKS_CASES)/$(1).log || { echo "$(1): no line matches $$pattern"; exit 1; }; \
+	    done < tests/cases/$(1).expected
+	tail -n 1 $(CHECKS_CASES)/$(1).log
+endef
+
+check-ir-drop-case:
+	$(call checks_expect_failure,ir_drop_over,$(CHECKS_PYTHON) scripts/ir_drop.py judge --out tests/cases/ir_drop_over)
+
+check-current-density-case:
+	$(call checks_expect_failure,current_density_narrow,$(CHECKS_PYTHON) scripts/current_density.py \
+	    --analysis tests/cases/current_density_narrow --tech-lef $(CHECKS_TECH_LEF))
+
+check-tm2-spacing-case:
+	$(call checks_expect_failure,tm2_spacing_bad,$(CHECKS_PYTHON) scripts/tm2_spacing.py tests/cases/tm2_spacing_bad.def \
+	    --lefs $(CHECKS_TECH_LEF))
+
+# the slice's own tree under an SDC that limits the slew on its clock paths
+check-clock-slew-case:
+	mkdir -p $(CHECKS_CASES)/clock_slew_limit/merge_slice
+	$(call checks_slice_env,func,slow) SDC=tests/cases/clock_slew_limit.sdc TIMING_MODE=func \
+	    OUT=$(CHECKS_CASES)/clock_slew_limit/merge_slice/func_slow $(CHECKS_OPENROAD) scripts/clock_tree.tcl \
+	    > $(CHECKS_CASES)/clock_slew_limit/session.log 2>&1 || { tail -n 20 $(CHECKS_CASES)/clock_slew_limit/session.log; exit 1; }
+	$(call checks_expect_failure,clock_slew_limit,$(CHECKS_PYTHON) scripts/clock_slew.py \
+	    --sessions $(CHECKS_CASES)/clock_slew_limit --levels merge_slice --modes func --corners slow)
+
+check-clock-tree-case:
+	$(call checks_expect_failure,clock_tree_late_macro,$(CHECKS_PYTHON) scripts/clock_tree.py \
+	    --sessions tests/cases/clock_tree_late_macro --corners slow)
+
+check-utilization-case:
+	$(call checks_expect_failure,utilization_bad,$(CHECKS_PYTHON) scripts/utilization.py \
+	    --slice-def tests/cases/utilization_bad_slice.def --top-def tests/cases/utilization_bad_top.def \
+	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF))
+
+check-latency-figures-case:
+	$(call checks_expect_failure,latency_figures_bad,$(CHECKS_PYTHON) scripts/latency_figures.py \
+	    --hazard-log tests/cases/latency_figures_bad.log \
+	    --rtl rtl/common/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv tests/cases/latency_figures_two_stage.sv \
+	    --out $(CHECKS_CASES)/latency_figures_bad)
