@@ -59,6 +59,11 @@ proc scan_stitch {clock ports} {
     }
   }
 
+  set falling {}
+  foreach cell [get_cells -quiet [all_registers -fall_clock [get_clocks $clock]]] {
+    dict set falling [sta::sta_to_db_inst $cell] 1
+  }
+
   # along runs with the edge of the scan ports, depth away from it
   set box [[lindex [[$block findBTerm [lindex $ports 0]] getBPins] 0] getBBox]
   set die [$block getDieArea]
@@ -91,6 +96,11 @@ proc scan_stitch {clock ports} {
     set stripe [lrange $points [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
     set half [expr {[llength $stripe] / 2}]
     set order [concat [zigzag [lrange $stripe 0 [expr {$half - 1}]] 0] [zigzag [lrange $stripe $half end] 1]]
+
+    # falling-edge flops lead the chain, so that it changes edge once
+    set leading [lmap inst $order {if {[dict exists $falling $inst]} {set inst} else {continue}}]
+    set trailing [lmap inst $order {if {[dict exists $falling $inst]} {continue} else {set inst}}]
+    set order [concat $leading $trailing]
 
     # a chain never ends on the first stage of a synchronizer
     if {[llength $order] > 1 && [regexp {stage1} [[lindex $order end] getName]]} {
@@ -145,4 +155,38 @@ proc scan_output {block name net} {
     }
   }
   $bterm connect $net
+}
+
+# a latch on the scan path between two nets, clocked by the given net; a latch with a reset has it tied off
+proc scan_lockup {name master data output clock place} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm D] connect $data
+  [$inst findITerm Q] connect $output
+  if {[$inst findITerm GATE] ne "NULL"} {
+    [$inst findITerm GATE] connect $clock
+  } else {
+    [$inst findITerm GATE_N] connect $clock
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL"} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    $reset connect $high
+    $tie setLocation {*}$place
+    $tie setPlacementStatus PLACED
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# an antenna diode on a net that crosses a hardened block's edge, whose abstract carries no antenna areas
+proc scan_diode {name net place} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  return $inst
 }

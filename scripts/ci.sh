@@ -100,6 +100,11 @@ step flow-merge_top make route-merge_top gds-merge_top
 step placed-merge_top placed_slack merge_top
 step routed-merge_top routed merge_top
 step check-floorplan make check-floorplan
+step scan-shift-merge_slice make scan-shift-merge_slice
+step scan-shift-merge_top make scan-shift-merge_top
+step scan-shift-cases make scan-shift-cases
+step four-state make four-state
+step four-state-cases make four-state-cases
 step early-merge_slice make early-merge_slice
 step early-merge_top make early-merge_top
 step eqcheck make eqcheck
