@@ -144,17 +144,36 @@ proc scan_output {block name net} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_logic $old
   }
   $bterm connect $net
+}
+
+# the tie and buffers that drove a scan output in the netlist go, and their nets with them; a net that kept its
+# name would take the port's name in a written netlist and give the port a second driver
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] != 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_logic $input
+  }
 }
 
 # a latch on the scan path between two nets, clocked by the given net; a latch with a reset has it tied off
