@@ -10,7 +10,7 @@ include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 
 .PHONY: all bench mutants early check model ci signoff pictures clean
-all: synth pnr views-merge_slice
+all: synth gds-merge_slice views-merge_slice gds-merge_top
 
 # bench and sources, as sign-off judges them
 bench: $(addprefix bench-,$(LEVELS))
@@ -36,9 +36,16 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# both levels from their sources to GDS, then sign-off and the project's own checks; every part runs, and the
+# target fails if any did
 signoff: all
-	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks own-checks-cases scan-shift scan-shift-cases four-state four-state-cases eqcheck-routed \
+	    flat-timing flat-timing-cases peak-power peak-power-cases \
+	    CHECK_HAZARD_LOG=build/signoff/merge_top/bench/run.test=hazard.log || status=1; \
+	exit $$status
 
 # pictures of the routed levels for the documents, from their GDS
 pictures: gds-merge_slice gds-merge_top

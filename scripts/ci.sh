@@ -108,6 +108,10 @@ step four-state-cases make four-state-cases
 step early-merge_slice make early-merge_slice
 step early-merge_top make early-merge_top
 step eqcheck make eqcheck
+step eqcheck-routed make eqcheck-routed
+step flat-timing make flat-timing
+step flat-timing-cases make flat-timing-cases
+step peak-power-cases make peak-power-cases
 
 collect
 
