@@ -183,6 +183,58 @@ cause, the fix and the figures before and after.
      - ``make early`` and the equivalence step in ``make ci``, 14:54, after 8ed5beb
      - 05
 
+   * - CI, both levels routed
+     - routed, extracted, GDS; 13 of 13 steps passed
+     - 0.00 slice and top
+     - 0
+     - +0.10 slice and top
+     -
+     - 0 slice, 0 top
+     - 5,702,102 (95%), top
+     - ``.ci/run`` on a clean clone of 3100503, 15:04 to 15:24
+     -
+   * - mutants, both levels
+     - failed, top 24 of 30 (80%), slice 25 of 30 (83.3%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make mutants-merge_top``, ``mutants-merge_slice`` in the same CI run
+     -
+   * - top, route of b187574
+     - detailed route, extraction refused
+     - -0.52 (placed)
+     - -2.15 (placed)
+     -
+     -
+     - 1,625, 26 antenna nets
+     -
+     - ``make route-merge_top`` on a checkout of 2517869, 15:27 to 15:45
+     - 07
+   * - slice sign-off, first
+     - full run, 25 checks passed, 4 failed
+     - +0.637
+     -
+     - +0.094
+     -
+     -
+     -
+     - ``signoff run signoff/merge_slice.toml``, 15:36 to 16:10, layout of 2517869
+     - 06
+   * - slice sign-off, second
+     - full run, 27 checks passed, mutants and record failed
+     - +0.263
+     -
+     - +0.060
+     -
+     - 0
+     - 1,332,700 die
+     - ``signoff run signoff/merge_slice.toml`` on a checkout of 270b5a0, 16:23 to 16:52
+     - 06
+
+
 Records
 -------
 
@@ -194,7 +246,7 @@ file                           record
 ``03_slice_routed.rst``        Slice routed without violations
 ``04_top_routed.rst``          Top routed with violations in the south strip
 ``05_ci_baseline.rst``         CI baseline of the working tree
+``06_slice_signoff.rst``       First sign-off runs of the slice
 ============================== ======================================================
 
-No run has yet taken the top through routing without violations, measured the IR drop or current density of either
-level, or run the full sign-off command.
+No run has yet taken the top through the full sign-off command.
