@@ -2,11 +2,13 @@
 proc router_options {command} {
   switch $command {
     clock_tree_synthesis {
-      # the tree builder spends skew on setup unless a bound is given
-      return {-max_skew 0.1}
+      # a limit of 0 builds no skew on purpose and keeps the tree through the repairs, which otherwise move the
+      # registers' clocks, and with them the mean arrival that the port budgets count from
+      return {-max_skew 0}
     }
     global_placement {
-      # room for wires swells the crowded north strip of the top, which pushes its logic into the south strip
+      # room for wires swells the crowded north strip of the top, whose paths then read 0.3 to 0.6 ns slower at
+      # global route, with as many crowded gcells
       return {-skip_routability}
     }
   }
