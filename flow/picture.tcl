@@ -9,9 +9,13 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# cells and blocks alone; wires and pins would hide them
-set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+# a placement shows cells and blocks alone, a routing the signal wires over them; the supply grid would hide both
+set hidden {TopMetal1 TopMetal2}
+if {![info exists ::env(WIRES)]} {
+  lappend hidden Metal1 Metal2 Metal3 Metal4 Metal5
+}
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -width 1600 {*}$options $::env(IMAGE)

@@ -234,6 +234,15 @@ judge macros [expr {[llength $order_faults] == 0 && [llength $blocks] > 0}] \
   [expr {[llength $order_faults] ? [join $order_faults "; "] : "$what in order and orientation"}]
 
 # scan chains
+# the data input of a cell that passes the scan data on unchanged in shift: a buffer, an inverter, a delay or a
+# lockup latch
+proc passes {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[regexp {^sg13g2_dl[lh]} $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "D"}]
+  }
+  return [regexp {^sg13g2_(buf|inv|dlygate)} $master]
+}
 proc next_in_chain {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -244,7 +253,7 @@ proc next_in_chain {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD" || [[$inst getMaster] isBlock] && [string match "scan_in*" $pin]} {
       lappend found $iterm
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    } elseif {[passes $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_in_chain [$output getNet]]
@@ -262,7 +271,7 @@ proc reaches_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [passes $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
           return 1
@@ -280,9 +289,9 @@ proc driven_from_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate|dl[lh])} [[$inst getMaster] getName]]} {
       foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [driven_from_port [$input getNet] $name]} {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [passes $input] && [driven_from_port [$input getNet] $name]} {
           return 1
         }
       }

@@ -6,7 +6,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 lefs = [os.path.join(platform, "lef", name) for name in
         ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
-lefs += os.environ.get("BLOCK_LEFS", "").split()
+# the reader looks for relative paths beside the DEF
+lefs += [os.path.abspath(lef) for lef in os.environ.get("BLOCK_LEFS", "").split()]
 
 # the layout from the DEF, with an empty cell for every library cell and block
 options = pya.LoadLayoutOptions()

@@ -96,3 +96,8 @@ reason = "chain inputs carry no data in function, where scan_en holds every chai
 what = "unread_input"
 names = ["host_in_hdr[7]", "host_in_hdr[44]", "host_in_hdr[45]", "host_in_hdr[46]", "host_in_hdr[47]"]
 reason = "reserved header fields, which the host sends as 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_in_*", "scan_lockup_out_*"]
+reason = "lockup latches where the scan chains enter and leave the slices"

@@ -93,7 +93,7 @@ foreach bank {0 1 2 3} {
 # pins stay on Metal2, which the through band leaves to the slice
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
-place_pins -hor_layers {Metal3} -ver_layers {Metal2} -corner_avoidance 10
+place_pins -hor_layers {Metal3} -ver_layers {Metal2} -corner_avoidance 10 -min_distance $pin_spacing
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

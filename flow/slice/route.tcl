@@ -46,6 +46,16 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antennas.rpt
 
+# the through band's obstructions have kept the slice's own wires out; they go before the layout is written,
+# since the checker reads the grid's straps and vias inside them as shorts
+set block [ord::get_db_block]
+set band_bottom [expr {[[$block getDieArea] yMax] - round($through_band * 1000)}]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] yMin] == $band_bottom && [[[$obstruction getBBox] getTechLayer] getName] in {Metal4 Metal5}} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # the router's antenna cure refills its gaps with decap cells, some over other fillers, and decap Metal1 breaks
 # the kit's rule M1.b, so every filler is placed again
 remove_fillers

@@ -14,6 +14,9 @@ set register_band 40.0
 # slice 2 against 772 tracks
 set through_band 80.0
 set north_pins {disp_* cfg_* bist_* evt_* scan_* clk rst_n}
+# the top puts a port buffer or delay cell and an antenna diode beneath each south pin, in a strip of three rows;
+# at the placer's 1.1 um the strip overfilled and its wires crossed, at 2.4 um its densest stretch is 81% full
+set pin_spacing 2.4
 set south_pins {flash_*}
 set utilization 0.62
 

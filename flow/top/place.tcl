@@ -17,42 +17,101 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# port buffers of the channel groups, in the south strip beneath their pins
-set south_row [expr {[[$block getCoreArea] yMin] / 1000.0 + 1.89}]
+# south strip: each channel port gets one buffer straight beneath its pin, in the strip's lowest two rows by
+# turns, and each slice pin a diode above it in the top row, so that every net runs straight up from port to slice;
+# the slices space their south pins for this
+set strip_bottom [[$block getCoreArea] yMin]
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+proc place_in_row {inst centre row} {
+  global strip_bottom row_orients
+  set y [expr {$strip_bottom + $row * 3780}]
+  set x [expr {($centre - [[$inst getMaster] getWidth] / 2) / 480 * 480}]
+  $inst setOrient [dict get $row_orients $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# port buffers, and their nets once the diodes are on, are left as they are, so that buffer_ports adds no second
+# buffer and repairs put nothing into the strip; outputs get a delay cell for hold at the fast corner
+set port_cells {}
 foreach bterm [$block getBTerms] {
   if {![string match ch* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
+  set name port_[regsub -all {\W} [$bterm getName] _]
+  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $port_delay_cell : $port_buffer_cell}]
+  insert_buffer -net [$bterm getNet] -buffer_cell $cell -buffer_name $name -net_name $name
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  insert_buffer -net [$bterm getNet] -buffer_cell sg13g2_buf_2 -location [list $x $south_row] \
-    -buffer_name port_[regsub -all {\W} [$bterm getName] _] -net_name port_[regsub -all {\W} [$bterm getName] _]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getInst] ne "NULL" && [[[$iterm getInst] getMaster] getName] eq $cell} {
+      lappend port_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [$iterm getInst]]
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set row 0
+foreach entry [lsort -integer -index 0 $port_cells] {
+  place_in_row [lindex $entry 1] [lindex $entry 0] $row
+  set row [expr {1 - $row}]
+}
+
+# stage registers: each slice's dispatch and event stage stays in the rows just above the slice's own pins,
+# which the placer otherwise pushed up to 1,000 um aside to make room for the hazard table
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> index
+  set box [$slice getBBox]
+  set bottom [expr {[$box yMax] + $gap_rows * 3780}]
+  set region [odb::dbRegion_create $block stage$index]
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + $stage_rows * 3780}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region stage$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_(dispatch|events)$index\\." [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "stage$index: $members cells above [$slice getName]"
 }
 
 # global placement
-# the north strip holds nearly all the own cells, at about 76%; lower aims, and room for wires beyond it, spread the
-# hazard and ingress logic into the south strip
-global_placement -timing_driven -density 0.85 {*}[router_options global_placement]
+# the south strip is closed to the placer, which would spread the hazard and ingress logic into it; at 0.75 the
+# global route over the north strip overfilled 1,710 gcell edges, against 1,970 at 0.85
+set strip_blockage [odb::dbBlockage_create $block 0 $strip_bottom [[$block getDieArea] xMax] [expr {$strip_bottom + $south_rows * 3780}]]
+global_placement -timing_driven -density $place_density {*}[router_options global_placement]
+odb::dbBlockage_destroy $strip_blockage
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 # antenna diodes: the slices' abstracts carry no antenna areas, so each net that crosses a slice's edge gets
-# a diode beside the slice's input pin, or beside each gate that the slice drives
+# a diode beside the slice's input pin, or beside each gate that the slice drives; the clock pin gets its own
+# after the tree, and the scan pins theirs beside their lockup latches
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach slice $slices {
   set edge [$slice getBBox]
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "clk"} {
+    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk|scan_in|scan_out)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set column [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMax] <= [$edge yMin] + 1000} {
+      set inst [odb::dbInst_create $block $diode antenna_$diodes]
+      [$inst findITerm A] connect $net
+      place_in_row $inst $column 2
+      incr diodes
       continue
     }
     set places {}
     if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      set y [expr {[$pin yMin] >= [$edge yMax] - 1000 ? [$edge yMax] + 3780 : [$edge yMin] - 3780 - 3780}]
-      lappend places [list [$pin xMin] $y]
+      lappend places [list [$pin xMin] [expr {[$edge yMax] + 3780}]]
     } else {
       foreach load [$net getITerms] {
         if {[$load getInst] ne $slice && [$load isInputSignal]} {
@@ -71,6 +130,9 @@ foreach slice $slices {
 }
 global_connect
 puts "antenna diodes: $diodes"
+foreach entry $port_cells {
+  set_dont_touch [get_nets -of_objects [get_cells [[lindex $entry 1] getName]]]
+}
 detailed_placement
 
 # scan chains and the scan enable tree
@@ -81,18 +143,39 @@ foreach {clock indexes} $scan_chains {
   }
   puts "scan chains on $clock: [scan_stitch $clock $ports] flip-flops"
 }
-# each slice's chains run from the top's scan inputs to its scan outputs; no lockup latch is needed,
-# since no top flip-flop sits between a port and a slice
+# each slice's chains enter through a latch that is open while the top's clk is low and leave through one that is
+# open while it is high, both beside the slice's pins; the slice clocks its flops later than the top clocks its
+# own, so its first flop can't take the next scan_in bit early, and scan_out never changes ahead of the top's clock
+set clock_net [[$block findBTerm clk] getNet]
+set lockups 0
 foreach slice $slices {
   regexp {(\d+)$} [$slice getName] -> index
+  set above [expr {[[$slice getBBox] yMax] + 2 * 3780}]
   for {set chain 0} {$chain < 4} {incr chain} {
+    set port [expr {4 * $index + $chain}]
+    set pin [$slice findITerm "scan_in\[$chain\]"]
+    set place [list [[$pin getBBox] xMin] $above]
+    set outer [port_net $block "scan_in\[$port\]"]
+    set inner [odb::dbNet_create $block scan_in_${port}_latched]
+    $pin disconnect
+    $pin connect $inner
+    scan_lockup scan_lockup_in_$port sg13g2_dllrq_1 $outer $inner $clock_net $place
+    scan_diode scan_antenna_in_$port $inner $place
     set pin [$slice findITerm "scan_out\[$chain\]"]
+    set place [list [[$pin getBBox] xMin] $above]
     if {[$pin getNet] eq "NULL"} {
       $pin connect [odb::dbNet_create $block [$slice getName]_scan_out_$chain]
     }
-    scan_output $block "scan_out\[[expr {4 * $index + $chain}]\]" [$pin getNet]
+    set inner [$pin getNet]
+    set outer [odb::dbNet_create $block scan_out_${port}_latched]
+    scan_lockup scan_lockup_out_$port sg13g2_dlhq_1 $inner $outer $clock_net $place
+    scan_diode scan_antenna_out_$port $inner $place
+    scan_output $block "scan_out\[$port\]" $outer
+    incr lockups 2
   }
 }
+global_connect
+puts "scan lockup latches: $lockups"
 # every port gets a buffer, and scan_en its buffer tree, with the case analysis lifted; the SDC is read again
 # because the timer does not follow the chains' database edits, which drops the exceptions on the scan ports
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -101,6 +184,12 @@ repair_design
 read_sdc $::env(SDC)
 detailed_placement
 optimize_mirroring
+check_placement -verbose
+
+# setup on ideal clocks, since at a density of 0.75 the host ready path came out 0.03 ns short
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # reports: the clock group as a whole, then the hazard loop, the dispatch stages, and register to register

@@ -2,10 +2,13 @@ set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
 # own cells at 68%: 331,900 um2 need 488,100 um2 of rows, 29 rows across the 4,456 um die
-# the south strip holds only the 1,208 port buffers and as many diodes (15,300 um2), a third of 3 rows
+# the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 43% of 3 rows
 set south_rows 3
 set north_rows 26
 set gap_rows 1
+# rows above each slice that hold its dispatch and event stage, 178 cells of 11,300 um2 at 69%; at 6 rows the
+# stages took room from the logic above slice 3, where detailed routing then left 551 violations
+set stage_rows 4
 set channel_sites 42
 set centre_channel_sites 76
 set edge_sites 42
@@ -19,12 +22,20 @@ set supply_pin_layer TopMetal2
 
 # placement and routing
 set signal_layers Metal2-Metal5
+set place_density 0.75
+set port_buffer_cell sg13g2_buf_1
+# the tree balances the slices against the top's registers at the slow corner, so at the fast one the slices'
+# outputs reached the channel ports 0.12 ns short of hold through a plain buffer; this cell adds 0.21 ns there, and
+# 0.5 ns at the slow corner against 3.5 ns of output budget
+set port_delay_cell sg13g2_dlygate4sd3_1
 set scan_chains {clk {16 17 18 19} tck {20}}
 
 # clock trees
 set tree_cluster 8
 set tree_buffer_distance 1000.0
-set hold_margin 0.1
+# the SDC's hold uncertainty is on top of this; at 0.1 the global-route repair padded 660 ends, most of them
+# port paths that met hold
+set hold_margin 0.05
 
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this
