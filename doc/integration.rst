@@ -45,7 +45,9 @@ Each channel sequencer serves one slice through the ``chk_`` ports beneath it an
 Commands and credits. At the chip level they mean the following.
 
 - The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
-  Initial program credits have ``prog_credit_init`` high.
+  Initial program credits have ``prog_credit_init`` high. ``chk_gen`` has no reset, and it is defined only while
+  ``chk_ready`` is high. A four-state simulation of the netlist shows it unknown until then.
+- The channel outputs leave through a delay cell in the south strip, which the 3.5 ns output budget allows for.
 - It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
   it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
   generation in the tags is a second guard and does not replace this.

@@ -38,7 +38,8 @@ Channel group ports (south edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Channel group k (0 to 3) lies beneath ``u_slicek`` and has the ports below with the prefix ``chk_`` (``ch0_`` to
-``ch3_``). The slice has the same ports with the prefix ``flash_``, and the top passes them through a port buffer.
+``ch3_``). The slice has the same ports with the prefix ``flash_``, and the top passes them through a port buffer (a delay
+cell on outputs).
 
 ============================ ===== ====== ==========================================================================
 port (after ``chk_``)        dir   width  meaning

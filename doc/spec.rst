@@ -227,8 +227,10 @@ Port budgets
 
 Each port is registered at the boundary, with no logic between the pin and its register. The budgets below are the
 input and output delays that the chip outside takes, measured from the mean clock arrival at the port registers.
-The ``chk_`` registers are inside the slices, and the top adds only a port buffer and an antenna diode in the south
-strip.
+The ``chk_`` registers are inside the slices, and the top adds only a port cell and an antenna diode in the south
+strip. The port cell of an input is a buffer. That of an output is a delay cell (``sg13g2_dlygate4sd3_1``), because
+the slices' registers are clocked ahead of the top's at the fast corner and hold at the outputs otherwise missed by
+0.12 ns. It takes 0.5 ns of the 3.5 ns output budget at the slow corner.
 
 =============================== ============== =============
 ports                           edge           budget
@@ -284,8 +286,10 @@ while the logic behind it is in reset.
 slice (asynchronous assertion, release after two edges, bypassed by ``scan_mode``). Each slice toggles its
 generation when its reset ends, then raises ``evt_ready`` and ``chk_ready``, and the top opens the host port when
 all four slices are ready. The generation register is the only control register without a reset, because it must
-keep its value across a reset. Its power-up value is arbitrary, and the RTL writes the toggle so that an unknown
-value becomes known at the first end of reset, which keeps ``chk_gen`` known in four-state simulation. An MBIST run
+keep its value across a reset. Its power-up value is arbitrary. The RTL writes the toggle so that an unknown value
+becomes known at the first end of reset, but synthesis makes the toggle an inverter, so in a four-state simulation
+of a netlist ``chk_gen`` stays unknown. It is defined only while ``chk_ready`` is high, and the channel sequencer
+reads it only then. An MBIST run
 in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, and the macros see no access around
 the change. Their contents are then undefined, which is harmless because all banks are empty after reset.
 
@@ -351,8 +355,12 @@ Scan
 Every flip-flop is a scan flip-flop, and ``scan_mode`` bypasses the reset synchronizers. There are 21 chains: four
 in each slice, four in the top and one through the TAP, numbered as in Interface, TAP and scan. Chains 0 to 19
 shift on ``clk`` at 25 MHz. The TAP's flip-flops form chain 20, shifted on ``jtag_tck``. No shift path therefore
-joins the two clocks. Lockup latches are placed where a chain enters or leaves a slice, and no chain ends on the
-first stage of a synchronizer. Chains are stitched by location after the first global placement and are balanced
+joins the two clocks. Lockup latches are placed in the top where a chain enters or leaves a slice, beside the
+slice's pins. The entry latch is open while ``clk`` is low, so the slice's first flip-flop, clocked later than the
+top's, cannot take the next bit early. The exit latch is open while ``clk`` is high. One open while ``clk`` is low
+would pass data only at the falling edge, 20 ns into the 40 ns shift cycle, which leaves nothing of the 20 ns
+output budget for the wire back to the west edge. Falling-edge flip-flops, which only the TAP has, lead their chain,
+and no chain ends on the first stage of a synchronizer. Chains are stitched by location after the first global placement and are balanced
 within each level.
 
 MBIST
@@ -442,8 +450,11 @@ Top
 
 The north strip holds the host ingress, the hazard table, the dispatch root, the completion unit and the MBIST
 controller at its centre, beneath the host pins, and one dispatch and event stage above each slice. The TAP sits at
-its west end beside its pins. The south strip holds a port buffer and an antenna diode for each of the 1,208
-channel ports, each beneath its pin. The channels between slices and the edge margins are plain apart from narrow
+its west end beside its pins. The south strip holds a port cell and an antenna diode for each of the 1,208
+channel ports, each fixed straight beneath its pin: port cells in the lowest two rows by turns, diodes in the third.
+The slice spaces its south pins at least 2.4 um apart, so at most 21 fall in any 50 um, and every net runs straight
+up from port to slice. With pins 1.1 um apart and two buffers on each output, the strip beneath slice 3 had left
+2,101 router violations. The channels between slices and the edge margins are plain apart from narrow
 TopMetal1 supply straps.
 
 The busiest point of the north strip, west of the centre, carries about 250 through nets: the dispatch trunk (138
