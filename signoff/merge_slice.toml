@@ -10,6 +10,12 @@ synth = "build/synth/merge_slice/synth.v"
 def = "$pnr/merge_slice/final.def"
 gds = "$pnr/merge_slice/final.gds"
 
+# the peak workload: MBIST on all 16 macros draws 2.6 times the full-load run's power
+[power]
+workload = "test=mbist"
+from_ns = "mbist_from_ns"
+to_ns = "mbist_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/merge_slice.sdc"]
