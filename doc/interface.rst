@@ -206,7 +206,8 @@ Tags
 A tag is eight bits: [1:0] bank, [6:2] hazard entry, [7] generation. The generation toggles at every end of the
 slice's reset and is given on ``chk_gen``. A read return, a read credit or a program credit whose generation
 differs from ``chk_gen`` is stale, and is taken and dropped. A return is also dropped where its bank is not
-waiting for a return or its entry differs from the bank's.
+waiting for a return or its entry differs from the bank's. A returned sector that repeats one already taken under its tag is
+taken and dropped.
 
 Commands and credits
 ^^^^^^^^^^^^^^^^^^^^
@@ -214,7 +215,9 @@ Commands and credits
 The slice's read and program credit counters are zero after reset. While ``chk_ready`` is high, the channel
 sequencer grants read credits (``rd_credit_valid`` with ``rd_credit_gen`` equal to ``chk_gen``) and initial
 program credits (``prog_credit_valid`` with ``prog_credit_init`` high and the current generation). A slice holds
-at most 7 credits of each kind. Each read command and each program command uses one credit.
+at most 7 credits of each kind. Each read command and each program command uses one credit. The command fields
+(``rd_cmd_unit``, ``rd_cmd_tag``, ``prog_cmd_unit``, ``prog_cmd_tag``) hold their values from one command to the
+next.
 
 A program credit with ``prog_credit_init`` low means that the program of the unit in its tag has finished. It
 returns one credit and releases the write held on the tag's hazard entry, and only that entry.

@@ -294,19 +294,16 @@ in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, an
 the change. Their contents are then undefined, which is harmless because all banks are empty after reset.
 
 The minimum of 16 ``clk`` cycles (123 ns) is set by the one crossing that clears only with clock edges. The
-``done`` and ``busy`` synchronizer on the TAP side is reset by ``jtag_trst_n`` only, since it belongs to the TAP.
-After ``rst_n`` clears the two flags, it keeps their old values for at most two ``jtag_tck`` periods (100 ns). A
-reset of 16 cycles therefore ends after ``MBIST_STAT`` has dropped them, and a capture of ``MBIST_STAT`` in the
-first ``jtag_tck`` cycle after the reset shows no run from before it. If ``jtag_tck`` is stopped during the reset,
-the synchronizer empties in the first two cycles after it starts, before a Capture-DR can be reached. ``done``
-means that a run has ended since the last ``rst_n``.
+``done`` and ``busy`` synchronizer on the TAP side is reset with the start crossing, by ``rst_n`` through a
+reset synchronizer on ``jtag_tck``, and not by ``jtag_trst_n``. It clears at the assertion of ``rst_n``, so a
+capture of ``MBIST_STAT`` in the first ``jtag_tck`` cycle after the reset shows no run from before it, whether or
+not ``jtag_tck`` ran during the reset. ``done`` means that a run has ended since the last ``rst_n``.
 
 ``jtag_trst_n`` alone puts the TAP into Test-Logic-Reset with IDCODE selected and clears all TAP registers at
 assertion. Nothing in the ``clk`` domain is touched. Because the start toggle and the held settings are reset by
 ``rst_n`` only, a run requested before the TAP reset starts with the settings that were requested, and a run in
-progress finishes and sets ``done``. The status synchronizer clears with the TAP and refills from ``clk`` within
-two ``jtag_tck`` edges, well before a Capture-DR of ``MBIST_STAT`` can follow, because the instruction must first
-be loaded. No crossing therefore needs ``jtag_tck`` edges during this reset. The minimum of 2 ``jtag_tck`` cycles
+progress finishes and sets ``done``. The status synchronizer is not touched by the TAP reset and keeps following
+the ``clk`` domain. No crossing therefore needs ``jtag_tck`` edges during this reset. The minimum of 2 ``jtag_tck`` cycles
 (100 ns) is far above the minimum reset pulse of the flip-flops and the skew of the TAP's reset net.
 
 Both resets together clear both domains as above, and the longer minimum applies, which is the 123 ns of ``rst_n``.

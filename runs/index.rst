@@ -247,6 +247,7 @@ file                           record
 ``04_top_routed.rst``          Top routed with violations in the south strip
 ``05_ci_baseline.rst``         CI baseline of the working tree
 ``06_slice_signoff.rst``       First sign-off runs of the slice
+``07_top_south_strip.rst``     Top routed clean after the south strip was rebuilt
 ============================== ======================================================
 
 No run has yet taken the top through the full sign-off command.
