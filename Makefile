@@ -19,7 +19,7 @@ bench-%:
 
 mutants: $(addprefix mutants-,$(LEVELS))
 mutants-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*-mutants
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*-mutants
 
 # constraints and taps on the placed design
 early: $(addprefix early-,$(LEVELS))

@@ -248,6 +248,7 @@ file                           record
 ``05_ci_baseline.rst``         CI baseline of the working tree
 ``06_slice_signoff.rst``       First sign-off runs of the slice
 ``07_top_south_strip.rst``     Top routed clean after the south strip was rebuilt
+``08_top_outline.rst``         Top outline at RTL freeze
 ============================== ======================================================
 
 No run has yet taken the top through the full sign-off command.
