@@ -233,6 +233,16 @@ cause, the fix and the figures before and after.
      - 1,332,700 die
      - ``signoff run signoff/merge_slice.toml`` on a checkout of 270b5a0, 16:23 to 16:52
      - 06
+   * - slice sign-off, recorded
+     - SIGNOFF PASS, 28 checks
+     - +0.625
+     - 0
+     - +0.070
+     -
+     - 0
+     - 1,332,677 die
+     - ``signoff run signoff/merge_slice.toml --record`` on a checkout of d42b607, 17:36 to 18:00
+     - 09
 
 
 Records
@@ -249,6 +259,7 @@ file                           record
 ``06_slice_signoff.rst``       First sign-off runs of the slice
 ``07_top_south_strip.rst``     Top routed clean after the south strip was rebuilt
 ``08_top_outline.rst``         Top outline at RTL freeze
+``09_slice_signed_off.rst``    Slice signed off
 ============================== ======================================================
 
 No run has yet taken the top through the full sign-off command.
