@@ -111,7 +111,12 @@ def judge_table(module):
     valid_bits = {bit for bit in module["netnames"].get("entry_valid", {}).get("bits", []) if isinstance(bit, int)}
     valid_updated = sum(1 for name, ports_hit in updated.items() if "D" in ports_hit and
                         set(module["cells"][name]["connections"]["Q"]) & valid_bits)
-    gates_enabled = sum(1 for name in updated if module["cells"][name]["type"].endswith("latch"))
+    entry_units = set()
+    for index in range(ENTRIES):
+        entry_units |= {bit for bit in module["netnames"].get(f"g_entry[{index}].stored_unit", {}).get("bits", [])
+                        if isinstance(bit, int)}
+    units_updated = sum(len(set(module["cells"][name]["connections"]["Q"]) & entry_units)
+                        for name, ports_hit in updated.items() if "D" in ports_hit)
 
     # lookup: the allocation decision reads the header's unit and every entry register through logic alone
     sources = backward(ports["allocate"]["bits"], drivers)
@@ -121,7 +126,7 @@ def judge_table(module):
                       if isinstance(bit, int)}
     return {
         "valid_updated": valid_updated,
-        "gates_enabled": gates_enabled,
+        "units_updated": units_updated,
         "head_read": len(sources & head_unit),
         "valid_read": len(sources & valid_bits),
         "units_read": len(sources & unit_bits),
@@ -147,10 +152,11 @@ def main():
         print(f"{'hazard run':<24} {'passed' if passed else 'failed':>8}   {hazard}: {'pass' if passed else 'FAIL'}")
 
         table = judge_table(netlist(args.rtl, Path(args.out), args.yosys))
-        passed = table["valid_updated"] == ENTRIES and table["gates_enabled"] == ENTRIES
+        passed = table["valid_updated"] == ENTRIES and table["units_updated"] == ENTRIES * UNIT_BITS
         results.append(passed)
-        print(f"{'table update':<24} {table['valid_updated']:>3} valid registers and {table['gates_enabled']} entry "
-              f"clock gates written from head_unit in the lookup's cycle, {ENTRIES} each: {'pass' if passed else 'FAIL'}")
+        print(f"{'table update':<24} {table['valid_updated']:>3} valid registers and {table['units_updated']} stored unit "
+              f"bits written from head_unit in the lookup's cycle, {ENTRIES} and {ENTRIES * UNIT_BITS} due: "
+              f"{'pass' if passed else 'FAIL'}")
         passed = table["head_read"] == UNIT_BITS and table["valid_read"] == ENTRIES and \
             table["units_read"] == ENTRIES * UNIT_BITS
         results.append(passed)

@@ -1,7 +1,6 @@
 module hazard_table (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             head_valid,
   input  logic             head_config,
@@ -54,7 +53,6 @@ module hazard_table (
   logic [ENTRIES-1:0]        entry_done;
   logic [ENTRIES-1:0]        entry_posted;
   logic [ENTRIES-1:0][27:0]  entry_unit;
-  logic [ENTRIES-1:0]        entry_clk;
 
   logic               open_valid;
   logic [4:0]         open_entry;
@@ -203,19 +201,16 @@ module hazard_table (
       end
     end
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (allocate_hit[index]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[index])
-    );
-
+    // an enable, not a clock gate: the allocation is decided late in the lookup cycle, and a gate's enable would
+    // have to arrive ahead of the gate's early clock
     logic [27:0] stored_unit;
     logic [7:0]  stored_id;
 
-    always_ff @(posedge entry_clk[index]) begin
-      stored_unit <= head_unit;
-      stored_id   <= head_id;
+    always_ff @(posedge clk) begin
+      if (allocate_hit[index]) begin
+        stored_unit <= head_unit;
+        stored_id   <= head_id;
+      end
     end
 
     assign entry_unit[index] = stored_unit;

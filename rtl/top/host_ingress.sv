@@ -1,7 +1,6 @@
 module host_ingress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        host_in_valid,
   output logic        host_in_ready,
@@ -72,8 +71,6 @@ module host_ingress (
   logic        load_from_port;
   logic        head_load;
   logic        push_queue;
-  logic [DEPTH-1:0] queue_clk;
-  logic        head_clk;
   logic [WIDTH-1:0] head;
 
   // port registers
@@ -180,32 +177,23 @@ module host_ingress (
     end
   end
 
+  // enables, not clock gates: loads of the queue and the head wait on the hazard lookup of the same cycle
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push_queue && write_pointer == 2'(slot)),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk[slot])
-    );
-
     logic [WIDTH-1:0] stored;
 
-    always_ff @(posedge queue_clk[slot]) begin
-      stored <= beat;
+    always_ff @(posedge clk) begin
+      if (push_queue && write_pointer == 2'(slot)) begin
+        stored <= beat;
+      end
     end
 
     assign queue[slot] = stored;
   end
 
-  clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= queue_empty ? beat : queue[read_pointer];
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= queue_empty ? beat : queue[read_pointer];
+    end
   end
 
   assign {

@@ -287,7 +287,6 @@ module merge_top (
   host_ingress u_ingress (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
     .host_in_valid     (host_in_valid),
     .host_in_ready     (host_in_ready),
     .host_in_data      (host_in_data),
@@ -317,7 +316,6 @@ module merge_top (
   hazard_table u_hazard (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .head_valid       (head_valid),
     .head_config      (head_config),
     .head_sos         (head_sos),
