@@ -479,13 +479,13 @@ module merge_slice #(
   assign scan_out = 4'd0;
 
   // one stream per bank in a cycle
-  assert property (@(posedge clk) disable iff (!port_open)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_open)
     !(fill_write_valid && merge_write_valid && fill_write_bank == merge_write_bank));
 
-  assert property (@(posedge clk) disable iff (!port_open)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_open)
     !(fill_write_valid && drain_read_valid && fill_write_bank == drain_read_bank));
 
-  assert property (@(posedge clk) disable iff (!port_open)
+  assert property (@(posedge clk) disable iff (!rst_n || !port_open)
     !(merge_write_valid && drain_read_valid && merge_write_bank == drain_read_bank));
 
 endmodule
