@@ -75,7 +75,8 @@ foreach slice [$block getInsts] {
 global_connect
 
 # timing repair behind the trees; hold at both corners
-repair_design
+# margins for the maximum RC of sign-off, 12% above the flow's extraction
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -84,6 +84,11 @@ foreach slice $slices {
 set strip_blockage [odb::dbBlockage_create $block 0 $strip_bottom [[$block getDieArea] xMax] [expr {$strip_bottom + $south_rows * 3780}]]
 global_placement -timing_driven -density $place_density {*}[router_options global_placement]
 odb::dbBlockage_destroy $strip_blockage
+
+# one tie cell beside each tied pin: the scan flip-flops without a reset have their clear tied high, and tie nets
+# shared over the strip were buffered into long chains that missed the slew limit at the slow corner
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -182,6 +187,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 repair_design
 read_sdc $::env(SDC)
+
+# port nets are kept from repair, which otherwise moved logic onto seven host inputs beside their buffers
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,7 +19,8 @@ report_worst_slack -min
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+# margins for the maximum RC of sign-off, 12% above the flow's extraction
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -44,16 +45,11 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antennas.rpt
 
-# the router's antenna cure refills its gaps with decap cells, whose Metal1 breaks the kit's rule M1.b, so they
-# become fill cells of the same width
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^sg13g2_decap_(\d+)$} [[$inst getMaster] getName] -> width]} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_fill_$width]
-    incr swapped
-  }
-}
-puts "decap cells made fill: $swapped"
+# the router's antenna cure refills its gaps with decap cells, some over other fillers, and decap Metal1 breaks
+# the kit's rule M1.b, so every filler is placed again
+remove_fillers
+filler_placement $fill_cells
+check_placement -verbose
 
 write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/final.def

@@ -1,10 +1,11 @@
 set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
-# own cells at 68%: 331,900 um2 need 488,100 um2 of rows, 29 rows across the 4,456 um die
+# outline at RTL freeze: the placed top's own cells take 384,400 um2 with enables in place of the hazard table's
+# clock gates and a tie cell for each tied pin, and at 68% need 565,300 um2 of rows, 33 rows across the 4,456 um die
 # the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 43% of 3 rows
 set south_rows 3
-set north_rows 26
+set north_rows 30
 set gap_rows 1
 # rows above each slice that hold its dispatch and event stage, 178 cells of 11,300 um2 at 69%; at 6 rows the
 # stages took room from the logic above slice 3, where detailed routing then left 551 violations
