@@ -29,3 +29,21 @@ header register through the table to the skid count grows with it. The 26-row ou
 utilization of the top stays a listed miss. The slice is at 64.0% routed against 62%, within its tolerance. The
 die is 4,456.8 x 1,353.24 um, 6.03 mm2 and 3.3:1. Its height is set by the slice's macro column (four macros of
 191.34 um and two pin channels of 140 um) and not by utilization, so the 4:1 of the plan is not reached.
+
+After the enables
+-----------------
+
+The first sign-off run of the top (record 10) led to enables in place of the hazard table's clock gates and a tie
+cell for each tied pin, which added 36,000 um2 to the top's own cells. The placed top at 26 rows then stood at 0.787,
+outside the floorplan check, and 30 north rows were laid out again (``make route-merge_top`` in a build folder of its
+own, 19:03 to 19:09).
+
+=========================== ============ ============= ================== ================
+north rows, RTL             placed util. routed util.  setup, extracted   router violations
+=========================== ============ ============= ================== ================
+26, with enables            0.787        not measured  met                0
+30, with enables (572a57d)  0.689        72.6%         met                0
+=========================== ============ ============= ================== ================
+
+The 30-row outline is the one applied at RTL freeze: the die is 4,456.8 x 1,368.36 um, 6.10 mm2 and 3.26:1. The routed
+figure of 72.6% stays over 68% by 1.6 points beyond the tolerance of 3, and is listed as a miss.

@@ -260,6 +260,7 @@ file                           record
 ``07_top_south_strip.rst``     Top routed clean after the south strip was rebuilt
 ``08_top_outline.rst``         Top outline at RTL freeze
 ``09_slice_signed_off.rst``    Slice signed off
+``10_top_signoff_first.rst``   First sign-off run of the top
 ============================== ======================================================
 
 No run has yet taken the top through the full sign-off command.
