@@ -525,6 +525,29 @@ The die is now close to the requirements' estimate of 6.2 mm2. It is shorter tha
 the slices, whose height the macro column fixes. The floorplan check measures each placement against these targets
 (0.626 for the slice and 0.698 for the top in the CI run of 24 December 2026).
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at 3d38725. Later RTL changes need a reason from a report, a review or a failing test. The
+enables that replaced the hazard table's clock gates, and a tie cell for each tied pin, grew the top's own cells,
+so its outline was set again from the frozen netlists. The slice's outline stands: its cells and macros fill 64.0%
+of it after routing.
+
+================================ ===================================================================================
+top at freeze                    derivation
+================================ ===================================================================================
+own cells, 384,400 um2           standard cells after placement, port cells, diodes and tie cells included
+rows, 565,300 um2                384,400 um2 / 0.68
+33 rows                          565,300 um2 / (3.78 um x 4,456.3 um), 30 in the north strip and 3 in the south
+                                 strip
+die height, 1,368.4 um           362 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 325 rows and 30
+                                 north rows
+die, 6.10 mm2                    4,456.8 x 1,368.4 um, 3.26:1
+================================ ===================================================================================
+
+Placed, the top's own cells fill 68.9% of its strips. The clock trees, repair and antenna diodes bring the routed
+figure to 72.6%, which is over the target by more than the tolerance of 3 points and is listed as a miss.
+
 Power grid
 ----------
 
