@@ -44,9 +44,9 @@ output_ns = [0.0, 20.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are put in by the flow after placement; the slices' scan inputs come through the lockup latches"
+reason = "scan flip-flops, chains and lockup latches are put in by the flow after placement"
 
 [[crossing]]
 scheme = "other"
