@@ -261,6 +261,7 @@ file                           record
 ``08_top_outline.rst``         Top outline at RTL freeze
 ``09_slice_signed_off.rst``    Slice signed off
 ``10_top_signoff_first.rst``   First sign-off run of the top
+``11_top_signoff.rst``         Sign-off run of the top at RTL freeze
 ============================== ======================================================
 
-No run has yet taken the top through the full sign-off command.
+The top has been through the full sign-off command twice (records 10 and 11) and is not signed off.
