@@ -82,8 +82,8 @@ Review of the plan
      - Bench run ``test=mbist``, starting in FILL, FETCH, MERGE and DRAIN with traffic in flight. Bench run
        ``test=reset_clk``, with ``rst_n`` after a run while the start bit is still set in the TAP. MBIST in a
        simulation of the final netlist.
-     - bench runs passed. The netlist simulation is not yet run, because the top has no routed netlist without
-       violations.
+     - passed: the bench runs on the RTL, and the mbist run on the routed netlists of both levels (the slice's
+       sign-off at 572a57d, and ``make power-sim-mbist`` on the layout of CI at 3100503).
    * - R6
      - Nothing powered the top's cells along the south edge, where each of the 1,208 channel ports needs a port
        buffer and an antenna diode at the edge of the hardened block, because the top's grid ended at the slices'
@@ -94,8 +94,9 @@ Review of the plan
        stay inside the slices.
      - Placement run of the top with the grid check clean, and the project's floorplan check
        (``scripts/check_floorplan.tcl``) of the strip, the supply pins and the strap spacing.
-     - passed in CI, with every supply shape connected and all 9 checks of the floorplan check passed. Routing the
-       strip fails on track count (Runs, Top routed with violations in the south strip).
+     - passed in CI, with every supply shape connected and all 9 checks of the floorplan check passed. The strip
+       routes clean since each port has one fixed cell beneath its pin (Runs, Top routed clean after the south
+       strip was rebuilt).
    * - R7
      - The north strip at 90 um has about 300 usable horizontal tracks on Metal3 and Metal5, and must carry about
        250 through nets besides the wiring of 22,000 cells.
@@ -104,9 +105,9 @@ Review of the plan
        logic rows for the through nets (Specification, Floorplan).
      - Global route of the top with no overflow, with the congestion kept in the run record (Runs, Top routed
        with violations in the south strip).
-     - failed. The first route stopped on 1,013 through nets against 772 tracks, which the slice's 80 um through
-       band answered. The second left 1,578 gcell edges without free tracks and 2,101 router violations, most in
-       the south strip beneath ``u_slice3``.
+     - passed in CI at 572a57d: no gcell edge without free tracks and no router violation, after the slice's 80 um
+       through band answered the first route's 1,013 through nets on 772 tracks and the south strip was rebuilt.
+       Edges over their adjusted capacity, each with free tracks, remain.
    * - R8
      - A pin channel of 60 um gives about 200 usable tracks against about 300 nets that leave a facing pair of
        macros. The hold time of the macro inputs (1.05 ns for ``A_DIN`` at the slow corner) also needs about one
@@ -133,7 +134,7 @@ Review of the plan
        synchronized start is seen, and requests during a run are dropped.
      - Crossing check of the sign-off run with the scheme listed in ``signoff/merge_top.toml``. Bench run
        ``test=mbist`` with algorithms 0, 1, 2 and 5 (run as 0) and all four backgrounds.
-     - bench run passed. The crossing check is not yet run, because no full sign-off run has been made.
+     - passed: the bench run, and the crossing check of the top's sign-off runs (11 of 11 items).
    * - R11
      - The TAP's flip-flops on the top's ``clk`` chains would make shift paths between the asynchronous
        ``jtag_tck`` and ``clk``.
@@ -141,8 +142,8 @@ Review of the plan
      - The TAP's flip-flops form a chain of their own, ``scan_in[20]`` to ``scan_out[20]``, shifted on
        ``jtag_tck``.
      - Scan shift simulation through every chain, the TAP's included.
-     - not yet run, because no shift simulation was among the runs of that day. The chains are stitched
-       (floorplan check in CI).
+     - passed in CI (``make scan-shift-merge_top``): chain 20 shifts on ``jtag_tck`` in 58 cycles, and chains 0
+       to 19 on ``clk``.
    * - R12
      - The plan's die exceeded the estimate of 6.2 mm2 for the block, and utilization was not defined.
      - minor
