@@ -78,9 +78,11 @@ set_input_delay {*}$tck_arrival -min 0.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$tck_arrival -max 20.0 [get_ports {scan_out[20]}]
 set_output_delay {*}$tck_arrival -min 0.0 [get_ports {scan_out[20]}]
 if {$mode eq "func"} {
-    # the chains carry no function data, and the shift budgets can't be met in a function cycle
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    # the chains carry no function data, and the shift budgets can't be met in a function cycle; hold stays, since
+    # the lockup latches take scan_in in every cycle, and it is what the flow, which times function only, repairs
+    # for shift
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # resets
