@@ -46,7 +46,7 @@ def read_def(path, macros, sites):
     if not (units and die and section):
         raise CheckError(f"{path} lacks units, a rectangular die area or components")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "cells": [], "blocks": [], "rows": []}
+    design = {"die": [int(value) / scale for value in die.groups()], "cells": [], "blocks": [], "rows": [], "occupied": set()}
     for statement in section.group(1).split(";"):
         fields = statement.split()
         if len(fields) < 3 or fields[0] != "-":
@@ -64,8 +64,10 @@ def read_def(path, macros, sites):
         entry = {"name": name, "master": master, "box": (x, y, x + width, y + height), "area": width * height}
         if size["block"]:
             design["blocks"].append(entry)
-        elif not PHYSICAL.match(master):
-            design["cells"].append(entry)
+        else:
+            design["occupied"].add(round(y, 3))
+            if not PHYSICAL.match(master):
+                design["cells"].append(entry)
     for site, x, y, count_x, count_y in re.findall(
             r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M):
         if site not in sites:
@@ -115,19 +117,25 @@ def main():
     slices = sorted(top["blocks"], key=lambda block: block["box"][0])
     slice_bottom = min(block["box"][1] for block in slices)
     slice_top = max(block["box"][3] for block in slices)
-    strips = {"north": [row for row in top["rows"] if row[1] >= slice_top],
-              "south": [row for row in top["rows"] if row[1] + row[3] <= slice_bottom]}
-    other_rows = len(top["rows"]) - len(strips["north"]) - len(strips["south"])
+    # a row that holds no cell, not even a filler, lies in the band of the slices, where the flow adds rows only
+    # so that the core is rows from edge to edge; every row of a strip holds fillers at least
+    rows = [row for row in top["rows"] if round(row[1], 3) in top["occupied"]]
+    empty_rows = len(top["rows"]) - len(rows)
+    strips = {"north": [row for row in rows if row[1] >= slice_top],
+              "south": [row for row in rows if row[1] + row[3] <= slice_bottom]}
+    other_rows = len(rows) - len(strips["north"]) - len(strips["south"])
     own = sum(cell["area"] for cell in top["cells"])
-    row_area = sum(row[2] * row[3] for row in top["rows"])
+    row_area = sum(row[2] * row[3] for row in rows)
     for strip, rows in strips.items():
         area = sum(row[2] * row[3] for row in rows)
         inside = sum(cell["area"] for cell in top["cells"]
                      if rows and min(row[1] for row in rows) <= cell["box"][1] < max(row[1] + row[3] for row in rows))
         print(f"top {strip} strip: {len(rows)} rows, {area:.0f} um2, {inside:.0f} um2 of cells, "
               f"{100 * inside / area if area else 0:.1f}%")
+    if empty_rows:
+        print(f"top: {empty_rows} rows hold no cell or filler and are left out")
     if other_rows:
-        print(f"top: {other_rows} rows lie outside the strips and are counted with them")
+        print(f"top: {other_rows} rows that hold cells lie outside the strips and are counted with them")
     judge("top, own cells over its strips", own / row_area if row_area else 0.0, TOP_TARGET, results)
 
     # channels between neighbouring slices

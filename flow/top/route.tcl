@@ -49,6 +49,26 @@ check_antennas -report_file $reports/5_antennas.rpt
 # the kit's rule M1.b, so every filler is placed again
 remove_fillers
 filler_placement $fill_cells
+
+# rows across the band of the slices too, so that the core is rows from its south edge to its north edge, as
+# sign-off's placement check reads them by index; the band holds no cell and no filler, since this comes last
+set block [ord::get_db_block]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set first [lindex $rows 0 1]
+set row_height [[$first getSite] getHeight]
+set bottom [lindex $rows 0 0]
+set taken [lmap entry $rows {lindex $entry 0}]
+set added 0
+for {set y $bottom} {$y <= [lindex $rows end 0]} {incr y $row_height} {
+  if {$y in $taken} {
+    continue
+  }
+  set index [expr {($y - $bottom) / $row_height}]
+  odb::dbRow_create $block ROW_$index [$first getSite] [lindex [$first getOrigin] 0] $y \
+    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL [$first getSiteCount] [$first getSpacing]
+  incr added
+}
+puts "rows added under the slices: $added"
 check_placement -verbose
 
 write_db $::env(RESULTS)/5_route.odb
