@@ -1,11 +1,12 @@
 set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
-# outline at RTL freeze: the placed top's own cells take 384,400 um2 with enables in place of the hazard table's
-# clock gates and a tie cell for each tied pin, and at 68% need 565,300 um2 of rows, 33 rows across the 4,456 um die
+# outline: the routed top's own cells take 405,800 um2 with the clock trees, repairs and diodes, which add about 5%
+# after placement; at 68% they need 596,700 um2 of rows, 35.4 rows of 16,845 um2 across the 4,456 um die, so the
+# north strip has 32 rows (30 at RTL freeze gave 72.5% routed)
 # the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 43% of 3 rows
 set south_rows 3
-set north_rows 30
+set north_rows 32
 set gap_rows 1
 # rows above each slice that hold its dispatch and event stage, 178 cells of 11,300 um2 at 69%; at 6 rows the
 # stages took room from the logic above slice 3, where detailed routing then left 551 violations
