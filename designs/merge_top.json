@@ -4,6 +4,7 @@
     "rtl/common/merge_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/scan_lockup.sv",
     "rtl/common/sync_bit.sv",
     "rtl/slice/bank_sequencer.sv",
     "rtl/slice/bist_port.sv",

@@ -46,7 +46,7 @@ output_ns = [0.0, 20.0]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are put in by the flow after placement"
+reason = "scan flip-flops, chains and the lockup latches where the chains leave the slices are put in by the flow after placement"
 
 [[crossing]]
 scheme = "other"
@@ -105,5 +105,5 @@ reason = "reserved header fields, which the host sends as 0"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_in_*", "scan_lockup_out_*"]
-reason = "lockup latches where the scan chains enter and leave the slices"
+names = ["u_scan_lockup_*", "scan_lockup_out_*"]
+reason = "lockup latches where the scan chains enter the slices, in the RTL, and where they leave them, added with the chains"

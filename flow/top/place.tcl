@@ -78,12 +78,36 @@ foreach slice $slices {
   puts "stage$index: $members cells above [$slice getName]"
 }
 
+# the lockup latches where the chains enter the slices stand beside the slices' scan pins from the start, held
+# there through global placement, which would otherwise buffer the long net from a latch placed near the port
+proc lockup_place {slice chain} {
+  set pin [$slice findITerm "scan_in\[$chain\]"]
+  return [list [[$pin getBBox] xMin] [expr {[[$slice getBBox] yMax] + 2 * 3780}]]
+}
+set lockup_latches {}
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> index
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [expr {4 * $index + $chain}]
+    set latch [$block findInst "u_scan_lockup_$port.u_cell"]
+    if {$latch eq "NULL" || [[$latch findITerm Q] getNet] ne [[$slice findITerm "scan_in\[$chain\]"] getNet]} {
+      error "the lockup latch of scan_in\[$port\] does not drive [$slice getName]/scan_in\[$chain\]"
+    }
+    $latch setLocation {*}[lockup_place $slice $chain]
+    $latch setPlacementStatus FIRM
+    lappend lockup_latches $latch
+  }
+}
+
 # global placement
 # the south strip is closed to the placer, which would spread the hazard and ingress logic into it; at 0.75 the
 # global route over the north strip overfilled 1,710 gcell edges, against 1,970 at 0.85
 set strip_blockage [odb::dbBlockage_create $block 0 $strip_bottom [[$block getDieArea] xMax] [expr {$strip_bottom + $south_rows * 3780}]]
 global_placement -timing_driven -density $place_density {*}[router_options global_placement]
 odb::dbBlockage_destroy $strip_blockage
+foreach latch $lockup_latches {
+  $latch setPlacementStatus PLACED
+}
 
 # one tie cell beside each tied pin: the scan flip-flops without a reset have their clear tied high, and tie nets
 # shared over the strip were buffered into long chains that missed the slew limit at the slow corner
@@ -148,9 +172,10 @@ foreach {clock indexes} $scan_chains {
   }
   puts "scan chains on $clock: [scan_stitch $clock $ports] flip-flops"
 }
-# each slice's chains enter through a latch that is open while the top's clk is low and leave through one that is
-# open while it is high, both beside the slice's pins; the slice clocks its flops later than the top clocks its
-# own, so its first flop can't take the next scan_in bit early, and scan_out never changes ahead of the top's clock
+# each slice's chains enter through a latch that is open while the top's clk is low, which the RTL holds, and leave
+# through one that is open while it is high, which is added here; both stand beside the slice's pins. The slice
+# clocks its flops later than the top clocks its own, so its first flop can't take the next scan_in bit early, and
+# scan_out never changes ahead of the top's clock
 set clock_net [[$block findBTerm clk] getNet]
 set lockups 0
 foreach slice $slices {
@@ -159,13 +184,11 @@ foreach slice $slices {
   for {set chain 0} {$chain < 4} {incr chain} {
     set port [expr {4 * $index + $chain}]
     set pin [$slice findITerm "scan_in\[$chain\]"]
-    set place [list [[$pin getBBox] xMin] $above]
-    set outer [port_net $block "scan_in\[$port\]"]
-    set inner [odb::dbNet_create $block scan_in_${port}_latched]
-    $pin disconnect
-    $pin connect $inner
-    scan_lockup scan_lockup_in_$port sg13g2_dllrq_1 $outer $inner $clock_net $place
-    scan_diode scan_antenna_in_$port $inner $place
+    set latch [$block findInst "u_scan_lockup_$port.u_cell"]
+    if {[[$latch findITerm Q] getNet] ne [$pin getNet]} {
+      error "a cell has come between the lockup latch of scan_in\[$port\] and [$slice getName]/scan_in\[$chain\]"
+    }
+    scan_diode scan_antenna_in_$port [$pin getNet] [lockup_place $slice $chain]
     set pin [$slice findITerm "scan_out\[$chain\]"]
     set place [list [[$pin getBBox] xMin] $above]
     if {[$pin getNet] eq "NULL"} {

@@ -256,6 +256,7 @@ module merge_top (
   logic [3:0]             evt_prog_valid;
   logic [3:0][4:0]        evt_prog_entry;
   logic [3:0]             evt_write_valid;
+  logic [3:0][3:0]        slice_scan_in;
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0][3:0]        slice_scan_out;
   // verilator lint_on UNUSEDSIGNAL
@@ -283,6 +284,103 @@ module merge_top (
 
   // the flow stitches the chains and drives these
   assign scan_out = 21'd0;
+
+  // each slice's four chains enter through a lockup latch; the flow places it beside the slice's pin
+  scan_lockup u_scan_lockup_0 (
+    .clk (clk),
+    .d   (scan_in[0]),
+    .q   (slice_scan_in[0][0])
+  );
+
+  scan_lockup u_scan_lockup_1 (
+    .clk (clk),
+    .d   (scan_in[1]),
+    .q   (slice_scan_in[0][1])
+  );
+
+  scan_lockup u_scan_lockup_2 (
+    .clk (clk),
+    .d   (scan_in[2]),
+    .q   (slice_scan_in[0][2])
+  );
+
+  scan_lockup u_scan_lockup_3 (
+    .clk (clk),
+    .d   (scan_in[3]),
+    .q   (slice_scan_in[0][3])
+  );
+
+  scan_lockup u_scan_lockup_4 (
+    .clk (clk),
+    .d   (scan_in[4]),
+    .q   (slice_scan_in[1][0])
+  );
+
+  scan_lockup u_scan_lockup_5 (
+    .clk (clk),
+    .d   (scan_in[5]),
+    .q   (slice_scan_in[1][1])
+  );
+
+  scan_lockup u_scan_lockup_6 (
+    .clk (clk),
+    .d   (scan_in[6]),
+    .q   (slice_scan_in[1][2])
+  );
+
+  scan_lockup u_scan_lockup_7 (
+    .clk (clk),
+    .d   (scan_in[7]),
+    .q   (slice_scan_in[1][3])
+  );
+
+  scan_lockup u_scan_lockup_8 (
+    .clk (clk),
+    .d   (scan_in[8]),
+    .q   (slice_scan_in[2][0])
+  );
+
+  scan_lockup u_scan_lockup_9 (
+    .clk (clk),
+    .d   (scan_in[9]),
+    .q   (slice_scan_in[2][1])
+  );
+
+  scan_lockup u_scan_lockup_10 (
+    .clk (clk),
+    .d   (scan_in[10]),
+    .q   (slice_scan_in[2][2])
+  );
+
+  scan_lockup u_scan_lockup_11 (
+    .clk (clk),
+    .d   (scan_in[11]),
+    .q   (slice_scan_in[2][3])
+  );
+
+  scan_lockup u_scan_lockup_12 (
+    .clk (clk),
+    .d   (scan_in[12]),
+    .q   (slice_scan_in[3][0])
+  );
+
+  scan_lockup u_scan_lockup_13 (
+    .clk (clk),
+    .d   (scan_in[13]),
+    .q   (slice_scan_in[3][1])
+  );
+
+  scan_lockup u_scan_lockup_14 (
+    .clk (clk),
+    .d   (scan_in[14]),
+    .q   (slice_scan_in[3][2])
+  );
+
+  scan_lockup u_scan_lockup_15 (
+    .clk (clk),
+    .d   (scan_in[15]),
+    .q   (slice_scan_in[3][3])
+  );
 
   host_ingress u_ingress (
     .clk               (clk),
@@ -834,7 +932,7 @@ module merge_top (
     .evt_write_valid         (evt_write_valid[0]),
     .scan_en                 (scan_en),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[3:0]),
+    .scan_in                 (slice_scan_in[0]),
     .scan_out                (slice_scan_out[0])
   );
 
@@ -899,7 +997,7 @@ module merge_top (
     .evt_write_valid         (evt_write_valid[1]),
     .scan_en                 (scan_en),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[7:4]),
+    .scan_in                 (slice_scan_in[1]),
     .scan_out                (slice_scan_out[1])
   );
 
@@ -964,7 +1062,7 @@ module merge_top (
     .evt_write_valid         (evt_write_valid[2]),
     .scan_en                 (scan_en),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[11:8]),
+    .scan_in                 (slice_scan_in[2]),
     .scan_out                (slice_scan_out[2])
   );
 
@@ -1029,7 +1127,7 @@ module merge_top (
     .evt_write_valid         (evt_write_valid[3]),
     .scan_en                 (scan_en),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[15:12]),
+    .scan_in                 (slice_scan_in[3]),
     .scan_out                (slice_scan_out[3])
   );
 
