@@ -22,12 +22,11 @@ $(EQ_ROUTED_DIR)/$(1)/ref.v: designs/$(1).json $$($(1)_ROUTED_SOURCES)
 	gatesyn ref --top $(1) $(if $(2),--blackbox $(2)) --lib $$(SYNTH_CELL_LIB) --lib $$(SYNTH_SRAM_LIB) \
 	    --remove-port scan_out --findings $(EQ_ROUTED_DIR)/$(1)/findings.txt -o $$@ $$($(1)_ROUTED_SOURCES)
 
-# the copy loses the scan outputs, and its lockup latches become buffers: they carry only scan data into the
-# slices' scan_in pins, which the comparison takes as outputs of the top, and scan_en is held low
+# the copy loses the scan outputs, and scan_en is held low; the lockup latches where the chains enter the slices
+# are the RTL's, and those where they leave them drive only scan_out
 $(EQ_ROUTED_DIR)/$(1)/final.v: $(EQ_ROUTED_FROM)/$(1)/final.v
 	mkdir -p $(EQ_ROUTED_DIR)/$(1)
-	perl -0pe 's/,\s*scan_out\)/)/; s/\n\s*scan_out,//; s/\n(\s*)output (\[\d+:0\]) scan_out;/\n$$$$1wire $$$$2 scan_out;/; \
-	    s/sg13g2_dl\w+ (scan_lockup_\w+) \(\.D\(([^)]*)\),.*?\.Q\(([^)]*)\)\);/sg13g2_buf_1 $$$$1 (.A($$$$2), .X($$$$3));/gs' \
+	perl -0pe 's/,\s*scan_out\)/)/; s/\n\s*scan_out,//; s/\n(\s*)output (\[\d+:0\]) scan_out;/\n$$$$1wire $$$$2 scan_out;/' \
 	    $$< > $$@
 	! grep -qE '^ *(scan_out[,)]|output .*scan_out;)' $$@
 

@@ -69,8 +69,8 @@ four-state-$(1): $(3) tb/scan/four_state_tb.sv
 	    test $$$$status -eq 0 && grep -q '^four-state passed' $(SIM_DIR)/four_state/$(1).log
 endef
 
-$(eval $(call four_state_run,rtl-merge_top,,$(SIM_RTL) tb/cells/sg13g2_slgcp_1.sv $(SIM_SRAM)))
-$(eval $(call four_state_run,rtl-merge_slice,-DFOUR_STATE_SLICE,$(SIM_RTL) tb/cells/sg13g2_slgcp_1.sv $(SIM_SRAM)))
+$(eval $(call four_state_run,rtl-merge_top,,$(SIM_RTL) tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_dllrq_1.sv $(SIM_SRAM)))
+$(eval $(call four_state_run,rtl-merge_slice,-DFOUR_STATE_SLICE,$(SIM_RTL) tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_dllrq_1.sv $(SIM_SRAM)))
 $(eval $(call four_state_run,netlist-merge_top,-DFOUR_STATE_NETLIST,$(SIM_CELLS) $(SIM_SRAM) $(merge_top_SCAN_NETLISTS)))
 $(eval $(call four_state_run,netlist-merge_slice,-DFOUR_STATE_SLICE -DFOUR_STATE_NETLIST,$(SIM_CELLS) $(SIM_SRAM) $(merge_slice_SCAN_NETLISTS)))
 
