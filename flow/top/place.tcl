@@ -109,10 +109,92 @@ foreach latch $lockup_latches {
   $latch setPlacementStatus PLACED
 }
 
-# one tie cell beside each tied pin: the scan flip-flops without a reset have their clear tied high, and tie nets
-# shared over the strip were buffered into long chains that missed the slew limit at the slow corner
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+# the timing-driven placement buffers the tie nets into trees of its own, which carry a constant: the flow's timer
+# leaves them untimed, while sign-off found chains of single-drive buffers over 1.4 mm of wire and 7% over the slew
+# limit at the slow corner; every buffer fed by a tie cell goes, with those that it feeds
+proc tie_buffers {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && $inst ni $found} {
+        lappend found $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lmap inst $found {$inst getName}]
+}
+set names [tie_buffers]
+if {[llength $names]} {
+  remove_buffers {*}$names
+}
+puts "buffers on tie nets removed: [llength $names]"
+
+# the scan flip-flops without a reset have their clear tied high, about 3,000 pins: a tie cell for each would take
+# 16,700 um2, so the tied pins share a tie cell in groups of at most $tie_fanout within a square of $tie_bin um
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+proc cluster_ties {master_name} {
+  global tie_fanout tie_bin
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bin [expr {round($tie_bin * 1000)}]
+  set ties 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} {
+      continue
+    }
+    set net [[output_iterm $tie] getNet]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups "[expr {$x / $bin}],[expr {$y / $bin}]" $iterm
+      }
+    }
+    dict for {key loads} $groups {
+      for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+        set inst [odb::dbInst_create $block $master tie_[incr ties]_[$tie getName]]
+        set tied [odb::dbNet_create $block tie_[$inst getName]]
+        [output_iterm $inst] connect $tied
+        set chunk [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+        foreach load $chunk {
+          $load disconnect
+          $load connect $tied
+        }
+        $inst setLocation {*}[[[lindex $chunk 0] getInst] getLocation]
+        $inst setPlacementStatus PLACED
+      }
+    }
+    # a tie that still drives a port, such as a scan output before the chains, stays
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  return $ties
+}
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  puts "$master cells after grouping the tied pins: [cluster_ties $master]"
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -30,6 +30,9 @@ set port_buffer_cell sg13g2_buf_1
 # outputs reached the channel ports 0.12 ns short of hold through a plain buffer; this cell adds 0.21 ns there, and
 # 0.5 ns at the slow corner against 3.5 ns of output budget
 set port_delay_cell sg13g2_dlygate4sd3_1
+# tied pins that share a tie cell, and the square that they lie in
+set tie_fanout 8
+set tie_bin 30.0
 set scan_chains {clk {16 17 18 19} tck {20}}
 
 # clock trees
