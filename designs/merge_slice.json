@@ -34,6 +34,7 @@
     "top": "merge_tb",
     "files": [
       "rtl/common/merge_pkg.sv",
+      "rtl/common/scan_lockup.sv",
       "rtl/top/completion.sv",
       "rtl/top/config_registers.sv",
       "rtl/top/dispatch.sv",
