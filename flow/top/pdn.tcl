@@ -23,8 +23,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# taps: a VDD and a VSS pad of TopMetal2 at the north edge, the pair centred at (2i+1)/10 of the width
-set tap_width 12.0
+# taps: a VDD and a VSS pad of TopMetal2 at the north edge, the pair centred at (2i+1)/10 of the width; at 12 um the
+# cuts beneath a pad and the TopMetal1 strap down from it took 10.6 of the top's 12.6 mV of VSS drop
+set tap_width 20.0
 set tap_gap 5.0
 set tap_depth 20.0
 set centres {}
