@@ -9,8 +9,9 @@ from pathlib import Path
 SHARE = 0.70
 BUCKET_UM = 50.0
 TOLERANCE_UM = 0.002
-# the analysis places a via's nodes on the grid of its straps, which can lie just outside the via's own outline
-VIA_REACH_UM = 3.0
+# the analysis places a via's nodes on the grid of its straps, which can lie outside the via's own outline by up to
+# half that grid's pitch, 10 um along the top's TopMetal2 straps
+VIA_REACH_UM = 5.0
 LEVELS = ("merge_slice", "merge_top")
 # the analysis also models the standard cells' own supply pins, which lie on Metal1 and are not part of the grid
 CELL_PIN_LAYER = "Metal1"
