@@ -48,9 +48,11 @@ signoff: all
 	exit $$status
 
 # pictures of the routed levels for the documents, from their GDS
-pictures: gds-merge_slice gds-merge_top
+pictures: gds-merge_slice gds-merge_top place-merge_slice place-merge_top
 	GDS=build/pnr/merge_top/final.gds IMAGE=doc/pictures/merge_top_routing.png WIDTH=1000 klayout -zz -r scripts/gds_picture.py
 	GDS=build/pnr/merge_slice/final.gds IMAGE=doc/pictures/merge_slice_routing.png WIDTH=600 klayout -zz -r scripts/gds_picture.py
+	cp build/pnr/merge_top/placement.png doc/pictures/merge_top_placement.png
+	cp build/pnr/merge_slice/placement.png doc/pictures/merge_slice_placement.png
 
 clean:
 	rm -rf build/synth build/pnr build/signoff build/content
