@@ -265,7 +265,8 @@ no hold check from ``rst_n`` and                 assertion is asynchronous by de
 period of their clock
 ``scan_mode`` and ``scan_en`` held 0 in func, 1  they select the reset bypass and scan shift, and are static in
 in shift                                         each mode
-``scan_out`` unchecked in func                   the chain outputs carry no function data
+``scan_in`` and ``scan_out`` without setup in     the chain outputs carry no function data; hold stays, since the
+func                                             lockup latches take ``scan_in`` in every cycle
 ================================================ ==================================================================
 
 Resets
@@ -352,8 +353,10 @@ Scan
 Every flip-flop is a scan flip-flop, and ``scan_mode`` bypasses the reset synchronizers. There are 21 chains: four
 in each slice, four in the top and one through the TAP, numbered as in Interface, TAP and scan. Chains 0 to 19
 shift on ``clk`` at 25 MHz. The TAP's flip-flops form chain 20, shifted on ``jtag_tck``. No shift path therefore
-joins the two clocks. Lockup latches are placed in the top where a chain enters or leaves a slice, beside the
-slice's pins. The entry latch is open while ``clk`` is low, so the slice's first flip-flop, clocked later than the
+joins the two clocks. Lockup latches stand in the top where a chain enters or leaves a slice, beside the slice's
+pins. The entry latches are in the RTL (``scan_lockup``), so that the comparison with the RTL sees each slice's scan
+inputs as the layout drives them; the flow adds the exit latches with the chains. The entry latch is open while
+``clk`` is low, so the slice's first flip-flop, clocked later than the
 top's, cannot take the next bit early. The exit latch is open while ``clk`` is high. One open while ``clk`` is low
 would pass data only at the falling edge, 20 ns into the 40 ns shift cycle, which leaves nothing of the 20 ns
 output budget for the wire back to the west edge. Falling-edge flip-flops, which only the TAP has, lead their chain,
@@ -528,25 +531,42 @@ the slices, whose height the macro column fixes. The floorplan check measures ea
 Outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
 
-The RTL is frozen at 3d38725. Later RTL changes need a reason from a report, a review or a failing test. The
-enables that replaced the hazard table's clock gates, and a tie cell for each tied pin, grew the top's own cells,
-so its outline was set again from the frozen netlists. The slice's outline stands: its cells and macros fill 64.0%
-of it after routing.
+The RTL is frozen at 3d38725. Later RTL changes need a reason from a report, a review or a failing test; those made
+since are listed below. The enables that replaced the hazard table's clock gates, and a tie cell for each tied pin,
+grew the top's own cells, so its outline was set again from the frozen netlists, first from the placed cells to 30
+north rows. The routed top then filled 72.5% of its strips, since the clock trees, repair and antenna diodes add
+about 5% after placement, and the outline was set a last time from the routed cells. The slice's outline stands: its
+cells and macros fill 64.0% of it after routing.
 
 ================================ ===================================================================================
-top at freeze                    derivation
+top, final outline               derivation
 ================================ ===================================================================================
-own cells, 384,400 um2           standard cells after placement, port cells, diodes and tie cells included
-rows, 565,300 um2                384,400 um2 / 0.68
-33 rows                          565,300 um2 / (3.78 um x 4,456.3 um), 30 in the north strip and 3 in the south
+own cells, 405,800 um2           standard cells of the routed top (30 north rows), port cells, diodes and tie
+                                 cells included
+rows, 596,700 um2                405,800 um2 / 0.68
+35.4 rows                        596,700 um2 / (3.78 um x 4,456.3 um); 32 in the north strip and 3 in the south
                                  strip
-die height, 1,368.4 um           362 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 325 rows and 30
+die height, 1,375.9 um           364 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 325 rows and 32
                                  north rows
-die, 6.10 mm2                    4,456.8 x 1,368.4 um, 3.26:1
+die, 6.13 mm2                    4,456.8 x 1,375.9 um, 3.24:1
 ================================ ===================================================================================
 
-Placed, the top's own cells fill 68.9% of its strips. The clock trees, repair and antenna diodes bring the routed
-figure to 72.6%, which is over the target by more than the tolerance of 3 points and is listed as a miss.
+Placed, the top's own cells fill 0.647 of its strips, and routed 68.1% (``runs/12_top_closure.rst``).
+
+Changes after RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+============================================ ===================================================== ===============
+change                                       report that called for it                             commit
+============================================ ===================================================== ===============
+the 16 lockup latches where the chains       top sign-off, equiv: "16 of 1144 macro inputs         c671da8
+enter the slices move from the layout into   differ from the synthesised netlist:
+the top's RTL, behind the ``scan_lockup``    u_slice3/scan_in[0], ..."; rtl: two registers of
+wrapper                                      ``u_config.latency`` undecided behind them
+============================================ ===================================================== ===============
+
+The change adds no logic to function mode, where the slices ignore their scan inputs, and the bench passes
+unchanged.
 
 Power grid
 ----------

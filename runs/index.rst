@@ -244,6 +244,96 @@ cause, the fix and the figures before and after.
      - ``signoff run signoff/merge_slice.toml --record`` on a checkout of d42b607, 17:36 to 18:00
      - 09
 
+   * - top, tool rows tried again
+     - ``--only placement,equiv,rtl``: placement error, equiv and rtl fail on the slices' scan inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff run signoff/merge_top.toml --only placement,equiv,rtl`` on the layout of 572a57d, 20:50
+     - 12
+   * - top, scan hold kept in func, 30 north rows
+     - GDS; sign-off ``--only placement,slack,equiv,rtl``: placement and slack pass
+     - met
+     - 0
+     - +0.09
+     - 
+     - 0
+     - 5,733,780
+     - ``make route-merge_top gds-merge_top`` after dc1e146 and 220d229, 20:55 to 21:05
+     - 12
+   * - top, 31 north rows
+     - GDS, routed 70.9%
+     - met
+     - 0
+     - +0.06
+     - 
+     - 0
+     - 5,731,646 (clock tree)
+     - ``make route-merge_top PNR_DIR=...``, 21:08
+     - 12
+   * - top, 32 north rows, lockup latches in the RTL
+     - GDS; sign-off without drc: electrical fails (tie nets), the rest passes
+     - met
+     - 0
+     - +0.06
+     - 
+     - 0
+     - 5,733,929
+     - ``make route-merge_top`` after f09265a, 21:25
+     - 12
+   * - top, one tie cell a pin
+     - GDS; electrical passes, routed 72.0%
+     - met
+     - 0
+     - +0.05
+     - 
+     - 0
+     - 
+     - ``make route-merge_top PNR_DIR=...``, 21:39
+     - 12
+   * - top, tied pins in groups of 8
+     - GDS; electrical, equiv and rtl pass; own VSS drop 2.05%
+     - met
+     - 0
+     - +0.05
+     - 
+     - 0
+     - 5,732,256
+     - ``make route-merge_top PNR_DIR=...`` at 60357a3, 21:56
+     - 12
+   * - top, taps of 20 um
+     - GDS; own checks pass, VSS drop 1.76%
+     - met
+     - 0
+     - +0.06
+     - 
+     - 0
+     - 5,732,018
+     - ``make route-merge_top PNR_DIR=...`` at 349254d, 22:11
+     - 12
+   * - slice sign-off, recorded again
+     - SIGNOFF PASS, 28 checks
+     - +0.625
+     - 0
+     - +0.070
+     - 
+     - 0
+     - 1,332,677 die
+     - ``signoff run signoff/merge_slice.toml --record`` on a checkout of da9cee0, finished 22:18
+     - 12
+   * - top sign-off, recorded
+     - SIGNOFF PASS, 30 checks
+     - met
+     - 0
+     - +0.069
+     - 
+     - 0
+     - 6,131,500 die
+     - ``signoff run signoff/merge_top.toml --record`` on a checkout of 1b8aba9, from 22:20
+     - 12
 
 Records
 -------
@@ -262,6 +352,7 @@ file                           record
 ``09_slice_signed_off.rst``    Slice signed off
 ``10_top_signoff_first.rst``   First sign-off run of the top
 ``11_top_signoff.rst``         Sign-off run of the top at RTL freeze
+``12_top_closure.rst``         Closing the top's sign-off misses
 ============================== ======================================================
 
-The top has been through the full sign-off command twice (records 10 and 11) and is not signed off.
+Both levels are signed off (records 09 and 12).

@@ -20,3 +20,24 @@ merge_slice,setup_slack_ns,0.624913
 merge_slice,synth_cells,8226
 merge_slice,timed_endpoints,12081
 merge_slice,wire_length_um,1.36049e+06
+merge_top,bench_cycles,40232
+merge_top,bench_drain_cycles_per_unit,512
+merge_top,bench_header_to_write_cycles,7
+merge_top,bench_host_cycles_per_sector,64
+merge_top,bench_mbist_from_ns,19430
+merge_top,bench_mbist_to_ns,62482
+merge_top,bench_workload_from_ns,169
+merge_top,bench_workload_to_ns,201507
+merge_top,cell_area_um2,401311
+merge_top,core_area_um2,6.09785e+06
+merge_top,die_area_um2,6.13154e+06
+merge_top,excepted_endpoints,1890
+merge_top,exceptions,12
+merge_top,hold_slack_ns,0.069372
+merge_top,max_delays_ns,97.692
+merge_top,period_ns,7.692
+merge_top,power_mw,184.869
+merge_top,setup_slack_ns,0
+merge_top,synth_cells,14471
+merge_top,timed_endpoints,20798
+merge_top,wire_length_um,1.97749e+06
