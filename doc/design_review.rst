@@ -83,7 +83,7 @@ Review of the plan
        ``test=reset_clk``, with ``rst_n`` after a run while the start bit is still set in the TAP. MBIST in a
        simulation of the final netlist.
      - passed: the bench runs on the RTL, and the mbist run on the routed netlists of both levels (the slice's
-       sign-off at 572a57d, and ``make power-sim-mbist`` on the layout of CI at 3100503).
+       sign-off at da9cee0, the top's at 1b8aba9, and ``make peak-power`` on the same layouts).
    * - R6
      - Nothing powered the top's cells along the south edge, where each of the 1,208 channel ports needs a port
        buffer and an antenna diode at the edge of the hardened block, because the top's grid ended at the slices'
@@ -105,7 +105,7 @@ Review of the plan
        logic rows for the through nets (Specification, Floorplan).
      - Global route of the top with no overflow, with the congestion kept in the run record (Runs, Top routed
        with violations in the south strip).
-     - passed in CI at 572a57d: no gcell edge without free tracks and no router violation, after the slice's 80 um
+     - passed in CI at 498691f: no gcell edge without free tracks and no router violation, after the slice's 80 um
        through band answered the first route's 1,013 through nets on 772 tracks and the south strip was rebuilt.
        Edges over their adjusted capacity, each with free tracks, remain.
    * - R8

@@ -79,7 +79,8 @@ east       none
 ========== ========================================= ============================================================
 
 Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
-Pair i (0 to 4) is centred at (2i+1)/10 of the die width. The block has no other supply connection, and its IR
+Pair i (0 to 4) is centred at (2i+1)/10 of the die width; each tap is 20 um wide and 20 um deep, with 5 um between
+the two of a pair. The die is 4,456.8 x 1,375.9 um. The block has no other supply connection, and its IR
 figures cover the drop from these taps to its cells. The currents at the taps are estimated in Specification, Strap
 sizing. The block uses every layer up to TopMetal2, and no chip routing across it is planned.
 
@@ -114,11 +115,10 @@ The slice's abstract and timing views are the ones that the top is built with. N
 timing model of the top yet. The IR drop and current density figures at peak power are reported with the sign-off
 run of each level.
 
-Not yet delivered
+State of delivery
 -----------------
 
-The slice routes without violations, and its GDS, netlist, SPEF, abstract and timing views are built from that
-layout. The top does not yet route without violations and its extraction fails, so it has no GDS, SPEF or routed
-timing (Runs, Top routed with violations in the south strip). Neither level is signed off. The IR drop and current
-density figures, the MBIST simulation of the final netlist and the peak power from the bench's activity follow from
-a routed top. Until then the sizes and currents in Specification are estimates.
+Both levels route without violations and are signed off (Runs, Closing the top's sign-off misses): the slice's
+GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in, netlist and SPEF. The
+IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from ``make own-checks`` on
+these layouts; the MBIST run on the final netlists draws 188 mW (``make peak-power``).
