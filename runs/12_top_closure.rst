@@ -139,3 +139,23 @@ The CI run on a clean clone of 498691f (30 of 30 steps passed, finished 22:56) b
 afresh; its netlists and final DEFs are equal, byte for byte, to the ones signed off. ``make peak-power`` on the
 signed-off layouts, 23:18: MBIST 188.37 mW, full load 77.90 mW; the project's grid checks take the specification's
 estimate of 0.25 W, above both.
+
+Release build
+-------------
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 8c10eff, with an empty HOME, from 23:38 to 00:57: synthesis and
+layout of both levels from the committed files, then both sign-off runs and every project check.
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 3148 s
+   SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
+   ir_drop 1.76% on VSS, limit 2.00%: PASS
+   current_density 43.1% of the DC limit in merge_slice Metal1 strap, 0 elements over the limit of 70%: PASS
+   utilization 0 of 5 figures outside their targets: PASS
+   scan shift passed: 21 chains, 1007 cycles
+   peak workload mbist, 188.37 mW
+
+Both runs' record checks passed: the figures equal those in ``runs/signoff.csv``. Each project check's bad input
+failed as it should in the same run.

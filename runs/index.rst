@@ -334,6 +334,16 @@ cause, the fix and the figures before and after.
      - 6,131,500 die
      - ``signoff run signoff/merge_top.toml --record`` on a checkout of 1b8aba9, from 22:20
      - 12
+   * - release build
+     - ``make signoff``: SIGNOFF PASS at both levels, every project check passed
+     - met
+     - 0
+     - +0.069
+     -
+     - 0
+     - 6,131,500 die
+     - ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 8c10eff, 23:38 to 00:57
+     - 12
 
 Records
 -------
