@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macros: Via4 from the Metal5 straps to their Metal4 supply stripes
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo $macro_halo
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo $grid_halo
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt

@@ -23,6 +23,9 @@ set utilization 0.62
 # power grid
 set pin_band 40.0
 set supply_pin_layer TopMetal1
+# the core grid keeps this far from a macro; at the placement halo of 4 um the via stacks onto the rail along
+# a macro's south edge fell inside it, and that rail was fed from its east end alone
+set grid_halo 1.0
 
 # placement and routing
 set signal_layers Metal2-Metal5
