@@ -42,7 +42,7 @@ signoff: all
 	status=0; \
 	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks own-checks-cases scan-shift scan-shift-cases four-state four-state-cases eqcheck-routed \
+	$(MAKE) -k own-checks own-checks-cases check-antenna-strict check-antenna-strict-case scan-shift scan-shift-cases four-state four-state-cases eqcheck-routed \
 	    flat-timing flat-timing-cases peak-power peak-power-cases \
 	    CHECK_HAZARD_LOG=build/signoff/merge_top/bench/run.test=hazard.log || status=1; \
 	exit $$status

@@ -26,7 +26,7 @@ CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the 0.188 W that 
 CHECK_PEAK_POWER_RUNS ?=
 
 OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization latency-figures
-.PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
+.PHONY: check-antenna-strict check-antenna-strict-case own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 own-checks-cases: $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
 .PHONY: own-check-names
@@ -94,6 +94,11 @@ check-utilization:
 	$(CHECKS_PYTHON) scripts/utilization.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)
 
+# antennas of the top's GDS with the slices merged in, by the kit's deck made stricter across the slices' edges;
+# a run takes about 12 minutes on one core
+check-antenna-strict:
+	$(CHECKS_PYTHON) scripts/antenna_strict.py $(CHECK_TOP_GDS) --top-cell merge_top --out $(CHECKS_DIR)/antenna
+
 CHECK_HAZARD_RTL := rtl/common/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/top/hazard_table.sv
 check-latency-figures:
 	$(CHECKS_PYTHON) scripts/latency_figures.py --hazard-log "$(CHECK_HAZARD_LOG)" \
@@ -138,6 +143,11 @@ check-utilization-case:
 	$(call checks_expect_failure,utilization_bad,$(CHECKS_PYTHON) scripts/utilization.py \
 	    --slice-def tests/cases/utilization_bad_slice.def --top-def tests/cases/utilization_bad_top.def \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF))
+
+# the routed slice without its antenna diodes
+check-antenna-strict-case:
+	$(call checks_expect_failure,antenna_strict_no_diodes,$(CHECKS_PYTHON) scripts/antenna_strict.py $(CHECK_SLICE_GDS) \
+	    --top-cell merge_slice --remove-cell sg13g2_antennanp --out $(CHECKS_CASES)/antenna_strict_no_diodes)
 
 check-latency-figures-case:
 	$(call checks_expect_failure,latency_figures_bad,$(CHECKS_PYTHON) scripts/latency_figures.py \

@@ -99,6 +99,8 @@ step routed-merge_slice routed merge_slice
 step flow-merge_top make route-merge_top gds-merge_top
 step placed-merge_top placed_slack merge_top
 step routed-merge_top routed merge_top
+background check-antenna-strict make check-antenna-strict
+background check-antenna-strict-case make check-antenna-strict-case
 step check-floorplan make check-floorplan
 step scan-shift-merge_slice make scan-shift-merge_slice
 step scan-shift-merge_top make scan-shift-merge_top
