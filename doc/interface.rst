@@ -289,6 +289,11 @@ MBIST_STAT, captured at Capture-DR: [0] done (a run has ended since reset), [1] 
 macro (slice k, bank b at 3+4k+b), [20:19] first failing slice, [22:21] first failing bank, [31:23] first failing
 address. Fields other than busy are valid while done is 1 and busy is 0.
 
+A run clears [31:2] when it starts, so these bits read 0 after a run without a fail. The first fail is the first
+read of the run, in the order of the algorithm's elements and addresses, whose word differs from the expected one
+in any macro. Where several macros differ in that read, the lowest macro number (4k+b) is reported. A stuck cell
+fails only reads of its own word, so its own address is reported.
+
 A run closes the host port at the next write boundary, lets every write in flight finish (completions included),
 and waits until every bank is free and the table is empty. It then runs the algorithm on all 16 macros at once
 through their BIST ports, and reopens the port. The start request crosses to ``clk`` as a toggle, and the toggle,
