@@ -396,6 +396,51 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and the two MBIST registers, and no
 boundary register. Codes and register layouts are given in Interface, Test access.
 
+Mutants that survive
+^^^^^^^^^^^^^^^^^^^^
+
+The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
+lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. None of them
+changes a port in a state that the block can reach under this specification, so no test can catch them.
+
+========= ======================================= ===========================================================
+mutant    change                                  why no port shows it
+========= ======================================= ===========================================================
+top 7     ``read_pending`` of a bank wrapper set  The macro's output changes only with a read, so a capture in
+          in every cycle                          every cycle loads what the capture after the read loads.
+top 14    BIST operation valid of slice 0 stuck   The macros ignore their BIST pins outside a run. In a run the
+          at 1                                    extra operations fall in the enable cycle and the eight
+                                                  flush cycles, where the controller expects no result, and
+                                                  they read or, in the first run after a reset, write the
+                                                  first operation's word to address 0. The kit's model does
+                                                  not check the datasheet's rule against an access beside a
+                                                  change of ``A_BIST_EN``, which these operations break.
+top 22    first stage of the MBIST start          ``rst_n`` also clears the start toggle, which can change
+          synchronizer without reset              again only after two ``jtag_tck`` edges (75 ns at least),
+                                                  while the ``clk`` side leaves reset after two ``clk`` edges.
+                                                  The stage therefore takes 0 in reset either way.
+top 103   MBIST background loaded in every idle   The background is used only in a run, and it holds the value
+          cycle                                   loaded at the start either way.
+slice 3   bank 0 closed by a close command for    A slice takes one write at a time, and the write's close
+          bank 2 (``close_bank[1]`` stuck at 0)   command comes before the next write's first beat (Interface,
+                                                  Hazard rules). Bank 0 is therefore never in FILL when bank 2
+                                                  closes, and in any other state it ignores a close.
+slice 5   clock of the gate of drain FIFO entry   The entry loads the same data at the falling edge of its
+          3 inverted                              write cycle instead of the next rising edge, and the FIFO
+                                                  reads an entry only in a later cycle.
+slice 14  ``port_open`` stuck at 1 in the BIST    ``port_open`` is low only in reset and for three cycles
+          operation valid                         after it. No BIST operation reaches the slice that early,
+                                                  because the start toggle can change only two ``jtag_tck``
+                                                  edges after the reset.
+slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank of the cycle before the last
+          loaded in every cycle but that of an    beat. The return port's registers load only with
+          accepted last beat                      ``ret_valid``, so they then hold the sector's previous beat,
+                                                  whose tag is the same (Interface, Channel group ports).
+========= ======================================= ===========================================================
+
+The bench drives random values on every return field while ``ret_valid`` is low and leaves random gaps before
+last beats, which shows that the port's registers ignore them.
+
 Floorplan
 ---------
 
