@@ -46,7 +46,6 @@
       "rtl/top/merge_top.sv",
       "rtl/top/tap_controller.sv",
       "tb/bench_settings.sv",
-      "tb/sram_fault.sv",
       "tb/merge_reference.sv",
       "tb/host_driver.sv",
       "tb/channel_model.sv",

@@ -57,7 +57,6 @@
     "top": "merge_tb",
     "files": [
       "tb/bench_settings.sv",
-      "tb/sram_fault.sv",
       "tb/merge_reference.sv",
       "tb/host_driver.sv",
       "tb/channel_model.sv",
