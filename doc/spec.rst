@@ -400,8 +400,9 @@ Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. None of them
-changes a port in a state that the block can reach under this specification, so no test can catch them.
+lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. Apart from top 96
+and slice 96, none of them changes a port in a state that the block can reach under this specification, so no
+test can catch them.
 
 ========= ======================================= ===========================================================
 mutant    change                                  why no port shows it
@@ -416,9 +417,13 @@ top 14    BIST operation valid of slice 0 stuck   The macros ignore their BIST p
                                                   not check the datasheet's rule against an access beside a
                                                   change of ``A_BIST_EN``, which these operations break.
 top 22    first stage of the MBIST start          ``rst_n`` also clears the start toggle, which can change
-          synchronizer without reset              again only after two ``jtag_tck`` edges (75 ns at least),
-                                                  while the ``clk`` side leaves reset after two ``clk`` edges.
-                                                  The stage therefore takes 0 in reset either way.
+          synchronizer without reset              again no earlier than 75 ns after ``rst_n`` rises (two
+                                                  ``jtag_tck`` edges of its reset synchronizer, then a falling
+                                                  edge), while the ``clk`` side leaves reset two ``clk`` edges
+                                                  (15.4 ns) after it. The stage therefore takes 0 in reset
+                                                  either way.
+top 96    ``any_fail`` of the MBIST controller    ``MBIST_STAT`` differs only after a run on a faulty macro.
+          never set
 top 103   MBIST background loaded in every idle   The background is used only in a run, and it holds the value
           cycle                                   loaded at the start either way.
 slice 3   bank 0 closed by a close command for    A slice takes one write at a time, and the write's close
@@ -430,8 +435,11 @@ slice 5   clock of the gate of drain FIFO entry   The entry loads the same data 
                                                   reads an entry only in a later cycle.
 slice 14  ``port_open`` stuck at 1 in the BIST    ``port_open`` is low only in reset and for three cycles
           operation valid                         after it. No BIST operation reaches the slice that early,
-                                                  because the start toggle can change only two ``jtag_tck``
-                                                  edges after the reset.
+                                                  because the start toggle can change no earlier than 75 ns
+                                                  after ``rst_n`` rises.
+slice 96  BIST write enable of bank 2 stuck at    BIST reads become writes with write-through, so the read
+          1                                       word is the written one. ``MBIST_STAT`` differs only after a
+                                                  run on a faulty macro.
 slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank of the cycle before the last
           loaded in every cycle but that of an    beat. The return port's registers load only with
           accepted last beat                      ``ret_valid``, so they then hold the sector's previous beat,
@@ -440,6 +448,12 @@ slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank 
 
 The bench drives random values on every return field while ``ret_valid`` is low and leaves random gaps before
 last beats, which shows that the port's registers ignore them.
+
+The kit's model of the macro never fails, and sign-off does not accept a bench that reaches into it, so its runs
+do not test the MBIST fail path. Run ``test=mbist`` with ``+stuck_cell`` and ``tb/sram_fault.sv`` added (as in
+``tb/bench.f``) binds a stuck cell into the model of one macro (slice 1, bank 2, address 183, bit 41 stuck at 0).
+It checks that ``MBIST_STAT`` shows exactly that macro, slice, bank and address after March C-, and that a
+following run on the sound macro clears the fail fields. It catches top 96 and slice 96.
 
 Floorplan
 ---------
