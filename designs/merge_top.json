@@ -70,7 +70,7 @@
       "+test=hazard",
       "+test=reorder",
       "+test=crc",
-      "+test=mbist",
+      "+test=mbist +stuck_cell=1.2.183.41.7",
       "+test=reset_clk",
       "+test=reset_tck",
       "+test=reset_both",

@@ -12,7 +12,7 @@ gds = "$pnr/merge_top/final.gds"
 
 # the peak workload: MBIST on all 16 macros draws 2.6 times the full-load run's power
 [power]
-workload = "test=mbist"
+workload = "test=mbist,stuck_cell=1.2.183.41.7"
 from_ns = "mbist_from_ns"
 to_ns = "mbist_to_ns"
 
@@ -26,8 +26,10 @@ name = "shift"
 sdc = ["constraints/merge_top.sdc"]
 vars = { TIMING_MODE = "shift" }
 
+# the kit's behaviour, with a cell that the MBIST run holds stuck to see the fail path
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "merge_slice"
