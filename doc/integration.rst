@@ -118,7 +118,14 @@ run of each level.
 State of delivery
 -----------------
 
-Both levels route without violations and are signed off (Runs, Closing the top's sign-off misses): the slice's
-GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in, netlist and SPEF. The
-IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from ``make own-checks`` on
-these layouts; the MBIST run on the final netlists draws 188 mW (``make peak-power``).
+Both levels route without violations and are signed off (Runs, Slice grid, strict antennas and the MBIST fail
+path): the slice's GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in,
+netlist and SPEF. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from
+``make own-checks`` on these layouts (VSS 1.16% and VDD 1.26% of both levels together, current density at most
+21.7% of the DC limit); the MBIST run on the final netlists draws 188 mW (``make peak-power``).
+
+The GDS holds no fill. The kit's density rules fail on it as delivered: Activ (32.7%), Metal1 to Metal5 (17.9% to
+29.1%) and TopMetal2 (8.0%) lie under their minimums, and no layer lies over its maximum, so the chip's fill step
+must cover the block. The nets that cross the slices' edges were checked for antennas with the kit's deck
+made stricter (``make check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's
+metal joins; it found none.

@@ -400,9 +400,8 @@ Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. Apart from top 96
-and slice 96, none of them changes a port in a state that the block can reach under this specification, so no
-test can catch them.
+lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. None of them
+changes a port in a state that the block can reach under this specification, so no test can catch them.
 
 ========= ======================================= ===========================================================
 mutant    change                                  why no port shows it
@@ -422,8 +421,6 @@ top 22    first stage of the MBIST start          ``rst_n`` also clears the star
                                                   edge), while the ``clk`` side leaves reset two ``clk`` edges
                                                   (15.4 ns) after it. The stage therefore takes 0 in reset
                                                   either way.
-top 96    ``any_fail`` of the MBIST controller    ``MBIST_STAT`` differs only after a run on a faulty macro.
-          never set
 top 103   MBIST background loaded in every idle   The background is used only in a run, and it holds the value
           cycle                                   loaded at the start either way.
 slice 3   bank 0 closed by a close command for    A slice takes one write at a time, and the write's close
@@ -437,9 +434,6 @@ slice 14  ``port_open`` stuck at 1 in the BIST    ``port_open`` is low only in r
           operation valid                         after it. No BIST operation reaches the slice that early,
                                                   because the start toggle can change no earlier than 75 ns
                                                   after ``rst_n`` rises.
-slice 96  BIST write enable of bank 2 stuck at    BIST reads become writes with write-through, so the read
-          1                                       word is the written one. ``MBIST_STAT`` differs only after a
-                                                  run on a faulty macro.
 slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank of the cycle before the last
           loaded in every cycle but that of an    beat. The return port's registers load only with
           accepted last beat                      ``ret_valid``, so they then hold the sector's previous beat,
@@ -449,11 +443,14 @@ slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank 
 The bench drives random values on every return field while ``ret_valid`` is low and leaves random gaps before
 last beats, which shows that the port's registers ignore them.
 
-The kit's model of the macro never fails, and sign-off does not accept a bench that reaches into it, so its runs
-do not test the MBIST fail path. Run ``test=mbist`` with ``+stuck_cell`` and ``tb/sram_fault.sv`` added (as in
-``tb/bench.f``) binds a stuck cell into the model of one macro (slice 1, bank 2, address 183, bit 41 stuck at 0).
-It checks that ``MBIST_STAT`` shows exactly that macro, slice, bank and address after March C-, and that a
-following run on the sound macro clears the fail fields. It catches top 96 and slice 96.
+The MBIST fail path is tested in the run ``test=mbist`` by the bench's own model of the macro
+(``tb/sram_model.sv``), which behaves as the kit's model does and which sign-off uses in place of it. With
+``+stuck_cell=1.2.183.41.7`` the model holds bit 41 of address 183 of the macro of slice 1, bank 2 at 0 during the
+seventh MBIST run after reset. The bench checks that ``MBIST_STAT`` then shows exactly that macro, slice, bank and
+address after March C-, and that the MATS+ run after it, on the sound macro, reports no fail. This run caught top
+96 (``any_fail`` not cleared at a start) and slice 96 (the BIST write enable of bank 2 stuck at 1, which turns
+reads into writes with write-through) in the sign-off run of Runs, record 13. The project's own simulations
+(scan shift, four-state, peak power) use the kit's model.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of record 13, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
@@ -344,6 +344,56 @@ cause, the fix and the figures before and after.
      - 6,131,500 die
      - ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 8c10eff, 23:38 to 00:57
      - 12
+   * - slice, grid 1 um from the macros
+     - GDS and views; no failed via in the grid
+     - met
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 849,939 (64%)
+     - ``make all``, 01:41, fa0c70f
+     - 13
+   * - strict antenna check, top
+     - no violation; its bad input gives 60
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make check-antenna-strict``, ``-case``, 02:09 to 02:21, after fa0c70f
+     - 13
+   * - slice sign-off
+     - SIGNOFF PASS, 28 checks
+     - +0.661
+     - 0
+     - +0.080
+     -
+     - 0
+     - 1,332,700 die
+     - ``signoff run signoff/merge_slice.toml --record`` on a checkout of 190001e, 02:47 to 02:58
+     - 13
+   * - top sign-off
+     - SIGNOFF PASS, 30 checks
+     - met
+     - 0
+     - +0.051
+     -
+     - 0
+     - 6,131,500 die
+     - ``signoff run signoff/merge_top.toml --record`` on a checkout of 190001e, 02:58 to 03:35
+     - 13
+   * - density of the top's GDS
+     - kit's density rules fail without fill
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``run_drc.py --density_only``, 03:04 to 03:18, layout of fa0c70f
+     - 13
 
 Records
 -------
@@ -363,6 +413,7 @@ file                           record
 ``10_top_signoff_first.rst``   First sign-off run of the top
 ``11_top_signoff.rst``         Sign-off run of the top at RTL freeze
 ``12_top_closure.rst``         Closing the top's sign-off misses
+``13_grid_antennas_mbist.rst`` Slice grid, strict antennas and the MBIST fail path
 ============================== ======================================================
 
-Both levels are signed off (records 09 and 12).
+Both levels are signed off (records 09 and 12, and again in record 13).

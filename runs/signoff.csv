@@ -1,5 +1,5 @@
 name,figure,value
-merge_slice,bench_cycles,40232
+merge_slice,bench_cycles,49079
 merge_slice,bench_drain_cycles_per_unit,512
 merge_slice,bench_header_to_write_cycles,7
 merge_slice,bench_host_cycles_per_sector,64
@@ -7,20 +7,20 @@ merge_slice,bench_mbist_from_ns,19430
 merge_slice,bench_mbist_to_ns,62482
 merge_slice,bench_workload_from_ns,169
 merge_slice,bench_workload_to_ns,201507
-merge_slice,cell_area_um2,252764
+merge_slice,cell_area_um2,252183
 merge_slice,core_area_um2,1.32448e+06
 merge_slice,die_area_um2,1.33268e+06
 merge_slice,excepted_endpoints,874
 merge_slice,exceptions,4
-merge_slice,hold_slack_ns,0.069602
+merge_slice,hold_slack_ns,0.079991
 merge_slice,max_delays_ns,47.692
 merge_slice,period_ns,7.692
-merge_slice,power_mw,39.5634
-merge_slice,setup_slack_ns,0.624913
+merge_slice,power_mw,39.3999
+merge_slice,setup_slack_ns,0.661199
 merge_slice,synth_cells,8226
 merge_slice,timed_endpoints,12081
-merge_slice,wire_length_um,1.36049e+06
-merge_top,bench_cycles,40232
+merge_slice,wire_length_um,1.35708e+06
+merge_top,bench_cycles,49079
 merge_top,bench_drain_cycles_per_unit,512
 merge_top,bench_header_to_write_cycles,7
 merge_top,bench_host_cycles_per_sector,64
@@ -28,16 +28,16 @@ merge_top,bench_mbist_from_ns,19430
 merge_top,bench_mbist_to_ns,62482
 merge_top,bench_workload_from_ns,169
 merge_top,bench_workload_to_ns,201507
-merge_top,cell_area_um2,401311
+merge_top,cell_area_um2,404491
 merge_top,core_area_um2,6.09785e+06
 merge_top,die_area_um2,6.13154e+06
 merge_top,excepted_endpoints,1890
 merge_top,exceptions,12
-merge_top,hold_slack_ns,0.069372
+merge_top,hold_slack_ns,0.05108
 merge_top,max_delays_ns,97.692
 merge_top,period_ns,7.692
-merge_top,power_mw,184.869
+merge_top,power_mw,184.258
 merge_top,setup_slack_ns,0
 merge_top,synth_cells,14471
 merge_top,timed_endpoints,20798
-merge_top,wire_length_um,1.97749e+06
+merge_top,wire_length_um,1.99273e+06
