@@ -126,6 +126,29 @@ uncertainty are inside it. The same layouts passed every project check (``make o
 check, scan shift through 21 chains, four-state, the routed netlists against the RTL, flat timing in four sessions
 with register hold +0.088 ns at the fast corner, and peak power: MBIST 187.78 mW, full load 77.73 mW).
 
+CI and release build
+--------------------
+
+``.ci/run`` on a clean clone of 9e32a6d, 03:37 to 03:57: 32 of 32 steps passed, the strict antenna check and its
+bad input among them. Its netlists, final DEFs and the slice's timing views are equal, byte for byte, to the ones
+signed off.
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 9e32a6d, with an empty HOME, from 03:37 to 04:46:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 2052 s
+   SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
+   VSS both levels 13.96 mV, 1.16% of 1.2 V at 1.25 x peak power
+   current_density 21.7% of the DC limit in merge_top Metal1 strap, 0 elements over the limit of 70%: PASS
+   antenna_strict 0 violations in merge_top: PASS
+   scan shift passed: 21 chains, 1007 cycles
+   peak workload mbist, 187.78 mW
+
+Both record checks passed against ``runs/signoff.csv``, every project check passed, and each bad input failed as
+it should. The pictures in ``doc/pictures/`` were drawn from this build.
+
 Density
 -------
 

@@ -384,6 +384,26 @@ cause, the fix and the figures before and after.
      - 6,131,500 die
      - ``signoff run signoff/merge_top.toml --record`` on a checkout of 190001e, 02:58 to 03:35
      - 13
+   * - CI
+     - 32 of 32 steps passed
+     - met
+     - 0
+     - +0.02 (top, flow's own timing)
+     - 0
+     - 0
+     - 6,131,500 die
+     - ``.ci/run`` on a clean clone of 9e32a6d, 03:37 to 03:57
+     - 13
+   * - release build
+     - ``make signoff``: SIGNOFF PASS at both levels, every project check passed
+     - met
+     - 0
+     - +0.051
+     -
+     - 0
+     - 6,131,500 die
+     - ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 9e32a6d, 03:37 to 04:46
+     - 13
    * - density of the top's GDS
      - kit's density rules fail without fill
      -
