@@ -580,9 +580,10 @@ die height, 1,353.2 um           358 rows: 2 edge rows, 3 south rows, a gap row 
 die, 6.03 mm2                    4,456.3 x 1,353.2 um, 3.3:1
 ================================ ===================================================================================
 
-The die is now close to the requirements' estimate of 6.2 mm2. It is shorter than 4:1 because its height is set by
-the slices, whose height the macro column fixes. The floorplan check measures each placement against these targets
-(0.626 for the slice and 0.698 for the top in the CI run of 24 December 2026).
+The die is now close to the requirements' estimate of 6.2 mm2. Its 3.3:1 fell short of the required 4:1, because the
+slice kept 87.8 um of logic rows above and below its macro column. The macro column sets only the least height of
+the slice (Outline at about 4:1). The floorplan check measures each placement against these targets (0.626 for the
+slice and 0.698 for the top in the CI run of 24 December 2026).
 
 Outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
@@ -608,6 +609,72 @@ die, 6.13 mm2                    4,456.8 x 1,375.9 um, 3.24:1
 ================================ ===================================================================================
 
 Placed, the top's own cells fill 0.647 of its strips, and routed 68.1% (``runs/12_top_closure.rst``).
+
+Outline at about 4:1
+^^^^^^^^^^^^^^^^^^^^
+
+The required outline is about 4:1, with its height set by the host buffer manager and the channel sequencers and its
+area by utilization. The outline at RTL freeze was 3.24:1, so both levels were laid out again at the same
+utilization targets. The slice gives up most of its north and south logic bands and grows wider, and the cells of
+those bands move into the logic column east of the macros. Three budgets decide the bands' depth.
+
+The top's through nets (dispatch trunk, events, MBIST, scan and TAP) cross the slices east to west. In the routed
+top at RTL freeze, 469 nets crossed the middle of slice 2, 395 of them in the north strip and 74 over the slice's
+north band. A north strip of 29 rows gives 365 usable tracks, so about 140 nets must cross over the slices.
+The abstract of the logic column blocks Metal1 to Metal5, so Metal5 over ``u_bank0`` leads nowhere unless the logic
+column beside it is open too. The slice therefore leaves Metal5 to the top from the halo south of ``u_bank0`` to the
+north edge, across its whole width, and Metal4 above ``u_bank0``. Cells stay in these rows, wired on Metal2 to
+Metal4 beside ``u_bank0`` and on Metal2 and Metal3 above it. The top's nets reach the Metal5 band over the slices'
+north rows, where Metal4 is open across the slice, and in the channels, which are widened to 40 um beside the centre
+for the vertical wires of the band.
+
+The flash ports take 302 pins at 2.4 um, 725 um of edge. The logic column is 402 um wide, so about 135 pins lie
+beneath ``u_bank3``. Their port registers (about 8,000 um2) and their 135 nets eastward to the logic column need a
+band of 12 rows below ``u_bank3``, which gives 190 tracks on Metal3 and Metal5 beside the grid's straps.
+
+The north pins (189) go over the logic column, at 1.92 um on Metal2, since the north band above ``u_bank0`` is too
+shallow to carry their wires east.
+
+================================ ===================================================================================
+slice                            derivation
+================================ ===================================================================================
+outline, 1,332,900 um2           (226,000 + 600,400) um2 / 0.62, as at RTL freeze
+macro column, 1,045.4 um         4 x 191.34 um + 2 pin channels of 140 um
+south band, 12 rows (45.4 um)    the port registers and the eastward nets of the 135 flash pins beneath ``u_bank3``
+north band, 20.6 um              the rest of 294 rows; 16.6 um above the macro's halo, where Metal4 is open to the top
+height, 294 rows (1,111.3 um)    macro column and both bands
+die height, 1,118.9 um           294 rows and the two edge rows
+width, 1,190.9 um                1,332,900 um2 / 1,118.9 um = 1,191.3 um, rounded down to 2,481 sites
+die, 1,332,500 um2               1,190.9 x 1,118.9 um, under the limit of 1,340,000 um2
+through band, Metal5, 216 um     from 4 um south of ``u_bank0`` to the north edge: 514 tracks, 479 beside the
+                                 Metal5 straps, 335 usable at 70%
+through band, Metal4, 20.6 um    the north band, across the whole width
+logic column, 402 um             1,190.9 um less the macro column and its halo
+================================ ===================================================================================
+
+================================ ===================================================================================
+top                              derivation
+================================ ===================================================================================
+own cells, 405,800 um2           standard cells of the routed top at RTL freeze, port cells, diodes and tie cells
+                                 included
+rows, 596,700 um2                405,800 um2 / 0.68
+32.0 rows                        596,700 um2 / (3.78 um x 4,934.4 um); 29 in the north strip and 3 in the south
+                                 strip
+north strip tracks, 365          70% of Metal3 and Metal5 over 29 rows (109.6 um) at 0.42 um
+through tracks, 700              the north strip and the slices' Metal5 band, against 469 nets at slice 2
+channels beside the centre,      84 sites; 84 tracks on each of Metal2 and Metal4, 113 usable at the router's
+40.3 um                          adjustments, for the band's vertical wires (limit 50 um)
+centre channel, 49.9 um          104 sites, for the TopMetal1 feeders of the centre tap and the band's vertical wires
+edge margins, 20.2 um            42 sites, a TopMetal1 pair and its spacing to the slices
+die width, 4,934.4 um            4 x 1,190.9 um + 2 x 40.3 um + 49.9 um + 2 x 20.2 um
+die height, 1,255.0 um           332 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 296 rows and 29
+                                 north rows
+die, 6.19 mm2                    4,934.4 x 1,255.0 um, 3.93:1, under the limit of 6,260,000 um2
+south strip, 3 rows              the 1,208 port cells and as many diodes take 21,800 um2, 39% of the strip
+================================ ===================================================================================
+
+The grid keeps the taps at (2i+1)/10 of the new width (493 um to 4,441 um, 987 um apart). The north strip holds three
+TopMetal2 pairs, which end 5 um short of the taps, in place of four. The slices' TopMetal1 straps are 109 um shorter.
 
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^

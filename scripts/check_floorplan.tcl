@@ -89,6 +89,13 @@ if {$design eq "merge_slice"} {
 judge utilization [expr {abs($measured - $utilization) <= $tolerance}] \
   [format "%.3f of %s, target %.2f within %.2f" $measured $what $utilization $tolerance]
 
+# outline: the top's die between the aspects that the settings give; the slice's follows from the top's
+if {[info exists aspect]} {
+  set measured_aspect [expr {double([$die dx]) / [$die dy]}]
+  judge aspect [expr {$measured_aspect >= [lindex $aspect 0] && $measured_aspect <= [lindex $aspect 1]}] \
+    [format "%.2f:1 (%s x %s um), between %.1f:1 and %.1f:1" $measured_aspect [um [$die dx]] [um [$die dy]] {*}$aspect]
+}
+
 # keep-outs
 set covered 0
 foreach inst $cells {
@@ -479,5 +486,5 @@ for {set i 0} {$i < [llength $shapes]} {incr i} {
 judge supply-spacing [expr {[llength $spacing_faults] == 0}] \
   [expr {[llength $spacing_faults] ? "[llength $spacing_faults] faults; [lindex $spacing_faults 0]" : "[llength $shapes] TopMetal1 and TopMetal2 supply shapes, $pairs close pairs"}]
 
-puts "check_floorplan: $failures of 9 checks failed"
+puts "check_floorplan: $failures of [expr {[info exists aspect] ? 10 : 9}] checks failed"
 exit [expr {$failures > 0}]

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_height [expr {[[[dict get $banks 0] getMaster] getHeight] / 1000.0}]
-set south [expr {$margin + ($height - 4 * $macro_height - 2 * $channel) / 2}]
+set south [expr {$margin + $south_rows * 3.78}]
 set bottom [dict create \
   3 $south \
   2 [expr {$south + $macro_height + $channel}] \
@@ -90,8 +90,22 @@ foreach bank {0 1 2 3} {
   puts "bank$bank: [llength $registers] registers at its pins"
 }
 
-# pins stay on Metal2, which the through band leaves to the slice
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+# north pins over the logic column, since the north band is too shallow to carry their wires east on Metal3;
+# they keep the order of their names, so that each bus lies together, at an even pitch on the Metal2 tracks
+set column_east [expr {[[[dict get $banks 0] getBBox] xMax] / 1000.0 + $macro_halo + 10.0}]
+set names [lsort -dictionary [lmap port [get_ports $north_pins] {get_property $port name}]]
+set pitch [expr {floor(($width - 10.0 - $column_east) / [llength $names] / 0.48) * 0.48}]
+if {$pitch < $north_pin_spacing} {
+  error "[llength $names] north pins need [expr {[llength $names] * $north_pin_spacing}] um over the logic column"
+}
+set x [expr {ceil($column_east / 0.48) * 0.48}]
+foreach name $names {
+  place_pin -pin_name $name -layer Metal2 -location [list $x $top] -pin_size {0.2 0.72} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+puts "north pins: [llength $names] at $pitch um from $column_east um"
+
+# south pins on Metal2, spaced for the top's port cells beneath them
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
 place_pins -hor_layers {Metal3} -ver_layers {Metal2} -corner_avoidance 10 -min_distance $pin_spacing
 

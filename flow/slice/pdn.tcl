@@ -53,21 +53,15 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# through band: the top's nets cross the slice on Metal4 and Metal5 above the macro column, so the slice's own
-# signals keep off those layers there; the blockage follows the grid, which it would otherwise cut
+# through band: the top's nets cross the slice on Metal5 from u_bank0's south halo to the north edge, and on Metal4
+# above u_bank0 and in the east corridor, so the slice's own signals keep off those layers there; cells stay
+# beneath, and the blockage follows the grid, which it would otherwise cut
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set band_bottom 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + round($macro_halo * 1000))}]
+foreach {layer boxes} [through_band $block] {
+  foreach box $boxes {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
   }
-}
-if {[$die yMax] - $band_bottom < round($through_band * 1000)} {
-  error "the north band holds [expr {([$die yMax] - $band_bottom) / 1000.0}] um, under the through band of $through_band um"
-}
-foreach layer {Metal4 Metal5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] 0 [expr {[$die yMax] - round($through_band * 1000)}] [$die xMax] [$die yMax]
 }
 
 write_db $::env(RESULTS)/2_pdn.odb

@@ -49,9 +49,11 @@ check_antennas -report_file $reports/5_antennas.rpt
 # the through band's obstructions have kept the slice's own wires out; they go before the layout is written,
 # since the checker reads the grid's straps and vias inside them as shorts
 set block [ord::get_db_block]
-set band_bottom [expr {[[$block getDieArea] yMax] - round($through_band * 1000)}]
+set band [through_band $block]
 foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] yMin] == $band_bottom && [[[$obstruction getBBox] getTechLayer] getName] in {Metal4 Metal5}} {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {[dict exists $band $layer] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in [dict get $band $layer]} {
     odb::dbObstruction_destroy $obstruction
   }
 }

@@ -2,21 +2,44 @@ set design merge_slice
 
 # floorplan
 # 62% over the outline: 226,000 um2 of placed cells and 600,400 um2 of macros need 1,332,900 um2; the macro
-# column and its pin channels (1,005 um) with a north and a south band of 108 um make 323 rows, so 1,085 um wide
-set rows 323
-set sites 2260
+# column and its pin channels (1,045.4 um) with 12 rows below and 20.6 um above make 294 rows, so 1,190.9 um wide
+set rows 294
+set sites 2481
+# rows between the core's south edge and u_bank3, for the port registers of the flash pins beneath the macro column
+set south_rows 12
 # pin channels: at 120 um the global route overfilled 628 gcell edges where a pair's 300 nets leave the
 # channel eastwards, at 140 um 88, each by one track
 set channel 140.0
 set macro_halo 4.0
 set register_band 40.0
-# Metal4 and Metal5 left to the top along the north edge; without them 1,013 nets crossed the top's strips at
-# slice 2 against 772 tracks
-set through_band 80.0
+# the top's nets cross the slice on Metal5 from u_bank0's south halo to the north edge, and on Metal4 above
+# u_bank0; the north pins stay over the logic column, where their wires reach rows that keep Metal4
 set north_pins {disp_* cfg_* bist_* evt_* scan_* clk rst_n}
 # the top puts a port buffer or delay cell and an antenna diode beneath each south pin, in a strip of three rows;
 # at the placer's 1.1 um the strip overfilled and its wires crossed, at 2.4 um its densest stretch is 81% full
 set pin_spacing 2.4
+set north_pin_spacing 1.44
+
+# Metal4 stays open to the top in a corridor at the slice's east edge as well, down to u_bank0's south halo, so
+# that the top's nets reach the Metal5 band beside u_bank0 there and not only in the channels
+set corridor 380.0
+
+# the through band: the boxes, in database units, that each layer leaves to the top
+proc through_band {block} {
+  global macro_halo corridor
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *bank0* [$inst getName]]} {
+      set box [$inst getBBox]
+      set south [expr {[$box yMin] - round($macro_halo * 1000)}]
+      set east [expr {[$die xMax] - round($corridor * 1000)}]
+      return [list \
+        Metal4 [list [list 0 [$box yMax] [$die xMax] [$die yMax]] [list $east $south [$die xMax] [$box yMax]]] \
+        Metal5 [list [list 0 $south [$die xMax] [$die yMax]]]]
+    }
+  }
+  error "no u_bank0 in [$block getName]"
+}
 set south_pins {flash_*}
 set utilization 0.62
 

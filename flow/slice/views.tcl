@@ -34,12 +34,31 @@ if {$corner eq "slow"} {
   }
 
   # the through band holds nothing on Metal4 and Metal5 but the grid, so there the abstract gives the grid's
-  # shapes alone, and the top's nets cross over them
+  # shapes alone, and the top's nets cross over them; elsewhere each layer is blocked in horizontal slabs
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set through_bottom [expr {[$die yMax] - round($through_band * 1000)}]
-  foreach layer {Metal4 Metal5} {
-    set rectangles [list [format "RECT  0 0 %.3f %.3f ;" [expr {[$die xMax] / 1000.0}] [expr {$through_bottom / 1000.0}]]]
+  foreach {layer open} [through_band $block] {
+    set edges [list [$die yMin] [$die yMax]]
+    foreach box $open {
+      lappend edges [lindex $box 1] [lindex $box 3]
+    }
+    set edges [lsort -integer -unique $edges]
+    set rectangles {}
+    foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
+      set x [$die xMin]
+      foreach box [lsort -integer -index 0 $open] {
+        lassign $box u1 v1 u2 v2
+        if {$v1 <= $y1 && $v2 >= $y2} {
+          if {$u1 > $x} {
+            lappend rectangles [list $x $y1 $u1 $y2]
+          }
+          set x [expr {max($x, $u2)}]
+        }
+      }
+      if {$x < [$die xMax]} {
+        lappend rectangles [list $x $y1 [$die xMax] $y2]
+      }
+    }
     foreach net_name {VDD VSS} {
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach shape [$swire getWires] {
@@ -48,19 +67,29 @@ if {$corner eq "slow"} {
             set boxes [$shape getViaBoxes]
           }
           foreach box $boxes {
-            if {[[$box getTechLayer] getName] eq $layer && [$box yMax] > $through_bottom} {
-              lappend rectangles [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / 1000.0}] \
-                [expr {max([$box yMin], $through_bottom) / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+            if {[[$box getTechLayer] getName] ne $layer} {
+              continue
+            }
+            foreach area $open {
+              lassign $area u1 v1 u2 v2
+              if {[$box xMax] > $u1 && [$box xMin] < $u2 && [$box yMax] > $v1 && [$box yMin] < $v2} {
+                lappend rectangles [list [expr {max([$box xMin], $u1)}] [expr {max([$box yMin], $v1)}] \
+                  [expr {min([$box xMax], $u2)}] [expr {min([$box yMax], $v2)}]]
+              }
             }
           }
         }
       }
     }
-    set replacement "LAYER $layer ;\n     [join [lsort -unique $rectangles] "\n     "]\n"
+    set lines [lmap rectangle [lsort -unique $rectangles] {
+      format "RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rectangle {expr {$value / 1000.0}}]
+    }]
+    set replacement "LAYER $layer ;\n     [join $lines "\n     "]\n"
     if {![regsub "LAYER $layer ;\\s+RECT\[^;\]+;\\s+" $obstructions $replacement obstructions]} {
       error "no $layer obstruction in $lef"
     }
   }
+
   set file [open $lef w]
   puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
   close $file

@@ -78,10 +78,12 @@ foreach inst $slices {
     -offset [expr {[lindex $centres 0] + $step / 2}] -number_of_straps [expr {[llength $centres] / 2}]
 }
 
-# TopMetal2: four pairs over the north strip, one over the slices' north bands and one over the south strip;
-# lines wider than 5 um keep 5 um apart (TM2.bR)
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 30.0 \
-  -offset [expr {$north_bottom + 8.0 - $core_bottom}] -number_of_straps 4
+# TopMetal2: as many pairs over the north strip as end 5 um short of the taps, one over the slices' north bands
+# and one over the south strip; lines wider than 5 um keep 5 um apart (TM2.bR)
+set pair_pitch 30.0
+set pairs [expr {int(($height - $tap_depth - 5.0 - $north_bottom + 5.0) / $pair_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch $pair_pitch \
+  -offset [expr {$height - $tap_depth - $pairs * $pair_pitch - $core_bottom}] -number_of_straps $pairs
 add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 6.0 -pitch 100.0 -starts_with POWER \
   -offset [expr {$slice_top - 37.0 - $core_bottom}] -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 3.0 -pitch 100.0 -offset 0.2 -number_of_straps 1

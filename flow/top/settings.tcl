@@ -1,19 +1,22 @@
 set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
-# outline: the routed top's own cells take 405,800 um2 with the clock trees, repairs and diodes, which add about 5%
-# after placement; at 68% they need 596,700 um2 of rows, 35.4 rows of 16,845 um2 across the 4,456 um die, so the
-# north strip has 32 rows (30 at RTL freeze gave 72.5% routed)
-# the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 43% of 3 rows
+# outline: the routed top's own cells took 405,800 um2 with the clock trees, repairs and diodes; at 68% they need
+# 596,700 um2 of rows, 32.0 rows of 18,650 um2 across the 4,934 um die, so the north strip has 29 rows
+# the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 39% of 3 rows
 set south_rows 3
-set north_rows 32
+set north_rows 29
 set gap_rows 1
 # rows above each slice that hold its dispatch and event stage, 178 cells of 11,300 um2 at 69%; at 6 rows the
 # stages took room from the logic above slice 3, where detailed routing then left 551 violations
 set stage_rows 4
-set channel_sites 42
-set centre_channel_sites 76
+# the channels beside the centre carry the through nets between the strips and the slices' Metal5 band, on
+# Metal2 and Metal4; at 20 um they held about 57 usable tracks each
+set channel_sites 84
+set centre_channel_sites 104
 set edge_sites 42
+# the die's width over its height, from the outline between the host buffer manager and the channel sequencers
+set aspect {3.8 4.2}
 set north_pins {host_* clk rst_n}
 set west_pins {jtag_* scan_*}
 set utilization 0.68
