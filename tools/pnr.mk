@@ -95,9 +95,14 @@ $(PNR_DIR)/merge_slice/merge_slice_typ.lib $(PNR_DIR)/merge_slice/merge_slice_fa
 	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_$*.log; exit 1; }
 
 # the check must fail on each fault that its bad input holds
-check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expected
+check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expected \
+    tests/cases/floorplan_bad_top.def tests/cases/floorplan_bad_top.expected
 	mkdir -p $(PNR_DIR)/cases
 	DEF=tests/cases/floorplan_bad.def SETTINGS=flow/slice/settings.tcl $(PNR_CHECK) scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/cases/floorplan_bad.log 2>&1; test $$? -eq 1
 	grep '^FAIL' $(PNR_DIR)/cases/floorplan_bad.log | awk '{print $$2}' > $(PNR_DIR)/cases/floorplan_bad.failed
 	diff tests/cases/floorplan_bad.expected $(PNR_DIR)/cases/floorplan_bad.failed
+	DEF=tests/cases/floorplan_bad_top.def SETTINGS=flow/top/settings.tcl $(PNR_CHECK) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/cases/floorplan_bad_top.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(PNR_DIR)/cases/floorplan_bad_top.log | awk '{print $$2}' > $(PNR_DIR)/cases/floorplan_bad_top.failed
+	diff tests/cases/floorplan_bad_top.expected $(PNR_DIR)/cases/floorplan_bad_top.failed
