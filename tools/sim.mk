@@ -81,3 +81,28 @@ four-state-cases: tests/cases/four_state_bad.sv tests/cases/four_state_bad.expec
 	    > $(SIM_DIR)/cases/four_state_bad.log 2>&1; test $$? -eq 1
 	awk '/^FAIL/ {print $$3}' $(SIM_DIR)/cases/four_state_bad.log > $(SIM_DIR)/cases/four_state_bad.failed
 	diff tests/cases/four_state_bad.expected $(SIM_DIR)/cases/four_state_bad.failed
+
+# the bench's model of the macro against the kit's model, the same pins in every cycle; the kit's model is
+# compiled under another name so that both can stand in one run
+SIM_LOCKSTEP_DIR := $(SIM_DIR)/sram_lockstep
+SIM_LOCKSTEP_FILES := $(SIM_LOCKSTEP_DIR)/sram_kit_model.v $(word 1,$(SIM_SRAM)) tb/sram_lockstep_tb.sv
+
+$(SIM_LOCKSTEP_DIR)/sram_kit_model.v: $(word 2,$(SIM_SRAM))
+	mkdir -p $(@D)
+	sed 's/^module RM_IHPSG13_1P_512x64_c2_bm_bist\b/module sram_kit_model/' $< > $@
+	grep -q '^module sram_kit_model ' $@
+
+.PHONY: sram-model-lockstep sram-model-lockstep-case
+sram-model-lockstep: tb/sram_model.sv $(SIM_LOCKSTEP_FILES)
+	$(SIM_RUN) tb/sram_model.sv $(SIM_LOCKSTEP_FILES) --top sram_lockstep_tb > $(SIM_LOCKSTEP_DIR)/lockstep.log 2>&1; \
+	    status=$$?; grep -v '^poppy\|^ *$$' $(SIM_LOCKSTEP_DIR)/lockstep.log | tail -n 20; \
+	    test $$status -eq 0 && grep -q '^sram model lockstep passed' $(SIM_LOCKSTEP_DIR)/lockstep.log
+
+# a copy of the bench's model with one deliberate fault must fail, with the lines its .expected file lists
+sram-model-lockstep-case: tests/cases/sram_model_bist_mask.sv tests/cases/sram_model_bist_mask.expected $(SIM_LOCKSTEP_FILES)
+	mkdir -p $(SIM_DIR)/cases
+	$(SIM_RUN) tests/cases/sram_model_bist_mask.sv $(SIM_LOCKSTEP_FILES) --top sram_lockstep_tb \
+	    > $(SIM_DIR)/cases/sram_model_bist_mask.log 2>&1; test $$? -eq 1
+	while read -r pattern; do grep -Eq -- "$$pattern" $(SIM_DIR)/cases/sram_model_bist_mask.log \
+	    || { echo "sram_model_bist_mask: no line matches $$pattern"; exit 1; }; done < tests/cases/sram_model_bist_mask.expected
+	tail -n 1 $(SIM_DIR)/cases/sram_model_bist_mask.log
