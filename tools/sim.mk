@@ -106,3 +106,21 @@ sram-model-lockstep-case: tests/cases/sram_model_bist_mask.sv tests/cases/sram_m
 	while read -r pattern; do grep -Eq -- "$$pattern" $(SIM_DIR)/cases/sram_model_bist_mask.log \
 	    || { echo "sram_model_bist_mask: no line matches $$pattern"; exit 1; }; done < tests/cases/sram_model_bist_mask.expected
 	tail -n 1 $(SIM_DIR)/cases/sram_model_bist_mask.log
+
+# the macro's access rules in the bench's model: the design's sequence around a test run passes, and each breach
+# that the .expected file names fails on its own rule, with the message given there
+SIM_RULES_FILES := tb/sram_model.sv tests/cases/sram_rules_bad.sv
+
+.PHONY: sram-model-rules-case
+sram-model-rules-case: $(SIM_RULES_FILES) tests/cases/sram_rules_bad.expected
+	mkdir -p $(SIM_DIR)/cases
+	$(SIM_RUN) $(SIM_RULES_FILES) --top sram_rules_bad +breach=none < /dev/null > $(SIM_DIR)/cases/sram_rules_none.log 2>&1 \
+	    || { cat $(SIM_DIR)/cases/sram_rules_none.log; exit 1; }
+	! grep 'u_macro: ' $(SIM_DIR)/cases/sram_rules_none.log
+	while read -r breach pattern; do \
+	    log=$(SIM_DIR)/cases/sram_rules_$$breach.log; \
+	    $(SIM_RUN) $(SIM_RULES_FILES) --top sram_rules_bad +breach=$$breach < /dev/null > $$log 2>&1; \
+	    test $$? -eq 1 || { echo "$$breach: the run did not fail"; exit 1; }; \
+	    test "$$(grep -c 'u_macro: ' $$log)" -eq 1 || { echo "$$breach: not exactly one breach reported"; exit 1; }; \
+	    grep -E -- "u_macro: $$pattern" $$log || { echo "$$breach: no line matches $$pattern"; exit 1; }; \
+	    done < tests/cases/sram_rules_bad.expected
