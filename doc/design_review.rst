@@ -81,7 +81,8 @@ Review of the plan
        reset creates one.
      - Bench run ``test=mbist``, starting in FILL, FETCH, MERGE and DRAIN with traffic in flight. Bench run
        ``test=reset_clk``, with ``rst_n`` after a run while the start bit is still set in the TAP. MBIST in a
-       simulation of the final netlist.
+       simulation of the final netlist. The bench's model of the macro fails every run with an enable beside a
+       change of ``A_BIST_EN`` (specification, Test, Model of the macro).
      - passed: the bench runs on the RTL, and the mbist run on the routed netlists of both levels (the slice's
        sign-off at da9cee0, the top's at 1b8aba9, and ``make peak-power`` on the same layouts).
    * - R6

@@ -291,8 +291,9 @@ keep its value across a reset. Its power-up value is arbitrary. The RTL writes t
 becomes known at the first end of reset, but synthesis makes the toggle an inverter, so in a four-state simulation
 of a netlist ``chk_gen`` stays unknown. It is defined only while ``chk_ready`` is high, and the channel sequencer
 reads it only then. An MBIST run
-in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, and the macros see no access around
-the change. Their contents are then undefined, which is harmless because all banks are empty after reset.
+in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, so no access follows the change, but
+the operation of the edge before it may still be in progress, which the datasheet forbids (Test, Model of the
+macro). The contents of the macros are then undefined, which is harmless because all banks are empty after reset.
 
 The minimum of 16 ``clk`` cycles (123 ns) is set by the one crossing that clears only with clock edges. The
 ``done`` and ``busy`` synchronizer on the TAP side is reset with the start crossing, by ``rst_n`` through a
@@ -396,6 +397,34 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and the two MBIST registers, and no
 boundary register. Codes and register layouts are given in Interface, Test access.
 
+Model of the macro
+^^^^^^^^^^^^^^^^^^
+
+Sign-off simulates each macro with the bench's model (``tb/sram_model.sv``) in place of the kit's model. A lockstep
+run (``make sram-model-lockstep``) drives both models with the same random pins on both ports and finds no
+difference in ``A_DOUT`` in any cycle. The bench's model also holds the pins to the access rules of the macro's
+datasheet that the design relies on. A breach is an error of the simulation, so the bench run fails.
+
+========================================== ============================== ==========================================
+rule                                       datasheet section              check at each rising edge of ``A_CLK``
+========================================== ============================== ==========================================
+no access in the cycle before a change of  Operation Tables, the note on  ``A_MEN`` and ``A_BIST_MEN`` low at the
+``A_BIST_EN``                              ``A_BIST_EN``                  last edge before ``A_BIST_EN`` changes
+no access in the cycle after a change of   Operation Tables, the same     ``A_MEN`` and ``A_BIST_MEN`` low at the
+``A_BIST_EN``                              note                           first edge with the new value
+``A_DLY`` tied high                        Macro Interface Signal List    ``A_DLY`` high
+========================================== ============================== ==========================================
+
+An unknown enable counts as high and an unknown ``A_BIST_EN`` as a change. The checks start after the first edge
+with ``A_BIST_EN``, ``A_MEN`` and ``A_BIST_MEN`` all low, which the reset gives, so that a random start state
+before the reset is not judged. ``make sram-model-rules-case`` runs the design's sequence around an MBIST run
+without an error, then breaks it at one edge in each run: an enable at the edge before and at the edge after a
+rise and a fall of ``A_BIST_EN``, and ``A_DLY`` low. Each run must fail with the message of its own rule. The
+model does not judge the datasheet's timing rules (setup, hold and the clock's pulse width), which the macro's
+Liberty gives to the timing analysis.
+
+A ``rst_n`` during an MBIST run breaks the first rule (Resets). No bench run asserts a reset during an MBIST run.
+
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -444,7 +473,7 @@ The bench drives random values on every return field while ``ret_valid`` is low 
 last beats, which shows that the port's registers ignore them.
 
 The MBIST fail path is tested in the run ``test=mbist`` by the bench's own model of the macro
-(``tb/sram_model.sv``), which behaves as the kit's model does and which sign-off uses in place of it. With
+(``tb/sram_model.sv``), which behaves as the kit's model does (Model of the macro). With
 ``+stuck_cell=1.2.183.41.7`` the model holds bit 41 of address 183 of the macro of slice 1, bank 2 at 0 during the
 seventh MBIST run after reset. The bench checks that ``MBIST_STAT`` then shows exactly that macro, slice, bank and
 address after March C-, and that the MATS+ run after it, on the sound macro, reports no fail. This run caught top

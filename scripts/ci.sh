@@ -109,6 +109,7 @@ step four-state make four-state
 step four-state-cases make four-state-cases
 step sram-model-lockstep make sram-model-lockstep
 step sram-model-lockstep-case make sram-model-lockstep-case
+step sram-model-rules-case make sram-model-rules-case
 step early-merge_slice make early-merge_slice
 step early-merge_top make early-merge_top
 step eqcheck make eqcheck
