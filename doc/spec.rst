@@ -429,21 +429,16 @@ Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. None of them
-changes a port in a state that the block can reach under this specification, so no test can catch them.
+lock,design,bench,coverage,mutants``, as ``make mutants`` runs it) at each level, numbered as in that level's mutant
+report. The runs of 25 December at fd4a3cb caught 28 of 30 mutants and 19 of 20 in control logic at the top, and
+27 of 30 and 19 of 20 at the slice. None of the survivors changes a port in a state that the block can reach under
+this specification, so no test can catch them.
 
 ========= ======================================= ===========================================================
 mutant    change                                  why no port shows it
 ========= ======================================= ===========================================================
 top 7     ``read_pending`` of a bank wrapper set  The macro's output changes only with a read, so a capture in
           in every cycle                          every cycle loads what the capture after the read loads.
-top 14    BIST operation valid of slice 0 stuck   The macros ignore their BIST pins outside a run. In a run the
-          at 1                                    extra operations fall in the enable cycle and the eight
-                                                  flush cycles, where the controller expects no result, and
-                                                  they read or, in the first run after a reset, write the
-                                                  first operation's word to address 0. The kit's model does
-                                                  not check the datasheet's rule against an access beside a
-                                                  change of ``A_BIST_EN``, which these operations break.
 top 22    first stage of the MBIST start          ``rst_n`` also clears the start toggle, which can change
           synchronizer without reset              again no earlier than 75 ns after ``rst_n`` rises (two
                                                   ``jtag_tck`` edges of its reset synchronizer, then a falling
@@ -471,6 +466,10 @@ slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank 
 
 The bench drives random values on every return field while ``ret_valid`` is low and leaves random gaps before
 last beats, which shows that the port's registers ignore them.
+
+Top 14 (``op_valid`` of slice 0's BIST port stuck at 1) survived until the bench's model of the macro checked the
+datasheet's access rules (Model of the macro). Its extra operation at the edge before ``A_BIST_EN`` rises is such a
+breach, and the mutant check now catches it (in the run ``test=reset_both``).
 
 The MBIST fail path is tested in the run ``test=mbist`` by the bench's own model of the macro
 (``tb/sram_model.sv``), which behaves as the kit's model does (Model of the macro). With
