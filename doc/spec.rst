@@ -291,8 +291,9 @@ keep its value across a reset. Its power-up value is arbitrary. The RTL writes t
 becomes known at the first end of reset, but synthesis makes the toggle an inverter, so in a four-state simulation
 of a netlist ``chk_gen`` stays unknown. It is defined only while ``chk_ready`` is high, and the channel sequencer
 reads it only then. An MBIST run
-in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, and the macros see no access around
-the change. Their contents are then undefined, which is harmless because all banks are empty after reset.
+in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, so no access follows the change, but
+the operation of the edge before it may still be in progress, which the datasheet forbids (Test, Model of the
+macro). The contents of the macros are then undefined, which is harmless because all banks are empty after reset.
 
 The minimum of 16 ``clk`` cycles (123 ns) is set by the one crossing that clears only with clock edges. The
 ``done`` and ``busy`` synchronizer on the TAP side is reset with the start crossing, by ``rst_n`` through a
@@ -396,25 +397,48 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and the two MBIST registers, and no
 boundary register. Codes and register layouts are given in Interface, Test access.
 
+Model of the macro
+^^^^^^^^^^^^^^^^^^
+
+Sign-off simulates each macro with the bench's model (``tb/sram_model.sv``) in place of the kit's model. A lockstep
+run (``make sram-model-lockstep``) drives both models with the same random pins on both ports and finds no
+difference in ``A_DOUT`` in any cycle. The bench's model also holds the pins to the access rules of the macro's
+datasheet that the design relies on. A breach is an error of the simulation, so the bench run fails.
+
+========================================== ============================== ==========================================
+rule                                       datasheet section              check at each rising edge of ``A_CLK``
+========================================== ============================== ==========================================
+no access in the cycle before a change of  Operation Tables, the note on  ``A_MEN`` and ``A_BIST_MEN`` low at the
+``A_BIST_EN``                              ``A_BIST_EN``                  last edge before ``A_BIST_EN`` changes
+no access in the cycle after a change of   Operation Tables, the same     ``A_MEN`` and ``A_BIST_MEN`` low at the
+``A_BIST_EN``                              note                           first edge with the new value
+``A_DLY`` tied high                        Macro Interface Signal List    ``A_DLY`` high
+========================================== ============================== ==========================================
+
+An unknown enable counts as high and an unknown ``A_BIST_EN`` as a change. The checks start after the first edge
+with ``A_BIST_EN``, ``A_MEN`` and ``A_BIST_MEN`` all low, which the reset gives, so that a random start state
+before the reset is not judged. ``make sram-model-rules-case`` runs the design's sequence around an MBIST run
+without an error, then breaks it at one edge in each run: an enable at the edge before and at the edge after a
+rise and a fall of ``A_BIST_EN``, and ``A_DLY`` low. Each run must fail with the message of its own rule. The
+model does not judge the datasheet's timing rules (setup, hold and the clock's pulse width), which the macro's
+Liberty gives to the timing analysis.
+
+A ``rst_n`` during an MBIST run breaks the first rule (Resets). No bench run asserts a reset during an MBIST run.
+
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) at each level, numbered as in that level's mutant report. None of them
-changes a port in a state that the block can reach under this specification, so no test can catch them.
+lock,design,bench,coverage,mutants``, as ``make mutants`` runs it) at each level, numbered as in that level's mutant
+report. The runs of 25 December at fd4a3cb caught 28 of 30 mutants and 19 of 20 in control logic at the top, and
+27 of 30 and 19 of 20 at the slice. None of the survivors changes a port in a state that the block can reach under
+this specification, so no test can catch them.
 
 ========= ======================================= ===========================================================
 mutant    change                                  why no port shows it
 ========= ======================================= ===========================================================
 top 7     ``read_pending`` of a bank wrapper set  The macro's output changes only with a read, so a capture in
           in every cycle                          every cycle loads what the capture after the read loads.
-top 14    BIST operation valid of slice 0 stuck   The macros ignore their BIST pins outside a run. In a run the
-          at 1                                    extra operations fall in the enable cycle and the eight
-                                                  flush cycles, where the controller expects no result, and
-                                                  they read or, in the first run after a reset, write the
-                                                  first operation's word to address 0. The kit's model does
-                                                  not check the datasheet's rule against an access beside a
-                                                  change of ``A_BIST_EN``, which these operations break.
 top 22    first stage of the MBIST start          ``rst_n`` also clears the start toggle, which can change
           synchronizer without reset              again no earlier than 75 ns after ``rst_n`` rises (two
                                                   ``jtag_tck`` edges of its reset synchronizer, then a falling
@@ -443,8 +467,12 @@ slice 98  ``final_bank`` of the flash CRC check   The check then takes the bank 
 The bench drives random values on every return field while ``ret_valid`` is low and leaves random gaps before
 last beats, which shows that the port's registers ignore them.
 
+Top 14 (``op_valid`` of slice 0's BIST port stuck at 1) survived until the bench's model of the macro checked the
+datasheet's access rules (Model of the macro). Its extra operation at the edge before ``A_BIST_EN`` rises is such a
+breach, and the mutant check now catches it (in the run ``test=reset_both``).
+
 The MBIST fail path is tested in the run ``test=mbist`` by the bench's own model of the macro
-(``tb/sram_model.sv``), which behaves as the kit's model does and which sign-off uses in place of it. With
+(``tb/sram_model.sv``), which behaves as the kit's model does (Model of the macro). With
 ``+stuck_cell=1.2.183.41.7`` the model holds bit 41 of address 183 of the macro of slice 1, bank 2 at 0 during the
 seventh MBIST run after reset. The bench checks that ``MBIST_STAT`` then shows exactly that macro, slice, bank and
 address after March C-, and that the MATS+ run after it, on the sound macro, reports no fail. This run caught top
