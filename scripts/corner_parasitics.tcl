@@ -1,0 +1,12 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Sign-off's slow and fast parasitics are its nominal extraction with every capacitance 12% higher and lower, and
+# the resistance unchanged. The cut resistances are those of the technology LEF, as there.
+set capacitance {slow 1.12 fast 0.88}
+set factor [dict get $capacitance $::env(CORNER)]
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+adjust_rc -cc_factor $factor -gndc_factor $factor
+write_spef $::env(SPEF)
