@@ -27,26 +27,79 @@ ifneq ($(filter $(FLAT_DIR)/%,$(OWN_TOP_SPEF)),)
 	@echo "estimate: parasitics of the top extracted from $(OWN_TOP_ROUTED), routing faults kept"
 endif
 
-# one session a mode and corner, all four run before a negative slack fails the target
+# Flat timing reads both levels at sign-off's slow and fast corners, extracted by OpenROAD from the routed DEFs
+# with the platform's rules, as sign-off extracts them. Each corner's parasitics are extracted again only when the
+# layout, an abstract or the script is newer.
+OWN_SLICE_DEF ?= $(OWN_LAYOUTS)/merge_slice/final.def
+OWN_SLICE_LEF ?= $(OWN_LAYOUTS)/merge_slice/merge_slice.lef
+OWN_TOP_DEF ?= $(OWN_LAYOUTS)/merge_top/final.def
+OWN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_KIT_LEFS := $(addprefix $(OWN_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+FLAT_EXTRACT := openroad -no_init -threads 1 -exit
+FLAT_EXTRACT_RULES ?= $(OWN_PLATFORM)/rcx_patterns.rules
+FLAT_CORNERS := slow fast
+FLAT_DEF_merge_slice = $(OWN_SLICE_DEF)
+FLAT_LEFS_merge_slice = $(OWN_KIT_LEFS)
+FLAT_DEF_merge_top = $(OWN_TOP_DEF)
+FLAT_LEFS_merge_top = $(OWN_KIT_LEFS) $(OWN_SLICE_LEF)
+
+# $(1) level, $(2) corner
+define flat_parasitics
+.PHONY: flat-parasitics-$(1)-$(2)
+flat-parasitics-$(1)-$(2):
+	mkdir -p $(FLAT_DIR)/parasitics
+	spef=$(FLAT_DIR)/parasitics/$(1)_$(2).spef; \
+	    for input in $(FLAT_DEF_$(1)) $(FLAT_LEFS_$(1)) scripts/corner_parasitics.tcl; do \
+	        [ -f $$$$input ] || { echo "no $$$$input"; exit 1; }; \
+	        [ $$$$spef -nt $$$$input ] || rm -f $$$$spef; \
+	    done; \
+	    [ -f $$$$spef ] || { LEFS="$(FLAT_LEFS_$(1))" DEF=$(FLAT_DEF_$(1)) CORNER=$(2) EXTRACT_RULES=$(FLAT_EXTRACT_RULES) \
+	        SPEF=$$$$spef $(FLAT_EXTRACT) scripts/corner_parasitics.tcl > $(FLAT_DIR)/parasitics/$(1)_$(2).log 2>&1 \
+	        && [ -s $$$$spef ]; } || { rm -f $$$$spef; tail -n 20 $(FLAT_DIR)/parasitics/$(1)_$(2).log; exit 1; }
+FLAT_PARASITICS += flat-parasitics-$(1)-$(2)
+endef
+$(foreach level,merge_slice merge_top,$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_parasitics,$(level),$(corner)))))
+
+# $(1) corner
+flat_env = SLICE_NETLIST=$(OWN_SLICE_NETLIST) SLICE_SPEF=$(FLAT_DIR)/parasitics/merge_slice_$(1).spef \
+    TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(FLAT_DIR)/parasitics/merge_top_$(1).spef CORNER=$(1)
+
+# one session a mode and corner; all four run, then the judge reads every summary and fails on a negative slack,
+# a latch past its borrow or a missing section
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
-flat-timing: own-top-parasitics
+flat-timing: $(FLAT_PARASITICS)
 	mkdir -p $(FLAT_DIR)
 	failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	    mode=$${session%-*}; corner=$${session#*-}; \
-	    $(OWN_ENV) TIMING_MODE=$$mode CORNER=$$corner REPORTS=$(FLAT_DIR)/$$session $(OWN_RUN) scripts/flat_timing.tcl \
-	        > $(FLAT_DIR)/$$session.log 2>&1 || failed=1; \
-	    grep -h '_wns \|^FAIL\|^pass\|^Error' $(FLAT_DIR)/$$session.log | sed "s/^/$$session /"; \
+	    rm -rf $(FLAT_DIR)/$$session; \
+	    $(call flat_env,$$corner) SDC=constraints/merge_top.sdc TIMING_MODE=$$mode REPORTS=$(FLAT_DIR)/$$session \
+	        $(OWN_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1 \
+	        || { failed=1; grep -h '^Error' $(FLAT_DIR)/$$session.log | sed "s/^/$$session /"; }; \
 	done; \
+	tclsh scripts/flat_timing_judge.tcl $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS)) > $(FLAT_DIR)/judged.txt 2>&1 || failed=1; \
+	cat $(FLAT_DIR)/judged.txt; \
 	exit $$failed
 
-# the script must fail on a clock that no layout meets
-flat-timing-cases: own-top-parasitics
+# the judge must fail on a clock that no layout meets, and on a session whose summary and latch report lack
+# sections; each case fails with every line that its .expected file lists
+# $(1) case name, $(2) session folder
+define flat_case
+	tclsh scripts/flat_timing_judge.tcl $(2) > $(FLAT_DIR)/cases/$(1).log 2>&1; test $$? -eq 1 \
+	    || { cat $(FLAT_DIR)/cases/$(1).log; exit 1; }
+	while read -r pattern; do grep -Eq -- "$$pattern" $(FLAT_DIR)/cases/$(1).log \
+	    || { echo "$(1): no line matches $$pattern"; exit 1; }; done < tests/cases/$(1).expected
+	grep '^FAIL' $(FLAT_DIR)/cases/$(1).log
+endef
+
+flat-timing-cases: $(FLAT_PARASITICS)
 	mkdir -p $(FLAT_DIR)/cases
-	$(OWN_ENV) SDC=tests/cases/flat_timing_tight.sdc TIMING_MODE=func CORNER=slow REPORTS=$(FLAT_DIR)/cases/tight \
-	    $(OWN_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/cases/tight.log 2>&1; test $$? -eq 1
-	grep -Eq -f tests/cases/flat_timing_tight.expected $(FLAT_DIR)/cases/tight.log
-	grep '^FAIL' $(FLAT_DIR)/cases/tight.log
+	rm -rf $(FLAT_DIR)/cases/tight
+	$(call flat_env,slow) SDC=tests/cases/flat_timing_tight.sdc TIMING_MODE=func REPORTS=$(FLAT_DIR)/cases/tight \
+	    $(OWN_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/cases/tight.session.log 2>&1 \
+	    || { tail -n 20 $(FLAT_DIR)/cases/tight.session.log; exit 1; }
+	$(call flat_case,flat_timing_tight,$(FLAT_DIR)/cases/tight)
+	$(call flat_case,flat_timing_sections,tests/cases/flat_timing_sections/func-slow)
 
 # bench on the routed netlists with the kit's cell and memory models, zero delay
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
