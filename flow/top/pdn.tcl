@@ -74,7 +74,7 @@ foreach inst $slices {
   }
   set centres [lsort -real $centres]
   set step [expr {[lindex $centres 1] - [lindex $centres 0]}]
-  add_pdn_stripe -grid core -layer TopMetal1 -width 5.5 -pitch [expr {2 * $step}] \
+  add_pdn_stripe -grid core -layer TopMetal1 -width $band_strap_width -pitch [expr {2 * $step}] \
     -offset [expr {[lindex $centres 0] + $step / 2}] -number_of_straps [expr {[llength $centres] / 2}]
 }
 
@@ -94,6 +94,53 @@ define_pdn_grid -name slices -macro -cells {merge_slice}
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 
 pdngen -dont_add_pins -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt
+
+# the straps between the slices' pins keep their stacks to the rails on one rail of their net in rail_stack_step,
+# one rail further south from each strap to the next: the TopVia1 pad of a stack takes three Metal5 tracks, and a
+# stack on every rail left 11 of the 14 Metal5 tracks of a gcell along each strap, every 26.5 um, where the global
+# route overfilled the north strip
+set strap_width [expr {round($band_strap_width * 1000)}]
+set core_bottom_dbu [[$block getCoreArea] yMin]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDX] == $strap_width} {
+        lappend straps [$shape xMin]
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  set kept 0
+  set removed 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set strap [lsearch -bisect -integer $straps $x]
+      if {$strap < 0 || $x > [lindex $straps $strap] + $strap_width} {
+        continue
+      }
+      set rail [expr {round((([$shape yMin] + [$shape yMax]) / 2 - $core_bottom_dbu) / 3780.0) / 2}]
+      if {($rail + $strap) % $rail_stack_step == 0} {
+        incr kept
+      } else {
+        odb::dbSBox_destroy $shape
+        incr removed
+      }
+    }
+  }
+  puts "$net_name: [llength $straps] straps between the slices' pins, $kept vias of their stacks kept, $removed removed"
+}
 
 # supply pins: the taps alone
 foreach net_name {VDD VSS} {

@@ -21,6 +21,10 @@ set utilization 0.68
 # power grid
 set taps 5
 set supply_pin_layer TopMetal2
+# TopMetal1 straps between the slices' supply pins, and the rails of their net that each feeds by a via stack:
+# one in four, which feeds a rail every 212 um
+set band_strap_width 5.5
+set rail_stack_step 4
 
 # placement and routing
 set signal_layers Metal2-Metal5
