@@ -15,6 +15,10 @@ set channel_sites 42
 set centre_channel_sites 76
 set edge_sites 42
 set north_pins {host_* clk rst_n}
+# how far west of the centre the host inputs may lie: the placer puts the ingress queue that takes them 700 to
+# 1,800 um west of the centre, and held within 600 um the 147 inputs all ran west from the port's west end,
+# where the global route overfilled the north strip
+set host_input_reach 1000.0
 set west_pins {jtag_* scan_*}
 set utilization 0.68
 
