@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $reports/5_congestion.rpt
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns
 report_tns
@@ -24,7 +24,7 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_wns
 report_tns
