@@ -59,7 +59,7 @@ $(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$(
 $(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
 	$$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/5_route.log; exit 1; }
-	grep -h 'overflow\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
+	grep -h 'overflow\|adjusted capacity\|^Total .*%\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
 
 $(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS)
 	DEF=$(PNR_DIR)/$(1)/final.def GDS=$$@ CELL_GDS="$$($(1)_GDS)" $$($(1)_BLOCKS) $(PNR_GDS) scripts/merge_gds.py \
