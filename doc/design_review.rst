@@ -107,7 +107,9 @@ Review of the plan
        with violations in the south strip).
      - passed in CI at 498691f: no gcell edge without free tracks and no router violation, after the slice's 80 um
        through band answered the first route's 1,013 through nets on 772 tracks and the south strip was rebuilt.
-       Edges over their adjusted capacity, each with free tracks, remain.
+       Edges over their adjusted capacity remained, 150 at fa0c70f, until the via stacks of the straps over the
+       slices were staggered and the host inputs moved over the ingress: none at 36b8d87 (Runs, Global route of
+       the top without overflow).
    * - R8
      - A pin channel of 60 um gives about 200 usable tracks against about 300 nets that leave a facing pair of
        macros. The hold time of the macro inputs (1.05 ns for ``A_DIN`` at the slow corner) also needs about one

@@ -457,8 +457,10 @@ Floorplan
 
 The outline is long, between the host buffer manager to the north and the four channel sequencers to the south,
 which fix its height. The slices sit in a row, west to east, above a south strip, and the top's logic lies in a
-north strip. The host port is on the north edge with ``clk`` and ``rst_n`` at its centre, the channel ports of each
-slice are on the south edge beneath it, and the TAP and scan ports are on the west edge. Signals use Metal1 to
+north strip. The host port is on the north edge with ``clk`` and ``rst_n`` at its centre. The completion port lies
+within 600 um of them, and the host inputs from 1,000 um west of them to 600 um east, so that they can enter above
+the ingress. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on
+the west edge. Signals use Metal1 to
 Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
 synthesis at RTL freeze by the utilization targets. Outline from the first synthesis gives the outline that
 followed.
@@ -645,6 +647,14 @@ The limit of 2% per rail at 1.25 times peak power is 1.6% at peak power, because
 current. It is split as 1.0% for the top and 0.6% for the slice, which is 12 mV and 7.2 mV of the 1.2 V supply.
 The top takes the larger share because its straps carry the current of the whole block from the taps, while the
 straps of a slice carry only its own.
+
+The TopMetal1 straps of the top between the slices' supply pins, one every 26.5 um, feed the Metal1 rails of the
+strips through stacks of vias from Metal1 to TopMetal1. The TopVia1 pad of a stack is 0.62 um high on a rail that
+lies on a Metal5 track, so it closes that track and both beside it, 3 of the 14 Metal5 tracks of a gcell after the
+router's adjustment. Each strap therefore has a stack on only one rail of its net in four, one rail further south
+from each strap to the next, so that a rail is fed every 212 um and a line across the north strip meets a stack in
+one row in four. With a stack on every rail the straps took 12% of the north strip's horizontal tracks at every
+strap, and its global route overflowed (Runs, record 14).
 
 Peak power
 ^^^^^^^^^^

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of record 13, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of records 13 and 14, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
@@ -414,6 +414,37 @@ cause, the fix and the figures before and after.
      -
      - ``run_drc.py --density_only``, 03:04 to 03:18, layout of fa0c70f
      - 13
+   * - top, global route of the clock-tree database of fa0c70f
+     - global route and its repair
+     - 0.000 (+0.51 to flip-flops)
+     - 0
+     - -0.09 (global routes)
+     - 150 edges by 158 tracks over adjusted capacity, 141 by 143 after repair
+     -
+     -
+     - global route as the route stage runs it, 05:52, at 237ae0c
+     - 14
+   * - top, via stacks on one rail in four
+     - global route
+     - 0.000
+     - 0
+     -
+     - 10 edges by 11 tracks
+     -
+     -
+     - layout stages and the route stage up to detailed routing, 06:01, after 237ae0c
+     - 14
+   * - top, host inputs over the ingress
+     - routed; sign-off ``slack`` and ``electrical`` pass (hold +0.027), own checks pass
+     - 0.000 (+0.61 to flip-flops at global route)
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 5,734,780 (94%)
+     - route stage 07:17 on the clock-tree database that the layout stages at 36b8d87 rebuild byte for byte
+       (07:18), ``signoff run signoff/merge_top.toml --only slack,electrical`` 07:18, own checks 07:19 to 07:29
+     - 14
 
 Records
 -------
@@ -434,6 +465,7 @@ file                           record
 ``11_top_signoff.rst``         Sign-off run of the top at RTL freeze
 ``12_top_closure.rst``         Closing the top's sign-off misses
 ``13_grid_antennas_mbist.rst`` Slice grid, strict antennas and the MBIST fail path
+``14_top_overflow.rst``        Global route of the top without overflow
 ============================== ======================================================
 
 Both levels are signed off (records 09 and 12, and again in record 13).
