@@ -18,12 +18,20 @@ set edge_sites 42
 # the die's width over its height, from the outline between the host buffer manager and the channel sequencers
 set aspect {3.8 4.2}
 set north_pins {host_* clk rst_n}
+# how far west of the centre the host inputs may lie: the placer puts the ingress queue that takes them 700 to
+# 1,800 um west of the centre, and held within 600 um the 147 inputs all ran west from the port's west end,
+# where the global route overfilled the north strip
+set host_input_reach 1000.0
 set west_pins {jtag_* scan_*}
 set utilization 0.68
 
 # power grid
 set taps 5
 set supply_pin_layer TopMetal2
+# TopMetal1 straps between the slices' supply pins, and the rails of their net that each feeds by a via stack:
+# one in four, which feeds a rail every 212 um
+set band_strap_width 5.5
+set rail_stack_step 4
 
 # placement and routing
 set signal_layers Metal2-Metal5
