@@ -18,10 +18,6 @@ set edge_sites 42
 # the die's width over its height, from the outline between the host buffer manager and the channel sequencers
 set aspect {3.8 4.2}
 set north_pins {host_* clk rst_n}
-# how far west of the centre the host inputs may lie: the placer puts the ingress queue that takes them 700 to
-# 1,800 um west of the centre, and held within 600 um the 147 inputs all ran west from the port's west end,
-# where the global route overfilled the north strip
-set host_input_reach 1000.0
 set west_pins {jtag_* scan_*}
 set utilization 0.68
 
