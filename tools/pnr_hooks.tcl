@@ -7,9 +7,9 @@ proc router_options {command} {
       return {-max_skew 0}
     }
     global_placement {
-      # room for wires swells the crowded north strip of the top, whose paths then read 0.3 to 0.6 ns slower at
-      # global route, with as many crowded gcells
-      return {-skip_routability}
+      # room for wires in the placement of the top's north strip; at the outline of 3.9:1 without it, the global
+      # route over the strip held gcell edges without a free track, and with it none
+      return {}
     }
   }
   return {}
