@@ -20,8 +20,9 @@ set north_pins {disp_* cfg_* bist_* evt_* scan_* clk rst_n}
 set pin_spacing 2.4
 set north_pin_spacing 1.44
 
-# Metal4 stays open to the top in a corridor at the slice's east edge as well, down to u_bank0's south halo, so
-# that the top's nets reach the Metal5 band beside u_bank0 there and not only in the channels
+# Metal4 stays open to the top over the logic column as well, down to u_bank0's south halo, so that the top's nets
+# reach the Metal5 band beside u_bank0 there and not only in the channels; with 40 um of it at the east edge the
+# top's global route held 8,840 gcell edges over their adjusted capacity, with 380 um 5,552
 set corridor 380.0
 
 # the through band: the boxes, in database units, that each layer leaves to the top
