@@ -72,9 +72,8 @@ Pins and supply
 ========== ========================================= ============================================================
 edge       ports                                     placement
 ========== ========================================= ============================================================
-north      ``host_*``, ``clk``, ``rst_n`` (226)      ``clk`` and ``rst_n`` at the centre, ``host_cpl_*`` within
-                                                     600 um of them, ``host_in_*`` from 1,000 um west of them to
-                                                     600 um east
+north      ``host_*``, ``clk``, ``rst_n`` (226)      ``clk`` and ``rst_n`` at the centre, the host ports within
+                                                     600 um of it
 south      ``ch0_*`` to ``ch3_*`` (1,208)            group k beneath ``u_slicek``, groups 0 to 3 from west to east
 west       ``jtag_*``, ``scan_*`` (49)               near the north end, beside the TAP
 east       none

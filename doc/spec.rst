@@ -485,11 +485,9 @@ Floorplan
 
 The outline is long, between the host buffer manager to the north and the four channel sequencers to the south,
 which fix its height. The slices sit in a row, west to east, above a south strip, and the top's logic lies in a
-north strip. The host port is on the north edge with ``clk`` and ``rst_n`` at its centre. The completion port lies
-within 600 um of them, and the host inputs from 1,000 um west of them to 600 um east, so that they can enter above
-the ingress. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on
-the west edge. Signals use Metal1 to
-Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
+north strip. The host port is on the north edge within 600 um of its centre, with ``clk`` and ``rst_n`` in the
+middle. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on the west
+edge. Signals use Metal1 to Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
 synthesis at RTL freeze by the utilization targets. Outline from the first synthesis gives the outline that
 followed.
 

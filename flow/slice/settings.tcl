@@ -2,9 +2,11 @@ set design merge_slice
 
 # floorplan
 # 62% over the outline: 226,000 um2 of placed cells and 600,400 um2 of macros need 1,332,900 um2; the macro
-# column and its pin channels (1,045.4 um) with 12 rows below and 20.6 um above make 294 rows, so 1,190.9 um wide
-set rows 294
-set sites 2481
+# column and its pin channels (1,045.4 um) with 12 rows below and 31.9 um above make 297 rows, so 1,178.9 um wide
+# north of u_bank0, Metal4 and Metal5 are the top's across the whole slice; at 20.6 um there the top's global route
+# sent wires down over u_bank0, where no vertical track is free
+set rows 297
+set sites 2456
 # rows between the core's south edge and u_bank3, for the port registers of the flash pins beneath the macro column
 set south_rows 12
 # pin channels: at 120 um the global route overfilled 628 gcell edges where a pair's 300 nets leave the

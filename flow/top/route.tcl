@@ -45,6 +45,60 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antennas.rpt
 
+# one round of repair on the routed wires at sign-off's corners, whose maximum RC read chains of long nets in the
+# north strip up to 0.4 ns slower than the global routes did: extraction, capacitance 12% up at the slow corner
+# and 12% down at the fast, repair, and the nets of each new, resized or moved cell routed again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/routed.spef
+set file [open $::env(RESULTS)/routed.spef]
+set nominal [read $file]
+close $file
+foreach {scene factor} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF" scaled]} {
+    error "no capacitance unit in the extraction"
+  }
+  set file [open $::env(RESULTS)/routed_$scene.spef w]
+  puts -nonewline $file $scaled
+  close $file
+  read_spef -corner $scene $::env(RESULTS)/routed_$scene.spef
+}
+report_wns
+report_worst_slack -min
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair on the routed wires: [llength $touched] nets routed again"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_antennas_eco.rpt
+
 # the router's antenna cure refills its gaps with decap cells, some over other fillers, and decap Metal1 breaks
 # the kit's rule M1.b, so every filler is placed again
 remove_fillers

@@ -2,7 +2,7 @@ set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
 # outline: the routed top's own cells took 405,800 um2 with the clock trees, repairs and diodes; at 68% they need
-# 596,700 um2 of rows, 32.0 rows of 18,650 um2 across the 4,934 um die, so the north strip has 29 rows
+# 596,700 um2 of rows, 32.3 rows of 18,470 um2 across the 4,886 um die, so the north strip has 29 rows
 # the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 39% of 3 rows
 set south_rows 3
 set north_rows 29
@@ -52,5 +52,8 @@ set hold_margin 0.05
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this
 set route_slack_limit 0.1
+# the repair on the routed wires keeps this much setup in hand, since sign-off's extraction reads a net's
+# capacitance up to 1.8 times the flow's
+set routed_setup_margin 0.15
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
