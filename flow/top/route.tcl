@@ -99,6 +99,37 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antennas_eco.rpt
 
+# the repair can leave an input port 650 to 900 um from its first gate, whose Metal5 then breaks the antenna
+# ratio (host_cpl_ready and scan_in[3] at 1,525 and 1,688), and repair_antennas passes over nets of a port: a diode
+# beside each gate that the check names, and one more pass
+set file [open $reports/5_antennas_eco.rpt]
+set gates [regexp -all -inline -line {^\s+Pin:\s+(\S+)/(\S+)} [read $file]]
+close $file
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+remove_fillers
+foreach {line inst_name pin_name} $gates {
+  set inst [$block findInst $inst_name]
+  set net [[$inst findITerm $pin_name] getNet]
+  set cell [odb::dbInst_create $block $diode ${inst_name}_antenna]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "diodes at the gates of long port nets: [expr {[llength $gates] / 3}]"
+detailed_placement
+filler_placement $fill_cells
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_antenna_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_antennas_final.rpt
+
 # the router's antenna cure refills its gaps with decap cells, some over other fillers, and decap Metal1 breaks
 # the kit's rule M1.b, so every filler is placed again
 remove_fillers
