@@ -234,3 +234,95 @@ Specification, Settled cases states them as rules.
        messages_no_cancel. Bench run ``test=reset_clk``, with two ``rst_n`` pulses less than 800 cycles apart while
        reads are outstanding.
      - passed, and both model runs fail as expected
+
+Review of the outline at about 4:1
+----------------------------------
+
+The outline was moved from 3.24:1 to about 4:1 (Specification, Floorplan, Outline at about 4:1). Its derivation was
+reviewed with the requirements and the specification alone, and the review recomputed every figure of its two
+tables. The findings below give the figures of the derivation as reviewed (294 slice rows, 3.93:1), and the state
+column gives the layouts that followed. Figures that held: the slice's outline of 1,332,900 um2, its tracks in the
+through band, 302 flash pins in 725 um, the north strip's 365 usable tracks, the channels under 50 um, the die under
+6,260,000 um2, the tap positions, the drop of the TopMetal2 runs between taps against the top's share, and the
+register stages of the dispatch and event paths across the wider die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 20 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - O1
+     - The macro column leaves out the 8 um keep-out between ``u_bank1`` and ``u_bank2`` that the plan gives, so
+       the north band is 12.6 um and not 20.6 um.
+     - minor
+     - None to the outline: the macros abut in the layout, so the column is 1,045.4 um. The plan's text now says
+       so (Specification, Floorplan, Slice).
+     - The floorplan check's macro order, and the slice's DEF.
+     - passed: ``u_bank0`` from 903.2 to 1,094.5 um, north band 31.9 um at 297 rows.
+   * - O2
+     - The slice's outline comes from its placed cells; routed, its cells and macros fill 64%, and 62% routed
+       would need 1,375,700 um2, above the limit of 1,340,000 um2.
+     - minor
+     - None: the specification sets both outlines at RTL freeze from the placed cells, as the limit's own note
+       says, and the routed figure is given beside it.
+     - The floorplan check at placement (62% within 5 points), and ``make check-utilization`` on the routed
+       slice.
+     - passed: 0.626 placed, 64.0% routed (9289119).
+   * - O3
+     - Metal4 is open only in the north band, so the top reaches the Metal5 band beside ``u_bank0`` only from
+       the channels; 104 nets over slice 2 need 140 of the centre channel's 140 usable vertical tracks.
+     - serious
+     - Metal4 is open to the top over the logic column as well (380 um wide), from ``u_bank0``'s south halo up,
+       and the north band was deepened from 20.6 um to 31.9 um after the top's global route sent wires down
+       over ``u_bank0`` (Runs, Outline at about 4:1).
+     - Global route and detailed routing of the top, with no gcell edge short of a free track and no router
+       violation.
+     - passed at 9289119: no edge without a free track, router DRC 0. Edges over their adjusted capacity
+       remain (open, Runs, Outline at about 4:1).
+   * - O4
+     - The south band beneath ``u_bank3`` gives 133 usable tracks at 70% for 135 eastward nets, besides its
+       clock, scan and reset wires.
+     - minor
+     - None: the band keeps 12 rows. The slice's global route measures its use.
+     - The slice's global route.
+     - passed: no edge over its adjusted capacity in the south band; the slice's remaining edges lie at the
+       mouths of its pin channels.
+   * - O5
+     - At 29 north rows the top's cells fill 68.0% with no margin, and the wider die adds to the clock tree and
+       the trunk.
+     - minor
+     - None: at 30 rows the placed cells fill 0.627 of the strips, outside the floorplan check's 0.63. The top
+       is placed with room for wires instead.
+     - The floorplan check and ``make check-utilization``.
+     - passed: 0.659 placed, 70.8% routed at 29 rows (9289119).
+   * - O6
+     - The derivation gave 140 nets over the slices, where 469 less 365 is 104.
+     - minor
+     - Corrected.
+     - The specification.
+     - corrected
+   * - O7
+     - The port registers beneath ``u_bank3`` take 135 x 63.5 um2 = 8,570 um2, not about 8,000.
+     - minor
+     - Corrected for the final width (140 registers, 8,900 um2).
+     - The specification.
+     - corrected
+   * - O8
+     - The three TopMetal2 pairs of the north strip are given no width, and the path from a tap to them is not
+       stated.
+     - minor
+     - The specification gives the pairs (10 um lines, 5 um apart, at 30 um) and the path from a tap through its
+       TopMetal1 pair and TopVia2.
+     - ``make check-tm2-spacing``, ``make check-ir-drop`` and ``make check-current-density``.
+     - passed (Runs, Outline at about 4:1).
+   * - O9
+     - The text opens Metal4 above ``u_bank0`` and the table across the whole width.
+     - minor
+     - Both now give the north band across the whole width and the logic column down to ``u_bank0``'s halo.
+     - The specification, and the slice's abstract.
+     - corrected

@@ -81,7 +81,7 @@ east       none
 
 Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
 Pair i (0 to 4) is centred at (2i+1)/10 of the die width; each tap is 20 um wide and 20 um deep, with 5 um between
-the two of a pair. The die is 4,456.8 x 1,375.9 um. The block has no other supply connection, and its IR
+the two of a pair. The die is 4,886.4 x 1,266.3 um (3.86:1), and pair i lies at 488.6 + 977.3 i um. The block has no other supply connection, and its IR
 figures cover the drop from these taps to its cells. The currents at the taps are estimated in Specification, Strap
 sizing. The block uses every layer up to TopMetal2, and no chip routing across it is planned.
 
@@ -119,11 +119,21 @@ run of each level.
 State of delivery
 -----------------
 
-Both levels route without violations and are signed off (Runs, Slice grid, strict antennas and the MBIST fail
-path): the slice's GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in,
+Both levels route without violations at the outline of 3.86:1 and are signed off (Runs, Outline at about 4:1): the slice's GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in,
 netlist and SPEF. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from
-``make own-checks`` on these layouts (VSS 1.16% and VDD 1.26% of both levels together, current density at most
-21.7% of the DC limit); the MBIST run on the final netlists draws 188 mW (``make peak-power``).
+``make own-checks`` on these layouts at 9289119 (VSS 1.18% and VDD 1.04% of both levels together, current density
+at most 31.1% of the DC limit, in a Metal1 rail of the top); the MBIST run on the final netlists draws 189 mW and the
+full-load run 81 mW (``make peak-power`` at 9289119).
+
+``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
+with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
+routed DEF as sign-off extracts them, with the capacitance 12% above nominal at the slow corner and 12% below at
+the fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block,
+and the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
+block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
+includes the slices' registers. On the layouts of 9289119 every flip-flop path has at least +0.051 ns of setup (func,
+slow, the dispatch trunk to slice 0) and +0.064 ns of hold (fast). The hand-off SPEF (``final.spef``) is the flow's
+own extraction, not sign-off's, and chip-level timing should extract the block again.
 
 The GDS holds no fill. The kit's density rules fail on it as delivered: Activ (32.7%), Metal1 to Metal5 (17.9% to
 29.1%) and TopMetal2 (8.0%) lie under their minimums, and no layer lies over its maximum, so the chip's fill step

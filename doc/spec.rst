@@ -498,8 +498,9 @@ Slice
 ^^^^^
 
 The four macros form one column on the west side of the slice, in facing pairs. From north to south these are
-``u_bank0`` (R0, pins south), a pin channel, ``u_bank1`` (MX, pins north), an 8 um keep-out without rows (the 4 um
-halos of both macros), then ``u_bank2`` and ``u_bank3`` in the same way. The pin channels hold the write, capture
+``u_bank0`` (R0, pins south), a pin channel, ``u_bank1`` (MX, pins north), then ``u_bank2`` and ``u_bank3`` in the
+same way. ``u_bank1`` and ``u_bank2`` abut, and their halos leave no rows between them (the first estimate below
+counted 8 um there). The pin channels hold the write, capture
 and BIST registers of each bank and its hold delay cells. The logic column east of the macros runs from the north
 interface (dispatch, events, BIST) to the south interface (flash ports and CRC), with the crossbar and the bank
 sequencers level with the pin channels. Full-width logic rows lie above and below the macro column.
@@ -644,40 +645,46 @@ Outline at about 4:1
 The required outline is about 4:1, with its height set by the host buffer manager and the channel sequencers and its
 area by utilization. The outline at RTL freeze was 3.24:1, so both levels were laid out again at the same
 utilization targets. The slice gives up most of its north and south logic bands and grows wider, and the cells of
-those bands move into the logic column east of the macros. Three budgets decide the bands' depth.
+those bands move into the logic column east of the macros. ``u_bank1`` and ``u_bank2`` abut, so the macro column and
+its two pin channels take 1,045.4 um. Three budgets decide the bands' depth.
 
 The top's through nets (dispatch trunk, events, MBIST, scan and TAP) cross the slices east to west. In the routed
 top at RTL freeze, 469 nets crossed the middle of slice 2, 395 of them in the north strip and 74 over the slice's
-north band. A north strip of 29 rows gives 365 usable tracks, so about 140 nets must cross over the slices.
-The abstract of the logic column blocks Metal1 to Metal5, so Metal5 over ``u_bank0`` leads nowhere unless the logic
-column beside it is open too. The slice therefore leaves Metal5 to the top from the halo south of ``u_bank0`` to the
-north edge, across its whole width, and Metal4 above ``u_bank0``. Cells stay in these rows, wired on Metal2 to
-Metal4 beside ``u_bank0`` and on Metal2 and Metal3 above it. The top's nets reach the Metal5 band over the slices'
-north rows, where Metal4 is open across the slice, and in the channels, which are widened to 40 um beside the centre
-for the vertical wires of the band.
+north band. A north strip of 29 rows gives 365 usable tracks, so about 104 nets must cross over the slices. The
+abstract of the logic column blocked Metal1 to Metal5, so Metal5 over ``u_bank0`` would lead nowhere unless the
+logic column beside it is open too. The slice therefore leaves Metal5 to the top from the halo south of ``u_bank0``
+to the north edge, across its whole width, and Metal4 over the same rows of the logic column and across the whole
+north band above ``u_bank0``. Cells stay in these rows, wired on Metal2 and Metal3. Over ``u_bank0`` itself the
+macro closes Metal4, so the top reaches the Metal5 there only from the logic column and the channels, which suits
+the nets that cross a whole slice. The nets of the strip's own logic need the tracks that they can reach anywhere,
+in the strip and in the north band. With a north band of 20.6 um, the top's global route sent wires down over
+``u_bank0`` whenever the placement changed a little, so the north band has 31.9 um (Runs, Outline at about 4:1).
 
-The flash ports take 302 pins at 2.4 um, 725 um of edge. The logic column is 402 um wide, so about 135 pins lie
-beneath ``u_bank3``. Their port registers (about 8,000 um2) and their 135 nets eastward to the logic column need a
-band of 12 rows below ``u_bank3``, which gives 190 tracks on Metal3 and Metal5 beside the grid's straps.
+The flash ports take 302 pins at 2.4 um, 725 um of edge. The logic column is 390 um wide, so about 140 pins lie
+beneath ``u_bank3``. Their port registers (8,900 um2 at 63.5 um2) and their 140 nets eastward to the logic column
+need a band of 12 rows below ``u_bank3``, which gives 190 tracks on Metal3 and Metal5 beside the grid's straps, 74%
+used. The slice's global route found no edge over its capacity there.
 
-The north pins (189) go over the logic column, at 1.92 um on Metal2, since the north band above ``u_bank0`` is too
-shallow to carry their wires east.
+The north pins (189) go over the logic column, at 1.92 um on Metal2, since the north band is too shallow to carry
+their wires east on Metal3 alone.
 
 ================================ ===================================================================================
 slice                            derivation
 ================================ ===================================================================================
 outline, 1,332,900 um2           (226,000 + 600,400) um2 / 0.62, as at RTL freeze
 macro column, 1,045.4 um         4 x 191.34 um + 2 pin channels of 140 um
-south band, 12 rows (45.4 um)    the port registers and the eastward nets of the 135 flash pins beneath ``u_bank3``
-north band, 20.6 um              the rest of 294 rows; 16.6 um above the macro's halo, where Metal4 is open to the top
-height, 294 rows (1,111.3 um)    macro column and both bands
-die height, 1,118.9 um           294 rows and the two edge rows
-width, 1,190.9 um                1,332,900 um2 / 1,118.9 um = 1,191.3 um, rounded down to 2,481 sites
-die, 1,332,500 um2               1,190.9 x 1,118.9 um, under the limit of 1,340,000 um2
-through band, Metal5, 216 um     from 4 um south of ``u_bank0`` to the north edge: 514 tracks, 479 beside the
-                                 Metal5 straps, 335 usable at 70%
-through band, Metal4, 20.6 um    the north band, across the whole width
-logic column, 402 um             1,190.9 um less the macro column and its halo
+south band, 12 rows (45.4 um)    the port registers and the eastward nets of the 140 flash pins beneath ``u_bank3``
+north band, 31.9 um              the rest of 297 rows; 27.9 um above the macro's halo, where Metal4 and Metal5 are
+                                 the top's across the slice
+height, 297 rows (1,122.7 um)    macro column and both bands
+die height, 1,130.2 um           297 rows and the two edge rows
+width, 1,178.9 um                1,332,900 um2 / 1,130.2 um = 1,179.3 um, rounded down to 2,456 sites
+die, 1,332,400 um2               1,178.9 x 1,130.2 um, under the limit of 1,340,000 um2
+through band, Metal5, 231 um     from 4 um south of ``u_bank0`` to the north edge: 550 tracks, about 510 beside
+                                 the Metal5 straps
+through band, Metal4             the north band across the whole width, and the logic column's 380 um from
+                                 ``u_bank0``'s south halo up
+logic column, 390 um             1,178.9 um less the macro column and its halo
 ================================ ===================================================================================
 
 ================================ ===================================================================================
@@ -686,23 +693,32 @@ top                              derivation
 own cells, 405,800 um2           standard cells of the routed top at RTL freeze, port cells, diodes and tie cells
                                  included
 rows, 596,700 um2                405,800 um2 / 0.68
-32.0 rows                        596,700 um2 / (3.78 um x 4,934.4 um); 29 in the north strip and 3 in the south
-                                 strip
+32.3 rows                        596,700 um2 / (3.78 um x 4,886.4 um); 29 in the north strip and 3 in the south
+                                 strip. At 30 north rows the placed cells filled 0.627 of the strips, below the
+                                 floorplan check's 0.63
 north strip tracks, 365          70% of Metal3 and Metal5 over 29 rows (109.6 um) at 0.42 um
-through tracks, 700              the north strip and the slices' Metal5 band, against 469 nets at slice 2
+north band tracks, 66            Metal5 over 27.9 um of each slice, reached from the strip anywhere
 channels beside the centre,      84 sites; 84 tracks on each of Metal2 and Metal4, 113 usable at the router's
-40.3 um                          adjustments, for the band's vertical wires (limit 50 um)
+40.3 um                          adjustments, for the vertical wires into the band (limit 50 um)
 centre channel, 49.9 um          104 sites, for the TopMetal1 feeders of the centre tap and the band's vertical wires
 edge margins, 20.2 um            42 sites, a TopMetal1 pair and its spacing to the slices
-die width, 4,934.4 um            4 x 1,190.9 um + 2 x 40.3 um + 49.9 um + 2 x 20.2 um
-die height, 1,255.0 um           332 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 296 rows and 29
+die width, 4,886.4 um            4 x 1,178.9 um + 2 x 40.3 um + 49.9 um + 2 x 20.2 um
+die height, 1,266.3 um           335 rows: 2 edge rows, 3 south rows, two gap rows, the slices' 299 rows and 29
                                  north rows
-die, 6.19 mm2                    4,934.4 x 1,255.0 um, 3.93:1, under the limit of 6,260,000 um2
+die, 6.19 mm2                    4,886.4 x 1,266.3 um, 3.86:1, under the limit of 6,260,000 um2
 south strip, 3 rows              the 1,208 port cells and as many diodes take 21,800 um2, 39% of the strip
 ================================ ===================================================================================
 
-The grid keeps the taps at (2i+1)/10 of the new width (493 um to 4,441 um, 987 um apart). The north strip holds three
-TopMetal2 pairs, which end 5 um short of the taps, in place of four. The slices' TopMetal1 straps are 109 um shorter.
+The north strip is full: the top's own logic fills it from end to end, and the busiest cuts across it carry about
+500 wires, against 415 tracks at the router's adjustments in the strip and 66 more in the slices' north bands. The
+global route therefore uses tracks that its adjustments hold back, on several thousand gcell edges, though none
+without a free track, and detailed routing ends without violations. The top is placed with room for wires, without
+which the global route left edges without a free track.
+
+The grid keeps the taps at (2i+1)/10 of the new width (489 um to 4,398 um, 977 um apart). The north strip holds three
+TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um short of the taps, in place of four.
+Each tap feeds a TopMetal1 pair of 20 um beneath it, which crosses the pairs through TopVia2 arrays. The slices'
+TopMetal1 straps are 98 um shorter.
 
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -161,3 +161,9 @@ corner fell from +0.051 to +0.027 ns in sign-off's slack check. Detailed routing
 and on the variant with double spacing on the root half of the clock tree. The grid generator puts no stack under the
 20 um TopMetal1 straps beneath the taps, as before this change, so the rails near the taps are fed by the straps
 beside them.
+
+Afterwards
+----------
+
+The staggered stacks stayed. The window of the host inputs was taken back at the outline of 3.9:1, where the placer
+put the ingress east of the centre (record 15).

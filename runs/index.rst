@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of records 13 and 14, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of records 13 to 15, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
-design area that the layout tool reports (cells and blocks, with its utilization of the core). A record gives the
-cause, the fix and the figures before and after.
+design area that the layout tool reports (cells and blocks, with its utilization of the core). For a sign-off run
+of the top, setup gives sign-off's figure on the scan lockup latches, which borrow time, beside its worst flip-flop
+(the worst "max setup" row of its report of func mode at the slow corner). A record gives the cause, the fix and the
+figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,7 @@ cause, the fix and the figures before and after.
      - 12
    * - top sign-off, recorded
      - SIGNOFF PASS, 30 checks
-     - met
+     - 0.000 on the lockup latches, +0.682 to flip-flops (record 12)
      - 0
      - +0.069
      - 
@@ -336,7 +338,7 @@ cause, the fix and the figures before and after.
      - 12
    * - release build
      - ``make signoff``: SIGNOFF PASS at both levels, every project check passed
-     - met
+     - 0.000 on the lockup latches; flip-flops not read from this run's report
      - 0
      - +0.069
      -
@@ -376,7 +378,7 @@ cause, the fix and the figures before and after.
      - 13
    * - top sign-off
      - SIGNOFF PASS, 30 checks
-     - met
+     - 0.000 on the lockup latches, +0.169 to flip-flops (the release build's report of the same layout)
      - 0
      - +0.051
      -
@@ -396,7 +398,7 @@ cause, the fix and the figures before and after.
      - 13
    * - release build
      - ``make signoff``: SIGNOFF PASS at both levels, every project check passed
-     - met
+     - 0.000 on the lockup latches, +0.169 to flip-flops (``u_ingress.head[56]`` to ``u_hazard.close_unit[26]``)
      - 0
      - +0.051
      -
@@ -445,6 +447,86 @@ cause, the fix and the figures before and after.
      - route stage 07:17 on the clock-tree database that the layout stages at 36b8d87 rebuild byte for byte
        (07:18), ``signoff run signoff/merge_top.toml --only slack,electrical`` 07:18, own checks 07:19 to 07:29
      - 14
+   * - both levels at 294 slice rows, Metal5 open over ``u_bank0``, 29 north rows
+     - top global route stopped (GRT-0116)
+     - 0.00 placed
+     - 0
+     -
+     - 6,927 edges over adjusted capacity, some without a free track
+     -
+     - 5,737,888
+     - layout stages in a build folder of their own, 05:58, after 237ae0c
+     - 15
+   * - Metal4 open 120 um at the slice's east edge, 30 north rows
+     - routed
+     - met
+     - 0
+     - +0.02
+     - 8,840 edges over adjusted capacity
+     - 0
+     -
+     - layout stages, 06:05, after 237ae0c
+     - 15
+   * - Metal4 open over the logic column, 29 north rows, placement with room for wires
+     - routed; flat timing -0.408 ns, clock tree check failed (slice 1 0.323 ns ahead)
+     - met
+     - 0
+     - +0.08
+     - 6,154 edges over adjusted capacity
+     - 0
+     -
+     - layout stages at 7d50de2 without the host window, 06:47; own checks 07:45
+     - 15
+   * - and one repair on the routed wires at the corners' parasitics
+     - routed; flat timing +0.077 ns
+     - met
+     - 0
+     - +0.10
+     - 6,865 edges over adjusted capacity
+     - 0
+     -
+     - layout stages in a build folder of their own, 08:27
+     - 15
+   * - slice 297 rows, north band 31.9 um
+     - GDS, router DRC 0, antenna nets 2 (top)
+     - met
+     - 0
+     - +0.10
+     - 5,662 edges over adjusted capacity (slice 274)
+     - 0
+     - 5,748,119
+     - ``make all`` at f77773d, 08:34; own checks 08:37
+     - 15
+   * - slice sign-off, 294 rows
+     - SIGNOFF PASS, 29 checks, die area goal met
+     - +0.830
+     - 0
+     - +0.074
+     -
+     - 0
+     - 1,332,452 die
+     - ``signoff run signoff/merge_slice.toml -j 8 --record`` on a checkout of 3966eab, 07:49 to 07:58
+     - 15
+   * - slice sign-off
+     - SIGNOFF PASS, 29 checks, die area goal met
+     - +0.787
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,332,390 die
+     - ``signoff run signoff/merge_slice.toml -j 8 --record`` on a checkout of f77773d, 08:35 to 08:42
+     - 15
+   * - diodes beside the gates of long port nets
+     - GDS, router DRC 0, antenna nets 0
+     - met
+     - 0
+     - +0.10
+     - 5,662 edges over adjusted capacity
+     - 0
+     -
+     - ``make route-merge_top`` at 9289119, 08:46
+     - 15
 
 Records
 -------
@@ -466,6 +548,8 @@ file                           record
 ``12_top_closure.rst``         Closing the top's sign-off misses
 ``13_grid_antennas_mbist.rst`` Slice grid, strict antennas and the MBIST fail path
 ``14_top_overflow.rst``        Global route of the top without overflow
+``15_outline_4to1.rst``        Outline at about 4:1
+``16_flat_timing_corners.rst`` Flat timing at sign-off's corners
 ============================== ======================================================
 
 Both levels are signed off (records 09 and 12, and again in record 13).
