@@ -55,4 +55,4 @@ pictures: gds-merge_slice gds-merge_top place-merge_slice place-merge_top
 	cp build/pnr/merge_slice/placement.png doc/pictures/merge_slice_placement.png
 
 clean:
-	rm -rf build/synth build/pnr build/signoff build/content
+	rm -rf build/synth build/pnr build/signoff build/content build/handoff

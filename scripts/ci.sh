@@ -125,6 +125,7 @@ for name in $(make -s -f scripts/checks.mk own-check-names); do
   step "check-$name" make "check-$name" CHECK_HAZARD_LOG=build/signoff/merge_top-mutants/bench/run.test=hazard.log
 done
 step own-checks-cases make own-checks-cases
+step handoff-case make handoff-case
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
