@@ -90,31 +90,52 @@ The IDCODE has the manufacturer field 0x000 until the chip team assigns one, as 
 Hand-off views
 --------------
 
-Each view is built by the layout target that makes it, into ``build/pnr/LEVEL/``, where LEVEL is ``merge_top`` or
-``merge_slice``. No target yet collects them into one folder.
+``make handoff`` collects the views of both routed levels into ``build/handoff/LEVEL/``, where LEVEL is
+``merge_slice`` or ``merge_top``, and builds any layout stage that is missing first. It writes
+``build/handoff/manifest.tsv``, which gives each file with its size, SHA-256 sum and the make stage that made it,
+the commit that it was built at and whether the working tree held changes. The target fails if a view is missing
+or empty, if another file lies beside the views, or if a constraints file sources a file or names a path of an
+installation (``make handoff-case`` shows each of these on its bad input).
 
-=========== ====================================== ============================= =====================================
-view        files                                  target                        content
-=========== ====================================== ============================= =====================================
-GDS         ``final.gds``                          ``make gds-LEVEL``            routed layout, for the top with the
-                                                                                 four slices merged in
-LEF         ``merge_slice.lef``                    ``make views-merge_slice``    abstract of the slice with pins,
-                                                                                 obstructions and supply pins
-Liberty     ``merge_slice_slow.lib``,              ``make views-merge_slice``    timing model of the slice in func
-            ``merge_slice_typ.lib``,                                             mode at the slow (1.08 V, 125 C),
-            ``merge_slice_fast.lib``                                             typical and fast corners
-netlist     ``final.v``                            ``make route-LEVEL``          routed netlist with the scan chains
-                                                                                 stitched
-SPEF        ``final.spef``                         ``make route-LEVEL``          extracted parasitics of the routed
-                                                                                 layout
-SDC         ``constraints/LEVEL.sdc``              none, kept in the source      constraints of both modes, chosen by
-                                                                                 ``TIMING_MODE`` (``func`` or
-                                                                                 ``shift``)
-=========== ====================================== ============================= =====================================
+=========== ========================================= ==========================================================
+view        files                                     content
+=========== ========================================= ==========================================================
+GDS         ``LEVEL.gds``                             routed layout, for the top with the four slices merged in
+LEF         ``LEVEL.lef``                             abstract with the size, pins on their layers, obstructions
+                                                      on the layers that the level uses, and supply pins
+Liberty     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing model in func mode at the slow (1.08 V, 125 C),
+            ``LEVEL_fast.lib``                        typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+netlist     ``LEVEL.v``                               routed netlist with the scan chains stitched
+netlist     ``LEVEL_lvs.v``                           the same with supply pins, fillers and antenna diodes, for
+                                                      LVS
+SPEF        ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,  parasitics of the routed layout at each corner
+            ``LEVEL_fast.spef``
+SDC         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode, standalone
+=========== ========================================= ==========================================================
 
-The slice's abstract and timing views are the ones that the top is built with. No target writes an abstract or a
-timing model of the top yet. The IR drop and current density figures at peak power are reported with the sign-off
-run of each level.
+The slice's abstract and timing views are the ones that the top is built with. Its abstract leaves Metal4 and
+Metal5 open over the through band but for the grid, and TopMetal1 open in the band along its north edge that holds
+its supply pins. The top's abstract blocks Metal1 to TopMetal2 over the whole die, and leaves TopMetal2 open only
+over its ten supply taps.
+
+Each timing model is written in a session with one corner loaded, from the level's constraints without their
+``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. The
+top's models read the slices' models and the top's parasitics of the same corner. The slice's models read the
+flow's own extraction at nominal capacitance at every corner. The top's models leave out path exceptions with
+``-through`` or ``-to``, which in func mode are the setup false paths to ``scan_out`` and the maximum delays and
+hold false paths between the clocks ``clk`` and ``tck``, so there they can be tighter than the block.
+
+The parasitics are extracted from the routed DEF with the platform's rules, as sign-off extracts them, with every
+capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
+slices' pins, so chip timing reads the slice's SPEF once for each instance.
+
+The constraints files are written from the routed database with the slow corner's parasitics, one session a mode,
+from ``constraints/LEVEL.sdc`` with ``TIMING_MODE`` set. Each port budget is a number against the clock pin of the
+register nearest the mean clock arrival at the slow corner (``-reference_pin``), so the files source nothing and
+need no file of an installation. Read back with the same layout and parasitics at 866cb6d, they gave the same
+worst setup and hold slack as the constraints in the source, at both levels and in both modes.
+
+The IR drop and current density figures at peak power are reported with the sign-off run of each level.
 
 State of delivery
 -----------------
