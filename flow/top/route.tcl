@@ -46,8 +46,9 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_dr
 check_antennas -report_file $reports/5_antennas.rpt
 
 # one round of repair on the routed wires at sign-off's corners, whose maximum RC read chains of long nets in the
-# north strip up to 0.4 ns slower than the global routes did: extraction, capacitance 12% up at the slow corner
-# and 12% down at the fast, repair, and the nets of each new, resized or moved cell routed again
+# north strip up to 0.4 ns slower than the global routes did, and one trunk flop's load at 314 fF against 300:
+# extraction, capacitance 12% up at the slow corner and 12% down at the fast, repair, and the nets of each new,
+# resized or moved cell routed again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/routed.spef
 set file [open $::env(RESULTS)/routed.spef]
@@ -71,6 +72,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
