@@ -272,7 +272,7 @@ register stages of the dispatch and event paths across the wider die.
        says, and the routed figure is given beside it.
      - The floorplan check at placement (62% within 5 points), and ``make check-utilization`` on the routed
        slice.
-     - passed: 0.626 placed, 64.0% routed (9289119).
+     - passed: 0.626 placed, 64.0% routed (de8998d).
    * - O3
      - Metal4 is open only in the north band, so the top reaches the Metal5 band beside ``u_bank0`` only from
        the channels; 104 nets over slice 2 need 140 of the centre channel's 140 usable vertical tracks.
@@ -282,7 +282,7 @@ register stages of the dispatch and event paths across the wider die.
        over ``u_bank0`` (Runs, Outline at about 4:1).
      - Global route and detailed routing of the top, with no gcell edge short of a free track and no router
        violation.
-     - passed at 9289119: no edge without a free track, router DRC 0. Edges over their adjusted capacity
+     - passed at de8998d: no edge without a free track, router DRC 0. Edges over their adjusted capacity
        remain (open, Runs, Outline at about 4:1).
    * - O4
      - The south band beneath ``u_bank3`` gives 133 usable tracks at 70% for 135 eastward nets, besides its
@@ -299,7 +299,7 @@ register stages of the dispatch and event paths across the wider die.
      - None: at 30 rows the placed cells fill 0.627 of the strips, outside the floorplan check's 0.63. The top
        is placed with room for wires instead.
      - The floorplan check and ``make check-utilization``.
-     - passed: 0.659 placed, 70.8% routed at 29 rows (9289119).
+     - passed: 0.659 placed, 70.8% routed at 29 rows (de8998d).
    * - O6
      - The derivation gave 140 nets over the slices, where 469 less 365 is 104.
      - minor

@@ -142,9 +142,9 @@ State of delivery
 
 Both levels route without violations at the outline of 3.86:1 and are signed off (Runs, Outline at about 4:1): the slice's GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in,
 netlist and SPEF. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from
-``make own-checks`` on these layouts at 9289119 (VSS 1.18% and VDD 1.04% of both levels together, current density
+``make own-checks`` on these layouts at de8998d (VSS 1.18% and VDD 1.04% of both levels together, current density
 at most 31.1% of the DC limit, in a Metal1 rail of the top); the MBIST run on the final netlists draws 189 mW and the
-full-load run 81 mW (``make peak-power`` at 9289119).
+full-load run 81 mW (``make peak-power`` at de8998d).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -152,7 +152,7 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 the fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block,
 and the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of 9289119 every flip-flop path has at least +0.051 ns of setup (func,
+includes the slices' registers. On the layouts of de8998d every flip-flop path has at least +0.048 ns of setup (func,
 slow, the dispatch trunk to slice 0) and +0.064 ns of hold (fast). The hand-off SPEF (``final.spef``) is the flow's
 own extraction, not sign-off's, and chip-level timing should extract the block again.
 

@@ -87,11 +87,25 @@ left 650 and 880 um from their pins. A pass of ``repair_antennas`` put diodes on
 so the route stage now puts a diode beside each gate that the check names and routes those nets again. At 9289119
 the check finds none, and flat timing gives +0.051 ns.
 
+Load on the routed wires
+------------------------
+
+The top's sign-off run at 9289119 passed every check up to its DRC but electrical, with one pin over its load at
+the slow corner in both modes:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dispatch.stage_beat_unit[14]$_DFF_P_/Q 314.2 fF (at most 300)
+
+The repair on the routed wires had repaired timing alone. It now repairs slew and load first, with the 15% in hand
+that the repair at global route keeps; it buffered 8 nets and resized 12 cells (de8998d). That run was stopped
+during its DRC, and the run on de8998d replaced it.
+
 Before and after
 ----------------
 
 ============================== ============================ ============================
-figure                         RTL freeze (record 13)       9289119
+figure                         RTL freeze (record 13)       de8998d
 ============================== ============================ ============================
 die                            4,456.8 x 1,375.9 um, 3.24:1 4,886.4 x 1,266.3 um, 3.86:1
 die area                       6,131,500 um2                6,187,700 um2
@@ -106,7 +120,7 @@ slice global route, edges over 646                          274, at the pin chan
 adjusted capacity                                           mouths
 router DRC, antennas           0, 0                         0, 0
 top routed wire length         1,992,700 um                 2,952,600 um
-flat timing, flip-flops, func  +0.167 ns                    +0.051 ns
+flat timing, flip-flops, func  +0.167 ns                    +0.048 ns
 slow
 flat timing, flip-flops, hold  +0.080 ns                    +0.064 ns
 fast
@@ -120,4 +134,4 @@ Open
 The top's global route holds 5,662 gcell edges over their adjusted capacity, each with a free track, and the slice's
 274 at the mouths of its pin channels. Detailed routing ends without violations at both levels. At 4:1 the north
 strip cannot hold the busiest cuts at the router's adjustments without more rows, and more rows would take the top's
-utilization below its target. The top's margin in flat timing is 0.051 ns.
+utilization below its target. The top's margin in flat timing is 0.048 ns, and in sign-off 0.046 ns.

@@ -527,6 +527,59 @@ figures before and after.
      -
      - ``make route-merge_top`` at 9289119, 08:46
      - 15
+   * - top sign-off at 9289119
+     - stopped during DRC; electrical failed (314.2 fF on ``u_dispatch.stage_beat_unit[14]/Q`` against 300), the
+       rest before DRC passed
+     - 0.000 on the lockup latches
+     - 0
+     -
+     -
+     - 0
+     - 6,187,700 die
+     - ``signoff run signoff/merge_top.toml -j 8 --record`` on a checkout of 9289119, 08:51 to 10:33
+     - 15
+   * - CI
+     - 36 of 36 steps passed
+     - met
+     - 0
+     - +0.10 (top, flow's own timing)
+     - 5,662 edges over adjusted capacity
+     - 0
+     - 6,187,700 die
+     - ``.ci/run`` on a clean clone of 3976175, 09:44 to 10:07; layouts equal to those of 9289119
+     - 15
+   * - slew and load repaired on the routed wires
+     - GDS, router DRC 0, antenna nets 0; own checks pass, flat timing +0.048 ns
+     - met
+     - 0
+     - +0.10
+     - 5,662 edges over adjusted capacity
+     - 0
+     -
+     - ``make gds-merge_top`` at de8998d, 10:34; own checks from 10:35
+     - 15
+   * - CI
+     - 36 of 36 steps passed
+     - met
+     - 0
+     - +0.10 (top, flow's own timing)
+     - 5,662 edges over adjusted capacity
+     - 0
+     - 6,187,700 die
+     - ``.ci/run`` on a clean clone of de8998d, 10:46 to 11:07; layouts equal to those signed off
+     - 15
+   * - top sign-off
+     - every check that had finished passed (26, electrical and slack included); DRC and LVS not finished when
+       this table was committed
+     - 0.000 on the lockup latches, +0.046 to flip-flops (``u_dispatch.stage_beat_data[14]`` to
+       ``u_dispatch0.disp_data[14]``)
+     - 0
+     - +0.085
+     -
+     - 0
+     - 6,187,700 die
+     - ``signoff run signoff/merge_top.toml -j 12 --record`` on a checkout of de8998d, from 10:34
+     - 15
 
 Records
 -------
@@ -552,4 +605,5 @@ file                           record
 ``16_flat_timing_corners.rst`` Flat timing at sign-off's corners
 ============================== ======================================================
 
-Both levels are signed off (records 09 and 12, and again in record 13).
+Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13). At 3.86:1
+the slice is signed off, and the top's sign-off run was not finished (record 15).
