@@ -77,3 +77,17 @@ foreach group {Sequential Combinational Clock Macro} {
 }
 close $summary
 puts [read [open $reports/$workload.summary.txt]]
+
+# each cell's power, for the grid analysis
+if {[info exists ::env(INSTANCE_POWER)]} {
+  set scene [sta::cmd_scene]
+  set total 0.0
+  set file [open $::env(INSTANCE_POWER) w]
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    set watts [lindex [sta::instance_power $cell $scene] 3]
+    set total [expr {$total + $watts}]
+    puts $file "[get_full_name $cell] [get_property $cell ref_name] $watts"
+  }
+  close $file
+  puts [format "instance power of %s: %.2f mW in all cells" $workload [expr {$total * 1e3}]]
+}
