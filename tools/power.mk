@@ -140,6 +140,19 @@ endef
 $(eval $(call power_run,workload))
 $(eval $(call power_run,mbist))
 
+# each cell's power in the window of a dump already made, for the grid analysis; the session writes its own
+# summary beside the list, which the grid analysis holds the list to
+$(POWER_DIR)/instances/%.txt: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.log scripts/peak_power.tcl
+	mkdir -p $(@D)
+	window=($$(for figure in $(POWER_WINDOW_$*); do awk -v name=$$figure '$$1 == "FIGURE" && $$2 == name {print $$3}' \
+	    $(POWER_DIR)/$*.log | tail -n 1; done)); \
+	    [ $${#window[@]} -eq 2 ] || { echo "no window $(POWER_WINDOW_$*) in $(POWER_DIR)/$*.log"; exit 1; }; \
+	    $(OWN_ENV) TIMING_MODE=func WORKLOAD=$* VCD=$< FROM_NS=$${window[0]} TO_NS=$${window[1]} REPORTS=$(@D) \
+	    INSTANCE_POWER=$@.part $(OWN_RUN) scripts/peak_power.tcl > $(@D)/$*.power.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	grep '^instance power' $(@D)/$*.power.log
+
 # the peak workload is whichever draws more
 peak-power: power-workload power-mbist
 	sort -k2 -g -r <(grep -H '^power_mw' $(POWER_DIR)/workload.summary.txt $(POWER_DIR)/mbist.summary.txt) \
