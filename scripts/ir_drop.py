@@ -24,6 +24,8 @@ CLASSES = [
     ("macro", r"^RM_IHPSG13_"),
 ]
 BLOCK = "merge_slice"
+# the power runs' summaries give milliwatts to two places
+POWER_TOLERANCE_W = 6e-6
 
 
 class CheckError(Exception):
@@ -69,6 +71,50 @@ def energy(counts, block_energy=0.0):
         block_energy * counts.get("block", 0)
 
 
+def instance_power(path, peak_w, copies):
+    # a list from another run than the peak's does not sum to the peak's power
+    own = {}
+    inside = {}
+    total = 0.0
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"can't read the instance power {path}: {error}")
+    for line in lines:
+        fields = line.split()
+        try:
+            name, watts = fields[0], float(fields[2])
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: can't read the line {line}")
+        if len(fields) != 3:
+            raise CheckError(f"{path}: can't read the line {line}")
+        # the leakage of a few cells' models is slightly negative, and the analysis takes no negative load
+        total += watts
+        watts = max(watts, 0.0)
+        copy, _, cell = name.partition("/")
+        if cell:
+            inside.setdefault(copy, {})[cell] = watts
+        else:
+            own[name] = watts
+    if abs(total - peak_w) > POWER_TOLERANCE_W:
+        raise CheckError(f"{path} sums to {1000 * total:.3f} mW, not the {1000 * peak_w:.2f} mW of the peak")
+    if len(inside) != copies:
+        raise CheckError(f"{path} lists cells in {len(inside)} copies of {BLOCK}, the netlist has {copies}")
+    names = set(next(iter(inside.values())))
+    if any(set(cells) != names for cells in inside.values()):
+        raise CheckError(f"{path}: the copies of {BLOCK} list different cells")
+
+    # each copy draws its own power in the top, and the slice is analysed with each cell at its largest in any copy
+    copy_watts = {copy: sum(cells.values()) for copy, cells in sorted(inside.items())}
+    block = {name: max(cells[name] for cells in inside.values()) for name in names}
+    return own, copy_watts, block
+
+
+def write_listed(path, watts, scale):
+    path.write_text("".join(f"{name} {scale * value:.6e}\n" for name, value in sorted(watts.items())))
+    return scale * sum(watts.values())
+
+
 def analyse(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -90,6 +136,23 @@ def analyse(args):
         "merge_slice": {"def": args.slice_def, "lefs": args.lefs, "counts": slice_counts},
         "merge_top": {"def": args.top_def, "lefs": args.lefs + [args.slice_lef], "counts": top_counts},
     }
+    for level, settings in levels.items():
+        settings["power_w"] = sum(watts[name] * count for name, count in settings["counts"].items())
+        settings["own_w"] = settings["power_w"] - (watts["block"] * top_counts["block"] if level != BLOCK else 0.0)
+    spread = "by cell class"
+    copy_watts = {}
+    if args.instance_power:
+        own, copy_watts, block = instance_power(args.instance_power, args.peak_w, top_counts["block"])
+        spread = f"by instance, from {args.instance_power}"
+        (out / BLOCK).mkdir(exist_ok=True)
+        (out / "merge_top").mkdir(exist_ok=True)
+        levels[BLOCK]["listed"] = out / BLOCK / "instance_power.txt"
+        levels[BLOCK]["power_w"] = levels[BLOCK]["own_w"] = write_listed(levels[BLOCK]["listed"], block, MARGIN)
+        levels["merge_top"]["listed"] = out / "merge_top" / "instance_power.txt"
+        levels["merge_top"]["power_w"] = write_listed(levels["merge_top"]["listed"], {**own, **copy_watts}, MARGIN)
+        levels["merge_top"]["own_w"] = MARGIN * sum(own.values())
+        copy_watts = {copy: MARGIN * value for copy, value in copy_watts.items()}
+
     runs = []
     for level, settings in levels.items():
         folder = out / level
@@ -98,9 +161,10 @@ def analyse(args):
         lines = [f"block ^{BLOCK}$ {watts['block']:.6e}"]
         lines += [f"{name} {pattern} {watts[name]:.6e}" for name, pattern in CLASSES]
         rules.write_text("\n".join(lines) + "\n")
-        settings["power_w"] = sum(watts[name] * count for name, count in settings["counts"].items())
         environment = dict(os.environ, DEF=settings["def"], LEFS=" ".join(settings["lefs"]), OUT=str(folder),
                            POWER_RULES=str(rules), SUPPLY=str(SUPPLY))
+        if "listed" in settings:
+            environment["INSTANCE_POWER"] = str(settings["listed"])
         log = open(folder / "analysis.log", "w")
         command = shlex.split(args.openroad) + [str(Path(__file__).with_suffix(".tcl"))]
         runs.append((level, folder, subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT)))
@@ -116,13 +180,18 @@ def analyse(args):
             if name != "physical" and summary["instances"].get(name, 0) != count:
                 raise CheckError(f"{level}: the netlist has {count} {name} instances, the layout "
                                  f"{summary['instances'].get(name, 0)}")
+        if abs(summary["power_w"] - settings["power_w"]) > POWER_TOLERANCE_W:
+            raise CheckError(f"{level}: the analysis drew {1000 * summary['power_w']:.3f} mW, "
+                             f"where {1000 * settings['power_w']:.3f} mW was set")
     record = {
         "peak_w": args.peak_w,
         "peak_origin": args.peak_origin,
         "margin": MARGIN,
         "supply_v": SUPPLY,
+        "spread": spread,
         "watts_per_instance": watts,
-        "levels": {level: {"power_w": settings["power_w"], "counts": settings["counts"],
+        "copies_w": copy_watts,
+        "levels": {level: {"power_w": settings["power_w"], "own_w": settings["own_w"], "counts": settings["counts"],
                            "copies": top_counts["block"] if level == BLOCK else 1}
                    for level, settings in levels.items()},
     }
@@ -143,7 +212,7 @@ def peak_from_runs(paths):
 
 
 def read_summary(path):
-    summary = {"instances": {}, "sources": {}}
+    summary = {"instances": {}, "sources": {}, "blocks": {}}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -154,6 +223,10 @@ def read_summary(path):
             summary["instances"][fields[1]] = int(fields[2])
         elif fields[0] == "sources":
             summary["sources"][fields[1]] = (int(fields[2]), " ".join(fields[3:]))
+        elif fields[0] == "die":
+            summary["die"] = tuple(int(field) for field in fields[1:5])
+        elif fields[0] == "block":
+            summary["blocks"][fields[1]] = (tuple(int(field) for field in fields[2:6]), fields[6])
         else:
             summary[fields[0]] = float(fields[1])
     return summary
@@ -192,7 +265,8 @@ def judge(args):
           f"{margin * record['peak_w']:.4f} W")
     top = record["levels"]["merge_top"]
     block = record["levels"][BLOCK]
-    print(f"split by cells and macros: merge_top {1000 * (top['power_w'] - block['copies'] * block['power_w']):.1f} mW "
+    own_w = top.get("own_w", top["power_w"] - block["copies"] * block["power_w"])
+    print(f"split {record.get('spread', 'by cell class')}: merge_top {1000 * own_w:.1f} mW "
           f"in its own cells, {BLOCK} {1000 * block['power_w']:.1f} mW in each of {block['copies']}")
     for level in (BLOCK, "merge_top"):
         sources = read_summary(folder / level / "summary.txt")["sources"]
@@ -224,6 +298,7 @@ def main():
     parser.add_argument("--peak-w", type=float)
     parser.add_argument("--peak-origin", default="given")
     parser.add_argument("--peak-from", nargs="*", default=[])
+    parser.add_argument("--instance-power")
     parser.add_argument("--slice-def")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--slice-lef")
@@ -235,6 +310,8 @@ def main():
     try:
         if args.step == "analyse" and args.peak_from:
             args.peak_w, args.peak_origin = peak_from_runs(args.peak_from)
+        if args.instance_power and not args.peak_from:
+            raise CheckError("a list of instance power needs the power runs that it came from (--peak-from)")
         if args.step == "analyse":
             missing = [name for name in ("peak_w", "slice_def", "slice_netlist", "slice_lef", "top_def", "top_netlist")
                        if getattr(args, name) is None]

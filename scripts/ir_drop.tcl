@@ -8,7 +8,21 @@ set block [ord::get_db_block]
 set out $::env(OUT)
 file mkdir $out
 
-# instance power: the first rule whose pattern matches the master gives each instance its watts
+# instance power: the first rule whose pattern matches the master gives each instance its class and watts, and
+# a list of each instance's watts, where given, replaces the rule's watts
+set listed [dict create]
+if {[info exists ::env(INSTANCE_POWER)]} {
+  set file [open $::env(INSTANCE_POWER)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set listed {*}$line
+    }
+  }
+  close $file
+  if {[dict size $listed] == 0} {
+    error "no instance power in $::env(INSTANCE_POWER)"
+  }
+}
 set rules {}
 set file [open $::env(POWER_RULES)]
 foreach line [split [read $file] "\n"] {
@@ -35,6 +49,14 @@ foreach inst [$block getInsts] {
     error "no power rule matches $master ([$inst getName])"
   }
   lassign $rule name pattern watts
+  # the DEF escapes the brackets of a name, the timer's list does not
+  set plain [string map {\\ {}} [$inst getName]]
+  if {[dict size $listed] > 0} {
+    if {![dict exists $listed $plain]} {
+      error "no power listed for [$inst getName] ($master)"
+    }
+    set watts [dict get $listed $plain]
+  }
   dict incr counts $name
   set total [expr {$total + $watts}]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
@@ -45,18 +67,34 @@ dict for {name count} $counts {
 }
 puts $summary "power_w $total"
 puts $summary "dbu [[ord::get_db_tech] getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $summary "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $summary "block [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]"
+  }
+}
 
 # static analysis of each rail, fed at the net's own pins
+set sources [open $out/sources.csv w]
+puts $sources "net,layer,x0,y0,x1,y1"
 foreach {net_name volts} [list VDD $::env(SUPPLY) VSS 0.0] {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
     error "$net_name has no pins to feed it"
   }
   puts $summary "sources $net_name [llength [$bterm getBPins]] [lsort -unique [lmap pin [$bterm getBPins] {[[lindex [$pin getBoxes] 0] getTechLayer] getName}]]"
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $sources [join [list $net_name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ,]
+    }
+  }
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   analyze_power_grid -net $net_name -enable_em -em_outfile $out/$net_name.em.csv -voltage_file $out/$net_name.voltage.csv
 }
 close $summary
+close $sources
 
 # supply shapes with their widths and cuts, so that each analysed resistor can be sized; a via's metal pads
 # are kept too, because the analysis joins the vias of a stack through short pieces of them
