@@ -137,7 +137,9 @@ def check_level(folder, level, limits, worst, cell_pins, over):
                 key = (level, layer, kind)
                 over[key] = over.get(key, 0) + (ratio > SHARE)
                 if key not in worst or ratio > worst[key]["ratio"]:
-                    worst[key] = {"ratio": ratio, "net": net, "where": owner or f"({x0:.1f}, {y0:.1f})",
+                    place = ((x0 + x1) / 2, (y0 + y1) / 2)
+                    worst[key] = {"ratio": ratio, "net": net, "place": place,
+                                  "where": f"{owner + ' ' if owner else ''}({place[0]:.1f}, {place[1]:.1f})",
                                   "figure": f"{1000 * current:.3f} mA in {width:.2f} um, {density:.3f} mA/um"}
             else:
                 lower, upper = (layer, other) if (layer, other) in pairs else (other, layer)
@@ -163,7 +165,9 @@ def check_level(folder, level, limits, worst, cell_pins, over):
                     key = (level, cut_layer, "via")
                     over[key] = over.get(key, 0) + (ratio > SHARE)
                     if key not in worst or ratio > worst[key]["ratio"]:
-                        worst[key] = {"ratio": ratio, "net": net, "where": f"({box[0]:.1f}, {box[1]:.1f})",
+                        place = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                        worst[key] = {"ratio": ratio, "net": net, "place": place,
+                                      "where": f"({place[0]:.1f}, {place[1]:.1f})",
                                       "figure": f"{1000 * item['current']:.3f} mA in {item['cuts']} cuts, "
                                                 f"{per_cut:.4f} mA a cut"}
 
