@@ -34,12 +34,37 @@ own-check-names:
 	@echo $(OWN_CHECKS)
 
 # static power grid analysis of both levels, shared by the drop and current density checks
+CHECKS_GRID_LAYOUTS = --slice-def $(CHECK_SLICE_DEF) --slice-netlist $(CHECK_SLICE_NETLIST) --slice-lef $(CHECK_SLICE_LEF) \
+    --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) --lefs $(CHECKS_KIT_LEFS)
 .PHONY: checks-power-grid
 checks-power-grid:
 	$(CHECKS_PYTHON) scripts/ir_drop.py analyse --out $(CHECKS_DIR)/power_grid --peak-w $(CHECK_PEAK_POWER_W) \
-	    --peak-origin "$(CHECK_PEAK_POWER_ORIGIN)" $(if $(CHECK_PEAK_POWER_RUNS),--peak-from $(CHECK_PEAK_POWER_RUNS)) --slice-def $(CHECK_SLICE_DEF) --slice-netlist $(CHECK_SLICE_NETLIST) \
-	    --slice-lef $(CHECK_SLICE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) --lefs $(CHECKS_KIT_LEFS) \
-	    --openroad "$(CHECKS_OPENROAD)"
+	    --peak-origin "$(CHECK_PEAK_POWER_ORIGIN)" $(if $(CHECK_PEAK_POWER_RUNS),--peak-from $(CHECK_PEAK_POWER_RUNS)) \
+	    $(CHECKS_GRID_LAYOUTS) --openroad "$(CHECKS_OPENROAD)"
+
+# the grid at the specification's estimate and at the measured peak, spread by cell class or by instance from the
+# peak run's activity, for the integration notes
+GRID_DIR ?= $(CHECKS_DIR)/grid_peak
+GRID_POWER_RUNS ?= $(POWER_DIR)/workload.summary.txt $(POWER_DIR)/mbist.summary.txt
+GRID_ACTIVITY ?= mbist
+GRID_OPENROAD ?= openroad -no_init -threads 1 -exit
+GRID_ANALYSES := estimate measured activity
+grid_peak_estimate := --peak-w $(CHECK_PEAK_POWER_W) --peak-origin "the specification's estimate"
+grid_peak_measured = --peak-from $(GRID_POWER_RUNS)
+grid_peak_activity = --peak-from $(GRID_POWER_RUNS) --instance-power $(POWER_DIR)/instances/$(GRID_ACTIVITY).txt
+.PHONY: $(addprefix grid-analysis-,$(GRID_ANALYSES))
+$(addprefix grid-analysis-,$(GRID_ANALYSES)): grid-analysis-%:
+	$(CHECKS_PYTHON) scripts/ir_drop.py analyse --out $(GRID_DIR)/$* $(grid_peak_$*) $(CHECKS_GRID_LAYOUTS) \
+	    --openroad "$(GRID_OPENROAD)"
+grid-analysis-activity: $(POWER_DIR)/instances/$(GRID_ACTIVITY).txt
+
+# drops, tap currents and the worst current density of every analysis as one table; the analyses take two
+# threads each, so they run one at a time
+.PHONY: grid-report
+.NOTPARALLEL: grid-report
+grid-report: $(addprefix grid-analysis-,$(GRID_ANALYSES))
+	$(CHECKS_PYTHON) scripts/grid_report.py --analyses $(foreach name,$(GRID_ANALYSES),$(name)=$(GRID_DIR)/$(name)) \
+	    --tech-lef $(CHECKS_TECH_LEF) --out $(GRID_DIR)/report.rst
 
 check-ir-drop: checks-power-grid
 	$(CHECKS_PYTHON) scripts/ir_drop.py judge --out $(CHECKS_DIR)/power_grid
@@ -117,6 +142,17 @@ endef
 
 check-ir-drop-case:
 	$(call checks_expect_failure,ir_drop_over,$(CHECKS_PYTHON) scripts/ir_drop.py judge --out tests/cases/ir_drop_over)
+
+# a list of instance power that does not sum to the peak it is said to come from, and an analysis whose taps
+# carry less than its cells draw
+.PHONY: grid-report-case
+own-checks-cases: grid-report-case
+grid-report-case:
+	$(call checks_expect_failure,ir_drop_instance_sum,$(CHECKS_PYTHON) scripts/ir_drop.py analyse \
+	    --out $(CHECKS_CASES)/ir_drop_instance_sum --peak-from tests/cases/ir_drop_instance_sum/mbist.summary.txt \
+	    --instance-power tests/cases/ir_drop_instance_sum/instances.txt $(CHECKS_GRID_LAYOUTS))
+	$(call checks_expect_failure,grid_report_bad,$(CHECKS_PYTHON) scripts/grid_report.py \
+	    --analyses bad=tests/cases/grid_report_bad --tech-lef $(CHECKS_TECH_LEF) --out $(CHECKS_CASES)/grid_report_bad.rst)
 
 check-current-density-case:
 	$(call checks_expect_failure,current_density_narrow,$(CHECKS_PYTHON) scripts/current_density.py \
