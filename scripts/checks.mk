@@ -49,6 +49,7 @@ GRID_POWER_RUNS ?= $(POWER_DIR)/workload.summary.txt $(POWER_DIR)/mbist.summary.
 GRID_ACTIVITY ?= mbist
 GRID_OPENROAD ?= openroad -no_init -threads 1 -exit
 GRID_ANALYSES := estimate measured activity
+GRID_PICTURE ?= doc/pictures/merge_top_ir.png
 grid_peak_estimate := --peak-w $(CHECK_PEAK_POWER_W) --peak-origin "the specification's estimate"
 grid_peak_measured = --peak-from $(GRID_POWER_RUNS)
 grid_peak_activity = --peak-from $(GRID_POWER_RUNS) --instance-power $(POWER_DIR)/instances/$(GRID_ACTIVITY).txt
@@ -60,11 +61,15 @@ grid-analysis-activity: $(POWER_DIR)/instances/$(GRID_ACTIVITY).txt
 
 # drops, tap currents and the worst current density of every analysis as one table; the analyses take two
 # threads each, so they run one at a time
-.PHONY: grid-report
+.PHONY: grid-report grid-picture
 .NOTPARALLEL: grid-report
 grid-report: $(addprefix grid-analysis-,$(GRID_ANALYSES))
 	$(CHECKS_PYTHON) scripts/grid_report.py --analyses $(foreach name,$(GRID_ANALYSES),$(name)=$(GRID_DIR)/$(name)) \
 	    --tech-lef $(CHECKS_TECH_LEF) --out $(GRID_DIR)/report.rst
+
+# the drop map of the analysis at the measured peak, by instance, as grid-report left it
+grid-picture:
+	ANALYSIS=$(GRID_DIR)/activity IMAGE=$(GRID_PICTURE) WIDTH=1200 klayout -zz -r scripts/ir_map.py
 
 check-ir-drop: checks-power-grid
 	$(CHECKS_PYTHON) scripts/ir_drop.py judge --out $(CHECKS_DIR)/power_grid
