@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import subprocess
 import sys
 from pathlib import Path
 
@@ -128,8 +129,19 @@ def table(header, rows):
     return lines + [rule, ""]
 
 
+def revision():
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise ReportError(f"can't read the commit: {error}")
+    return f"{commit}{' with changes' if changes else ''}"
+
+
 def report(results):
-    lines = []
+    lines = [f"Made by make grid-report at {revision()}", ""]
 
     # power of each analysis
     rows = []
