@@ -105,6 +105,7 @@ def analyse_folder(name, folder, limits):
     cell_pins = {level: (0, 0.0) for level in LEVELS}
     for level in LEVELS:
         current_density.check_level(folder / level, level, limits, worst, cell_pins, over)
+    result["layers"] = worst
     for (level, layer, kind), entry in worst.items():
         if kind not in ELEMENTS:
             continue
@@ -215,6 +216,20 @@ def report(results):
                              entry["figure"]])
     lines += ["Worst current density at 1.25 times peak, against the technology LEF's DC limit (limit 70%)", ""]
     lines += table(["level", "element", "analysis", "layer", "net", "location um", "of limit", "figure"], rows)
+
+    # every layer and kind of element, placed as in the last analysis
+    rows = []
+    last = results[-1]
+    for key in sorted(last["layers"], key=lambda key: (LEVELS.index(key[0]), key[1], key[2])):
+        row = list(key)
+        for result in results:
+            entry = result["layers"].get(key)
+            row.append(f"{100 * entry['ratio']:.1f}%" if entry else "none")
+        entry = last["layers"][key]
+        rows.append(row + [entry["net"], f"({entry['place'][0]:.1f}, {entry['place'][1]:.1f})"])
+    lines += [f"Worst current density of each layer at 1.25 times peak, placed as in {last['name']}", ""]
+    lines += table(["level", "layer", "element"] + [result["name"] for result in results] + ["net", "location um"],
+                   rows)
     return lines
 
 
