@@ -64,6 +64,7 @@ for name, (box, orient) in top["blocks"].items():
         raise MapError(f"{name} is placed {orient}, which this script does not turn")
 
 # the slice's terminals are moved into each copy and raised by the top's drop at that copy's pins
+block = summary("merge_slice")
 maps = {}
 for net in ("VDD", "VSS"):
     cells = drops("merge_top", net)
@@ -75,13 +76,13 @@ for net in ("VDD", "VSS"):
     inside = drops("merge_slice", net)
 
     # a macro takes the drop at its supply pins over its whole outline
-    macros = summary("merge_slice")["blocks"]
+    macros = block["blocks"]
     at_macros = {}
     for name, x, y, drop in inside:
         if name in macros:
             at_macros[name] = max(at_macros.get(name, 0.0), drop)
     for name, (box, orient) in macros.items():
-        x0, y0, x1, y1 = (value / dbu for value in box)
+        x0, y0, x1, y1 = (value / block["dbu"] for value in box)
         steps_x = int((x1 - x0) // BIN_UM) + 1
         steps_y = int((y1 - y0) // BIN_UM) + 1
         inside += [(name, min(x0 + i * BIN_UM, x1), min(y0 + j * BIN_UM, y1), at_macros[name])
