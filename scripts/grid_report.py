@@ -211,11 +211,10 @@ def report(results):
         for kind in ELEMENTS:
             for result in results:
                 layer, entry = result["density"][level, kind]
-                rows.append([level, kind, result["name"], layer, entry["net"],
-                             f"({entry['place'][0]:.1f}, {entry['place'][1]:.1f})", f"{100 * entry['ratio']:.1f}%",
-                             entry["figure"]])
+                rows.append([level, kind, result["name"], layer, entry["net"], entry["where"],
+                             f"{100 * entry['ratio']:.1f}%", entry["figure"]])
     lines += ["Worst current density at 1.25 times peak, against the technology LEF's DC limit (limit 70%)", ""]
-    lines += table(["level", "element", "analysis", "layer", "net", "location um", "of limit", "figure"], rows)
+    lines += table(["level", "element", "analysis", "layer", "net", "pin and location um", "of limit", "figure"], rows)
 
     # every layer and kind of element, placed as in the last analysis
     rows = []
