@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of records 13 to 15, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of records 13 to 17, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
@@ -580,6 +580,17 @@ figures before and after.
      - 6,187,700 die
      - ``signoff run signoff/merge_top.toml -j 12 --record`` on a checkout of de8998d, from 10:34
      - 15
+   * - grid at the measured peak, layouts of de8998d
+     - grid analysis of both levels at the estimate and the measured peak; drop 1.07% (VSS) and current density
+       42.0% at 1.25 times the measured peak
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make grid-report`` at 687b890, 12:21 to 12:23
+     - 17
 
 Records
 -------
@@ -603,6 +614,7 @@ file                           record
 ``14_top_overflow.rst``        Global route of the top without overflow
 ``15_outline_4to1.rst``        Outline at about 4:1
 ``16_flat_timing_corners.rst`` Flat timing at sign-off's corners
+``17_grid_peak.rst``           Grid at the measured peak
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13). At 3.86:1
