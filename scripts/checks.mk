@@ -22,7 +22,7 @@ CHECK_HAZARD_LOG ?= build/signoff/merge_top-bench/bench/run.test=hazard.log
 
 # peak power in watts, until the summaries of the peak-power runs replace the estimate
 CHECK_PEAK_POWER_W ?= 0.25
-CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the 0.188 W that the MBIST run on the routed netlists gave
+CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the MBIST run's measured peak (make peak-power)
 CHECK_PEAK_POWER_RUNS ?=
 
 OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization latency-figures
