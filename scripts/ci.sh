@@ -126,6 +126,8 @@ for name in $(make -s -f scripts/checks.mk own-check-names); do
 done
 step own-checks-cases make own-checks-cases
 step handoff-case make handoff-case
+step check-pin-list-case make check-pin-list-case
+step fill-density-case make fill-density-case
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
