@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 import time
+import xml.etree.ElementTree as ElementTree
+from collections import Counter
 
 RUNNER = "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py"
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -83,9 +85,23 @@ def run_deck(gds, top_name, threads, out, timeout):
     # the runner's exit status reports the density violations, which an unfilled layout has; the deck's own log
     # gives the figures
     logs = glob.glob(os.path.join(deck_dir, "*_density.log"))
-    if len(logs) != 1:
-        fail(f"the kit's density run left {len(logs)} logs in {deck_dir}, see {out}/runner.log")
-    return logs[0]
+    reports = glob.glob(os.path.join(deck_dir, "*_density.lyrdb"))
+    if len(logs) != 1 or len(reports) != 1:
+        fail(f"the kit's density run left {len(logs)} logs and {len(reports)} reports in {deck_dir}, see "
+             f"{out}/runner.log")
+    return logs[0], reports[0]
+
+
+# markers by rule: one for a global rule, one a window for a rule over any 800 x 800 um
+def read_violations(report):
+    try:
+        items = ElementTree.parse(report).getroot().find("items")
+    except ElementTree.ParseError as error:
+        fail(f"{report} can't be read: {error}")
+    counts = Counter()
+    for item in items if items is not None else []:
+        counts[item.find("category").text.strip("'")] += 1
+    return counts
 
 
 def read_figures(log_path):
@@ -125,7 +141,9 @@ def main():
         fail(f"{args.gds} is missing")
     check_slices(args.gds, args.top_cell, args.slice_cell, args.slices, args.empty_cell)
     os.makedirs(args.out, exist_ok=True)
-    figures, area_source = read_figures(run_deck(args.gds, args.top_cell, args.threads, args.out, args.timeout))
+    log, report = run_deck(args.gds, args.top_cell, args.threads, args.out, args.timeout)
+    figures, area_source = read_figures(log)
+    violations = read_violations(report)
 
     rows = []
     for layer in LAYERS:
@@ -147,6 +165,9 @@ def main():
     under = [row[0] for row in rows if row[4] != "within"]
     print(f"{len(under)} of {len(rows)} layers outside the kit's global density range"
           + (f": {', '.join(under)}" if under else ""))
+    for rule in sorted(violations):
+        print(f"rule {rule}: {violations[rule]} markers")
+    print(f"{len(violations)} of the kit's density rules violated")
 
 
 if __name__ == "__main__":
