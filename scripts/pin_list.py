@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# the edge of each port group, from the floorplan of the specification
+# the edge that each port group must lie on
 EDGE_RULES = [
     ("north", re.compile(r"host_\w+|clk|rst_n")),
     ("south", re.compile(r"ch[0-3]_\w+")),
