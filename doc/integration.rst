@@ -9,26 +9,58 @@ size and floorplan are given in Specification, Floorplan, and its ports and prot
 Clocks and resets
 -----------------
 
-================= ==============================================================================================
-signal            what the block expects
-================= ==============================================================================================
-``clk``           130 MHz in function and 25 MHz in scan shift, entering at the centre of the north edge
-``jtag_tck``      20 MHz at most and asynchronous to ``clk``, and it may stop while the TAP is idle
-``rst_n``         asserted at power-up, and each time for at least the minimum length of Interface, Resets, with
-                  asynchronous assertion and release, and with or without ``clk`` running
-``jtag_trst_n``   asserted at power-up, and each time for at least the minimum length of Interface, Resets,
-                  asynchronous
-``scan_en``       low in function
+================= ============================================================================ ====================
+signal            what the block expects                                                       minimum length
+================= ============================================================================ ====================
+``clk``           130 MHz in function and 25 MHz in scan shift, at the centre of the north
+                  edge
+``jtag_tck``      20 MHz at most and asynchronous to ``clk``, and it may stop while the TAP is
+                  idle
+``rst_n``         asserted at power-up and whenever the function must restart, with            16 ``clk`` cycles
+                  asynchronous assertion and release, with or without ``clk`` running          (123 ns)
+``jtag_trst_n``   asserted at power-up, asynchronous                                           2 ``jtag_tck``
+                                                                                               cycles (100 ns)
+both resets       asserted together, ending in either order                                    123 ns
+``scan_en``       low in function, high in scan shift
 ``scan_mode``     low in function, high in scan test
-================= ==============================================================================================
+================= ============================================================================ ====================
 
-The port budgets of Specification, Port budgets are the share of each cycle that the chip's logic outside may take.
+The minimum lengths are those of Interface, Resets. ``rst_n`` clears the whole ``clk`` domain, the MBIST start
+toggle and the status crossing on the TAP side. ``host_in_ready`` and every ``chk_ready`` are low from its
+assertion until the slices are ready again, and ``host_in_ready`` rises no earlier than 4 cycles after the release.
+Writes in flight when ``rst_n`` asserts are lost without completion, so the host buffer manager must treat every
+write without a completion as not done and send it again after ``host_in_ready`` rises. A ``rst_n`` during an MBIST
+run abandons the run (Specification, Resets). ``jtag_trst_n`` puts the TAP into Test-Logic-Reset with IDCODE
+selected, and function and an MBIST run go on.
+
+The block synchronizes the release of ``rst_n`` itself, in the top and in each slice, so the chip may drive it from
+any domain. The release of ``jtag_trst_n`` is not synchronized. The TAP stays in Test-Logic-Reset while ``jtag_tms``
+is high, so ``jtag_tms`` must be high, or ``jtag_tck`` stopped, when ``jtag_trst_n`` is released. The block's
+constraints bound the release path from each reset pin to one period of its clock (7.692 ns for ``rst_n``, 50 ns for
+``jtag_trst_n``) and check no hold on it.
+
 The Liberty model gives the timing of every port against the ``clk`` pin with the block's own clock tree included,
 so the chip's clock tree balances the block like any other sink.
 
-``rst_n`` clears the whole function of the block and ``jtag_trst_n`` only the TAP. Their effects are given in
-Interface, Resets. Writes in flight when ``rst_n`` asserts are lost without completion, so the host buffer manager
-must treat every write without a completion as not done and send it again after ``host_in_ready`` rises.
+Port budgets
+^^^^^^^^^^^^
+
+The budgets of Specification, Port budgets are the share of each cycle that the chip's logic outside may take, as
+input and output delay against the mean clock arrival at the block's port registers. The minimum delay outside is
+0 ns for every port, so the block meets hold at its pins on its own. The block was timed with each input driven by
+``sg13g2_buf_4`` and each output loaded with 20 fF.
+
+=============================================== ====== ============ ========= ====================================
+ports                                           edge   clock        budget    mode
+=============================================== ====== ============ ========= ====================================
+``host_*``, inputs and outputs                  north  ``clk``      3.1 ns    func
+``ch0_*`` to ``ch3_*``, inputs and outputs      south  ``clk``      3.5 ns    func
+``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``        west   ``jtag_tck`` 20 ns     func and shift
+``scan_en``, ``scan_mode``, ``scan_in[19:0]``,  west   ``clk``      20 ns     shift (40 ns cycle); in func
+``scan_out[19:0]``                                                            ``scan_in`` and ``scan_out`` have no
+                                                                              setup check and keep their hold
+``scan_in[20]``, ``scan_out[20]``               west   ``jtag_tck`` 20 ns     shift
+=============================================== ====== ============ ========= ====================================
 
 Host buffer manager
 -------------------
@@ -58,34 +90,123 @@ Commands and credits. At the chip level they mean the following.
 - It sends the program credit with the command's tag when the program has finished. The block sends the host
   completion of the write only after that credit.
 
+Pins
+----
+
+Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
+order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
+folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote at de8998d (25 December, 11:04).
+``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
+read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
+from it.
+
+========== ================================ ======= =================== ==========================================
+edge       ports                            pins    layers              positions (um)
+========== ================================ ======= =================== ==========================================
+north      ``host_*``, ``clk``, ``rst_n``   226     Metal2, Metal4      x from 1,843.68 to 3,042.72, ``clk`` and
+                                                                        ``rst_n`` at 2,423.52
+south      ``ch0_*`` to ``ch3_*``           1,208   Metal2              group 0 from 30.72 to 1,187.52, and
+                                                                        groups 1 to 3 the same 1,219.20, 2,448.00
+                                                                        and 3,667.20 further east
+west       ``jtag_*``, ``scan_*``           49      Metal3, Metal5      y from 1,153.74 to 1,254.54
+east       none
+========== ================================ ======= =================== ==========================================
+
+Every signal pin is 0.20 um wide along its edge and 0.72 um deep. On the north edge the host pins stand in pairs,
+one on Metal2 and one on Metal4 at the same x, 0.96 um from the next pair. The channel pins lie on Metal2 at least
+2.40 um apart. Two bits of each channel group lie apart from the rest: ``chk_prog_credit_tag[1:0]`` are 436.80 um
+and more west of the group's other pins (at 30.72 and 33.12 um for group 0, whose other pins start at 469.92 um).
+
+The bits of most buses do not lie in bit order along the edge, so the chip's wiring must take each bit's position
+from Pin list or the abstract, not from a bus order. Seventeen buses are in bit order (``host_cpl_id`` and each
+channel's ``ret_tag``, ``ret_sector``, ``rd_cmd_tag`` and ``prog_sector``). ``host_in_data``, ``host_in_crc`` and
+each channel's ``ret_data``, ``ret_crc`` and ``rd_cmd_unit`` lie in the order of their names as text (bit 0, bits
+10 to 19, bit 1, bits 20 to 29, and so on). The rest, ``host_cpl_data``, ``host_in_hdr``, ``scan_in``,
+``scan_out`` and each channel's ``prog_cmd_tag``, ``prog_cmd_unit``, ``prog_data``, ``prog_crc`` and
+``prog_credit_tag``, are in no order. The two bits of ``host_cpl_status`` stand at one place, on Metal2 and
+Metal4.
+
+Supply and routing over the block
+---------------------------------
+
+Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
+In the abstract each tap is 20.00 x 20.00 um, from y = 1,246.30 um to the north edge. The VDD tap of pair i (0 to 4)
+starts at x = 466.14 + 977.28 i um, and the VSS tap of the pair 5.00 um east of it, so pair i is centred at
+488.64 + 977.28 i um, (2i+1)/10 of the die width. The block has no other supply connection.
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 with one rectangle over the whole die,
+0 to 4,886.40 um by 0 to 1,266.30 um. TopMetal2 is obstructed everywhere but over the ten taps, including the
+5.00 um gap within each pair, by twelve rectangles. The chip may therefore route nothing across the block on any
+layer. It reaches the block only at the signal pins on the edges and at the taps, where its TopMetal2 supply lines
+must end. Every chip connection between the north and south sides goes round the east or west end of the block,
+4,886.40 um apart. The obstructions also cover the pins' own shapes on Metal2 to Metal5, so the chip router must
+take a pin as accessible through an obstruction on its layer.
+
 Test
 ----
 
-The chip's test controller drives ``scan_en``, ``scan_mode`` and the 21 scan chains, of which chain 20 shifts on
-``jtag_tck`` and the others on ``clk`` (Specification, Scan). MBIST is run through the TAP. A run closes the host
-port at the next write boundary and keeps it closed until the run ends, so the host buffer manager sees
-``host_in_ready`` low for the run and the writes in flight before it (Specification, MBIST).
+Scan
+^^^^
 
-Pins and supply
----------------
+The chip's test controller drives ``scan_en``, ``scan_mode`` and the 21 scan chains (Specification, Scan).
+``scan_mode`` bypasses the reset synchronizers and ``scan_en`` selects shift. Every flip-flop is a scan
+flip-flop, and lockup latches stand where a chain enters or leaves a slice.
 
-========== ========================================= ============================================================
-edge       ports                                     placement
-========== ========================================= ============================================================
-north      ``host_*``, ``clk``, ``rst_n`` (226)      ``clk`` and ``rst_n`` at the centre, the host ports within
-                                                     600 um of it
-south      ``ch0_*`` to ``ch3_*`` (1,208)            group k beneath ``u_slicek``, groups 0 to 3 from west to east
-west       ``jtag_*``, ``scan_*`` (49)               near the north end, beside the TAP
-east       none
-========== ========================================= ============================================================
+========= ========================== ===================== =============================================
+chain     ports                      clock in shift        flip-flops of
+========= ========================== ===================== =============================================
+0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), four chains each
+          ``scan_out[4k+3:4k]``
+16 to 19  ``scan_in[19:16]`` and     ``clk``, 25 MHz       the top's logic
+          ``scan_out[19:16]``
+20        ``scan_in[20]`` and        ``jtag_tck``, 20 MHz  the TAP
+          ``scan_out[20]``
+========= ========================== ===================== =============================================
 
-Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
-Pair i (0 to 4) is centred at (2i+1)/10 of the die width; each tap is 20 um wide and 20 um deep, with 5 um between
-the two of a pair. The die is 4,886.4 x 1,266.3 um (3.86:1), and pair i lies at 488.6 + 977.3 i um. The block has no other supply connection, and its IR
-figures cover the drop from these taps to its cells. The currents at the taps are estimated in Specification, Strap
-sizing. The block uses every layer up to TopMetal2, and no chip routing across it is planned.
+No chain joins the two clocks. Chains are balanced within each level.
 
-The IDCODE has the manufacturer field 0x000 until the chip team assigns one, as Interface, Test access states.
+MBIST through the TAP
+^^^^^^^^^^^^^^^^^^^^^
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and has no boundary register, so SAMPLE/PRELOAD and
+EXTEST select BYPASS (Interface, Test access). The chip's boundary scan must therefore treat the block's pins as
+internal.
+
+============ ============== ======= ================================================================================
+instruction  code           length  data register
+============ ============== ======= ================================================================================
+IDCODE       0001 (reset)   32      0x0524D001: version 0, part 0x524D, manufacturer field 0x000 until the chip team
+                                    assigns one
+MBIST_CTRL   1000           8       [0] start, [3:1] algorithm, [5:4] background, [7:6] 0
+MBIST_STAT   1001           32      status, below
+BYPASS       1111 and every 1
+             other code
+============ ============== ======= ================================================================================
+
+A run is started by Update-DR of MBIST_CTRL with bit 0 set, unless a run is already pending or running. The
+algorithm is 0 for March C- (10N, 5,120 cycles, 39.4 us at 130 MHz), 1 for MATS+ (5N, 19.7 us) and 2 for March X
+(6N, 23.6 us), and any other value runs March C-. The backgrounds are given in Interface, Test access. The run
+closes the host port at the next write boundary, lets every write in flight finish with its completion and waits
+for every bank to be free, so the host buffer manager sees ``host_in_ready`` low for the run and that wait. It then
+tests all 16 macros at once at the speed of ``clk`` and reopens the host port.
+
+MBIST_STAT is captured at Capture-DR.
+
+========= ======================= ===================================================================================
+bits      field                   meaning
+========= ======================= ===================================================================================
+[0]       done                    a run has ended since the last ``rst_n``
+[1]       busy                    a run is pending or running
+[2]       any fail                some macro failed in the last run
+[18:3]    fail per macro          macro of slice k, bank b at bit 3 + 4k + b
+[20:19]   first failing slice     slice of the first failing read
+[22:21]   first failing bank      bank of that read
+[31:23]   first failing address   word address of that read
+========= ======================= ===================================================================================
+
+Fields other than busy are valid while done is 1 and busy is 0. A run clears [31:2] when it starts. The first
+fail is the first read of the run, in the order of the algorithm, whose word differs in any macro, and where
+several macros differ in that read the lowest macro number (4k + b) is given.
 
 Hand-off views
 --------------
@@ -113,10 +234,29 @@ SPEF        ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,  parasitics of the routed l
 SDC         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode, standalone
 =========== ========================================= ==========================================================
 
+The chip's steps take the views below. The slice's views are needed only where the chip looks inside the top.
+
+=========================== ========================================================================================
+chip step                   views
+=========================== ========================================================================================
+floorplan, placement and    ``merge_top.lef``, and ``merge_top_slow.lib`` and ``merge_top_fast.lib`` for timing-driven
+routing                     placement and routing
+static timing, func mode    ``merge_top_slow.lib``, ``merge_top_typ.lib`` and ``merge_top_fast.lib``, with the block as
+                            one cell
+static timing, shift mode,  ``merge_top.v`` and ``merge_slice.v``, ``merge_top_CORNER.spef`` and
+and timing into the block   ``merge_slice_CORNER.spef`` once for each of ``u_slice0`` to ``u_slice3``, with
+                            ``merge_top_func.sdc`` or ``merge_top_shift.sdc`` for the block alone. The Liberty models
+                            are written in func mode only
+stream-out, DRC and fill    ``merge_top.gds``, which holds the slices (Fill)
+LVS                         ``merge_top.gds`` against ``merge_top_lvs.v`` with ``merge_slice_lvs.v`` for its four
+                            ``merge_slice`` instances
+IR drop and current         the taps in ``merge_top.lef``, and the currents and drops of Grid at peak workload. No
+density                     view models the block's grid or its current for the chip's own analysis
+=========================== ========================================================================================
+
 The slice's abstract and timing views are the ones that the top is built with. Its abstract leaves Metal4 and
 Metal5 open over the through band but for the grid, and TopMetal1 open in the band along its north edge that holds
-its supply pins. The top's abstract blocks Metal1 to TopMetal2 over the whole die, and leaves TopMetal2 open only
-over its ten supply taps.
+its supply pins.
 
 Each timing model is written in a session with one corner loaded, from the level's constraints without their
 ``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. The
@@ -135,16 +275,52 @@ register nearest the mean clock arrival at the slow corner (``-reference_pin``),
 need no file of an installation. Read back with the same layout and parasitics at 866cb6d, they gave the same
 worst setup and hold slack as the constraints in the source, at both levels and in both modes.
 
-The IR drop and current density figures at peak power are reported with the sign-off run of each level.
+Fill
+----
+
+The GDS of both levels is delivered without fill, and filling is the chip's step, over the block as over the rest
+of the die. The kit's density deck was run on the top's GDS with the four slices merged in (``make fill-density``
+at b9ac7fc on the layout of de8998d, 25 December, 12:05 to 12:21 on three threads). The script first checks that
+``merge_top`` places four ``merge_slice`` cells, each with its four macros and its own wiring on Metal1 to Metal5,
+so that the figures are not those of black boxes (``make fill-density-case`` fails on the slices emptied). The
+deck's log counts no polygon on any filler layer.
+
+========== ========= ============== ============== ==========================
+layer      density   kit's minimum  kit's maximum  result
+========== ========= ============== ============== ==========================
+Activ      32.39%    35.00%         55.00%         under the minimum
+GatPoly    22.48%    15.00%                        within
+Metal1     28.99%    35.00%         60.00%         under the minimum
+Metal2     20.42%    35.00%         60.00%         under the minimum
+Metal3     24.49%    35.00%         60.00%         under the minimum
+Metal4     23.61%    35.00%         60.00%         under the minimum
+Metal5     18.63%    35.00%         60.00%         under the minimum
+TopMetal1  29.22%    25.00%         70.00%         within
+TopMetal2  7.33%     25.00%         70.00%         under the minimum
+========== ========= ============== ============== ==========================
+
+No layer lies over its maximum. Over any 800 x 800 um window the kit asks for at least 25% of each of Metal1 to
+Metal5 (MFil.h), and the run gives 25 windows under it on Metal2, 22 on Metal3, 18 on Metal4 and 36 on Metal5, and
+none on Metal1. No window lies over the 75% of MFil.k. The GDS has no prBoundary on the layer that the deck reads,
+so the deck takes its densities over the layout's extent, 6,188,256 um2. The extent is 4,886.88 um wide, 0.48 um
+more than the die, because the NWell and pSD of the cells at the west and east ends of the top's rows reach
+0.24 um beyond the die's west and east edges (the extent from the flow's log of ``make gds-merge_top`` at de8998d,
+and the layers from a reading of the GDS with KLayout by hand at 17ae352).
+
+The chip's fill must bring Activ, Metal1 to Metal5 and TopMetal2 up to the kit's minimums over the block, and every
+800 x 800 um window that crosses it up to the local minimum. The block's own wiring is not changed for this. The
+capacitance that fill adds to the block's wires is in none of its views (Open and not checked).
 
 State of delivery
 -----------------
 
-Both levels route without violations at the outline of 3.86:1 and are signed off (Runs, Outline at about 4:1): the slice's GDS, netlist, SPEF, abstract and timing views, and the top's GDS with the slices merged in,
-netlist and SPEF. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come from
-``make own-checks`` on these layouts at de8998d (VSS 1.18% and VDD 1.04% of both levels together, current density
-at most 31.1% of the DC limit, in a Metal1 rail of the top); the MBIST run on the final netlists draws 189 mW and the
-full-load run 81 mW (``make peak-power`` at de8998d).
+The slice is signed off at the outline of 3.86:1 (SIGNOFF PASS at f77773d). The top's sign-off run on de8998d
+passed every check that had finished when the README's Status was written, but its DRC and LVS had not finished,
+so the top is not yet signed off at this outline. Its last SIGNOFF PASS is that of the outline at RTL freeze
+(Runs, Outline at about 4:1). Both levels route without router violations there. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come
+from ``make own-checks`` on these layouts at de8998d (VSS 1.18% and VDD 1.04% of both levels together, current
+density at most 31.1% of the DC limit, in a Metal1 rail of the top); the MBIST run on the final netlists draws
+189 mW and the full-load run 81 mW (``make peak-power`` at de8998d).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -153,11 +329,50 @@ the fast one. The sessions judge the flip-flop paths across the slices' ports, e
 and the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
 includes the slices' registers. On the layouts of de8998d every flip-flop path has at least +0.048 ns of setup (func,
-slow, the dispatch trunk to slice 0) and +0.064 ns of hold (fast). The hand-off SPEF (``final.spef``) is the flow's
-own extraction, not sign-off's, and chip-level timing should extract the block again.
+slow, the dispatch trunk to slice 0) and +0.064 ns of hold (fast). The flow's own SPEF (``final.spef`` in the
+layout folder), which peak power and the clock checks read, is not sign-off's extraction. The hand-off SPEF are
+extracted as sign-off extracts them (Hand-off views).
 
-The GDS holds no fill. The kit's density rules fail on it as delivered: Activ (32.7%), Metal1 to Metal5 (17.9% to
-29.1%) and TopMetal2 (8.0%) lie under their minimums, and no layer lies over its maximum, so the chip's fill step
-must cover the block. The nets that cross the slices' edges were checked for antennas with the kit's deck
-made stricter (``make check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's
-metal joins; it found none.
+The nets that cross the slices' edges were checked for antennas with the kit's deck made stricter (``make
+check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins; it found
+none.
+
+Open and not checked
+--------------------
+
+These notes rest on the following, which no run has checked or which a check passes with a known gap. The accuracy
+of the timing models is given in Model accuracy.
+
+- The GDS holds no fill, and the kit's density rules fail on it (Fill). The timing, parasitics and IR figures of
+  both levels were made without fill, so the capacitance that the chip's fill adds inside the block is in none of
+  the views.
+- Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own runs. No
+  DRC or LVS of the top's GDS with the slices merged in, against ``merge_top_lvs.v`` with ``merge_slice_lvs.v``, has
+  been run, and sign-off's DRC and LVS of the top at 3.86:1 had not finished (State of delivery).
+- Sign-off prices the macros' power from the timer's view of their enables, about 8% under a count of accesses
+  (Runs, Slice signed off).
+- The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82
+  times the flow's, 2% less in total (Runs, Flat timing at sign-off's corners). Peak power and the clock slew and
+  tree checks read the flow's extraction, and the slice's timing models read it at nominal capacitance at every
+  corner.
+- Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
+  state that the block can reach (Specification, Mutants that survive), so no test can catch them.
+- The top's global route at de8998d uses tracks that its layer adjustments hold back on 5,662 gcell edges,
+  though none without a free track, and detailed routing ends without violations (Runs, Outline at about 4:1). Its
+  setup margins are thin, +0.048 ns in ``make flat-timing`` on the layouts of de8998d and +0.046 ns in the top's
+  sign-off run on de8998d, both on the dispatch trunk to slice 0.
+- Sign-off simulates each macro with the bench's model, which is compared with the kit's model in function only,
+  not in timing.
+- The hand-off folder was built at de8998d in a working tree that ``git status`` did not show clean, as its
+  manifest records for every file. The manifest does not name the changes or untracked files.
+- The abstract obstructs the pins' own shapes on their layers, and no chip-level router was tried on it. It also
+  obstructs every layer over the whole die, so an abstract that leaves open the TopMetal2 that the block does not
+  use was not considered.
+- The Liberty models carry no power data, so the chip's power analysis has no model of the block but its
+  netlists. Their area is 5,760,421 um2 where the abstract's die is 6,187,648 um2, so a tool that takes the area
+  from Liberty sees the block 6.9% too small (the views of ``make handoff`` at de8998d).
+- The Liberty models are written in func mode only. Shift mode at the chip level was not timed with them.
+- The NWell and pSD of the cells at the west and east ends of the top's rows reach 0.24 um beyond the die, which
+  the abstract does not show (Fill). A chip cell placed against either edge was not checked for the well and
+  implant rules against them.
+- The IDCODE's manufacturer field is 0x000 until the chip team assigns one.
