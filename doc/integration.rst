@@ -152,18 +152,24 @@ The chip's test controller drives ``scan_en``, ``scan_mode`` and the 21 scan cha
 ``scan_mode`` bypasses the reset synchronizers and ``scan_en`` selects shift. Every flip-flop is a scan
 flip-flop, and lockup latches stand where a chain enters or leaves a slice.
 
-========= ========================== ===================== =============================================
-chain     ports                      clock in shift        flip-flops of
-========= ========================== ===================== =============================================
-0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), four chains each
-          ``scan_out[4k+3:4k]``
-16 to 19  ``scan_in[19:16]`` and     ``clk``, 25 MHz       the top's logic
-          ``scan_out[19:16]``
-20        ``scan_in[20]`` and        ``jtag_tck``, 20 MHz  the TAP
+========= ========================== ===================== ======================= ==========================
+chain     ports                      clock in shift        flip-flops of           length, shift cycles
+========= ========================== ===================== ======================= ==========================
+0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), 596 flip-flops and 2 lockup
+          ``scan_out[4k+3:4k]``                            four chains each        latches, 596 cycles
+16 to 18  ``scan_in[18:16]`` and     ``clk``, 25 MHz       the top's logic         942 flip-flops, 942 cycles
+          ``scan_out[18:16]``
+19        ``scan_in[19]`` and        ``clk``, 25 MHz       the top's logic         943 flip-flops, 943 cycles
+          ``scan_out[19]``
+20        ``scan_in[20]`` and        ``jtag_tck``, 20 MHz  the TAP                 59 flip-flops, 58 cycles
           ``scan_out[20]``
-========= ========================== ===================== =============================================
+========= ========================== ===================== ======================= ==========================
 
-No chain joins the two clocks. Chains are balanced within each level.
+No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
+cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift-merge_top`` at eb4d7ef on the routed
+netlists of de8998d, which traced all 13,364 scan flip-flops onto the chains and saw each chain's pattern after
+exactly its number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
+with the TAP's falling-edge flip-flops (Specification, Scan).
 
 MBIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^
