@@ -98,7 +98,9 @@ order, and the supply taps and obstructions. ``make pin-list`` generates it from
 folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote at de8998d (25 December, 11:04).
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
-from it.
+from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equal the pins of the routed DEF of de8998d in
+layer and shape, and each of their shapes, the ten taps included, carries a label of its name on its own layer in
+the top's GDS.
 
 ========== ================================ ======= =================== ==========================================
 edge       ports                            pins    layers              positions (um)
@@ -140,7 +142,9 @@ The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 with
 layer. It reaches the block only at the signal pins on the edges and at the taps, where its TopMetal2 supply lines
 must end. Every chip connection between the north and south sides goes round the east or west end of the block,
 4,886.40 um apart. The obstructions also cover the pins' own shapes on Metal2 to Metal5, so the chip router must
-take a pin as accessible through an obstruction on its layer.
+take a pin as accessible through an obstruction on its layer. The NWell and pSD of the cells at the ends of the
+top's rows reach 0.24 um beyond the west and east edges (Fill), so a chip cell placed against either edge must
+keep the well and implant rules to them.
 
 Test
 ----
