@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of records 13 to 15, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of records 13 to 16 and the density run at b9ac7fc, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
@@ -416,6 +416,17 @@ figures before and after.
      -
      - ``run_drc.py --density_only``, 03:04 to 03:18, layout of fa0c70f
      - 13
+   * - density of the top's GDS at 3.86:1
+     - kit's density rules fail without fill: Activ, Metal1 to Metal5 and TopMetal2 under their minimums, none
+       over a maximum (Integration notes, Fill)
+     -
+     -
+     -
+     -
+     -
+     - 6,188,256 layout extent
+     - ``make fill-density`` at b9ac7fc, 12:05 to 12:21, layout of de8998d
+     -
    * - top, global route of the clock-tree database of fa0c70f
      - global route and its repair
      - 0.000 (+0.51 to flip-flops)
