@@ -154,14 +154,14 @@ def main():
             verdict = "over the maximum"
         else:
             verdict = "within"
-        rows.append((layer, f"{density:.2f}", low or "-", high or "-", verdict))
+        rows.append((layer, f"{density:.2f}%", f"{low}%" if low else "-", f"{high}%" if high else "-", verdict))
     with open(os.path.join(args.out, "density.tsv"), "w") as table:
-        table.write("layer\tdensity %\tminimum %\tmaximum %\tverdict\n")
+        table.write("layer\tdensity\tminimum\tmaximum\tverdict\n")
         for row in rows:
             table.write("\t".join(row) + "\n")
     print(f"area: {area_source}")
     for row in rows:
-        print(f"{row[0]:<10} {row[1]:>6}%  minimum {row[2]:>5}%  maximum {row[3]:>5}%  {row[4]}")
+        print(f"{row[0]:<10} {row[1]:>7}  minimum {row[2]:>6}  maximum {row[3]:>6}  {row[4]}")
     under = [row[0] for row in rows if row[4] != "within"]
     print(f"{len(under)} of {len(rows)} layers outside the kit's global density range"
           + (f": {', '.join(under)}" if under else ""))
