@@ -128,6 +128,11 @@ each channel's ``ret_data``, ``ret_crc`` and ``rd_cmd_unit`` lie in the order of
 ``prog_credit_tag``, are in no order. The two bits of ``host_cpl_status`` stand at one place, on Metal2 and
 Metal4.
 
+The abstract gives each input's gate area and each output's diffusion area for the chip's antenna check. Five
+inputs have no gate area: ``host_in_hdr[7]`` and ``host_in_hdr[47:44]``, the header's reserved bits, reach no cell
+in the routed netlist, so they load the chip's driver with their pin and its wire alone. Interface, Sectors and
+packets asks for them to be 0.
+
 Supply and routing over the block
 ---------------------------------
 
@@ -375,9 +380,10 @@ of the timing models is given in Model accuracy.
   not in timing.
 - The hand-off folder was built at de8998d in a working tree that ``git status`` did not show clean, as its
   manifest records for every file. The manifest does not name the changes or untracked files.
-- The abstract obstructs the pins' own shapes on their layers, and no chip-level router was tried on it. It also
-  obstructs every layer over the whole die, so an abstract that leaves open the TopMetal2 that the block does not
-  use was not considered.
+- The abstract obstructs the pins' own shapes on their layers. The top's router reaches the slice's pins, which
+  its abstract obstructs the same way, without violations, but no chip-level route to the top's pins has been
+  tried. The abstract also obstructs every layer over the whole die, and an abstract that leaves open the
+  TopMetal2 that the block does not use was not considered.
 - The Liberty models carry no power data, so the chip's power analysis has no model of the block but its
   netlists. Their area is 5,760,421 um2 where the abstract's die is 6,187,648 um2, so a tool that takes the area
   from Liberty sees the block 6.9% too small (the views of ``make handoff`` at de8998d).
