@@ -130,7 +130,7 @@ Metal4.
 
 The abstract gives each input's gate area and each output's diffusion area for the chip's antenna check. Five
 inputs have no gate area: ``host_in_hdr[7]`` and ``host_in_hdr[47:44]``, the header's reserved bits, reach no cell
-in the routed netlist, so they load the chip's driver with their pin and its wire alone. Interface, Sectors and
+in the routed netlist, so they load the chip's driver with their pin shape alone. Interface, Sectors and
 packets asks for them to be 0.
 
 Supply and routing over the block
