@@ -391,4 +391,7 @@ of the timing models is given in Model accuracy.
 - The NWell and pSD of the cells at the west and east ends of the top's rows reach 0.24 um beyond the die, which
   the abstract does not show (Fill). A chip cell placed against either edge was not checked for the well and
   implant rules against them.
+- ``make check-pin-list`` reads the hand-off folder, which CI does not build, so CI runs only the check's bad
+  inputs. Pin list is held to the abstract only where the check is run after ``make handoff``. ``make
+  fill-density`` takes about 16 minutes and runs in neither CI nor ``make signoff``.
 - The IDCODE's manufacturer field is 0x000 until the chip team assigns one.
