@@ -602,6 +602,28 @@ figures before and after.
      -
      - ``make grid-report`` at 687b890, 12:21 to 12:23
      - 17
+   * - top, trial host pins over the ingress and the completion unit, global route (not taken)
+     - global route after its repair, six placement seeds
+     - 0.00 on every seed (+0.46 to flip-flops at seed 1)
+     - 0
+     - -0.25 to +0.05
+     - 3,132 to 4,603 edges, 4,644 to 7,037 tracks, against 5,662 to 7,524 edges, 10,795 to 15,013 tracks and
+       one failed route at de8998d's pins
+     -
+     -
+     - layout stages and the route stage up to the repair at global route, 12:08 to 12:25, on copies of 9bd6ce4's
+       databases with the trial pins
+     - 18
+   * - top, trial host pins over the ingress and the completion unit, routed (not taken)
+     - routed, router DRC 0, antenna nets 0, floorplan check passes
+     - 0.00
+     - 0.00
+     - +0.09
+     - 3,132 edges over adjusted capacity by 4,709 tracks
+     - 0
+     - 5,741,761 (93%)
+     - route stage with four threads, 12:26 to 12:30, on the clock-tree database of the trial's layout stages
+     - 18
 
 Records
 -------
@@ -626,6 +648,7 @@ file                           record
 ``15_outline_4to1.rst``        Outline at about 4:1
 ``16_flat_timing_corners.rst`` Flat timing at sign-off's corners
 ``17_grid_peak.rst``           Grid at the measured peak
+``18_overflow_cause.rst``      Cause of the top's overflow at 3.86:1
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13). At 3.86:1
