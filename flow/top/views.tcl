@@ -15,7 +15,12 @@ read_sdc $sdc
 
 # this corner's parasitics of the routed top, the slices' own timing inside their views
 read_spef $::env(SPEF)
-write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+set lib $::env(OUT)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $lib
+
+# the die's area and the top's leakage, with the slices' leakage from their own models
+source flow/liberty_power.tcl
+liberty_power $lib $lib
 
 if {$corner eq "slow"} {
   set lef $::env(OUT)/$design.lef
