@@ -71,20 +71,29 @@ endef
 $(eval $(call handoff_level,merge_slice))
 $(eval $(call handoff_level,merge_top))
 
-# the slice's abstract and timing views, as the top was built with them
-$(HANDOFF_DIR)/merge_slice/merge_slice.lef $(addprefix $(HANDOFF_DIR)/merge_slice/merge_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS))): \
-    $(HANDOFF_DIR)/merge_slice/%: $(HANDOFF_SLICE)/%
+# the slice's abstract as the top was built with it, and its timing views as the top was built with them, with the
+# die's area and the slice's leakage at each corner added
+$(HANDOFF_DIR)/merge_slice/merge_slice.lef: $(HANDOFF_SLICE)/merge_slice.lef
 	mkdir -p $(@D)
 	cp $< $@
+HANDOFF_SLICE_MODELS := $(addprefix $(HANDOFF_DIR)/merge_slice/merge_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+$(HANDOFF_SLICE_MODELS): $(HANDOFF_DIR)/merge_slice/merge_slice_%.lib: $(HANDOFF_SLICE)/merge_slice_%.lib \
+    $(HANDOFF_SLICE)/5_route.odb flow/slice/liberty_power.tcl flow/liberty_power.tcl flow/slice/settings.tcl flow/libraries.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/merge_slice
+	CORNER=$* RESULTS=$(HANDOFF_SLICE) LIB_SOURCE=$< LIB_TARGET=$@ $(HANDOFF_RUN) flow/slice/liberty_power.tcl \
+	    > $(HANDOFF_WORK)/merge_slice/liberty_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/merge_slice/liberty_$*.log; exit 1; }
+.PHONY: handoff-models-merge_slice
+handoff-models-merge_slice: $(HANDOFF_SLICE_MODELS)
 HANDOFF_VIEWS += views-merge_slice:$(HANDOFF_DIR)/merge_slice/merge_slice.lef \
-    $(addprefix views-merge_slice:$(HANDOFF_DIR)/merge_slice/merge_slice_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+    $(addprefix handoff-models-merge_slice:,$(HANDOFF_SLICE_MODELS))
 
 # the top's abstract, and its timing models one corner a session, at that corner's parasitics with the slices'
 # views of the same corner
 HANDOFF_TOP_VIEW_INPUTS := $(HANDOFF_FROM)/merge_top/5_route.odb constraints/merge_top.sdc flow/top/views.tcl \
-    flow/top/settings.tcl flow/libraries.tcl $(HANDOFF_SLICE_VIEWS)
+    flow/top/settings.tcl flow/libraries.tcl flow/liberty_power.tcl $(HANDOFF_SLICE)/merge_slice.lef $(HANDOFF_SLICE_MODELS)
 HANDOFF_TOP_VIEW_ENV = RESULTS=$(HANDOFF_FROM)/merge_top SDC=constraints/merge_top.sdc OUT=$(HANDOFF_DIR)/merge_top \
-    WORK=$(HANDOFF_WORK)/merge_top $(HANDOFF_BLOCKS_merge_top)
+    WORK=$(HANDOFF_WORK)/merge_top BLOCK_LEFS=$(HANDOFF_SLICE)/merge_slice.lef \
+    BLOCK_LIBS=$(HANDOFF_DIR)/merge_slice/merge_slice_CORNER.lib
 .PHONY: handoff-views-merge_top
 handoff-views-merge_top: $(HANDOFF_DIR)/merge_top/merge_top.lef $(addprefix $(HANDOFF_DIR)/merge_top/merge_top_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
 $(HANDOFF_DIR)/merge_top/merge_top.lef $(HANDOFF_DIR)/merge_top/merge_top_slow.lib &: $(HANDOFF_DIR)/merge_top/merge_top_slow.spef \
