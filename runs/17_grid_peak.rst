@@ -56,7 +56,7 @@ Spread by class, every figure falls with the total, by 0.758. Spread by instance
 where the class split gives them 15.4 mW, and the slices correspondingly less. The top's worst terminal moves from
 the pins of ``u_slice3`` into the north strip near its east end, where a Metal1 rail of the strip also carries the
 worst current density, 42.0% of the DC limit. The drop stays within its limit of 2% and the density within 70% in
-every analysis. The integration notes give all three analyses (Integration notes, Power grid at peak workload),
+every analysis. The integration notes give all three analyses (Integration notes, Grid at peak workload),
 with the drop map of both rails drawn by ``make grid-picture`` in 9 s.
 
 Checks and bad inputs
