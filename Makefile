@@ -8,7 +8,7 @@ CONTENT_DATES := $(shell scripts/content_dates.sh)
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
-include scripts/pin_list.mk
+include scripts/integration.mk
 
 .PHONY: all bench mutants early check model ci signoff pictures clean
 all: synth gds-merge_slice views-merge_slice gds-merge_top
@@ -37,15 +37,17 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# both levels from their sources to GDS, then sign-off and the project's own checks; every part runs, and the
-# target fails if any did
+# both levels from their sources to GDS, then sign-off and the project's own checks with their bad inputs, and the
+# hand-off views with the checks that read them; every part runs, and the target fails if any did
+SIGNOFF_CHECKS := check-floorplan own-checks own-checks-cases check-antenna-strict check-antenna-strict-case \
+    scan-shift scan-shift-cases four-state four-state-cases sram-model-lockstep sram-model-lockstep-case \
+    sram-model-rules-case eqcheck-routed flat-timing flat-timing-cases peak-power peak-power-cases grid-report \
+    handoff handoff-case check-pin-list check-pin-list-case fill-density-case
 signoff: all
 	status=0; \
 	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/merge_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks own-checks-cases check-antenna-strict check-antenna-strict-case scan-shift scan-shift-cases four-state four-state-cases eqcheck-routed \
-	    flat-timing flat-timing-cases peak-power peak-power-cases \
-	    CHECK_HAZARD_LOG=build/signoff/merge_top/bench/run.test=hazard.log || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_HAZARD_LOG=build/signoff/merge_top/bench/run.test=hazard.log || status=1; \
 	exit $$status
 
 # pictures of the routed levels for the documents, from their GDS
