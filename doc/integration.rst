@@ -483,13 +483,13 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-The slice is signed off at the outline of 3.86:1 (SIGNOFF PASS at f77773d). The top's sign-off run on de8998d
-passed every check that had finished when the README's Status was written, but its DRC and LVS had not finished,
-so the top is not yet signed off at this outline. Its last SIGNOFF PASS is that of the outline at RTL freeze
-(Runs, Outline at about 4:1). Both levels route without router violations there. The IR drop and current density figures at 1.25 times the peak estimate of 0.25 W come
-from ``make own-checks`` on these layouts at de8998d (VSS 1.18% and VDD 1.04% of both levels together, current
-density at most 31.1% of the DC limit, in a Metal1 rail of the top); the MBIST run on the final netlists draws
-189 mW and the full-load run 81 mW (``make peak-power`` at de8998d).
+Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from de8998d:
+``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), DRC with the
+kit's extra rules and LVS included, and ``signoff run --release`` gives SIGNOFF PASS at both with nothing open
+(Runs, Release 1.0). Both levels route without router violations. The top's sign-off gives +0.046 ns of setup to
+its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.085 ns of
+hold (fast corner). The IR drop and current density figures are those of Grid at peak workload; the MBIST run on
+the routed netlists draws 189 mW and the full-load run 81 mW (``make peak-power`` at de8998d).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -517,7 +517,7 @@ of the timing models is given in Model accuracy.
   the views.
 - Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own runs. No
   DRC or LVS of the top's GDS with the slices merged in, against ``merge_top_lvs.v`` with ``merge_slice_lvs.v``, has
-  been run, and sign-off's DRC and LVS of the top at 3.86:1 had not finished (State of delivery).
+  been run.
 - Sign-off prices the macros' power from the timer's view of their enables, about 8% under a count of accesses
   (Runs, Slice signed off).
 - The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82

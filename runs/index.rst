@@ -580,8 +580,9 @@ figures before and after.
      - ``.ci/run`` on a clean clone of de8998d, 10:46 to 11:07; layouts equal to those signed off
      - 15
    * - top sign-off
-     - every check that had finished passed (26, electrical and slack included); DRC and LVS not finished when
-       this table was committed
+     - 26 checks passed, electrical and slack included, when the run ended with the session before its DRC had
+       finished; its LVS failed, since its build folder held no sign-off run of the slice to show the slice clean
+       (run again below)
      - 0.000 on the lockup latches, +0.046 to flip-flops (``u_dispatch.stage_beat_data[14]`` to
        ``u_dispatch0.disp_data[14]``)
      - 0
@@ -624,6 +625,49 @@ figures before and after.
      - 5,741,761 (93%)
      - route stage with four threads, 12:26 to 12:30, on the clock-tree database of the trial's layout stages
      - 18
+   * - slice sign-off, again for the release
+     - SIGNOFF PASS, 29 checks, die area goal met; figures equal to those of f77773d
+     - +0.787
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,332,390 die
+     - ``signoff run signoff/merge_slice.toml -j 8 --record`` on a checkout of 9bd6ce4 (layouts of de8998d),
+       11:57 to 12:09
+     - 19
+   * - top sign-off
+     - SIGNOFF PASS, 30 checks, DRC and LVS included, die area goal met
+     - 0.000 on the lockup latches, +0.046 to flip-flops (``u_dispatch.stage_beat_data[14]`` to
+       ``u_dispatch0.disp_data[14]``)
+     - 0
+     - +0.085
+     - 5,662 edges over adjusted capacity (layout's global route)
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 8 --record`` on a checkout of 9bd6ce4 (layouts of de8998d),
+       12:09 to 12:52
+     - 19
+   * - slice release
+     - SIGNOFF PASS, 30 checks, nothing open; the kit's extra DRC rules left out (over 10,000 cells)
+     - +0.787
+     - 0
+     - +0.063
+     -
+     - 0
+     - 1,332,390 die
+     - ``signoff run signoff/merge_slice.toml -j 3 --release``, 12:09 to 12:27, same checkout
+     - 19
+   * - top release
+     - SIGNOFF PASS, 31 checks, nothing open; the kit's extra DRC rules left out (over 10,000 cells)
+     - 0.000 on the lockup latches, +0.046 to flip-flops
+     - 0
+     - +0.085
+     -
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 4 --release``, 12:37 to 12:54, same checkout
+     - 19
 
 Records
 -------
@@ -649,7 +693,8 @@ file                           record
 ``16_flat_timing_corners.rst`` Flat timing at sign-off's corners
 ``17_grid_peak.rst``           Grid at the measured peak
 ``18_overflow_cause.rst``      Cause of the top's overflow at 3.86:1
+``19_release.rst``             Release 1.0
 ============================== ======================================================
 
-Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13). At 3.86:1
-the slice is signed off, and the top's sign-off run was not finished (record 15).
+Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
+3.86:1 (records 15 and 19).
