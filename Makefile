@@ -8,6 +8,7 @@ CONTENT_DATES := $(shell scripts/content_dates.sh)
 
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
+include scripts/model_accuracy.mk
 
 .PHONY: all bench mutants early check model ci signoff pictures clean
 all: synth gds-merge_slice views-merge_slice gds-merge_top
