@@ -1,11 +1,12 @@
 # The timing models against the layouts that they stand for. The check reads the routed levels, the corner
 # parasitics of make flat-timing and the hand-off's models as they are, and never builds them: a missing one fails.
-# Each session takes two threads, so make -j 2 keeps to four.
+# OpenROAD adds a thread of its own to the ones that -threads asks for above one, so each session runs on one
+# thread, and make -j 4 keeps to four.
 MODEL_DIR ?= build/checks/model_accuracy
 MODEL_LAYOUTS ?= build/pnr
 MODEL_PARASITICS ?= build/flat/parasitics
 MODEL_HANDOFF ?= build/handoff/merge_top
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 1
 MODEL_RUN := openroad -no_init -threads $(MODEL_THREADS) -exit
 MODEL_CORNERS := slow fast
 MODEL_MODES := func shift
