@@ -283,7 +283,7 @@ register stages of the dispatch and event paths across the wider die.
      - Global route and detailed routing of the top, with no gcell edge short of a free track and no router
        violation.
      - passed at de8998d: no edge without a free track, router DRC 0. Edges over their adjusted capacity
-       remain (open, Runs, Outline at about 4:1).
+       remain, 5,662 of them (open; cause in Runs, Cause of the top's overflow at 3.86:1).
    * - O4
      - The south band beneath ``u_bank3`` gives 133 usable tracks at 70% for 135 eastward nets, besides its
        clock, scan and reset wires.
