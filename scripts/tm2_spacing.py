@@ -23,6 +23,8 @@ def load(path, lefs):
     if path.suffix.lower() == ".def":
         config = db.LEFDEFReaderConfiguration()
         config.lef_files = [str(lef) for lef in lefs]
+        # only the named LEF files, not every LEF that lies beside the DEF
+        config.read_lef_with_def = False
         options.lefdef_config = config
     try:
         layout.read(str(path), options)
