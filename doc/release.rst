@@ -2,9 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
-``merge_slice`` partitions of 1,178.9 x 1,130.2 um. Its layouts are those that the flow builds from the sources
-of de8998d. Later commits change only scripts, hand-off views and documents, and CI rebuilds the same GDS of both
-levels byte for byte. The figures of this release name their runs in the README's table and in Runs, Release 1.0.
+``merge_slice`` partitions of 1,178.9 x 1,130.2 um. Its layouts are those that the flow builds from the sources of
+de8998d. Later commits change only scripts, hand-off views and documents, and CI rebuilds the same final DEF,
+netlists and databases of both levels byte for byte, and GDS that differ only in the dates in their records. The
+figures of this release name their runs in the README's table and in Runs, Release 1.0.
 
 Contents
 --------

@@ -151,4 +151,4 @@ with the host buffer manager's agreement if the pins move.
 The spread over placement seeds is a weakness of the released layout: it was built at the flow's fixed seed, at
 which its global route holds 10,795 tracks over, and at other seeds the same flow held up to 15,013, left one edge
 without a free track (seed 4) or stopped at the first global route (seed 3). The flow repeats exactly at its fixed
-seed and thread count, and CI rebuilds the released layout byte for byte.
+seed and thread count, and CI rebuilds its DEF and databases byte for byte.

@@ -668,6 +668,17 @@ figures before and after.
      - 6,187,650 die
      - ``signoff run signoff/merge_top.toml -j 4 --release``, 12:37 to 12:54, same checkout
      - 19
+   * - CI of release 1.0
+     - 38 of 38 steps passed; DEF, netlists and databases equal to those signed off, GDS equal but for the
+       dates in their records
+     - met
+     - 0
+     - +0.10 (top, flow's own timing)
+     - 5,662 edges over adjusted capacity
+     - 0
+     - 6,187,650 die
+     - ``.ci/run`` on a clean clone of d60c30a, 14:07 to 14:26
+     - 19
 
 Records
 -------
