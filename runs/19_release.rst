@@ -19,19 +19,17 @@ reads none of them.
 Sign-off
 --------
 
-========================================== =============== ============================================ ===========
-run                                        time            result                                       checks
-========================================== =============== ============================================ ===========
-``signoff run signoff/merge_slice.toml     11:57 to 12:09  SIGNOFF PASS, setup +0.787 ns, hold          29
--j 8 --record``                                            +0.063 ns, die 1,332,390 um2
-``signoff run signoff/merge_top.toml       12:09 to 12:52  SIGNOFF PASS, setup 0.000 ns on the lockup   30
--j 8 --record``                                            latches and +0.046 ns to flip-flops, hold
-                                                           +0.085 ns, die 6,187,650 um2
-``signoff run signoff/merge_slice.toml     12:09 to 12:27  SIGNOFF PASS, nothing open                   30
--j 3 --release``
-``signoff run signoff/merge_top.toml       12:37 to 12:54  SIGNOFF PASS, nothing open                   31
--j 4 --release``
-========================================== =============== ============================================ ===========
+Each run is ``signoff run signoff/LEVEL.toml`` with the options given.
+
+========================== =============== ================================================================ ======
+run                        time            result                                                           checks
+========================== =============== ================================================================ ======
+slice, ``-j 8 --record``   11:57 to 12:09  SIGNOFF PASS, setup +0.787 ns, hold +0.063 ns, die 1,332,390 um2 29
+top, ``-j 8 --record``     12:09 to 12:52  SIGNOFF PASS, setup 0.000 ns on the lockup latches and +0.046 ns 30
+                                           to flip-flops, hold +0.085 ns, die 6,187,650 um2
+slice, ``-j 3 --release``  12:09 to 12:27  SIGNOFF PASS, nothing open                                       30
+top, ``-j 4 --release``    12:37 to 12:54  SIGNOFF PASS, nothing open                                       31
+========================== =============== ================================================================ ======
 
 The record runs wrote the same slice figures to ``runs/signoff.csv`` as the run at f77773d, and the top's figures
 of this layout in place of those of RTL freeze. The release runs found every figure equal to the record (``record``
