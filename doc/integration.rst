@@ -562,7 +562,8 @@ interpolation                    0.02       0.02      0.02       0.02
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` at 190f67f passed on the layouts of de8998d, with the parasitics of
+``make -j 4 check-model-accuracy`` at 190f67f passed on the layouts of de8998d, and again with the same figures in
+``make signoff`` on a fresh clone of d60c30a, with the parasitics of
 ``make flat-timing`` and the hand-off's models. It took 13 minutes. Every slice pin and every port had a path in both
 timings or in neither. The largest differences, model minus true, were the following.
 
@@ -650,7 +651,9 @@ kit's extra rules and LVS included, and ``signoff run --release`` gives SIGNOFF 
 (Runs, Release 1.0). Both levels route without router violations. The top's sign-off gives +0.046 ns of setup to
 its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.085 ns of
 hold (fast corner). The IR drop and current density figures are those of Grid at peak workload; the MBIST run on
-the routed netlists draws 189 mW and the full-load run 81 mW (``make peak-power`` at de8998d).
+the routed netlists draws 189 mW and the full-load run 81 mW (``make peak-power`` at de8998d). ``make signoff`` on a
+fresh clone of d60c30a rebuilt these layouts, passed both sign-off runs and every project check, and built the
+hand-off views from a clean working tree.
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -693,8 +696,9 @@ of the timing models is given in Model accuracy.
   sign-off run on de8998d, both on the dispatch trunk to slice 0.
 - Sign-off simulates each macro with the bench's model, which is compared with the kit's model in function only,
   not in timing.
-- The hand-off folder was built at de8998d in a working tree that ``git status`` did not show clean, as its
-  manifest records for every file. The manifest does not name the changes or untracked files.
+- The manifest marks a hand-off folder built in a working tree with changes, but does not name the changes or
+  untracked files. The folder of release 1.0 was built by ``make signoff`` on a fresh clone of d60c30a, clean
+  (Runs, Release 1.0).
 - The abstract obstructs the pins' own shapes on their layers. The top's router reaches the slice's pins, which
   its abstract obstructs the same way, without violations, but no chip-level route to the top's pins has been
   tried. The abstract also obstructs every layer over the whole die, and an abstract that leaves open the

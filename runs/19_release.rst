@@ -77,4 +77,38 @@ sign-off power (MBIST)         184.3 mW                        186.0 mW
 make signoff from a fresh clone
 -------------------------------
 
-MAKE_SIGNOFF_RECORD
+``make signoff SIGNOFF_JOBS=8`` ran on a fresh clone of d60c30a, in a new folder with an empty build folder, with
+``HOME`` an empty folder and no other environment than ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PDK``,
+``PYTHON_EXE`` and ``LANG``. It ran from 14:07:12 to 15:41:26 on 25 December (94 minutes, 238 minutes of CPU) and
+ended with exit status 0. Its layouts equal those signed off above: the same final DEF, netlists and databases,
+and GDS that differ only in the dates in their records.
+
+============================================ =====================================================================
+step                                         result
+============================================ =====================================================================
+synthesis, both levels to GDS, slice views   built; floorplan and scan check passes at both levels (slice 0.626
+                                             placed, top 0.659, 3.86:1)
+``signoff run signoff/merge_slice.toml``     SIGNOFF PASS, 30 checks
+``signoff run signoff/merge_top.toml``       SIGNOFF PASS, 31 checks, every figure equal to ``runs/signoff.csv``
+own checks                                   IR 1.18% VSS and 1.04% VDD at 1.25 x 0.25 W, current density 31.1%,
+                                             TM2.bR 0 pairs, clock slew 0.233 ns at worst, clock tree, utilization
+                                             and the hazard lookup pass
+bad inputs of every check                    each fails with its expected message
+strict antennas of the top                   0 (its bad input 28)
+scan shift                                   every chain of both levels, 25 in all, 21 of them at the top
+four-state, SRAM model lockstep              pass; the faulty model copy gives 27,394 mismatches
+routed netlists against the RTL              equivalent at both levels
+flat timing                                  flip-flops +0.048 ns setup (func, slow) and +0.064 ns hold (fast);
+                                             across the slices' ports +3.465 ns and +0.272 ns
+peak power                                   MBIST 189.43 mW, full load 80.74 mW
+grid report                                  VSS 1.07% and VDD 0.95% of both levels at 1.25 x the measured peak
+                                             by instance; figures equal to those of record 17
+hand-off                                     24 views at d60c30a, working tree clean; the pin list matches the
+                                             top's abstract (1,483 signal pins, 10 taps)
+model accuracy                               passes in every mode and corner; its bad input fails
+============================================ =====================================================================
+
+Two earlier fresh clones were stopped by hand: one of ede2c0d at 13:33, to take the model accuracy check in, and
+one of 4575895 at 14:06, after CI at 0fbf07e showed the TM2.bR check's bad input failing for a wrong reason. Its
+DEF reader took in every LEF beside the DEF in ``tests/cases/``, and a truncated LEF of the pin list check's bad
+inputs now lay there; d60c30a reads only the named LEF files. Both clones had passed the slice's sign-off.

@@ -679,6 +679,17 @@ figures before and after.
      - 6,187,650 die
      - ``.ci/run`` on a clean clone of d60c30a, 14:07 to 14:26
      - 19
+   * - make signoff from a fresh clone, release 1.0
+     - both levels SIGNOFF PASS (30 and 31 checks), every project check, hand-off and model accuracy passed;
+       exit 0
+     - 0.000 on the lockup latches, +0.046 to flip-flops (top)
+     - 0
+     - +0.085 (top)
+     - 5,662 edges over adjusted capacity
+     - 0
+     - 6,187,650 die
+     - ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of d60c30a with an empty home folder, 14:07 to 15:41
+     - 19
 
 Records
 -------
