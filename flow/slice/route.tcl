@@ -8,11 +8,7 @@ set reports $::env(RESULTS)/reports
 
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
-# the placement's adjustments; a larger Metal3 reserve only speeds up detailed routing, which takes seconds here,
-# and overfills the pin channels' exits
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 report_wns

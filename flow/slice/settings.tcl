@@ -55,6 +55,9 @@ set grid_halo 1.0
 
 # placement and routing
 set signal_layers Metal2-Metal5
+# the share of each layer's tracks that the final global route leaves to detailed routing, as the platform sets it;
+# placement and the tree keep a larger reserve
+set layer_adjustment 0.05
 set scan_chains 4
 
 # clock tree
