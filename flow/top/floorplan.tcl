@@ -51,11 +51,14 @@ foreach inst $slices x $lefts {
 }
 cut_rows -halo_width_x [expr {$centre_channel_sites * 0.48}] -halo_width_y [expr {$gap_rows * 3.78}] -row_min_width 10
 
-# pins: host port at the centre of the north edge, clock and reset in its middle, the TAP and scan at
-# the west end of the north strip, each channel group beneath its slice
+# pins: host inputs above the ingress and completions above the completion unit, clock and reset in the
+# middle of the north edge, the TAP and scan at the west end of the north strip, each channel group beneath
+# its slice
 set centre [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
-set_io_pin_constraint -pin_names [get_ports host_*] -region top:[expr {$centre - 600}]-[expr {$centre + 600}]
+lassign $host_input_span near far
+set_io_pin_constraint -pin_names [get_ports host_in_*] -region top:[expr {$centre + $near}]-[expr {$centre + $far}]
+set_io_pin_constraint -pin_names [get_ports host_cpl_*] -region top:[join $host_completion_span -]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$north_bottom-[expr {$height - 3.78}]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10
 

@@ -65,7 +65,8 @@ foreach slice $slices {
   set box [$slice getBBox]
   set bottom [expr {[$box yMax] + $gap_rows * 3780}]
   set region [odb::dbRegion_create $block stage$index]
-  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + $stage_rows * 3780}]
+  odb::dbBox_create $region [expr {[$box xMax] - round($stage_width * 1000)}] $bottom [$box xMax] \
+    [expr {$bottom + $stage_rows * 3780}]
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region stage$index]
   set members 0

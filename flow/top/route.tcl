@@ -8,9 +8,7 @@ set reports $::env(RESULTS)/reports
 
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns
@@ -49,6 +47,11 @@ check_antennas -report_file $reports/5_antennas.rpt
 # north strip up to 0.4 ns slower than the global routes did, and one trunk flop's load at 314 fF against 300:
 # extraction, capacitance 12% up at the slow corner and 12% down at the fast, repair, and the nets of each new,
 # resized or moved cell routed again
+# the platform's RC script gives Via1 to Via4 2 ohm a cut, a tenth of the technology LEF's 20 ohm, which made the
+# routed nets look faster than sign-off reads them
+foreach layer {Via1 Via2 Via3 Via4} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/routed.spef
 set file [open $::env(RESULTS)/routed.spef]

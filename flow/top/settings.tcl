@@ -7,9 +7,11 @@ set design merge_top
 set south_rows 3
 set north_rows 29
 set gap_rows 1
-# rows above each slice that hold its dispatch and event stage, 178 cells of 11,300 um2 at 69%; at 6 rows the
-# stages took room from the logic above slice 3, where detailed routing then left 551 violations
-set stage_rows 4
+# rows above each slice's logic column, where its north pins lie, that hold its dispatch and event stage: 178 cells
+# of 11,300 um2 in 10 rows of 430 um at 69%; spread over the whole slice, their wires to the pins met at the
+# column's west edge and overfilled the strip there
+set stage_rows 10
+set stage_width 430.0
 # the channels beside the centre carry the through nets between the strips and the slices' Metal5 band, on
 # Metal2 and Metal4; at 20 um they held about 57 usable tracks each
 set channel_sites 84
@@ -18,6 +20,11 @@ set edge_sites 42
 # the die's width over its height, from the outline between the host buffer manager and the channel sequencers
 set aspect {3.8 4.2}
 set north_pins {host_* clk rst_n}
+# host pins over the logic that takes them: the placer puts the ingress 1,100 to 2,350 um east of the centre
+# and the completion unit in the west 800 um wherever the pins lie, and with both groups within 600 um of the
+# centre their wires ran along the whole north strip and doubled its overflow
+set host_input_span {1100.0 2350.0}
+set host_completion_span {100.0 800.0}
 set west_pins {jtag_* scan_*}
 set utilization 0.68
 
@@ -31,6 +38,9 @@ set rail_stack_step 4
 
 # placement and routing
 set signal_layers Metal2-Metal5
+# the share of each layer's tracks that the routing stage's global route leaves to detailed routing, as the
+# platform sets it; placement and the tree keep a larger reserve
+set layer_adjustment 0.05
 set place_density 0.75
 set port_buffer_cell sg13g2_buf_1
 # the tree balances the slices against the top's registers at the slow corner, so at the fast one the slices'
