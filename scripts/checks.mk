@@ -185,10 +185,11 @@ check-utilization-case:
 	    --slice-def tests/cases/utilization_bad_slice.def --top-def tests/cases/utilization_bad_top.def \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF))
 
-# the routed slice without its antenna diodes
+# the routed top without its antenna diodes; the slice's router mends its own antennas by changing layer and
+# places no diode
 check-antenna-strict-case:
-	$(call checks_expect_failure,antenna_strict_no_diodes,$(CHECKS_PYTHON) scripts/antenna_strict.py $(CHECK_SLICE_GDS) \
-	    --top-cell merge_slice --remove-cell sg13g2_antennanp --out $(CHECKS_CASES)/antenna_strict_no_diodes)
+	$(call checks_expect_failure,antenna_strict_no_diodes,$(CHECKS_PYTHON) scripts/antenna_strict.py $(CHECK_TOP_GDS) \
+	    --top-cell merge_top --remove-cell sg13g2_antennanp --out $(CHECKS_CASES)/antenna_strict_no_diodes)
 
 check-latency-figures-case:
 	$(call checks_expect_failure,latency_figures_bad,$(CHECKS_PYTHON) scripts/latency_figures.py \
