@@ -13,6 +13,11 @@ close $file
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# the platform's RC script gives Via1 to Via4 2 ohm a cut, a tenth of the technology LEF's 20 ohm, which made the
+# views faster than the slice that sign-off extracts
+foreach layer {Via1 Via2 Via3 Via4} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/views_$corner.spef
 read_spef $::env(RESULTS)/views_$corner.spef
