@@ -64,7 +64,11 @@ write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
 
-# timing on extracted wires, one corner at a time as sign-off reads it
+# timing on extracted wires, one corner at a time as sign-off reads it, with the technology LEF's 20 ohm a cut on
+# Via1 to Via4, as the views count them, where the platform's RC script gives 2 ohm
+foreach layer {Via1 Via2 Via3 Via4} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/final.spef
 read_spef $::env(RESULTS)/final.spef
