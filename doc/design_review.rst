@@ -282,16 +282,18 @@ register stages of the dispatch and event paths across the wider die.
        over ``u_bank0`` (Runs, Outline at about 4:1).
      - Global route and detailed routing of the top, with no gcell edge short of a free track and no router
        violation.
-     - passed at de8998d: no edge without a free track, router DRC 0. Edges over their adjusted capacity
-       remain, 5,662 of them (open; cause in Runs, Cause of the top's overflow at 3.86:1).
+     - passed at 1cd74e7 and e76fd76: no gcell edge over its adjusted capacity in any global route of either level,
+       router DRC 0. At de8998d 5,662 edges remained over, from the host nets along the strip and the stages'
+       wires to the slices' pins, which now lie over their logic (Runs, Cause of the top's overflow at 3.86:1, and
+       Global route without overflow at 3.86:1).
    * - O4
      - The south band beneath ``u_bank3`` gives 133 usable tracks at 70% for 135 eastward nets, besides its
        clock, scan and reset wires.
      - minor
      - None: the band keeps 12 rows. The slice's global route measures its use.
      - The slice's global route.
-     - passed: no edge over its adjusted capacity in the south band; the slice's remaining edges lie at the
-       mouths of its pin channels.
+     - passed: no edge over its adjusted capacity in the south band, and from 9dc9cca none in the whole slice
+       (Runs, Global route without overflow at 3.86:1).
    * - O5
      - At 29 north rows the top's cells fill 68.0% with no margin, and the wider die adds to the clock tree and
        the trunk.
@@ -299,7 +301,7 @@ register stages of the dispatch and event paths across the wider die.
      - None: at 30 rows the placed cells fill 0.627 of the strips, outside the floorplan check's 0.63. The top
        is placed with room for wires instead.
      - The floorplan check and ``make check-utilization``.
-     - passed: 0.659 placed, 70.8% routed at 29 rows (de8998d).
+     - passed: 0.660 placed, 70.7% routed at 29 rows (e76fd76; 0.659 and 70.8% at de8998d).
    * - O6
      - The derivation gave 140 nets over the slices, where 469 less 365 is 104.
      - minor

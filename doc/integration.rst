@@ -95,18 +95,20 @@ Pins
 
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
-folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote at de8998d (25 December, 11:04).
+folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote on the layouts of e76fd76 (25
+December).
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
-from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equal the pins of the routed DEF of de8998d in
-layer and shape, and each of their shapes, the ten taps included, carries a label of its name on its own layer in
-the top's GDS.
+from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
+layer and shape, and each of their shapes, the ten taps included, carried a label of its name on its own layer in
+the top's GDS; that comparison was not repeated on the layouts of e76fd76.
 
 ========== ================================ ======= =================== ==========================================
 edge       ports                            pins    layers              positions (um)
 ========== ================================ ======= =================== ==========================================
-north      ``host_*``, ``clk``, ``rst_n``   226     Metal2, Metal4      x from 1,843.68 to 3,042.72, ``clk`` and
-                                                                        ``rst_n`` at 2,423.52
+north      ``host_*``, ``clk``, ``rst_n``   226     Metal2, Metal4      completions from 307.68 to 765.60,
+                                                                        inputs from 3,543.84 to 4,792.80,
+                                                                        ``clk`` and ``rst_n`` at 2,423.52
 south      ``ch0_*`` to ``ch3_*``           1,208   Metal2              group 0 from 30.72 to 1,187.52, and
                                                                         groups 1 to 3 the same 1,219.20, 2,448.00
                                                                         and 3,667.20 further east
@@ -114,19 +116,19 @@ west       ``jtag_*``, ``scan_*``           49      Metal3, Metal5      y from 1
 east       none
 ========== ================================ ======= =================== ==========================================
 
-Every signal pin is 0.20 um wide along its edge and 0.72 um deep. On the north edge the host pins stand in pairs,
-one on Metal2 and one on Metal4 at the same x, 0.96 um from the next pair. The channel pins lie on Metal2 at least
+Every signal pin is 0.20 um wide along its edge and 0.72 um deep. The host inputs lie above the ingress and the
+completions above the completion unit, where the logic that takes them is placed (Specification, Floorplan). On the
+north edge a pin on Metal2 and one on Metal4 may share an x, and neighbours stand at least 0.96 um apart. The channel pins lie on Metal2 at least
 2.40 um apart. Two bits of each channel group lie apart from the rest: ``chk_prog_credit_tag[1:0]`` are 436.80 um
 and more west of the group's other pins (at 30.72 and 33.12 um for group 0, whose other pins start at 469.92 um).
 
 The bits of most buses do not lie in bit order along the edge, so the chip's wiring must take each bit's position
-from Pin list or the abstract, not from a bus order. Seventeen buses are in bit order (``host_cpl_id`` and each
-channel's ``ret_tag``, ``ret_sector``, ``rd_cmd_tag`` and ``prog_sector``). ``host_in_data``, ``host_in_crc`` and
-each channel's ``ret_data``, ``ret_crc`` and ``rd_cmd_unit`` lie in the order of their names as text (bit 0, bits
-10 to 19, bit 1, bits 20 to 29, and so on). The rest, ``host_cpl_data``, ``host_in_hdr``, ``scan_in``,
+from Pin list or the abstract, not from a bus order. Seventeen buses are in bit order (``host_cpl_status`` and each
+channel's ``ret_tag``, ``ret_sector``, ``rd_cmd_tag`` and ``prog_sector``). Each channel's ``ret_data``, ``ret_crc``
+and ``rd_cmd_unit`` lie in the order of their names as text (bit 0, bits 10 to 19, bit 1, bits 20 to 29, and so
+on). The rest, ``host_cpl_data``, ``host_cpl_id``, ``host_in_hdr``, ``host_in_data``, ``host_in_crc``, ``scan_in``,
 ``scan_out`` and each channel's ``prog_cmd_tag``, ``prog_cmd_unit``, ``prog_data``, ``prog_crc`` and
-``prog_credit_tag``, are in no order. The two bits of ``host_cpl_status`` stand at one place, on Metal2 and
-Metal4.
+``prog_credit_tag``, are in no order.
 
 The abstract gives each input's gate area and each output's diffusion area for the chip's antenna check. Five
 inputs have no gate area: ``host_in_hdr[7]`` and ``host_in_hdr[47:44]``, the header's reserved bits, reach no cell
@@ -154,11 +156,11 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 189.43 mW, against
-80.74 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` at
-de8998d). The figures below are for the routed layouts of de8998d. They were made by ``make grid-report`` and
-``make grid-picture`` at 687b890, which read the peak from the summaries of the two peak-power runs and write the
-tables to ``build/checks/grid_peak/report.rst``.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.22 mW, against
+78.62 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of e76fd76, and again at 1646e7d). The figures below are for those layouts. They were made by ``make grid-report`` and
+``make grid-picture`` at 1646e7d (25 December, 19:20 to 19:22), which read the peak from the summaries of the two
+peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -173,14 +175,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    189.43 mW by class, as for the estimate                                        measured total,
+measured    188.22 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    189.43 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.22 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 19.0 mW and each slice 42.6 mW at the peak, each macro 8.88 mW of
-it. The class split gives 15.4 mW and 43.5 mW for the same total, and 20.3 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 17.6 mW and each slice 42.7 mW at the peak, each macro 8.88 mW of
+it. The class split gives 15.3 mW and 43.2 mW for the same total, and 20.3 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -196,35 +198,36 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 7.45 = 9.98, 0.83%      3.16 + 9.31 = 12.48, 1.04%
-estimate    VSS   3.30 + 8.01 = 11.32, 0.94%     4.13 + 10.02 = 14.14, 1.18%
-measured    VDD   1.92 + 5.65 = 7.56, 0.63%      2.39 + 7.06 = 9.45, 0.79%
-measured    VSS   2.50 + 6.07 = 8.57, 0.71%      3.13 + 7.59 = 10.72, 0.89%
-activity    VDD   2.23 + 6.85 = 9.08, 0.76%      2.78 + 8.57 = 11.35, 0.95%
-activity    VSS   2.64 + 7.67 = 10.31, 0.86%     3.30 + 9.59 = 12.89, 1.07%
+estimate    VDD   2.53 + 7.44 = 9.97, 0.83%      3.16 + 9.30 = 12.46, 1.04%
+estimate    VSS   3.28 + 8.01 = 11.29, 0.94%     4.10 + 10.01 = 14.11, 1.18%
+measured    VDD   1.90 + 5.60 = 7.51, 0.63%      2.38 + 7.00 = 9.38, 0.78%
+measured    VSS   2.47 + 6.03 = 8.50, 0.71%      3.09 + 7.54 = 10.62, 0.89%
+activity    VDD   2.27 + 6.44 = 8.71, 0.73%      2.84 + 8.05 = 10.89, 0.91%
+activity    VSS   2.68 + 7.23 = 9.91, 0.83%      3.34 + 9.04 = 12.39, 1.03%
 =========== ===== ============================== ==============================
 
-At the measured peak the worst rail is VSS, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
-At the peak the top takes 0.64% of its 1.0% and the slice 0.22% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 19.0 mW rather than 15.4 mW and most of
-them lie in the north strip. Its worst terminal moves from the pins of ``u_slice3`` to the strip's own rails near
-its east end, which are fed from a via stack every 212 um (Specification, Power grid).
+At the measured peak the worst rail is VSS, at 1.03% of 1.2 V at 1.25 times peak power against the limit of 2%.
+At the peak the top takes 0.60% of its 1.0% and the slice 0.22% of its 0.6%. Spread by instance, the top's drop is
+larger than spread by class at the same total, because its own cells draw 17.6 mW rather than 15.3 mW and most of
+them lie in the north strip. Its worst VSS terminal lies on the strip's own rails near its east end, which are fed
+from a via stack every 212 um (Specification, Power grid).
 
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
 estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
 estimate  VDD   top         ``u_slice3`` supply pins                              (4294.6, 1129.1)
-estimate  VSS   slice       ``FILLER_1_1179``                                     (566.2, 11.3)
-estimate  VSS   top         ``rebuffer2699``                                      (4349.9, 1160.8)
-activity  VDD   slice       ``FILLER_1_958``                                      (460.3, 7.6)
-activity  VDD   top         ``FILLER_30_7894``                                    (3789.6, 1255.0)
+estimate  VSS   slice       ``FILLER_6_1110``                                     (534.7, 26.5)
+estimate  VSS   top         ``FILLER_28_1051``                                    (505.0, 1243.6)
+activity  VDD   slice       ``FILLER_1_958``                                      (460.1, 7.6)
+activity  VDD   top         ``FILLER_0_1145``                                     (550.1, 7.6)
 activity  VSS   slice       ``input3395``                                         (480.4, 4.0)
-activity  VSS   top         ``u_ingress.g_queue[0].stored[20]$_DFFE_PP_``         (4325.7, 1250.9)
+activity  VSS   top         ``FILLER_29_9191``                                    (4412.6, 1251.2)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 18.9) um in the top. The
-measured analysis by class has the worst terminals of the estimate.
+measured analysis by class has the worst terminals of the estimate. A filler's terminal stands for the rail that it
+joins.
 
 .. figure:: pictures/merge_top_ir.png
 
@@ -233,7 +236,7 @@ measured analysis by class has the worst terminals of the estimate.
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 9.83 mV on VDD, at the south edge of ``u_slice3``, and 9.59 mV on VSS. Both lie below the sums
+The map's worst is 9.84 mV on VDD, at the south edge of ``u_slice3``, and 9.62 mV on VSS. Both lie below the sums
 of the table, which add the two levels' worsts at different places.
 
 Tap currents
@@ -246,19 +249,19 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1256.3)    30.74            38.43            50.97
-VDD 1 (1453.4, 1256.3)   29.70            37.12            49.25
-VDD 2 (2430.7, 1256.3)   33.35            41.69            55.20
-VDD 3 (3408.0, 1256.3)   31.26            39.07            51.28
-VDD 4 (4385.3, 1256.3)   32.81            41.01            53.71
-VSS 0 (501.1, 1256.3)    32.05            40.07            53.17
-VSS 1 (1478.4, 1256.3)   30.21            37.76            50.10
-VSS 2 (2455.7, 1256.3)   33.61            42.01            55.55
-VSS 3 (3433.0, 1256.3)   30.18            37.73            49.54
-VSS 4 (4410.3, 1256.3)   31.80            39.75            52.05
+VDD 0 (476.1, 1256.3)    30.64            38.30            50.88
+VDD 1 (1453.4, 1256.3)   29.60            37.00            49.29
+VDD 2 (2430.7, 1256.3)   33.16            41.45            55.25
+VDD 3 (3408.0, 1256.3)   30.95            38.69            51.43
+VDD 4 (4385.3, 1256.3)   32.51            40.64            53.57
+VSS 0 (501.1, 1256.3)    31.95            39.94            53.12
+VSS 1 (1478.4, 1256.3)   30.13            37.66            50.13
+VSS 2 (2455.7, 1256.3)   33.39            41.73            55.59
+VSS 3 (3433.0, 1256.3)   29.90            37.38            49.65
+VSS 4 (4410.3, 1256.3)   31.49            39.36            51.92
 ===== ================== ================ ================ =================
 
-Each rail carries 157.9 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
+Each rail carries 156.9 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
 the largest current of a tap at 1.25 times the estimate is 55.6 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
@@ -272,20 +275,20 @@ straps, and the standard cells' own Metal1 pins are left out. A via's location i
 =========== =========== ========= ===== ==================== ========= ===========
 level       element     layer     net   location (um)        activity  estimate
 =========== =========== ========= ===== ==================== ========= ===========
-slice       strap       Metal1    VSS   (763.0, 842.9)       14.9%     13.7%
+slice       strap       Metal1    VSS   (763.0, 842.9)       15.2%     13.7%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.7%      3.5%
 slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.6%      7.8%
-top         strap       Metal1    VSS   (4802.2, 1251.2)     42.0%     31.1%
-top         via         Via4      VSS   (4201.9, 1251.2)     11.8%     9.1%
+top         strap       Metal1    VDD   (3679.1, 1255.0)     45.4%     29.4%
+top         via         Via4      VSS   (4360.7, 1258.7)     10.8%     9.6%
 top         macro pin   TopMetal1 VDD   (2402.4, 1121.4)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
 under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (4332.1, 1156.7) um, and the worst via of the top
+(792.2, 771.1) um, the worst strap of the top a Metal1 VSS rail at (3457.9, 1258.7) um, and the worst via of the top
 a TopVia2 array at (455.3, 1115.3) um (11.1%, and 8.3% in the activity analysis). The worst macro pins are
 ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of
-the straps that the top's grid adds, TopMetal1 reaches 14.0% and TopMetal2 5.7% in the activity analysis. The report
+the straps that the top's grid adds, TopMetal1 reaches 13.9% and TopMetal2 5.7% in the activity analysis. The report
 gives every layer.
 
 Limits of these figures
@@ -321,9 +324,9 @@ chain     ports                      clock in shift        flip-flops of        
 ========= ========================== ===================== ======================= ==========================
 
 No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
-cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift-merge_top`` at eb4d7ef on the routed
-netlists of de8998d, which traced all 13,364 scan flip-flops onto the chains and saw each chain's pattern after
-exactly its number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
+cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of e76fd76 (25
+December), which traced all 13,364 scan flip-flops onto the chains and saw each chain's pattern after exactly its
+number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
 with the TAP's falling-edge flip-flops (Specification, Scan).
 
 MBIST through the TAP
@@ -430,7 +433,7 @@ hold false paths between the clocks ``clk`` and ``tck``, so there they can be ti
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of de8998d (``make handoff`` at 2736b4f) the slice leaks 25.2 uW at the
+slice's from its own model. On the layouts of e76fd76 (``make handoff``, 25 December) the slice leaks 25.2 uW at the
 slow corner, 4.8 uW at the typical and 10.8 uW at the fast, and the top with its four slices 124.6, 24.7 and
 54.9 uW. The models hold no internal or switching power.
 
@@ -502,8 +505,9 @@ judged at either level.
 Allowed difference
 ^^^^^^^^^^^^^^^^^^
 
-The slice's views are written from the flow's nominal extraction at every corner, while sign-off and the flat
-session scale every capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The delay of a stage scales
+The slice's views are written from the flow's nominal extraction at every corner, with the technology LEF's 20 ohm
+a cut on Via1 to Via4 as sign-off counts them, while sign-off and the flat session scale every capacitance by 1.12
+at the slow corner and by 0.88 at the fast one. The delay of a stage scales
 with its load in about half of its value (a ``sg13g2_buf_16`` of the slice's tree gives 0.183 ns at 0.278 pF, of
 which about 0.09 ns is its own), and wire delay scales whole, so the slice's own delay on a crossing path is taken
 to change by 0.12 x 0.55 = 6.6%. For an input that delay is the slice's clock insertion less its input stage
@@ -562,56 +566,45 @@ interpolation                    0.02       0.02      0.02       0.02
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` at 190f67f passed on the layouts of de8998d, and again with the same figures in
-``make signoff`` on a fresh clone of d60c30a, with the parasitics of
-``make flat-timing`` and the hand-off's models. It took 13 minutes. Every slice pin and every port had a path in both
+``make -j 4 check-model-accuracy`` at e76fd76 passed on the layouts of e76fd76 (25 December, 18:58 to 19:08), with
+the parasitics of ``make flat-timing`` and the hand-off's models. Every slice pin and every port had a path in both
 timings or in neither. The largest differences, model minus true, were the following.
 
-====== ===== ====== ===== ==================================== ==================================== ===========
-level  mode  corner check largest optimistic, ns               largest pessimistic, ns              allowed, ns
-====== ===== ====== ===== ==================================== ==================================== ===========
-slices func  slow   setup +0.219 ``u_slice3/bist_res_fail[0]`` -0.089 ``u_slice3/bist_bg[1]``       0.27 / 0.35
-slices func  slow   hold  +0.099 ``u_slice1/bist_bg[1]``       -0.182 ``u_slice2/bist_res_fail[0]`` 0.12 / 0.56
-slices func  fast   setup +0.036 ``u_slice3/bist_res_fail[2]`` -0.083 ``u_slice3/bist_write``       0.08 / 0.27
-slices func  fast   hold  +0.080 ``u_slice3/bist_write``       -0.037 ``u_slice3/bist_res_fail[2]`` 0.14 / 0.18
-slices shift slow   setup +0.219 ``u_slice1/bist_res_fail[0]`` -0.089 ``u_slice1/bist_bg[1]``       0.27 / 0.35
-slices shift slow   hold  +0.099 ``u_slice1/bist_bg[1]``       -0.182 ``u_slice2/bist_res_fail[0]`` 0.12 / 0.56
-slices shift fast   setup +0.036 ``u_slice3/bist_res_fail[2]`` -0.083 ``u_slice3/bist_write``       0.08 / 0.27
-slices shift fast   hold  +0.080 ``u_slice3/bist_write``       -0.037 ``u_slice3/bist_res_fail[2]`` 0.14 / 0.18
-top    func  slow   setup +0.008 ``host_in_crc[20]``           -0.155 ``host_in_hdr[9]``            0.02 / 0.21
-top    func  slow   hold  +0.115 ``host_in_hdr[9]``            -0.010 ``host_in_data[41]``          0.16 / 0.02
-top    func  fast   setup +0.006 ``host_in_crc[10]``           -0.053 ``host_in_hdr[9]``            0.02 / 0.13
-top    func  fast   hold  +0.038 ``scan_in[15]``               -0.006 ``host_in_data[37]``          0.08 / 0.02
-====== ===== ====== ===== ==================================== ==================================== ===========
+====== ===== ====== ===== ======================================== ======================================== ===========
+level  mode  corner check largest optimistic, ns                   largest pessimistic, ns                  allowed, ns
+====== ===== ====== ===== ======================================== ======================================== ===========
+slices func  slow   setup +0.148 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice2/flash_ret_data[25]``   0.27 / 0.35
+slices func  slow   hold  +0.056 ``u_slice2/flash_ret_data[25]``   -0.120 ``u_slice0/flash_rd_cmd_unit[2]`` 0.12 / 0.56
+slices func  fast   setup +0.032 ``u_slice3/bist_addr[1]``         -0.076 ``u_slice3/bist_res_fail[1]``     0.08 / 0.27
+slices func  fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice3/bist_addr[1]``         0.14 / 0.18
+slices shift slow   setup +0.148 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice2/flash_ret_data[25]``   0.27 / 0.35
+slices shift slow   hold  +0.056 ``u_slice2/flash_ret_data[25]``   -0.120 ``u_slice0/flash_rd_cmd_unit[2]`` 0.12 / 0.56
+slices shift fast   setup +0.032 ``u_slice3/bist_addr[1]``         -0.076 ``u_slice3/bist_res_fail[1]``     0.08 / 0.27
+slices shift fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice3/bist_addr[1]``         0.14 / 0.18
+top    func  slow   setup +0.003 ``host_in_data[0]``               -0.007 ``ch1_gen``                       0.02 / 0.21
+top    func  slow   hold  +0.045 ``scan_in[13]``                   -0.006 ``scan_out[9]``                   0.16 / 0.02
+top    func  fast   setup +0.002 ``ch3_prog_credit_init``          -0.004 ``ch0_prog_cmd_tag[7]``           0.02 / 0.13
+top    func  fast   hold  +0.024 ``scan_in[13]``                   -0.002 ``host_in_crc[27]``               0.08 / 0.02
+====== ===== ====== ===== ======================================== ======================================== ===========
 
-The flat sessions agree with ``make flat-timing`` at de8998d, which reads the two SPEF files in another tool, on
-the worst path across the slices' edges at both corners: 3.466 against 3.465 ns of setup at
-``u_slice1/bist_res_fail[0]`` and 0.785 ns of hold at ``u_slice2/bist_op_valid`` at the slow corner, and 6.049 ns
-of setup at ``u_slice0/disp_valid`` and 0.272 ns of hold at ``u_slice3/disp_sector[2]`` at the fast corner.
+The same check at 1cd74e7, whose slice views counted the platform's 2 ohm a cut, failed on 992 pins: the views were
+optimistic by up to 0.178 ns in hold at the slow corner (``u_slice3/bist_addr[1]``, allowed 0.12) and by 0.102 ns
+in setup at the fast corner (allowed 0.08). On the layouts of de8998d, with the views at 2 ohm, it had passed with
++0.219 ns and +0.099 ns at the slow corner. The paths that were read by hand in that release (Runs, Release 1.0)
+were not read again.
 
-Three paths were read by hand in reports of the same sessions. On ``u_slice1/bist_res_fail[0]`` (func, slow, setup)
-the view's arc gives 3.419 ns from the slice's clock pin at 0.178 pF, and the flat path 3.633 ns (1.456 ns of
-insertion, 1.018 ns from the register into 0.159 pF of the slice's own wire and 1.159 ns through its output buffer),
-so the model is 0.220 ns optimistic (3.686 against 3.466 ns of slack). That is the capacitance source at an output.
-On ``u_slice3/bist_write`` (func, fast, hold) the view's hold requirement is 0.166 ns after the clock pin, and the
-flat one 0.246 ns (0.641 ns of insertion, less 0.258 ns through the slice's input buffer and wire, less 0.137 ns of
-hold), so the model is 0.080 ns optimistic. That input lies beyond the input sources of the derivation (0.05 ns at
-the fast corner) and within the allowance, which the outputs set. On ``host_in_hdr[9]`` (func, slow, hold) the
-wrapper gives -0.221 ns against the clock at the model's pin, and 2.013 ns once the reference register's 2.234 ns
-are added, against 1.898 ns in the top.
-
-The resets were optimistic through the models at every corner, by 1.198 ns at a slice's ``rst_n`` and by 0.495 ns
-at the top's ``rst_n`` (func, slow), and by 6.08 ns at a slice's ``rst_n`` in shift mode, where ``scan_mode`` takes
-every register's clear straight from the pin, which the func views don't hold. Chip timing must take the resets'
-maximum delays from the hand-off constraints and not from either model. The lockup latches' setup differed by at
-most 0.056 ns where a latch does not borrow.
+The resets were optimistic through the models at every corner, by 1.341 ns at a slice's ``rst_n`` and by 0.339 ns
+at the top's ``jtag_trst_n`` (func, slow). In shift mode ``scan_mode`` takes every register's clear straight from
+the pin, which the func views don't hold. Chip timing must take the resets' maximum delays from the hand-off
+constraints and not from either model. The lockup latches' setup differed by at most 0.021 ns where a latch does
+not borrow.
 
 Fill
 ----
 
 The GDS of both levels is delivered without fill, and filling is the chip's step, over the block as over the rest
 of the die. The kit's density deck was run on the top's GDS with the four slices merged in (``make fill-density``
-at b9ac7fc on the layout of de8998d, 25 December, 12:05 to 12:21 on three threads). The script first checks that
+on the layouts of e76fd76, 25 December, 18:42 to 18:53). The script first checks that
 ``merge_top`` places four ``merge_slice`` cells, each with its four macros and its own wiring on Metal1 to Metal5,
 so that the figures are not those of black boxes (``make fill-density-case`` fails on the slices emptied). The
 deck's log counts no polygon on any filler layer.
@@ -619,23 +612,23 @@ deck's log counts no polygon on any filler layer.
 ========== ========= ============== ============== ==========================
 layer      density   kit's minimum  kit's maximum  result
 ========== ========= ============== ============== ==========================
-Activ      32.39%    35.00%         55.00%         under the minimum
-GatPoly    22.48%    15.00%                        within
-Metal1     28.99%    35.00%         60.00%         under the minimum
-Metal2     20.42%    35.00%         60.00%         under the minimum
-Metal3     24.49%    35.00%         60.00%         under the minimum
-Metal4     23.61%    35.00%         60.00%         under the minimum
-Metal5     18.63%    35.00%         60.00%         under the minimum
+Activ      32.38%    35.00%         55.00%         under the minimum
+GatPoly    22.49%    15.00%                        within
+Metal1     28.89%    35.00%         60.00%         under the minimum
+Metal2     20.44%    35.00%         60.00%         under the minimum
+Metal3     23.97%    35.00%         60.00%         under the minimum
+Metal4     22.79%    35.00%         60.00%         under the minimum
+Metal5     17.22%    35.00%         60.00%         under the minimum
 TopMetal1  29.22%    25.00%         70.00%         within
 TopMetal2  7.33%     25.00%         70.00%         under the minimum
 ========== ========= ============== ============== ==========================
 
 No layer lies over its maximum. Over any 800 x 800 um window the kit asks for at least 25% of each of Metal1 to
-Metal5 (MFil.h), and the run gives 25 windows under it on Metal2, 22 on Metal3, 18 on Metal4 and 36 on Metal5, and
+Metal5 (MFil.h), and the run gives 25 windows under it on Metal2, 23 on Metal3, 20 on Metal4 and 36 on Metal5, and
 none on Metal1. No window lies over the 75% of MFil.k. The GDS has no prBoundary on the layer that the deck reads,
 so the deck takes its densities over the layout's extent, 6,188,256 um2. The extent is 4,886.88 um wide, 0.48 um
 more than the die, because the NWell and pSD of the cells at the west and east ends of the top's rows reach
-0.24 um beyond the die's west and east edges (the extent from the flow's log of ``make gds-merge_top`` at de8998d,
+0.24 um beyond the die's west and east edges (the extent from the flow's log of ``make gds-merge_top`` at e76fd76,
 and the layers from a reading of the GDS with KLayout by hand at 17ae352).
 
 The chip's fill must bring Activ, Metal1 to Metal5 and TopMetal2 up to the kit's minimums over the block, and every
@@ -645,15 +638,14 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from de8998d:
-``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), DRC with the
-kit's extra rules and LVS included, and ``signoff run --release`` gives SIGNOFF PASS at both with nothing open
-(Runs, Release 1.0). Both levels route without router violations. The top's sign-off gives +0.046 ns of setup to
-its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.085 ns of
-hold (fast corner). The IR drop and current density figures are those of Grid at peak workload; the MBIST run on
-the routed netlists draws 189 mW and the full-load run 81 mW (``make peak-power`` at de8998d). ``make signoff`` on a
-fresh clone of d60c30a rebuilt these layouts, passed both sign-off runs and every project check, and built the
-hand-off views from a clean working tree.
+Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from e76fd76:
+``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks, run at 1cd74e7, whose slice layout e76fd76
+keeps) and at the top (30 checks), DRC with the kit's extra rules and LVS included (Runs, Release 1.1). Both
+levels route without router violations, and every global route of both ends with no gcell edge over its adjusted
+capacity. The top's sign-off gives +0.248 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
+scan lockup latches, which borrow time, and +0.065 ns of hold (fast corner). The IR drop and current density
+figures are those of Grid at peak workload; the MBIST run on the routed netlists draws 188 mW and the full-load
+run 79 mW (``make peak-power`` at 1646e7d).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -661,8 +653,8 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 the fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block,
 and the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of de8998d every flip-flop path has at least +0.048 ns of setup (func,
-slow, the dispatch trunk to slice 0) and +0.064 ns of hold (fast). The flow's own SPEF (``final.spef`` in the
+includes the slices' registers. On the layouts of e76fd76 every flip-flop path has at least +0.250 ns of setup (func,
+slow, in the ingress's header queue) and +0.087 ns of hold (fast). The flow's own SPEF (``final.spef`` in the
 layout folder), which peak power and the clock checks read, is not sign-off's extraction. The hand-off SPEF are
 extracted as sign-off extracts them (Hand-off views).
 
@@ -687,18 +679,20 @@ of the timing models is given in Model accuracy.
 - The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82
   times the flow's, 2% less in total (Runs, Flat timing at sign-off's corners). Peak power and the clock slew and
   tree checks read the flow's extraction, and the slice's timing models read it at nominal capacitance at every
-  corner.
+  corner. The routed extraction of both levels and the slice's views count the technology LEF's 20 ohm a cut on
+  Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm.
 - Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
-- The top's global route at de8998d uses tracks that its layer adjustments hold back on 5,662 gcell edges,
-  though none without a free track, and detailed routing ends without violations (Runs, Outline at about 4:1). Its
-  setup margins are thin, +0.048 ns in ``make flat-timing`` on the layouts of de8998d and +0.046 ns in the top's
-  sign-off run on de8998d, both on the dispatch trunk to slice 0.
+- The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
+  (Pins). The chip's host buffer manager has not been checked against these positions.
+- The top's margins are small: +0.250 ns of setup in ``make flat-timing`` and +0.248 ns in the top's sign-off run,
+  both in the ingress's header queue, and +0.065 ns of hold in sign-off (layouts of e76fd76).
 - Sign-off simulates each macro with the bench's model, which is compared with the kit's model in function only,
   not in timing.
 - The manifest marks a hand-off folder built in a working tree with changes, but does not name the changes or
   untracked files. The folder of release 1.0 was built by ``make signoff`` on a fresh clone of d60c30a, clean
-  (Runs, Release 1.0).
+  (Runs, Release 1.0); that of release 1.1 was built in a working tree with document changes (Runs, Release
+  1.1).
 - The abstract obstructs the pins' own shapes on their layers. The top's router reaches the slice's pins, which
   its abstract obstructs the same way, without violations, but no chip-level route to the top's pins has been
   tried. The abstract also obstructs every layer over the whole die, and an abstract that leaves open the

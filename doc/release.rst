@@ -1,11 +1,28 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
+Release 1.1 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
 ``merge_slice`` partitions of 1,178.9 x 1,130.2 um. Its layouts are those that the flow builds from the sources of
-de8998d. Later commits change only scripts, hand-off views and documents, and CI rebuilds the same final DEF,
-netlists and databases of both levels byte for byte, and GDS that differ only in the dates in their records. The
-figures of this release name their runs in the README's table and in Runs, Release 1.0.
+e76fd76. Later commits change only checks' bad inputs, pictures and documents. The figures of this release name
+their runs in the README's table and in Runs, Release 1.1.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 (layouts of de8998d) left the top's global route with 5,662 gcell edges over their adjusted capacity
+and the slice's with 274. Release 1.1 closes both (Runs, Global route without overflow at 3.86:1):
+
+- The host inputs lie above the ingress, 1,100 to 2,350 um east of the centre of the north edge, and the
+  completions above the completion unit, 100 to 800 um from the west end. ``clk`` and ``rst_n`` stay at the
+  centre. The chip's host buffer manager must take these positions (Integration notes, Pins).
+- Each slice's dispatch and event stage lies in 10 rows of 430 um above the slice's logic column, where the
+  slice's north pins are.
+- The route stage's global route of both levels leaves the platform's 5% of each layer to detailed routing;
+  placement and the clock tree keep their former reserve.
+- The top's repair on the routed wires and the slice's timing views extract with the technology LEF's 20 ohm a
+  cut on Via1 to Via4, where the platform's RC script gives 2 ohm.
+
+The RTL, constraints, sign-off configurations and limits are those of release 1.0.
 
 Contents
 --------
@@ -28,27 +45,21 @@ Sign-off
 --------
 
 ``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30 checks, the
-kit's extra DRC rules included), and so does ``signoff run --release`` with nothing open (slice 30 checks, top 31).
-A release of over 10,000 cells leaves the kit's extra DRC rules out; the record runs include them.
-``signoff/pending`` is empty. ``make signoff`` from a fresh clone with an empty home folder is recorded in Runs,
-Release 1.0.
+kit's extra DRC rules included). ``signoff/pending`` is empty. The project's own checks, the hand-off and the
+timing model check were run on the same layouts (Runs, Release 1.1).
 
 Known weaknesses
 ----------------
 
-- The top's global route uses tracks that its layer adjustments hold back, on 5,662 gcell edges, each with a free
-  track, and detailed routing ends without violations. The slice does so on 274 edges at its pin channels. The
-  host nets run along the north strip from the centre of the north edge to units that the placer puts at its
-  ends (Runs, Cause of the top's overflow at 3.86:1). At other placement seeds the same flow holds up to 15,013
-  tracks over, and one seed stops at global route; the released layout is built at the flow's fixed seed.
-- The top's setup margin is +0.046 ns in sign-off and +0.048 ns in flat timing, both on the dispatch trunk to
-  slice 0, and the north strip is 74.1% full after routing.
+- The top's setup margin is +0.248 ns to flip-flops in sign-off, its hold margin +0.065 ns, and the north strip is
+  73.5% full after routing.
 - The GDS holds no fill, and the kit's density rules fail on it (Integration notes, Fill). Sign-off does not
   check density.
 - Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own run.
 - Sign-off simulates the macros with the bench's model, which is compared with the kit's model in function only.
 - Sign-off prices the macros' power from the timer's view of their enables, about 8% under a count of accesses.
-- The flow's own extraction is not sign-off's; the slice's timing views read it at nominal capacitance at every
-  corner (Integration notes, Model accuracy).
+- The flow's own extraction is not sign-off's: beyond the repair on the top's routed wires and the slice's views,
+  it counts 2 ohm a cut on the vias, and the slice's timing views read it at nominal capacitance at every corner
+  (Integration notes, Model accuracy).
 - Three mutants survive at the top and four at the slice (Specification, Mutants that survive).
 - The Liberty models are written in func mode only and hold no dynamic power.

@@ -76,10 +76,11 @@ beat are accepted.
 cycle stage                                                         place
 ===== ============================================================= ===============================================
 0     header and first beat accepted                                host pins, north edge
-1     input register, header decode                                 centre of the north strip
-2     hazard lookup and update, bank allocation                     centre of the north strip
-3     dispatch register                                             centre of the north strip
-4     dispatch register                                             north strip, above the target slice
+1     input register, header decode                                 north strip, beneath the host inputs
+2     hazard lookup and update, bank allocation                     north strip
+3     dispatch register                                             north strip
+4     dispatch register                                             north strip, above the target slice's logic
+                                                                    column
 5     slice input register                                          north edge of the slice
 6     crossbar and CRC, bank write registers                        pin channel of the bank
 7     macro write edge (end of cycle 7)                             macro
@@ -485,8 +486,8 @@ Floorplan
 
 The outline is long, between the host buffer manager to the north and the four channel sequencers to the south,
 which fix its height. The slices sit in a row, west to east, above a south strip, and the top's logic lies in a
-north strip. The host port is on the north edge within 600 um of its centre, with ``clk`` and ``rst_n`` in the
-middle. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on the west
+north strip. The host port is on the north edge, its inputs 1,100 to 2,350 um east of the centre and its
+completions 100 to 800 um from the west end, with ``clk`` and ``rst_n`` at the centre. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on the west
 edge. Signals use Metal1 to Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
 synthesis at RTL freeze by the utilization targets. Outline from the first synthesis gives the outline that
 followed.
@@ -533,9 +534,10 @@ cell area, 34%                   2 banks x (216 registers x 63.5 um2 + 152 delay
 Top
 ^^^
 
-The north strip holds the host ingress, the hazard table, the dispatch root, the completion unit and the MBIST
-controller at its centre, beneath the host pins, and one dispatch and event stage above each slice. The TAP sits at
-its west end beside its pins. The south strip holds a port cell and an antenna diode for each of the 1,208
+The north strip holds the host ingress beneath the host inputs, east of the centre, the completion unit and the
+MBIST controller at its west end beneath the completions, the hazard table and the dispatch root between them, and
+each slice's dispatch and event stage in 10 rows of 430 um above the slice's logic column, where the slice's north
+pins lie. The TAP sits at its west end beside its pins. The south strip holds a port cell and an antenna diode for each of the 1,208
 channel ports, each fixed straight beneath its pin: port cells in the lowest two rows by turns, diodes in the third.
 The slice spaces its south pins at least 2.4 um apart, so at most 21 fall in any 50 um, and every net runs straight
 up from port to slice. With pins 1.1 um apart and two buffers on each output, the strip beneath slice 3 had left
@@ -709,11 +711,13 @@ die, 6.19 mm2                    4,886.4 x 1,266.3 um, 3.86:1, under the limit o
 south strip, 3 rows              the 1,208 port cells and as many diodes take 21,800 um2, 39% of the strip
 ================================ ===================================================================================
 
-The north strip is full: the top's own logic fills it from end to end, and the busiest cuts across it carry about
-500 wires, against 415 tracks at the router's adjustments in the strip and 66 more in the slices' north bands. The
-global route therefore uses tracks that its adjustments hold back, on several thousand gcell edges, though none
-without a free track, and detailed routing ends without violations. The top is placed with room for wires, without
-which the global route left edges without a free track.
+The north strip is full: the top's own logic fills it from end to end. With the host pins at the centre and each
+slice's stage across the slice's width, the busiest cuts carried about 680 wires, and the global route held several
+thousand gcell edges over their capacity. The host pins now lie over the logic that takes them, and the stages over
+the slices' pins, which took the routed wire length from 2,951,000 to 2,177,000 um. The route stage's global route
+leaves the platform's 5% of each layer to detailed routing, and placement and the tree keep 50% of Metal2, 30% of
+Metal3 and 15% above. Both levels' global routes then end with no edge over its capacity (Runs, Global route without
+overflow at 3.86:1).
 
 The grid keeps the taps at (2i+1)/10 of the new width (489 um to 4,398 um, 977 um apart). The north strip holds three
 TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um short of the taps, in place of four.

@@ -248,12 +248,12 @@ figures before and after.
 
    * - top, tool rows tried again
      - ``--only placement,equiv,rtl``: placement error, equiv and rtl fail on the slices' scan inputs
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``signoff run signoff/merge_top.toml --only placement,equiv,rtl`` on the layout of 572a57d, 20:50
      - 12
    * - top, scan hold kept in func, 30 north rows
@@ -261,7 +261,7 @@ figures before and after.
      - met
      - 0
      - +0.09
-     - 
+     -
      - 0
      - 5,733,780
      - ``make route-merge_top gds-merge_top`` after dc1e146 and 220d229, 20:55 to 21:05
@@ -271,7 +271,7 @@ figures before and after.
      - met
      - 0
      - +0.06
-     - 
+     -
      - 0
      - 5,731,646 (clock tree)
      - ``make route-merge_top PNR_DIR=...``, 21:08
@@ -281,7 +281,7 @@ figures before and after.
      - met
      - 0
      - +0.06
-     - 
+     -
      - 0
      - 5,733,929
      - ``make route-merge_top`` after f09265a, 21:25
@@ -291,9 +291,9 @@ figures before and after.
      - met
      - 0
      - +0.05
-     - 
+     -
      - 0
-     - 
+     -
      - ``make route-merge_top PNR_DIR=...``, 21:39
      - 12
    * - top, tied pins in groups of 8
@@ -301,7 +301,7 @@ figures before and after.
      - met
      - 0
      - +0.05
-     - 
+     -
      - 0
      - 5,732,256
      - ``make route-merge_top PNR_DIR=...`` at 60357a3, 21:56
@@ -311,7 +311,7 @@ figures before and after.
      - met
      - 0
      - +0.06
-     - 
+     -
      - 0
      - 5,732,018
      - ``make route-merge_top PNR_DIR=...`` at 349254d, 22:11
@@ -321,7 +321,7 @@ figures before and after.
      - +0.625
      - 0
      - +0.070
-     - 
+     -
      - 0
      - 1,332,677 die
      - ``signoff run signoff/merge_slice.toml --record`` on a checkout of da9cee0, finished 22:18
@@ -331,7 +331,7 @@ figures before and after.
      - 0.000 on the lockup latches, +0.682 to flip-flops (record 12)
      - 0
      - +0.069
-     - 
+     -
      - 0
      - 6,131,500 die
      - ``signoff run signoff/merge_top.toml --record`` on a checkout of 1b8aba9, from 22:20
@@ -690,6 +690,108 @@ figures before and after.
      - 6,187,650 die
      - ``make signoff SIGNOFF_JOBS=8`` on a fresh clone of d60c30a with an empty home folder, 14:07 to 15:41
      - 19
+   * - top, stages over the slices' logic columns, trial host pins, global route (record 20 trials)
+     - global route after its repair, at the flow's former and at the platform's reserve
+     - 0.00
+     - 0
+     - -0.15 to +0.08
+     - 30 to 41 edges at the former reserve with nets held to Metal4-5; none at 5%
+     -
+     -
+     - layout stages and the route stage up to the repair at global route, 16:58 to 17:24, on copies of the
+       flow
+     - 20
+   * - slice, routed at the platform's reserve
+     - routed, router DRC 0, antenna nets 0 (67 layer changes)
+     - 0.00
+     - 0.00
+     - +0.07
+     - none in either global route (274 edges by 291 tracks before)
+     - 0
+     - 852,794 (64%)
+     - ``make views-merge_slice gds-merge_slice`` at 9dc9cca, 16:54
+     - 20
+   * - top, stages over the slices' logic columns, host pins over their logic, routed at the platform's reserve
+     - routed, router DRC 0, antenna nets 0, floorplan check passes
+     - 0.00
+     - 0.00
+     - +0.11
+     - none in any global route (5,662 edges by 10,795 tracks before)
+     - 0
+     - 5,745,363 (93%)
+     - ``make route-merge_top gds-merge_top`` at 1cd74e7, 17:33 to 17:38
+     - 20
+   * - top, placement seeds 2 to 6 at 1cd74e7's settings
+     - global route after its repair
+     - 0.00 on every seed
+     - 0
+     - +0.05 to +0.09
+     - none on every seed
+     -
+     -
+     - copies of the layout stages with ``-random_seed``, 17:41 to 17:45
+     - 20
+   * - slice sign-off at 1cd74e7
+     - SIGNOFF PASS, 29 checks, die area goal met
+     - +0.556
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 1,332,390 die
+     - ``signoff run signoff/merge_slice.toml -j 6 --record`` at 1cd74e7, 17:32 to 17:41
+     - 21
+   * - top sign-off at 1cd74e7, on the slice's views at 2 ohm a cut
+     - SIGNOFF PASS, 30 checks, DRC and LVS included, die area goal met; superseded by e76fd76's views
+     - 0.000 on the lockup latches, +0.168 to flip-flops (``u_ingress.head[17]`` to ``u_ingress.head[16]``)
+     - 0
+     - +0.050
+     - none
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 8 --record`` at 1cd74e7, 17:41 to 18:15
+     - 21
+   * - model accuracy at 1cd74e7
+     - failed: 992 pins over their allowance, the slices' views optimistic by up to 0.178 ns in hold (slow)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make -j 4 check-model-accuracy``, 18:02 to 18:14
+     - 21
+   * - top at e76fd76, on the slice's views at 20 ohm a cut
+     - routed, router DRC 0, antenna nets 0, floorplan check passes
+     - 0.00
+     - 0.00
+     - +0.07
+     - none in any global route
+     - 0
+     - 5,747,520 (93%)
+     - ``make views-merge_slice route-merge_top gds-merge_top`` at e76fd76, 18:26 to 18:35
+     - 21
+   * - top sign-off at e76fd76
+     - SIGNOFF PASS, 30 checks, DRC and LVS included, die area goal met
+     - 0.000 on the lockup latches, +0.248 to flip-flops (``u_ingress.count[1]`` to ``u_ingress.head[16]``)
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 8 --record`` at e76fd76, 18:41 to 19:14
+     - 21
+   * - project checks and model accuracy at e76fd76
+     - passed, each with its bad input; own checks failed on the clock tree check (slice 0 0.327 ns ahead of the
+       top at the slow corner) until 1646e7d
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make`` of the checks and ``make -j 4 check-model-accuracy``, 18:41 to 19:08
+     - 21
 
 Records
 -------
@@ -716,7 +818,9 @@ file                           record
 ``17_grid_peak.rst``           Grid at the measured peak
 ``18_overflow_cause.rst``      Cause of the top's overflow at 3.86:1
 ``19_release.rst``             Release 1.0
+``20_overflow_zero.rst``       Global route without overflow at 3.86:1
+``21_release_1_1.rst``         Release 1.1
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
-3.86:1 (records 15 and 19).
+3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21).
