@@ -5,9 +5,7 @@ source flow/libraries.tcl
 read_sdc $::env(SDC)
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # clock trees, one for clk and one for tck, within the libraries' fanout limit of 8; the tree builder takes the
 # slices' internal latency from their timing views and balances their clock pins against the top's registers

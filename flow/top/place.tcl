@@ -13,9 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # south strip: each channel port gets one buffer straight beneath its pin, in the strip's lowest two rows by
 # turns, and each slice pin a diode above it in the top row, so that every net runs straight up from port to slice;

@@ -38,8 +38,8 @@ set rail_stack_step 4
 
 # placement and routing
 set signal_layers Metal2-Metal5
-# the share of each layer's tracks that the routing stage's global route leaves to detailed routing, as the
-# platform sets it; placement and the tree keep a larger reserve
+# the share of each layer's tracks that global routing leaves to detailed routing, as the platform sets it; at
+# 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
 set place_density 0.75
 set port_buffer_cell sg13g2_buf_1
