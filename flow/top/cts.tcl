@@ -12,6 +12,19 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 clock_tree_synthesis -sink_clustering_size $tree_cluster -distance_between_buffers $tree_buffer_distance \
   {*}[router_options clock_tree_synthesis]
 set ::clock_tree_built 1
+
+# the tree balances each slice's clock pin against the stage registers above it, whose clock comes early; routed,
+# the slices' registers then led the mean of the top's by 0.31 to 0.35 ns at the slow corner, beyond the 0.3 ns
+# that the flat clock check allows, so a buffer before each slice's clock pin makes up part of it
+foreach slice [get_cells u_slice*] {
+  set pin [get_pins [get_full_name $slice]/clk]
+  set inst [[ord::get_db_block] findInst [get_full_name $slice]]
+  set x [expr {[[[$inst findITerm clk] getBBox] xMin] / 1000.0}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name clock_delay_[get_full_name $slice] \
+    -net_name clock_delay_[get_full_name $slice] -location [list $x [expr {[[$inst getBBox] yMax] / 1000.0 + 7.56}]]
+}
+detailed_placement
+
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set reports $::env(RESULTS)/reports
