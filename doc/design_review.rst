@@ -282,10 +282,10 @@ register stages of the dispatch and event paths across the wider die.
        over ``u_bank0`` (Runs, Outline at about 4:1).
      - Global route and detailed routing of the top, with no gcell edge short of a free track and no router
        violation.
-     - passed at 1cd74e7 and e76fd76: no gcell edge over its adjusted capacity in any global route of either level,
-       router DRC 0. At de8998d 5,662 edges remained over, from the host nets along the strip and the stages'
-       wires to the slices' pins, which now lie over their logic (Runs, Cause of the top's overflow at 3.86:1, and
-       Global route without overflow at 3.86:1).
+     - passed at 1cd74e7, e76fd76, 0d3a80e and c55de16: no gcell edge over its adjusted capacity in any global route of
+       either level, router DRC 0. At de8998d 5,662 edges remained over, from the host nets along the strip and the
+       stages' wires to the slices' pins, which now lie over their logic (Runs, Cause of the top's overflow at
+       3.86:1, and Global route without overflow at 3.86:1).
    * - O4
      - The south band beneath ``u_bank3`` gives 133 usable tracks at 70% for 135 eastward nets, besides its
        clock, scan and reset wires.
@@ -301,7 +301,7 @@ register stages of the dispatch and event paths across the wider die.
      - None: at 30 rows the placed cells fill 0.627 of the strips, outside the floorplan check's 0.63. The top
        is placed with room for wires instead.
      - The floorplan check and ``make check-utilization``.
-     - passed: 0.660 placed, 70.7% routed at 29 rows (e76fd76; 0.659 and 70.8% at de8998d).
+     - passed: 0.665 placed, 69.9% routed at 29 rows (c55de16; 0.659 and 70.8% at de8998d).
    * - O6
      - The derivation gave 140 nets over the slices, where 469 less 365 is 104.
      - minor

@@ -95,13 +95,13 @@ Pins
 
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
-folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote on the layouts of e76fd76 (25
+folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote on the layouts of c55de16 (25
 December).
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
 from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
 layer and shape, and each of their shapes, the ten taps included, carried a label of its name on its own layer in
-the top's GDS; that comparison was not repeated on the layouts of e76fd76.
+the top's GDS; that comparison was not repeated on later layouts.
 
 ========== ================================ ======= =================== ==========================================
 edge       ports                            pins    layers              positions (um)
@@ -118,9 +118,10 @@ east       none
 
 Every signal pin is 0.20 um wide along its edge and 0.72 um deep. The host inputs lie above the ingress and the
 completions above the completion unit, where the logic that takes them is placed (Specification, Floorplan). On the
-north edge a pin on Metal2 and one on Metal4 may share an x, and neighbours stand at least 0.96 um apart. The channel pins lie on Metal2 at least
-2.40 um apart. Two bits of each channel group lie apart from the rest: ``chk_prog_credit_tag[1:0]`` are 436.80 um
-and more west of the group's other pins (at 30.72 and 33.12 um for group 0, whose other pins start at 469.92 um).
+north edge a pin on Metal2 and one on Metal4 may share an x, and neighbours stand at least 0.96 um apart. The
+channel pins lie on Metal2 at least 2.40 um apart. Two bits of each channel group lie apart from the rest:
+``chk_prog_credit_tag[1:0]`` are 436.80 um and more west of the group's other pins (at 30.72 and 33.12 um for group
+0, whose other pins start at 469.92 um).
 
 The bits of most buses do not lie in bit order along the edge, so the chip's wiring must take each bit's position
 from Pin list or the abstract, not from a bus order. Seventeen buses are in bit order (``host_cpl_status`` and each
@@ -156,10 +157,10 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.22 mW, against
-78.62 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of e76fd76, and again at 1646e7d). The figures below are for those layouts. They were made by ``make grid-report`` and
-``make grid-picture`` at 1646e7d (25 December, 19:20 to 19:22), which read the peak from the summaries of the two
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.50 mW, against
+79.07 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of c55de16). The figures below are for those layouts. They were made by ``make grid-report`` and
+``make grid-picture`` at c55de16 (25 December, 20:50 to 20:57), which read the peak from the summaries of the two
 peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
@@ -175,14 +176,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.22 mW by class, as for the estimate                                        measured total,
+measured    188.50 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.22 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.50 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 17.6 mW and each slice 42.7 mW at the peak, each macro 8.88 mW of
-it. The class split gives 15.3 mW and 43.2 mW for the same total, and 20.3 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 17.9 mW and each slice 42.7 mW at the peak, each macro 8.88 mW of
+it. The class split gives 15.3 mW and 43.3 mW for the same total, and 20.3 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -198,35 +199,36 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 7.44 = 9.97, 0.83%      3.16 + 9.30 = 12.46, 1.04%
-estimate    VSS   3.28 + 8.01 = 11.29, 0.94%     4.10 + 10.01 = 14.11, 1.18%
-measured    VDD   1.90 + 5.60 = 7.51, 0.63%      2.38 + 7.00 = 9.38, 0.78%
-measured    VSS   2.47 + 6.03 = 8.50, 0.71%      3.09 + 7.54 = 10.62, 0.89%
-activity    VDD   2.27 + 6.44 = 8.71, 0.73%      2.84 + 8.05 = 10.89, 0.91%
-activity    VSS   2.68 + 7.23 = 9.91, 0.83%      3.34 + 9.04 = 12.39, 1.03%
+estimate    VDD   2.53 + 7.46 = 9.99, 0.83%      3.16 + 9.32 = 12.48, 1.04%
+estimate    VSS   3.28 + 7.91 = 11.20, 0.93%     4.10 + 9.89 = 13.99, 1.17%
+measured    VDD   1.91 + 5.62 = 7.53, 0.63%      2.38 + 7.03 = 9.41, 0.78%
+measured    VSS   2.47 + 5.97 = 8.44, 0.70%      3.09 + 7.46 = 10.55, 0.88%
+activity    VDD   2.27 + 6.45 = 8.72, 0.73%      2.84 + 8.06 = 10.90, 0.91%
+activity    VSS   2.68 + 7.26 = 9.93, 0.83%      3.34 + 9.07 = 12.42, 1.03%
 =========== ===== ============================== ==============================
 
 At the measured peak the worst rail is VSS, at 1.03% of 1.2 V at 1.25 times peak power against the limit of 2%.
 At the peak the top takes 0.60% of its 1.0% and the slice 0.22% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 17.6 mW rather than 15.3 mW and most of
-them lie in the north strip. Its worst VSS terminal lies on the strip's own rails near its east end, which are fed
-from a via stack every 212 um (Specification, Power grid).
+larger than spread by class at the same total, because its own cells draw 17.9 mW rather than 15.3 mW and most of
+them lie in the north strip. Its worst terminals lie among the ingress's cells in the strip's east half, whose
+rails are fed from a via stack every 212 um (Specification, Power grid).
 
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
 estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
-estimate  VDD   top         ``u_slice3`` supply pins                              (4294.6, 1129.1)
+estimate  VDD   top         ``FILLER_10_9054``                                    (4346.2, 1179.4)
 estimate  VSS   slice       ``FILLER_6_1110``                                     (534.7, 26.5)
-estimate  VSS   top         ``FILLER_28_1051``                                    (505.0, 1243.6)
+estimate  VSS   top         ``FILLER_5_9167``                                     (4401.1, 1160.5)
 activity  VDD   slice       ``FILLER_1_958``                                      (460.1, 7.6)
-activity  VDD   top         ``FILLER_0_1145``                                     (550.1, 7.6)
+activity  VDD   top         ``FILLER_0_1141``                                     (548.6, 7.6)
 activity  VSS   slice       ``input3395``                                         (480.4, 4.0)
-activity  VSS   top         ``FILLER_29_9191``                                    (4412.6, 1251.2)
+activity  VSS   top         ``u_ingress.port_data[25]$_DFF_P_``                   (4074.2, 1259.0)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 18.9) um in the top. The
-measured analysis by class has the worst terminals of the estimate. A filler's terminal stands for the rail that it
+measured analysis by class has the worst terminals of the estimate, but for the top's VSS
+(``u_dispatch.stage_beat_crc[17]$_DFF_P_`` at (4391.5, 1160.2)). A filler's terminal stands for the rail that it
 joins.
 
 .. figure:: pictures/merge_top_ir.png
@@ -236,7 +238,7 @@ joins.
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 9.84 mV on VDD, at the south edge of ``u_slice3``, and 9.62 mV on VSS. Both lie below the sums
+The map's worst is 9.84 mV on VDD, at the south edge of ``u_slice3``, and 9.63 mV on VSS. Both lie below the sums
 of the table, which add the two levels' worsts at different places.
 
 Tap currents
@@ -249,19 +251,19 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1256.3)    30.64            38.30            50.88
-VDD 1 (1453.4, 1256.3)   29.60            37.00            49.29
-VDD 2 (2430.7, 1256.3)   33.16            41.45            55.25
-VDD 3 (3408.0, 1256.3)   30.95            38.69            51.43
-VDD 4 (4385.3, 1256.3)   32.51            40.64            53.57
-VSS 0 (501.1, 1256.3)    31.95            39.94            53.12
-VSS 1 (1478.4, 1256.3)   30.13            37.66            50.13
-VSS 2 (2455.7, 1256.3)   33.39            41.73            55.59
-VSS 3 (3433.0, 1256.3)   29.90            37.38            49.65
-VSS 4 (4410.3, 1256.3)   31.49            39.36            51.92
+VDD 0 (476.1, 1256.3)    30.70            38.38            50.98
+VDD 1 (1453.4, 1256.3)   29.69            37.11            49.29
+VDD 2 (2430.7, 1256.3)   33.19            41.49            55.17
+VDD 3 (3408.0, 1256.3)   30.98            38.73            51.38
+VDD 4 (4385.3, 1256.3)   32.52            40.65            53.59
+VSS 0 (501.1, 1256.3)    32.02            40.02            53.19
+VSS 1 (1478.4, 1256.3)   30.19            37.73            50.12
+VSS 2 (2455.7, 1256.3)   33.46            41.82            55.56
+VSS 3 (3433.0, 1256.3)   29.93            37.41            49.62
+VSS 4 (4410.3, 1256.3)   31.49            39.36            51.93
 ===== ================== ================ ================ =================
 
-Each rail carries 156.9 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
+Each rail carries 157.1 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
 the largest current of a tap at 1.25 times the estimate is 55.6 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
@@ -278,15 +280,15 @@ level       element     layer     net   location (um)        activity  estimate
 slice       strap       Metal1    VSS   (763.0, 842.9)       15.2%     13.7%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.7%      3.5%
 slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.6%      7.8%
-top         strap       Metal1    VDD   (3679.1, 1255.0)     45.4%     29.4%
-top         via         Via4      VSS   (4360.7, 1258.7)     10.8%     9.6%
+top         strap       Metal1    VDD   (3677.1, 1255.0)     42.2%     33.4%
+top         via         Via4      VDD   (4281.3, 1255.0)     10.9%     9.8%
 top         macro pin   TopMetal1 VDD   (2402.4, 1121.4)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
 under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VSS rail at (3457.9, 1258.7) um, and the worst via of the top
-a TopVia2 array at (455.3, 1115.3) um (11.1%, and 8.3% in the activity analysis). The worst macro pins are
+(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (453.6, 1255.0) um, and the worst via of the top
+a TopVia2 array at (455.3, 1115.3) um (11.2%, and 8.3% in the activity analysis). The worst macro pins are
 ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of
 the straps that the top's grid adds, TopMetal1 reaches 13.9% and TopMetal2 5.7% in the activity analysis. The report
 gives every layer.
@@ -324,7 +326,7 @@ chain     ports                      clock in shift        flip-flops of        
 ========= ========================== ===================== ======================= ==========================
 
 No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
-cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of e76fd76 (25
+cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of c55de16 (25
 December), which traced all 13,364 scan flip-flops onto the chains and saw each chain's pattern after exactly its
 number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
 with the TAP's falling-edge flip-flops (Specification, Scan).
@@ -433,9 +435,9 @@ hold false paths between the clocks ``clk`` and ``tck``, so there they can be ti
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of e76fd76 (``make handoff``, 25 December) the slice leaks 25.2 uW at the
-slow corner, 4.8 uW at the typical and 10.8 uW at the fast, and the top with its four slices 124.6, 24.7 and
-54.9 uW. The models hold no internal or switching power.
+slice's from its own model. On the layouts of c55de16 (``make handoff``, 25 December) the slice leaks 25.2 uW at the
+slow corner, 4.8 uW at the typical and 10.8 uW at the fast, and the top with its four slices 124.0, 24.6 and
+54.7 uW. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the platform's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
@@ -566,25 +568,22 @@ interpolation                    0.02       0.02      0.02       0.02
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` at e76fd76 passed on the layouts of e76fd76 (25 December, 18:58 to 19:08), with
+``make -j 4 check-model-accuracy`` at c55de16 passed on the layouts of c55de16 (25 December, 20:57 to 21:06), with
 the parasitics of ``make flat-timing`` and the hand-off's models. Every slice pin and every port had a path in both
-timings or in neither. The largest differences, model minus true, were the following.
+timings or in neither. The largest differences, model minus true, were the following; shift mode gave the same
+largest differences for the slices.
 
 ====== ===== ====== ===== ======================================== ======================================== ===========
 level  mode  corner check largest optimistic, ns                   largest pessimistic, ns                  allowed, ns
 ====== ===== ====== ===== ======================================== ======================================== ===========
-slices func  slow   setup +0.148 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice2/flash_ret_data[25]``   0.27 / 0.35
-slices func  slow   hold  +0.056 ``u_slice2/flash_ret_data[25]``   -0.120 ``u_slice0/flash_rd_cmd_unit[2]`` 0.12 / 0.56
-slices func  fast   setup +0.032 ``u_slice3/bist_addr[1]``         -0.076 ``u_slice3/bist_res_fail[1]``     0.08 / 0.27
-slices func  fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice3/bist_addr[1]``         0.14 / 0.18
-slices shift slow   setup +0.148 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice2/flash_ret_data[25]``   0.27 / 0.35
-slices shift slow   hold  +0.056 ``u_slice2/flash_ret_data[25]``   -0.120 ``u_slice0/flash_rd_cmd_unit[2]`` 0.12 / 0.56
-slices shift fast   setup +0.032 ``u_slice3/bist_addr[1]``         -0.076 ``u_slice3/bist_res_fail[1]``     0.08 / 0.27
-slices shift fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice3/bist_addr[1]``         0.14 / 0.18
-top    func  slow   setup +0.003 ``host_in_data[0]``               -0.007 ``ch1_gen``                       0.02 / 0.21
-top    func  slow   hold  +0.045 ``scan_in[13]``                   -0.006 ``scan_out[9]``                   0.16 / 0.02
-top    func  fast   setup +0.002 ``ch3_prog_credit_init``          -0.004 ``ch0_prog_cmd_tag[7]``           0.02 / 0.13
-top    func  fast   hold  +0.024 ``scan_in[13]``                   -0.002 ``host_in_crc[27]``               0.08 / 0.02
+slices func  slow   setup +0.147 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice0/flash_ret_data[25]``   0.27 / 0.35
+slices func  slow   hold  +0.055 ``u_slice1/flash_ret_data[25]``   -0.120 ``u_slice3/flash_rd_cmd_unit[2]`` 0.12 / 0.56
+slices func  fast   setup +0.032 ``u_slice0/bist_addr[1]``         -0.076 ``u_slice2/bist_res_fail[1]``     0.08 / 0.27
+slices func  fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice1/bist_addr[1]``         0.14 / 0.18
+top    func  slow   setup +0.006 ``host_in_data[27]``              -0.010 ``ch1_rd_cmd_unit[24]``           0.02 / 0.21
+top    func  slow   hold  +0.089 ``scan_in[11]``                   -0.007 ``scan_in[17]``                   0.16 / 0.02
+top    func  fast   setup +0.003 ``host_in_crc[8]``                -0.005 ``ch2_prog_cmd_tag[7]``           0.02 / 0.13
+top    func  fast   hold  +0.034 ``scan_in[14]``                   -0.004 ``host_in_crc[8]``                0.08 / 0.02
 ====== ===== ====== ===== ======================================== ======================================== ===========
 
 The same check at 1cd74e7, whose slice views counted the platform's 2 ohm a cut, failed on 992 pins: the views were
@@ -593,7 +592,7 @@ in setup at the fast corner (allowed 0.08). On the layouts of de8998d, with the 
 +0.219 ns and +0.099 ns at the slow corner. The paths that were read by hand in that release (Runs, Release 1.0)
 were not read again.
 
-The resets were optimistic through the models at every corner, by 1.341 ns at a slice's ``rst_n`` and by 0.339 ns
+The resets were optimistic through the models at every corner, by 1.329 ns at a slice's ``rst_n`` and by 0.250 ns
 at the top's ``jtag_trst_n`` (func, slow). In shift mode ``scan_mode`` takes every register's clear straight from
 the pin, which the func views don't hold. Chip timing must take the resets' maximum delays from the hand-off
 constraints and not from either model. The lockup latches' setup differed by at most 0.021 ns where a latch does
@@ -604,7 +603,7 @@ Fill
 
 The GDS of both levels is delivered without fill, and filling is the chip's step, over the block as over the rest
 of the die. The kit's density deck was run on the top's GDS with the four slices merged in (``make fill-density``
-on the layouts of e76fd76, 25 December, 18:42 to 18:53). The script first checks that
+on the layouts of c55de16, 25 December, 20:38 to 20:50). The script first checks that
 ``merge_top`` places four ``merge_slice`` cells, each with its four macros and its own wiring on Metal1 to Metal5,
 so that the figures are not those of black boxes (``make fill-density-case`` fails on the slices emptied). The
 deck's log counts no polygon on any filler layer.
@@ -612,13 +611,13 @@ deck's log counts no polygon on any filler layer.
 ========== ========= ============== ============== ==========================
 layer      density   kit's minimum  kit's maximum  result
 ========== ========= ============== ============== ==========================
-Activ      32.38%    35.00%         55.00%         under the minimum
-GatPoly    22.49%    15.00%                        within
+Activ      32.37%    35.00%         55.00%         under the minimum
+GatPoly    22.50%    15.00%                        within
 Metal1     28.89%    35.00%         60.00%         under the minimum
 Metal2     20.44%    35.00%         60.00%         under the minimum
-Metal3     23.97%    35.00%         60.00%         under the minimum
-Metal4     22.79%    35.00%         60.00%         under the minimum
-Metal5     17.22%    35.00%         60.00%         under the minimum
+Metal3     24.12%    35.00%         60.00%         under the minimum
+Metal4     22.77%    35.00%         60.00%         under the minimum
+Metal5     17.14%    35.00%         60.00%         under the minimum
 TopMetal1  29.22%    25.00%         70.00%         within
 TopMetal2  7.33%     25.00%         70.00%         under the minimum
 ========== ========= ============== ============== ==========================
@@ -628,7 +627,7 @@ Metal5 (MFil.h), and the run gives 25 windows under it on Metal2, 23 on Metal3, 
 none on Metal1. No window lies over the 75% of MFil.k. The GDS has no prBoundary on the layer that the deck reads,
 so the deck takes its densities over the layout's extent, 6,188,256 um2. The extent is 4,886.88 um wide, 0.48 um
 more than the die, because the NWell and pSD of the cells at the west and east ends of the top's rows reach
-0.24 um beyond the die's west and east edges (the extent from the flow's log of ``make gds-merge_top`` at e76fd76,
+0.24 um beyond the die's west and east edges (the extent from the flow's log of ``make gds-merge_top`` at c55de16,
 and the layers from a reading of the GDS with KLayout by hand at 17ae352).
 
 The chip's fill must bring Activ, Metal1 to Metal5 and TopMetal2 up to the kit's minimums over the block, and every
@@ -638,25 +637,25 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from e76fd76:
-``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks, run at 1cd74e7, whose slice layout e76fd76
+Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from c55de16:
+``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks, run at 1cd74e7, whose slice layout c55de16
 keeps) and at the top (30 checks), DRC with the kit's extra rules and LVS included (Runs, Release 1.1). Both
 levels route without router violations, and every global route of both ends with no gcell edge over its adjusted
-capacity. The top's sign-off gives +0.248 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
-scan lockup latches, which borrow time, and +0.065 ns of hold (fast corner). The IR drop and current density
+capacity. The top's sign-off gives +0.223 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
+scan lockup latches, which borrow time, and +0.059 ns of hold (fast corner). The IR drop and current density
 figures are those of Grid at peak workload; the MBIST run on the routed netlists draws 188 mW and the full-load
-run 79 mW (``make peak-power`` at 1646e7d).
+run 79 mW (``make peak-power`` at c55de16).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
-routed DEF as sign-off extracts them, with the capacitance 12% above nominal at the slow corner and 12% below at
-the fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block,
-and the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
+routed DEF as sign-off extracts them, with the capacitance 12% above nominal at the slow corner and 12% below at the
+fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
+the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of e76fd76 every flip-flop path has at least +0.250 ns of setup (func,
-slow, in the ingress's header queue) and +0.087 ns of hold (fast). The flow's own SPEF (``final.spef`` in the
-layout folder), which peak power and the clock checks read, is not sign-off's extraction. The hand-off SPEF are
-extracted as sign-off extracts them (Hand-off views).
+includes the slices' registers. On the layouts of c55de16 every flip-flop path has at least +0.222 ns of setup
+(func, slow, from the ingress's header queue to the dispatch root) and +0.087 ns of hold (fast). The flow's own SPEF
+(``final.spef`` in the layout folder), which peak power and the clock checks read, is not sign-off's extraction. The
+hand-off SPEF are extracted as sign-off extracts them (Hand-off views).
 
 The nets that cross the slices' edges were checked for antennas with the kit's deck made stricter (``make
 check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins; it found
@@ -685,8 +684,9 @@ of the timing models is given in Model accuracy.
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
   (Pins). The chip's host buffer manager has not been checked against these positions.
-- The top's margins are small: +0.250 ns of setup in ``make flat-timing`` and +0.248 ns in the top's sign-off run,
-  both in the ingress's header queue, and +0.065 ns of hold in sign-off (layouts of e76fd76).
+- The top's margins are small: +0.222 ns of setup in ``make flat-timing`` and +0.223 ns in the top's sign-off run,
+  both from the ingress's header queue to the dispatch root, and +0.059 ns of hold in sign-off (layouts of
+  c55de16).
 - Sign-off simulates each macro with the bench's model, which is compared with the kit's model in function only,
   not in timing.
 - The manifest marks a hand-off folder built in a working tree with changes, but does not name the changes or

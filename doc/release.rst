@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
 ``merge_slice`` partitions of 1,178.9 x 1,130.2 um. Its layouts are those that the flow builds from the sources of
-e76fd76. Later commits change only checks' bad inputs, pictures and documents. The figures of this release name
+c55de16. Later commits change only checks' bad inputs, pictures and documents. The figures of this release name
 their runs in the README's table and in Runs, Release 1.1.
 
 Changes from release 1.0
@@ -17,10 +17,11 @@ and the slice's with 274. Release 1.1 closes both (Runs, Global route without ov
   centre. The chip's host buffer manager must take these positions (Integration notes, Pins).
 - Each slice's dispatch and event stage lies in 10 rows of 430 um above the slice's logic column, where the
   slice's north pins are.
-- The route stage's global route of both levels leaves the platform's 5% of each layer to detailed routing;
-  placement and the clock tree keep their former reserve.
+- Global routing leaves the platform's 5% of each layer to detailed routing, at every stage of the top and in the
+  slice's route stage; the slice's placement and clock tree keep their former reserve.
 - The top's repair on the routed wires and the slice's timing views extract with the technology LEF's 20 ohm a
   cut on Via1 to Via4, where the platform's RC script gives 2 ohm.
+- A buffer before each slice's clock pin brings the slices' registers within 0.3 ns of the mean of the top's.
 
 The RTL, constraints, sign-off configurations and limits are those of release 1.0.
 
@@ -51,8 +52,8 @@ timing model check were run on the same layouts (Runs, Release 1.1).
 Known weaknesses
 ----------------
 
-- The top's setup margin is +0.248 ns to flip-flops in sign-off, its hold margin +0.065 ns, and the north strip is
-  73.5% full after routing.
+- The top's setup margin is +0.223 ns to flip-flops in sign-off, its hold margin +0.059 ns, and the north strip is
+  73.0% full after routing.
 - The GDS holds no fill, and the kit's density rules fail on it (Integration notes, Fill). Sign-off does not
   check density.
 - Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own run.

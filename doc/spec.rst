@@ -219,7 +219,10 @@ inputs of the macros are both timed in func.
 
 ``clk`` enters at the centre of the north edge. The clock tree of the top starts in the north strip and feeds its
 registers and the clock pin of each slice, which builds its own tree. The top balances its sinks against the
-insertion delay that the timing model of the slice gives. In each slice the clock pins of the macros are clocked at
+insertion delay that the timing model of the slice gives, and then puts one buffer before each slice's clock pin,
+since its tree balances the pin against the stage registers above the slice, which are clocked ahead of the mean
+of the top's registers. The slices' registers must lie within 0.3 ns of that mean (the project's clock tree
+check). In each slice the clock pins of the macros are clocked at
 least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
@@ -714,10 +717,10 @@ south strip, 3 rows              the 1,208 port cells and as many diodes take 21
 The north strip is full: the top's own logic fills it from end to end. With the host pins at the centre and each
 slice's stage across the slice's width, the busiest cuts carried about 680 wires, and the global route held several
 thousand gcell edges over their capacity. The host pins now lie over the logic that takes them, and the stages over
-the slices' pins, which took the routed wire length from 2,951,000 to 2,177,000 um. The route stage's global route
-leaves the platform's 5% of each layer to detailed routing, and placement and the tree keep 50% of Metal2, 30% of
-Metal3 and 15% above. Both levels' global routes then end with no edge over its capacity (Runs, Global route without
-overflow at 3.86:1).
+the slices' pins, which took the routed wire length from 2,951,000 to about 2,120,000 um. Global routing leaves the
+platform's 5% of each layer to detailed routing, at every stage of the top and in the slice's route stage. The
+slice's placement and tree keep 50% of Metal2, 30% of Metal3 and 15% above. Both levels' global routes then end with no edge
+over its capacity (Runs, Global route without overflow at 3.86:1, and Release 1.1).
 
 The grid keeps the taps at (2i+1)/10 of the new width (489 um to 4,398 um, 977 um apart). The north strip holds three
 TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um short of the taps, in place of four.

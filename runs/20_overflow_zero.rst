@@ -32,7 +32,8 @@ Fix
 - Each slice's dispatch and event stage is held in 10 rows of 430 um above the slice's logic column: 178 cells of
   11,300 um2 at 69%.
 - The route stage's global route holds back the platform's 5% on every layer. Placement and the clock tree keep
-  their reserve, and so their placements are those of the former settings.
+  their reserve, and so their placements are those of the former settings. (The top's placement and tree moved to
+  5% as well in record 21.)
 - The repair on the routed wires extracts with the technology LEF's 20 ohm for each cut of Via1 to Via4. The
   platform's RC script gives them 2 ohm, and at that value the extraction's resistance over the whole top was
   1,326,649 ohm against 4,623,343 ohm. Sign-off counts 20 ohm. Without it the routed repair changed 311 nets, and

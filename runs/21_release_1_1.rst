@@ -2,7 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 takes the global routes of record 20 to sign-off. The runs below were made on 25 December 2026 in one
-build folder, on the layouts that the flow builds from 1cd74e7 and then e76fd76.
+build folder, on the layouts that the flow builds from 1cd74e7, e76fd76, 0d3a80e and c55de16, and CI on clean
+clones.
 
 Timing models at 1cd74e7
 ------------------------
@@ -30,6 +31,35 @@ and the slice's still counted 2 ohm a cut, while the top's tree had been balance
 slice's routed extraction now counts 20 ohm as well (1646e7d). Its DEF, netlist, views and the top's layout are
 byte for byte those of e76fd76, and only the slice's ``final.spef`` differs.
 
+CI at a86ad69
+-------------
+
+``.ci/run`` on a clean clone of a86ad69 (19:25 to 19:31) failed on three steps. The top's placement missed setup by 0.93 ns on ideal
+clocks (``u_hazard.g_entry[23].stored_unit[2]``), against CI's target of -0.38 ns, and its repair gave up
+(RSZ-9930: timed in full, it ended worse than it began). With the slices' views at 20 ohm a cut, the placement at
+the former reserve of 50%, 30% and 15% put the hazard table's loop on longer wires. Placed and built at the
+platform's 5% as well (0d3a80e), the top misses by 0.33 ns on ideal clocks, its global routes hold no edge over
+capacity, and it meets timing after the tree. The other two failures, one at each level, were CI's own new
+overflow check: a global route without overflow writes no congestion report, so the check found none and
+stopped. It now counts the timing
+reports that follow each global route, and still fails on the route logs of release 1.0 (11,789 edges at the top,
+587 at the slice, summed over both global routes). The run was stopped once 23 steps had ended, 20 of them
+passed.
+
+CI at 0d3a80e
+-------------
+
+``.ci/run`` on a clean clone of 0d3a80e (19:49 to 20:08) passed 37 of its 38 steps and failed the project's clock
+tree check: the slices' registers came 0.307, 0.346 and 0.308 ns ahead of the mean of the top's registers at the
+slow corner (slices 0 to 2), against the check's 0.3 ns. The top's tree balances each slice's clock pin against
+the dispatch and event stage above the slice (0.10 to 0.17 ns early in the tree's own report), and those stages,
+now over the logic columns, are clocked ahead of the top's mean. The same check at e76fd76, with the placement of
+the former reserve, had passed at 0.236 ns, and two trial layouts (the former reserve with the placement's repair
+told to close every reachable end, and the tree alone at the former reserve) failed it by 0.032 and 0.046 ns. A
+buffer before each slice's clock pin (c55de16) moved the slices 0.12 to 0.14 ns later in the tree's report; with
+``sg13g2_buf_4`` the routed slices lie 0.045 to 0.155 ns ahead at the slow corner, and with ``sg13g2_buf_2`` 0.050
+to 0.243 ns. The first was taken.
+
 Runs
 ----
 
@@ -54,30 +84,44 @@ model accuracy, e76fd76             18:58 to 19:08    passed
 own checks, e76fd76                 19:00 to 19:05    failed on the clock tree check (slice 0 0.327 ns ahead)
 own checks, 1646e7d                 19:17 to 19:21    passed, each with its bad input; slice 0 0.236 ns ahead at the
                                                       slow corner
-peak power and grid report, 1646e7d 19:17 to 19:22    MBIST 188.22 mW, full load 78.62 mW; figures as in Integration
-                                                      notes, Grid at peak workload
+peak power and grid report, 1646e7d 19:17 to 19:22    MBIST 188.22 mW, full load 78.62 mW
+CI, a86ad69                         19:25 to 19:31    stopped after 23 steps, 3 failed (see above)
+top layout, 0d3a80e                 19:30 to 19:32    placed -0.33 ns on ideal clocks; no edge over capacity; router
+                                                      DRC 0
+top sign-off, 0d3a80e               19:33 to 20:10    stopped during DRC, once CI had failed
+CI, 0d3a80e                         19:49 to 20:08    37 of 38 steps passed; clock tree check failed
+top layout, c55de16                 20:36 to 20:37    placed -0.33 ns; no edge over capacity in any global route;
+                                                      router DRC 0, antenna nets 0; routed 0.00 ns setup, +0.09 ns hold
+CI, c55de16                         20:37 to 20:58    38 of 38 steps passed, among them the clock tree check (slices
+                                                      0.045 to 0.155 ns ahead at the slow corner), the strict
+                                                      antennas, scan shift, four-state, eqcheck and flat timing
+top sign-off, ``-j 6 --record``,    20:37 to TIME     SIGNOFF PASS, 30 checks; 0.000 ns on the lockup latches, +0.223 ns
+c55de16                                               to flip-flops, hold +0.059 ns, die 6,187,648 um2
+project checks, c55de16             20:38 to 21:00    flat timing, peak power, fill density, strict antennas,
+                                                      hand-off, floorplan, grid report, pictures, pin list,
+                                                      utilization and model accuracy: passed
 =================================== ================= ==================================================================
 
 Figures
 -------
 
 ===================================== ============================== ==============================
-figure                                release 1.0 (de8998d)          release 1.1 (e76fd76)
+figure                                release 1.0 (de8998d)          release 1.1 (c55de16)
 ===================================== ============================== ==============================
 global route, top                     5,662 edges by 10,795 tracks   none over capacity
 global route, slice                   274 edges by 291 tracks        none
-top setup to flip-flops (sign-off)    +0.046 ns                      +0.248 ns
-top hold (sign-off)                   +0.085 ns                      +0.065 ns
+top setup to flip-flops (sign-off)    +0.046 ns                      +0.223 ns
+top hold (sign-off)                   +0.085 ns                      +0.059 ns
 slice setup and hold (sign-off)       +0.787, +0.063 ns              +0.556, +0.062 ns
-flat, all flip-flops                  +0.048 ns setup, +0.064 hold   +0.250 ns setup, +0.087 hold
-flat, across the slices' ports        +3.465 ns setup, +0.272 hold   +5.318 ns setup, +0.225 hold
-lockup latches' borrow, func          1.582 of 3.636 ns              1.637 of 3.626 ns
+flat, all flip-flops                  +0.048 ns setup, +0.064 hold   +0.222 ns setup, +0.087 hold
+flat, across the slices' ports        +3.465 ns setup, +0.272 hold   +5.196 ns setup, +0.158 hold
+lockup latches' borrow, func          1.582 of 3.636 ns              1.655 of 3.554 ns
 IR at 1.25 x measured peak, by cell   VSS 1.07%, VDD 0.95%           VSS 1.03%, VDD 0.91%
-IR at 1.25 x 0.25 W                   VSS 1.18%, VDD 1.04%           VSS 1.18%, VDD 1.04%
-worst current density                 42.0%                          45.4% (top Metal1 VDD rail at
-                                                                     (3679.1, 1255.0) um)
-taps at measured peak                 29.7 to 33.6 mA                29.6 to 33.4 mA
-peak power, MBIST and full load       189.4 and 80.7 mW              188.2 and 78.6 mW
-utilization routed, slice and top     64.0%, 70.8%                   64.0%, 70.7% (north strip 73.9%)
-routed wire length, top               2,951,268 um                   2,122,699 um
+IR at 1.25 x 0.25 W                   VSS 1.18%, VDD 1.04%           VSS 1.17%, VDD 1.04%
+worst current density                 42.0%                          42.2% (top Metal1 VDD rail at
+                                                                     (3677.1, 1255.0) um)
+taps at measured peak                 29.7 to 33.6 mA                29.7 to 33.5 mA
+peak power, MBIST and full load       189.4 and 80.7 mW              188.5 and 79.1 mW
+utilization routed, slice and top     64.0%, 70.8%                   64.0%, 69.9% (north strip 73.0%)
+routed wire length, top               2,951,268 um                   2,147,682 um
 ===================================== ============================== ==============================

@@ -792,6 +792,57 @@ figures before and after.
      -
      - ``make`` of the checks and ``make -j 4 check-model-accuracy``, 18:41 to 19:08
      - 21
+   * - CI at 0d3a80e (top placed and built at the platform's reserve)
+     - 37 of 38 steps passed; the clock tree check failed, slices 0.307 to 0.346 ns ahead of the top at the slow
+       corner
+     - 0.00
+     - 0.00
+     - +0.06 (top, flow's own timing)
+     - none in any global route
+     - 0
+     - 6,187,650 die
+     - ``.ci/run`` on a clean clone of 0d3a80e, 19:49 to 20:08
+     - 21
+   * - top at c55de16, a buffer before each slice's clock pin
+     - routed, router DRC 0, antenna nets 0, floorplan check passes; placed -0.33 ns on ideal clocks
+     - 0.00
+     - 0.00
+     - +0.09
+     - none in any global route
+     - 0
+     - 5,742,480 (93%)
+     - ``make gds-merge_top`` at c55de16, 20:37
+     - 21
+   * - CI of release 1.1
+     - 38 of 38 steps passed
+     - 0.00
+     - 0.00
+     - +0.09 (top, flow's own timing)
+     - none in any global route
+     - 0
+     - 6,187,650 die
+     - ``.ci/run`` on a clean clone of c55de16, 20:37 to 20:58
+     - 21
+   * - top sign-off of release 1.1
+     - SIGNOFF PASS, 30 checks, DRC and LVS included, die area goal met
+     - 0.000 on the lockup latches, +0.223 to flip-flops (``u_ingress.head[17]`` to ``u_dispatch.busy[9]``)
+     - 0
+     - +0.059
+     - none
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 6 --record`` at c55de16, 20:37 to TIME
+     - 21
+   * - project checks of release 1.1
+     - passed, each with its bad input (CI for own checks, scan shift, four-state and eqcheck)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make`` of the checks and ``make -j 4 check-model-accuracy`` at c55de16, 20:38 to 21:05
+     - 21
 
 Records
 -------
