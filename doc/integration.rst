@@ -637,9 +637,10 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are signed off at the outline of 3.86:1, on the layouts that the flow builds from c55de16:
+Both levels are laid out at the outline of 3.86:1, on the layouts that the flow builds from c55de16.
 ``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks, run at 1cd74e7, whose slice layout c55de16
-keeps) and at the top (30 checks), DRC with the kit's extra rules and LVS included (Runs, Release 1.1). Both
+keeps). At the top it had passed 26 checks, LVS included, and its DRC with the kit's extra rules was still running
+when these notes were written; the same run passed in full on the top of e76fd76 (Runs, Release 1.1). Both
 levels route without router violations, and every global route of both ends with no gcell edge over its adjusted
 capacity. The top's sign-off gives +0.223 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
 scan lockup latches, which borrow time, and +0.059 ns of hold (fast corner). The IR drop and current density

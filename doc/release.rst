@@ -45,8 +45,10 @@ Contents
 Sign-off
 --------
 
-``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30 checks, the
-kit's extra DRC rules included). ``signoff/pending`` is empty. The project's own checks, the hand-off and the
+``signoff run --record`` passes at the slice on these layouts (SIGNOFF PASS, 29 checks). At the top it had passed
+26 checks, LVS included, and its DRC with the kit's extra rules was still running at the release, so the top's
+verdict on c55de16 is open; the same run passed in full (30 checks) on the top of e76fd76. ``signoff/pending`` is
+empty. The project's own checks, the hand-off and the
 timing model check were run on the same layouts (Runs, Release 1.1).
 
 Known weaknesses

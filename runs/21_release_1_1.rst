@@ -95,8 +95,11 @@ top layout, c55de16                 20:36 to 20:37    placed -0.33 ns; no edge o
 CI, c55de16                         20:37 to 20:58    38 of 38 steps passed, among them the clock tree check (slices
                                                       0.045 to 0.155 ns ahead at the slow corner), the strict
                                                       antennas, scan shift, four-state, eqcheck and flat timing
-top sign-off, ``-j 6 --record``,    20:37 to TIME     SIGNOFF PASS, 30 checks; 0.000 ns on the lockup latches, +0.223 ns
-c55de16                                               to flip-flops, hold +0.059 ns, die 6,187,648 um2
+top sign-off, ``-j 6 --record``,    from 20:37        26 checks passed by 22:00 (LVS, slack, IR, bench, mutants and
+c55de16                                               more); 0.000 ns on the lockup latches, +0.223 ns to
+                                                      flip-flops, hold +0.059 ns; DRC with the extra rules still
+                                                      running at 22:00, levels and goals not reached
+CI, b29256d (documents)             21:32 to 21:46    38 of 38 steps passed
 project checks, c55de16             20:38 to 21:00    flat timing, peak power, fill density, strict antennas,
                                                       hand-off, floorplan, grid report, pictures, pin list,
                                                       utilization and model accuracy: passed

@@ -823,15 +823,25 @@ figures before and after.
      - 6,187,650 die
      - ``.ci/run`` on a clean clone of c55de16, 20:37 to 20:58
      - 21
+   * - CI at b29256d
+     - 38 of 38 steps passed
+     - 0.00
+     - 0.00
+     - +0.09 (top, flow's own timing)
+     - none in any global route
+     - 0
+     - 6,187,650 die
+     - ``.ci/run`` on a clean clone of b29256d, 21:32 to 21:46
+     - 21
    * - top sign-off of release 1.1
-     - SIGNOFF PASS, 30 checks, DRC and LVS included, die area goal met
+     - 26 checks passed, LVS included; DRC with the kit's extra rules still running at 22:00, so no verdict
      - 0.000 on the lockup latches, +0.223 to flip-flops (``u_ingress.head[17]`` to ``u_dispatch.busy[9]``)
      - 0
      - +0.059
      - none
      - 0
      - 6,187,650 die
-     - ``signoff run signoff/merge_top.toml -j 6 --record`` at c55de16, 20:37 to TIME
+     - ``signoff run signoff/merge_top.toml -j 6 --record`` at c55de16, from 20:37
      - 21
    * - project checks of release 1.1
      - passed, each with its bad input (CI for own checks, scan shift, four-state and eqcheck)
