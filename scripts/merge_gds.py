@@ -35,6 +35,10 @@ if empty:
     print("no layout for " + ", ".join(empty))
     sys.exit(1)
 
-layout.write(os.environ["GDS"])
+# without the writer's clock in the library header, the same database gives the same bytes, so that a layout that
+# sign-off has passed can be recognized again after a rebuild
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], save)
 print("%s: %d cells, top %s, %.2f x %.2f um" % (os.environ["GDS"], layout.cells(), design.name,
                                                  design.dbbox().width(), design.dbbox().height()))
