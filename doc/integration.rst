@@ -380,7 +380,8 @@ Hand-off views
 ``make handoff`` collects the views of both routed levels into ``build/handoff/LEVEL/``, where LEVEL is
 ``merge_slice`` or ``merge_top``, and builds any layout stage that is missing first. It writes
 ``build/handoff/manifest.tsv``, which gives each file with its size, SHA-256 sum and the make stage that made it,
-the commit that it was built at and whether the working tree held changes. The target fails if a view is missing
+the commit that it was built at and whether the working tree held changes. The GDS files carry no time of
+writing, so the same database gives the same SHA-256 sum. The target fails if a view is missing
 or empty, if another file lies beside the views, or if a constraints file sources a file or names a path of an
 installation (``make handoff-case`` shows each of these on its bad input).
 
@@ -638,9 +639,8 @@ State of delivery
 -----------------
 
 Both levels are laid out at the outline of 3.86:1, on the layouts that the flow builds from c55de16.
-``signoff run --record`` gives SIGNOFF PASS at the slice (29 checks, run at 1cd74e7, whose slice layout c55de16
-keeps). At the top it had passed 26 checks, LVS included, and its DRC with the kit's extra rules was still running
-when these notes were written; the same run passed in full on the top of e76fd76 (Runs, Release 1.1). Both
+``signoff run --record`` gives SIGNOFF PASS at both levels (slice 29 checks, top 30, on those layouts as the flow
+builds them at 1f223ea), and so does ``make signoff`` on a fresh clone of 1f223ea (Runs, Release 1.1). Both
 levels route without router violations, and every global route of both ends with no gcell edge over its adjusted
 capacity. The top's sign-off gives +0.223 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
 scan lockup latches, which borrow time, and +0.059 ns of hold (fast corner). The IR drop and current density
@@ -692,8 +692,8 @@ of the timing models is given in Model accuracy.
   not in timing.
 - The manifest marks a hand-off folder built in a working tree with changes, but does not name the changes or
   untracked files. The folder of release 1.0 was built by ``make signoff`` on a fresh clone of d60c30a, clean
-  (Runs, Release 1.0); that of release 1.1 was built in a working tree with document changes (Runs, Release
-  1.1).
+  (Runs, Release 1.0), and that of release 1.1 by the same target on a fresh clone of 1f223ea, clean (Runs,
+  Release 1.1).
 - The abstract obstructs the pins' own shapes on their layers. The top's router reaches the slice's pins, which
   its abstract obstructs the same way, without violations, but no chip-level route to the top's pins has been
   tried. The abstract also obstructs every layer over the whole die, and an abstract that leaves open the

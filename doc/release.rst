@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
 ``merge_slice`` partitions of 1,178.9 x 1,130.2 um. Its layouts are those that the flow builds from the sources of
-c55de16. Later commits change only checks' bad inputs, pictures and documents. The figures of this release name
+c55de16. Later commits change only checks' bad inputs, pictures, documents and, at 1f223ea, the GDS header,
+which no longer carries the time of writing. The figures of this release name
 their runs in the README's table and in Runs, Release 1.1.
 
 Changes from release 1.0
@@ -45,11 +46,11 @@ Contents
 Sign-off
 --------
 
-``signoff run --record`` passes at the slice on these layouts (SIGNOFF PASS, 29 checks). At the top it had passed
-26 checks, LVS included, and its DRC with the kit's extra rules was still running at the release, so the top's
-verdict on c55de16 is open; the same run passed in full (30 checks) on the top of e76fd76. ``signoff/pending`` is
-empty. The project's own checks, the hand-off and the
-timing model check were run on the same layouts (Runs, Release 1.1).
+``signoff run --record`` passes at both levels on these layouts as the flow builds them at 1f223ea, which writes
+the GDS without its time of writing (SIGNOFF PASS, slice 29 checks, top 30). ``make signoff`` on a fresh clone of
+1f223ea with an empty HOME gave SIGNOFF PASS at both levels with their record checks, passed every project check
+with its bad input, the hand-off and the timing model check, and built the hand-off folder from a clean tree.
+``signoff/pending`` is empty (Runs, Release 1.1).
 
 Known weaknesses
 ----------------

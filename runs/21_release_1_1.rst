@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 takes the global routes of record 20 to sign-off. The runs below were made on 25 December 2026 in one
-build folder, on the layouts that the flow builds from 1cd74e7, e76fd76, 0d3a80e and c55de16, and CI on clean
-clones.
+build folder, on the layouts that the flow builds from 1cd74e7, e76fd76, 0d3a80e and c55de16 (the last as built
+again at 1f223ea), and CI and the release run on clean clones.
 
 Timing models at 1cd74e7
 ------------------------
@@ -60,6 +60,41 @@ buffer before each slice's clock pin (c55de16) moved the slices 0.12 to 0.14 ns 
 ``sg13g2_buf_4`` the routed slices lie 0.045 to 0.155 ns ahead at the slow corner, and with ``sg13g2_buf_2`` 0.050
 to 0.243 ns. The first was taken.
 
+Top sign-off at c55de16
+-----------------------
+
+The top's ``signoff run --record`` that started at 20:37 passed 26 checks, slack, IR, the bench and the mutants
+among them, but its LVS failed: it takes the slice as a black box only on the very GDS file that an earlier slice
+run passed, and the slice's GDS in the build folder had been written again at 19:14, after the slice's record run
+of 17:41, by the rebuild that 1646e7d caused. Its DEF was byte for byte the one that the slice run had passed, but
+the writer puts the time of writing into the library header, so the file's SHA-256 sum had changed:
+
+.. code-block:: text
+
+   ERROR lvs          10 of 11 items passed, 330 s
+           error inside/merge_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The same run's DRC with the kit's extra rules was still running when the session ended. The release 1.1 notes of
+that day called the LVS passed, which it was not. The GDS is now written without the time (1f223ea), and two
+writes of the same database give the same file. The slice's and the top's record runs were then made again in the
+same build folder, on the layouts of c55de16 as the flow builds them at 1f223ea (DEF, netlists and SPEF unchanged;
+only the GDS headers differ). Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  lvs          10 of 10 items passed, 357 s
+   PASS  drc          3 of 3 items passed, 1856 s
+           note: black boxes, not checked inside: merge_slice (passed in .../signoff/merge_slice/report.json)
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS merge_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's figures equal those of the stopped run: 0.000 ns on the lockup latches, +0.223 ns to flip-flops
+(``u_ingress.head[17]`` to ``u_dispatch.busy[9]``, the worst ``max setup`` row of func mode at the slow corner),
++0.059 ns of hold (fast corner, ``ch3_rd_credit_valid`` to ``u_slice3/flash_rd_credit_valid``), die 6,187,650 um2.
+
 Runs
 ----
 
@@ -95,14 +130,24 @@ top layout, c55de16                 20:36 to 20:37    placed -0.33 ns; no edge o
 CI, c55de16                         20:37 to 20:58    38 of 38 steps passed, among them the clock tree check (slices
                                                       0.045 to 0.155 ns ahead at the slow corner), the strict
                                                       antennas, scan shift, four-state, eqcheck and flat timing
-top sign-off, ``-j 6 --record``,    from 20:37        26 checks passed by 22:00 (LVS, slack, IR, bench, mutants and
-c55de16                                               more); 0.000 ns on the lockup latches, +0.223 ns to
-                                                      flip-flops, hold +0.059 ns; DRC with the extra rules still
-                                                      running at 22:00, levels and goals not reached
+top sign-off, ``-j 6 --record``,    from 20:37        26 checks passed (slack, IR, bench, mutants and more);
+c55de16                                               LVS failed on the rewritten slice GDS (see above); DRC with
+                                                      the extra rules still running when the session ended
 CI, b29256d (documents)             21:32 to 21:46    38 of 38 steps passed
 project checks, c55de16             20:38 to 21:00    flat timing, peak power, fill density, strict antennas,
                                                       hand-off, floorplan, grid report, pictures, pin list,
                                                       utilization and model accuracy: passed
+slice sign-off, ``-j 8 --record``,  22:25 to 22:33    SIGNOFF PASS, 29 checks; setup +0.556 ns, hold +0.062 ns, die
+1f223ea                                               1,332,394 um2 (figures as at 1cd74e7)
+top sign-off, ``-j 10 --record``,   22:33 to 23:04    SIGNOFF PASS, 30 checks; LVS passed, DRC with the extra rules
+1f223ea                                               passed in 1,856 s; 0.000 ns on the lockup latches, +0.223 ns to
+                                                      flip-flops, hold +0.059 ns, die 6,187,650 um2
+``make signoff SIGNOFF_JOBS=6`` on  22:26 to 23:45    slice SIGNOFF PASS 30 checks and top 31, the record check
+a fresh clone of 1f223ea, empty                       among them; every project check with its bad input, hand-off
+HOME                                                  (24 views, clean tree) and model accuracy passed; IR at 1.25 x
+                                                      measured peak VSS 1.03%, VDD 0.91%; MBIST 188.50 mW; scan
+                                                      shift 21 chains; DEF and GDS byte for byte those of the
+                                                      record runs
 =================================== ================= ==================================================================
 
 Figures

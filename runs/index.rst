@@ -833,8 +833,9 @@ figures before and after.
      - 6,187,650 die
      - ``.ci/run`` on a clean clone of b29256d, 21:32 to 21:46
      - 21
-   * - top sign-off of release 1.1
-     - 26 checks passed, LVS included; DRC with the kit's extra rules still running at 22:00, so no verdict
+   * - top sign-off of release 1.1, first run
+     - 26 checks passed; LVS failed, since the slice's GDS had been written again with a new time in its header
+       after the slice's run; DRC with the kit's extra rules still running when the session ended
      - 0.000 on the lockup latches, +0.223 to flip-flops (``u_ingress.head[17]`` to ``u_dispatch.busy[9]``)
      - 0
      - +0.059
@@ -852,6 +853,37 @@ figures before and after.
      -
      -
      - ``make`` of the checks and ``make -j 4 check-model-accuracy`` at c55de16, 20:38 to 21:05
+     - 21
+   * - slice sign-off of release 1.1
+     - SIGNOFF PASS, 29 checks
+     - +0.556
+     - 0
+     - +0.062
+     - none
+     - 0
+     - 1,332,394 die
+     - ``signoff run signoff/merge_slice.toml -j 8 --record`` at 1f223ea (layouts of c55de16), 22:25 to 22:33
+     - 21
+   * - top sign-off of release 1.1
+     - SIGNOFF PASS, 30 checks; DRC with the kit's extra rules 1,856 s
+     - 0.000 on the lockup latches, +0.223 to flip-flops (``u_ingress.head[17]`` to ``u_dispatch.busy[9]``)
+     - 0
+     - +0.059
+     - none
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml -j 10 --record`` at 1f223ea (layouts of c55de16), 22:33 to 23:04
+     - 21
+   * - release run of release 1.1
+     - SIGNOFF PASS at both levels with their record checks (slice 30, top 31); every project check, hand-off and
+       model accuracy passed
+     - 0.000 on the lockup latches, +0.223 to flip-flops; slice +0.556
+     - 0
+     - +0.059 top, +0.062 slice
+     - none
+     - 0
+     - 6,187,650 die
+     - ``make signoff SIGNOFF_JOBS=6`` on a fresh clone of 1f223ea with an empty HOME, 22:26 to 23:45
      - 21
 
 Records
