@@ -28,7 +28,7 @@ define pnr_level
 $(1)_ENV = NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc RESULTS=$(PNR_DIR)/$(1) $$($(1)_BLOCKS)
 $(1)_SETTINGS := $$($(1)_FLOW)/settings.tcl
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) picture-$(1) check-floorplan-$(1) report-$(1)
 floorplan-$(1): $(PNR_DIR)/$(1)/1_floorplan.odb
 pdn-$(1): $(PNR_DIR)/$(1)/2_pdn.odb
 place-$(1): $(PNR_DIR)/$(1)/3_place.odb $(PNR_DIR)/$(1)/placement.png
@@ -45,21 +45,31 @@ $(PNR_DIR)/$(1)/2_pdn.odb: $(PNR_DIR)/$(1)/1_floorplan.odb $$($(1)_FLOW)/pdn.tcl
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/pdn.tcl > $(PNR_DIR)/$(1)/2_pdn.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/2_pdn.log; exit 1; }
 
-$(PNR_DIR)/$(1)/3_place.odb: $(PNR_DIR)/$(1)/2_pdn.odb $$($(1)_FLOW)/place.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+$(PNR_DIR)/$(1)/3_place.odb: $(PNR_DIR)/$(1)/2_pdn.odb $$($(1)_FLOW)/place.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/place.tcl > $(PNR_DIR)/$(1)/3_place.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/3_place.log; exit 1; }
 	grep -h -A4 '^wns\|^tns\|^worst slack\|^Design area\|scan chains\|^Endpoint' $(PNR_DIR)/$(1)/3_place.log | grep -v '^--\|^Endpoint\|^ *Delay\|^---'
 
-$(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+$(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/cts.tcl > $(PNR_DIR)/$(1)/4_cts.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/4_cts.log; exit 1; }
 	grep -h 'ahead of its\|^Design area\|^wns\|^tns\|^worst slack\|CTS-0901' $(PNR_DIR)/$(1)/4_cts.log
 
 # detailed routing takes most of the time, so this stage gets more threads
-$(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON)
+$(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl
 	$$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/5_route.log; exit 1; }
 	grep -h 'overflow\|adjusted capacity\|^Total .*%\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
+
+# the flow's last timing, one mode and corner a session, beside sign-off's
+$(1)_REPORTS := $$(foreach mode,func shift,$$(foreach corner,slow fast,$(PNR_DIR)/$(1)/reports/final_$$(mode)_$$(corner).tsv))
+report-$(1): $(PNR_DIR)/$(1)/timing.tsv
+$(PNR_DIR)/$(1)/timing.tsv: $$($(1)_REPORTS)
+	cat $$^ > $$@
+	cat $$@
+$(PNR_DIR)/$(1)/reports/final_%.tsv: $(PNR_DIR)/$(1)/5_route.odb flow/report.tcl flow/libraries.tcl
+	TIMING_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) SETTINGS=$$($(1)_SETTINGS) $$($(1)_ENV) \
+	    $(PNR_RUN) flow/report.tcl > $(PNR_DIR)/$(1)/report_$$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/$(1)/report_$$*.log; exit 1; }
 
 $(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS)
 	DEF=$(PNR_DIR)/$(1)/final.def GDS=$$@ CELL_GDS="$$($(1)_GDS)" $$($(1)_BLOCKS) $(PNR_GDS) scripts/merge_gds.py \

@@ -21,7 +21,7 @@ ifneq ($(filter $(FLAT_DIR)/%,$(OWN_TOP_SPEF)),)
 	mkdir -p $(FLAT_DIR)
 	[ $(OWN_TOP_SPEF) -nt $(OWN_TOP_ROUTED) ] || { \
 	    printf '%s\n' 'read_db $(OWN_TOP_ROUTED)' \
-	        'extract_parasitics -ext_model_file $$::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -allow_connection_faults' \
+	        'extract_parasitics -ext_model_file $$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -allow_connection_faults' \
 	        'write_spef $(OWN_TOP_SPEF)' > $(FLAT_DIR)/extract_top.tcl; \
 	    $(OWN_RUN) $(FLAT_DIR)/extract_top.tcl > $(FLAT_DIR)/extract_top.log 2>&1 || { tail -n 20 $(FLAT_DIR)/extract_top.log; exit 1; }; }
 	@echo "estimate: parasitics of the top extracted from $(OWN_TOP_ROUTED), routing faults kept"
@@ -36,7 +36,7 @@ OWN_TOP_DEF ?= $(OWN_LAYOUTS)/merge_top/final.def
 OWN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 OWN_KIT_LEFS := $(addprefix $(OWN_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 FLAT_EXTRACT := openroad -no_init -threads 1 -exit
-FLAT_EXTRACT_RULES ?= $(OWN_PLATFORM)/rcx_patterns.rules
+FLAT_EXTRACT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FLAT_CORNERS := slow fast
 FLAT_DEF_merge_slice = $(OWN_SLICE_DEF)
 FLAT_LEFS_merge_slice = $(OWN_KIT_LEFS)
