@@ -62,3 +62,19 @@ pictures: gds-merge_slice gds-merge_top place-merge_slice place-merge_top
 
 clean:
 	rm -rf build/synth build/pnr build/signoff build/content build/handoff
+
+# the flow's wire resistance and capacitance for each level, fitted to the kit's extraction of its routed layout;
+# the results are committed, and made again by hand when a layout changes much
+RC_KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+RC_LAYOUTS ?= build/pnr
+.PHONY: layer-rc
+layer-rc:
+	python3 scripts/layer_rc.py --lef $(RC_TECH_LEF) --rules $(RC_KIT_RULES) \
+	    --design $(RC_LAYOUTS)/merge_slice/final.def $(RC_LAYOUTS)/merge_slice/final.spef \
+	    --check $(RC_LAYOUTS)/merge_top/final.def $(RC_LAYOUTS)/merge_top/final.spef \
+	    --out flow/slice/rc.tcl --report flow/slice/rc.txt
+	python3 scripts/layer_rc.py --lef $(RC_TECH_LEF) --rules $(RC_KIT_RULES) \
+	    --design $(RC_LAYOUTS)/merge_top/final.def $(RC_LAYOUTS)/merge_top/final.spef \
+	    --check $(RC_LAYOUTS)/merge_slice/final.def $(RC_LAYOUTS)/merge_slice/final.spef \
+	    --out flow/top/rc.tcl --report flow/top/rc.txt

@@ -836,3 +836,78 @@ over 1,220 um, and the drop at its south side is I x 0.021 ohm/sq x 1,220 um / (
 and the Metal1 rails. In the top, each tap feeds a segment of 1,020 um, which draws 35 mA at peak, half to each
 side. Holding the drop along the TopMetal2 between taps to 6 mV, out of 12 mV for the top, takes 11 um of TopMetal2
 a rail over the north strip.
+
+Wire parasitics
+---------------
+
+Sign-off extracts the routed layout with the kit's OpenRCX rules, counts each cut at the technology LEF's resistance,
+and times the slow corner with every capacitance 12% above the nominal extraction and the fast corner 12% below it,
+with the resistance unchanged. The flow estimates wires at placement, during and after the clock tree, and on the
+global routes, and extracts the routed layout at the end. Its figures are derived below so that each stage repairs
+against the design that sign-off times. They are written by ``make layer-rc`` (``scripts/layer_rc.py``) into
+``flow/slice/rc.tcl`` and ``flow/top/rc.tcl``, with the fit's figures in ``rc.txt`` beside each.
+
+Resistance
+^^^^^^^^^^
+
+The rules give each routing layer one resistance per micron at its minimum width, whatever its neighbours, and the
+extractor uses it. The technology LEF's sheet resistance gives a little more.
+
+=========== ============== ================= ===================
+layer       minimum width  rules, ohm/um     LEF sheet, ohm/um
+=========== ============== ================= ===================
+Metal1      0.16 um        0.688             0.844
+Metal2-5    0.20 um        0.440             0.515
+=========== ============== ================= ===================
+
+The flow takes the rules' figures, and 20 ohm a cut on Via1 to Via4 from the technology LEF (22 on Cont, 4 on
+TopVia1, 2.2 on TopVia2). On the routed signal nets of release 1.1 the cuts are 77% (slice) and 79% (top) of the
+extracted resistance, and the layers' and cuts' figures summed over each net come within 0.2% of the extracted sum.
+
+Capacitance
+^^^^^^^^^^^
+
+A wire's capacitance in the rules depends on its neighbours on its own layer and on the layers above and below it,
+which an estimate does not know. The flow therefore takes one figure per micron for each layer, fitted by least
+squares to the nominal extraction of each level's routed signal nets in release 1.1 (layouts of c55de16): each net's
+extracted capacitance, coupling included, against its routed length on each layer.
+
+=========== ================ ================ ================================
+layer       slice, fF/um     top, fF/um       share of routed length, slice/top
+=========== ================ ================ ================================
+Metal1      0.123            0.144            4% / 3%
+Metal2      0.158            0.150            27% / 13%
+Metal3      0.186            0.234            31% / 41%
+Metal4      0.150            0.174            22% / 5%
+Metal5      0.179            0.213            15% / 38%
+=========== ================ ================ ================================
+
+The top's Metal3 and Metal5 run for long stretches beside other wires in the strips and the slices' through band,
+so each level keeps its own figures. Each fit gives its own level's summed capacitance within 2.1% (a single net
+within 14% at the median). The slice's figures read the top 14% low, and the top's read the slice 15% high.
+
+Placement and the clock tree estimate without layers, from one figure per micron for signal nets and one for clock
+nets. The capacitance is each level's extracted capacitance over its routed length. The resistance is taken over the
+nets of 200 um or more alone. Over all nets the cuts make it 2.0 ohm/um for signals and 3.1 to 3.6 for clocks,
+but most of that sits on short nets, where a few 20 ohm cuts add little delay against the driver's own resistance,
+while the delay of a long net grows with the square of its length. The figure over all nets is 1.7 to 2.7 times
+that of the long nets, and would make the estimate of every long wire that much slower than its route.
+
+====== ================================ ================================
+level  signal nets                      clock nets
+====== ================================ ================================
+slice  1.122 ohm/um, 0.167 fF/um        1.899 ohm/um, 0.140 fF/um
+top    1.220 ohm/um, 0.205 fF/um        1.362 ohm/um, 0.151 fF/um
+====== ================================ ================================
+
+Corners
+^^^^^^^
+
+A stage that times one corner takes that corner's set, and a stage that repairs hold loads the slow and the fast
+corner with a set each. Capacitance is multiplied by 1.12 at the slow corner and 0.88 at the fast one, and the
+resistance is the same at both, as in sign-off. The extraction at the end of routing uses the kit's rules with the
+LEF's cuts, and its nominal result is scaled the same way for each corner that the top's repair on the routed wires,
+the flow's last report and the project's clock checks read.
+
+The figures rest on the layouts that they were fitted to. A layout that changes much is fitted again with ``make
+layer-rc``, and the flow's last slack is compared with sign-off's at each level, mode and corner (Runs).

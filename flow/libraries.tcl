@@ -39,8 +39,26 @@ foreach corner $corners {
 }
 set corner [lindex $corners 0]
 
-# wire parasitics
-source $platform/setRC.tcl
+# extracted parasitics as sign-off reads them: the kit's rules, and at the slow and fast corners every capacitance
+# 12% above and below the nominal extraction, the resistance unchanged
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc corner_parasitics {nominal} {
+  global corners
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
+      error "no capacitance unit in $nominal"
+    }
+    set spef [file rootname $nominal]_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
+  }
+}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 

@@ -4,19 +4,20 @@ CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -exit
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_TECH_LEF := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
+CHECKS_KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CHECKS_KIT_LEFS := $(CHECKS_TECH_LEF) $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # the databases under check
 CHECK_SLICE_DEF ?= $(CHECKS_PNR)/merge_slice/final.def
 CHECK_SLICE_NETLIST ?= $(CHECKS_PNR)/merge_slice/final.v
-CHECK_SLICE_SPEF ?= $(CHECKS_PNR)/merge_slice/final.spef
+CHECK_SLICE_SPEF ?= $(CHECKS_PNR)/merge_slice/final_CORNER.spef
 CHECK_SLICE_GDS ?= $(CHECKS_PNR)/merge_slice/final.gds
 CHECK_SLICE_LEF ?= $(CHECKS_PNR)/merge_slice/merge_slice.lef
 CHECK_SLICE_LIB ?= $(CHECKS_PNR)/merge_slice/merge_slice_CORNER.lib
 CHECK_TOP_DEF ?= $(CHECKS_PNR)/merge_top/final.def
 CHECK_TOP_NETLIST ?= $(CHECKS_PNR)/merge_top/final.v
-CHECK_TOP_SPEF ?= $(CHECKS_PNR)/merge_top/final.spef
+CHECK_TOP_SPEF ?= $(CHECKS_PNR)/merge_top/final_CORNER.spef
 CHECK_TOP_GDS ?= $(CHECKS_PNR)/merge_top/final.gds
 CHECK_HAZARD_LOG ?= build/signoff/merge_top-bench/bench/run.test=hazard.log
 
@@ -86,10 +87,10 @@ check-tm2-spacing:
 CHECKS_CORNER_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib \
     $(CHECKS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib
 # a top routed without parasitics of its own gets them extracted here
-CHECKS_TOP_PARASITICS := $(or $(wildcard $(CHECK_TOP_SPEF)),$(CHECKS_DIR)/clocks/merge_top/extracted.spef)
-checks_slice_env = LEFS="$(CHECKS_KIT_LEFS)" DEF=$(CHECK_SLICE_DEF) SPEF=$(CHECK_SLICE_SPEF) SDC=constraints/merge_slice.sdc \
+CHECKS_TOP_PARASITICS := $(or $(and $(wildcard $(subst CORNER,slow,$(CHECK_TOP_SPEF))),$(CHECK_TOP_SPEF)),$(CHECKS_DIR)/clocks/merge_top/extracted.spef)
+checks_slice_env = LEFS="$(CHECKS_KIT_LEFS)" DEF=$(CHECK_SLICE_DEF) SPEF=$(subst CORNER,$(2),$(CHECK_SLICE_SPEF)) SDC=constraints/merge_slice.sdc \
     LIBS="$(call CHECKS_CORNER_LIBS,$(2))"
-checks_top_env = LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DEF) SPEF=$(CHECKS_TOP_PARASITICS) SDC=constraints/merge_top.sdc \
+checks_top_env = LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DEF) SPEF=$(subst CORNER,$(2),$(CHECKS_TOP_PARASITICS)) SDC=constraints/merge_top.sdc \
     LIBS="$(call CHECKS_CORNER_LIBS,$(2)) $(subst CORNER,$(2),$(CHECK_SLICE_LIB))"
 
 # extracted again only when the layout is newer; the layout's own make rule is left alone, so a check never
@@ -98,7 +99,7 @@ checks_top_env = LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DE
 checks-top-parasitics:
 	mkdir -p $(CHECKS_DIR)/clocks/merge_top
 	[ $(CHECKS_TOP_PARASITICS) -nt $(CHECK_TOP_DEF) ] || { LEFS="$(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)" DEF=$(CHECK_TOP_DEF) SPEF=$(CHECKS_TOP_PARASITICS) \
-	    EXTRACT_RULES=$(CHECKS_PLATFORM)/rcx_patterns.rules $(CHECKS_OPENROAD) scripts/clock_tree.tcl \
+	    EXTRACT_RULES=$(CHECKS_KIT_RULES) $(CHECKS_OPENROAD) scripts/clock_tree.tcl \
 	    > $(CHECKS_DIR)/clocks/merge_top/extract.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/clocks/merge_top/extract.log; exit 1; }; }
 
 # $(1) level, $(2) mode, $(3) corner

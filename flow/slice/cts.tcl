@@ -2,6 +2,7 @@ source flow/slice/settings.tcl
 read_db $::env(RESULTS)/3_place.odb
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/slice/rc.tcl
 read_sdc $::env(SDC)
 
 set_routing_layers -signal $signal_layers -clock $signal_layers

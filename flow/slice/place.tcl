@@ -1,6 +1,7 @@
 source flow/slice/settings.tcl
 read_db $::env(RESULTS)/2_pdn.odb
 source flow/libraries.tcl
+source flow/slice/rc.tcl
 read_sdc $::env(SDC)
 source flow/scan.tcl
 
@@ -13,8 +14,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # 6.4e-14 pF, far below any wire, and repair would otherwise buffer every read path
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]]
 
-# global placement
-global_placement -timing_driven -density 0.6
+# global placement; with the wire figures of sign-off's extraction the timing-driven placement packed the merge
+# datapath beside u_bank3's pins, where five gcell edges of the first global route were one track over
+global_placement -timing_driven -routability_driven -density 0.6
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -2,6 +2,7 @@ source flow/slice/settings.tcl
 read_db $::env(RESULTS)/4_cts.odb
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/slice/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set reports $::env(RESULTS)/reports
@@ -64,14 +65,11 @@ write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
 
-# timing on extracted wires, one corner at a time as sign-off reads it, with the technology LEF's 20 ohm a cut on
-# Via1 to Via4, as the views count them, where the platform's RC script gives 2 ohm
-foreach layer {Via1 Via2 Via3 Via4} {
-  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing on extracted wires with the kit's rules, capacitance 12% up at the slow corner and 12% down at the fast,
+# as sign-off reads them
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS)/final.spef
-read_spef $::env(RESULTS)/final.spef
+corner_parasitics $::env(RESULTS)/final.spef
 report_design_area
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/5_route_setup.rpt

@@ -2,6 +2,7 @@ source flow/top/settings.tcl
 read_db $::env(RESULTS)/3_place.odb
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/top/rc.tcl
 read_sdc $::env(SDC)
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -86,7 +87,7 @@ foreach slice [$block getInsts] {
 global_connect
 
 # timing repair behind the trees; hold at both corners
-# margins for the maximum RC of sign-off, 12% above the flow's extraction
+# margins for single nets, whose estimate misses the extraction by 14% at the median
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

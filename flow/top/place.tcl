@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
 read_db $::env(RESULTS)/2_pdn.odb
 source flow/libraries.tcl
+source flow/top/rc.tcl
 read_sdc $::env(SDC)
 source flow/scan.tcl
 
@@ -33,14 +34,14 @@ proc place_in_row {inst centre row} {
 }
 
 # port buffers, and their nets once the diodes are on, are left as they are, so that buffer_ports adds no second
-# buffer and repairs put nothing into the strip; outputs get a delay cell for hold at the fast corner
+# buffer and repairs put nothing into the strip; each port gets a delay cell for hold at the fast corner
 set port_cells {}
 foreach bterm [$block getBTerms] {
   if {![string match ch* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set name port_[regsub -all {\W} [$bterm getName] _]
-  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $port_delay_cell : $port_buffer_cell}]
+  set cell $port_delay_cell
   insert_buffer -net [$bterm getNet] -buffer_cell $cell -buffer_name $name -net_name $name
   set box [[lindex [$bterm getBPins] 0] getBBox]
   foreach iterm [[$bterm getNet] getITerms] {
@@ -298,9 +299,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# setup on ideal clocks, since at a density of 0.75 the host ready path came out 0.03 ns short
+# setup on ideal clocks, since at a density of 0.75 the host ready path came out 0.03 ns short; buffers stay,
+# because the repair took 299 out, among them the reset tree's, whose recovery checks it does not weigh, and timed
+# in full its result missed by 2.4 ns and was taken back whole
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@ source flow/top/settings.tcl
 read_db $::env(RESULTS)/4_cts.odb
 set corners {slow fast}
 source flow/libraries.tcl
+source flow/top/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set reports $::env(RESULTS)/reports
@@ -17,7 +18,7 @@ report_worst_slack -min
 
 # repair on the global routes
 global_route -start_incremental
-# margins for the maximum RC of sign-off, 12% above the flow's extraction
+# margins for single nets, whose estimate misses the extraction by 14% at the median
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -43,29 +44,12 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_antennas.rpt
 
-# one round of repair on the routed wires at sign-off's corners, whose maximum RC read chains of long nets in the
-# north strip up to 0.4 ns slower than the global routes did, and one trunk flop's load at 314 fF against 300:
-# extraction, capacitance 12% up at the slow corner and 12% down at the fast, repair, and the nets of each new,
+# one round of repair on the routed wires at sign-off's corners, since the estimate on the global routes misses
+# single nets (one trunk flop's load read 314 fF routed against 300): extraction, repair, and the nets of each new,
 # resized or moved cell routed again
-# the platform's RC script gives Via1 to Via4 2 ohm a cut, a tenth of the technology LEF's 20 ohm, which made the
-# routed nets look faster than sign-off reads them
-foreach layer {Via1 Via2 Via3 Via4} {
-  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS)/routed.spef
-set file [open $::env(RESULTS)/routed.spef]
-set nominal [read $file]
-close $file
-foreach {scene factor} {slow 1.12 fast 0.88} {
-  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF" scaled]} {
-    error "no capacitance unit in the extraction"
-  }
-  set file [open $::env(RESULTS)/routed_$scene.spef w]
-  puts -nonewline $file $scaled
-  close $file
-  read_spef -corner $scene $::env(RESULTS)/routed_$scene.spef
-}
+corner_parasitics $::env(RESULTS)/routed.spef
 report_wns
 report_worst_slack -min
 set block [ord::get_db_block]
@@ -165,10 +149,10 @@ write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
 
-# timing on extracted wires, one corner at a time as sign-off reads it
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing on extracted wires, as sign-off reads them
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS)/final.spef
-read_spef $::env(RESULTS)/final.spef
+corner_parasitics $::env(RESULTS)/final.spef
 report_design_area
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/5_route_setup.rpt

@@ -42,10 +42,9 @@ set signal_layers Metal2-Metal5
 # 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
 set place_density 0.75
-set port_buffer_cell sg13g2_buf_1
 # the tree balances the slices against the top's registers at the slow corner, so at the fast one the slices'
-# outputs reached the channel ports 0.12 ns short of hold through a plain buffer; this cell adds 0.21 ns there, and
-# 0.5 ns at the slow corner against 3.5 ns of output budget
+# outputs reached the channel ports 0.12 ns short of hold through a plain buffer, and the channel inputs reached
+# the slices 0.05 ns short; this cell adds 0.21 ns there, and 0.5 ns at the slow corner against 3.5 ns of budget
 set port_delay_cell sg13g2_dlygate4sd3_1
 # tied pins that share a tie cell, and the square that they lie in
 set tie_fanout 8
@@ -56,8 +55,8 @@ set scan_chains {clk {16 17 18 19} tck {20}}
 set tree_cluster 8
 set tree_buffer_distance 1000.0
 # the SDC's hold uncertainty is on top of this; at 0.1 the global-route repair padded 660 ends, most of them
-# port paths that met hold
-set hold_margin 0.05
+# port paths that met hold, and at 0.05 the routed top kept 0.045 ns at the fast corner
+set hold_margin 0.08
 
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this
