@@ -851,7 +851,7 @@ Resistance
 ^^^^^^^^^^
 
 The rules give each routing layer one resistance per micron at its minimum width, whatever its neighbours, and the
-extractor uses it. The technology LEF's sheet resistance gives a little more.
+extractor uses it. The technology LEF's sheet resistance gives 23% more on Metal1 and 17% more on Metal2 to Metal5.
 
 =========== ============== ================= ===================
 layer       minimum width  rules, ohm/um     LEF sheet, ohm/um
@@ -886,19 +886,27 @@ The top's Metal3 and Metal5 run for long stretches beside other wires in the str
 so each level keeps its own figures. Each fit gives its own level's summed capacitance within 2.1% (a single net
 within 14% at the median). The slice's figures read the top 14% low, and the top's read the slice 15% high.
 
-Placement and the clock tree estimate without layers, from one figure per micron for signal nets and one for clock
-nets. The capacitance is each level's extracted capacitance over its routed length. The resistance is taken over the
-nets of 200 um or more alone. Over all nets the cuts make it 2.0 ohm/um for signals and 3.1 to 3.6 for clocks,
-but most of that sits on short nets, where a few 20 ohm cuts add little delay against the driver's own resistance,
-while the delay of a long net grows with the square of its length. The figure over all nets is 1.7 to 2.7 times
-that of the long nets, and would make the estimate of every long wire that much slower than its route.
+Placement estimates without layers, from one figure per micron for signal nets and one for clock nets, over the
+length of a net's Steiner tree. The capacitance is each level's extracted capacitance over its routed length. The
+resistance is taken over the nets of 200 um or more alone. Over all nets the cuts make it 2.0 ohm/um for signals
+and 3.1 to 3.6 for clocks, but most of that sits on short nets, where a few 20 ohm cuts add little delay against
+the driver's own resistance, while the delay of a long net grows with the square of its length. The figure over all
+nets is 1.6 to 2.7 times that of the long nets, and would make the estimate of every long wire that much slower
+than its route. A long net routes longer than the tree that the estimate draws, round the macros in the slice
+above all, so the signal figures are multiplied by the routed length of the nets of 200 um or more over the half
+perimeter of their cells (1.324 in the slice, 1.046 in the top).
 
-====== ================================ ================================
-level  signal nets                      clock nets
-====== ================================ ================================
-slice  1.122 ohm/um, 0.167 fF/um        1.899 ohm/um, 0.140 fF/um
-top    1.220 ohm/um, 0.205 fF/um        1.362 ohm/um, 0.151 fF/um
-====== ================================ ================================
+====== =============================================== ================================
+level  signal nets, per routed um / per estimated um   clock nets
+====== =============================================== ================================
+slice  1.122 ohm/um, 0.167 fF/um / 1.486, 0.221        1.899 ohm/um, 0.140 fF/um
+top    1.220 ohm/um, 0.205 fF/um / 1.277, 0.214        1.362 ohm/um, 0.151 fF/um
+====== =============================================== ================================
+
+The tree builder prices its trunks by the layer figures above (the estimator says so in EST-0326), and not by the
+clock figure, which serves the other clock nets. The layer figures are fitted to signal nets, and put the
+extracted clock wires' capacitance 11% (slice) to 26% (top) high, with the delay to each sink within 10% at the
+median.
 
 Corners
 ^^^^^^^
@@ -907,7 +915,9 @@ A stage that times one corner takes that corner's set, and a stage that repairs 
 corner with a set each. Capacitance is multiplied by 1.12 at the slow corner and 0.88 at the fast one, and the
 resistance is the same at both, as in sign-off. The extraction at the end of routing uses the kit's rules with the
 LEF's cuts, and its nominal result is scaled the same way for each corner that the top's repair on the routed wires,
-the flow's last report and the project's clock checks read.
+the flow's last report, the slice's timing views and the project's clock checks read.
 
-The figures rest on the layouts that they were fitted to. A layout that changes much is fitted again with ``make
-layer-rc``, and the flow's last slack is compared with sign-off's at each level, mode and corner (Runs).
+The figures rest on the layouts that they were fitted to. ``make check-layer-rc`` holds each routed level to its
+figures: the layer figures times the routed length of each layer must give the level's summed extracted
+capacitance within 5%, and else the figures are fitted again with ``make layer-rc``. Each release's record also
+compares the flow's last slack with sign-off's at each level, mode and corner (Runs).

@@ -11,6 +11,8 @@ CUTS = ["Via1", "Via2", "Via3", "Via4"]
 # sign-off's corners scale the nominal extraction's capacitance and keep its resistance
 CORNERS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 LONG_NET_UM = 200.0
+VERIFY_LIMIT = 0.05
+SIZES = {}
 
 
 class FitError(Exception):
@@ -63,6 +65,15 @@ def read_rules(path):
     return resistance
 
 
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", read_text(path),
+                                              re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
 def cut_layer(via):
     match = re.match(r"^[Vv]ia(\d)", via)
     if not match:
@@ -71,13 +82,24 @@ def cut_layer(via):
 
 
 # per net: wire length in um on each layer, cuts on each via layer, and whether the net is a clock
-def read_def(path):
+def read_def(path, sizes):
     text = read_text(path)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not units or not section:
         raise FitError(f"{path}: no units or no NETS section")
     scale = float(units.group(1))
+    places = {}
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for inst, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)",
+                                         components.group(1) if components else "", re.M):
+        size = sizes.get(master, (0.0, 0.0))
+        places[inst] = (float(x) + size[0] * scale / 2, float(y) + size[1] * scale / 2)
+    pins = {}
+    section_pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for pin, x, y in re.findall(r"^\s*- (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)",
+                                section_pins.group(1) if section_pins else "", re.M | re.S):
+        pins[pin] = (float(x), float(y))
     nets = {}
     for body in section.group(1).split("\n    - ")[1:]:
         name = body.split(None, 1)[0]
@@ -99,7 +121,15 @@ def read_def(path):
             for word in tail:
                 if re.match(r"^[Vv]ia\d", word):
                     cuts[cut_layer(word)] += 1
-        nets[name] = {"clock": clock, "length": length, "cuts": cuts}
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+ ROUTED")[0])
+        points = [places[inst] for inst, pin in members if inst in places]
+        points += [pins[pin] for inst, pin in members if inst == "PIN" and pin in pins]
+        span = 0.0
+        if len(points) >= 2:
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            span = (max(xs) - min(xs) + max(ys) - min(ys)) / scale
+        nets[name] = {"clock": clock, "length": length, "cuts": cuts, "span": span}
     if not nets:
         raise FitError(f"{path}: no routed nets")
     return nets
@@ -108,6 +138,10 @@ def read_def(path):
 # per net: total wire capacitance in pF and summed resistance in ohm
 def read_spef(path):
     text = read_text(path)
+    for unit, wanted in (("C_UNIT", "1 PF"), ("R_UNIT", "1 OHM")):
+        found = re.search(rf"^\*{unit} (.+)$", text, re.M)
+        if not found or found.group(1).strip() != wanted:
+            raise FitError(f"{path}: *{unit} is {found.group(1).strip() if found else 'missing'}, not the nominal {wanted}")
     names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS")[0].split("*D_NET")[0], re.M))
     nets = {}
     for block in text.split("*D_NET ")[1:]:
@@ -139,7 +173,7 @@ def paired(def_nets, spef_nets):
 def fit(design_paths):
     rows = []
     for def_path, spef_path in design_paths:
-        found = paired(read_def(def_path), read_spef(spef_path))
+        found = paired(read_def(def_path, SIZES), read_spef(spef_path))
         if len(found) < 100:
             raise FitError(f"{def_path}: only {len(found)} nets pair with {spef_path}")
         rows.extend(found)
@@ -167,20 +201,58 @@ def effective(rows, layer_res, cut_res):
     res = sum(row[2]["res"] for row in long_rows)
     wire = sum(row[1]["length"][layer] * layer_res[layer] for row in long_rows for layer in LAYERS)
     cuts = sum(row[1]["cuts"][cut] * cut_res[cut] for row in long_rows for cut in CUTS)
+    spans = [row for row in long_rows if row[1]["span"] > 0]
+    detour = sum(sum(row[1]["length"].values()) for row in spans) / sum(row[1]["span"] for row in spans)
+    all_res = sum(row[2]["res"] for row in rows)
+    all_cuts = sum(row[1]["cuts"][cut] * cut_res[cut] for row in rows for cut in CUTS)
     return {"length": length, "cap": cap / length, "res": res / long_length, "wire_res": wire, "cut_res": cuts,
-            "res_sum": res, "long": len(long_rows)}
+            "res_sum": res, "long": len(long_rows), "detour": detour, "all_res": all_res / length, "all_cut_share": all_cuts / all_res}
+
+
+# the committed layer figures against a routed level's own extraction
+def verify(rc_path, def_path, spef_path):
+    text = read_text(rc_path)
+    per_um = []
+    for layer in LAYERS:
+        found = re.search(rf"-layer {layer} -resistance \S+ -capacitance \[expr {{(\S+) \* \$scale}}\]", text)
+        if not found:
+            raise FitError(f"{rc_path}: no capacitance for {layer}")
+        per_um.append(float(found.group(1)))
+    rows = [row for row in paired(read_def(def_path, SIZES), read_spef(spef_path)) if not row[1]["clock"]]
+    if len(rows) < 100:
+        raise FitError(f"{def_path}: only {len(rows)} signal nets pair with {spef_path}")
+    estimate = sum(row[1]["length"][layer] * per_um[index] for row in rows for index, layer in enumerate(LAYERS))
+    extracted = sum(row[2]["cap"] for row in rows)
+    error = estimate / extracted - 1
+    verdict = "PASS" if abs(error) <= VERIFY_LIMIT else "FAIL"
+    print(f"layer_rc {rc_path} on {Path(def_path).parent.name}: {len(rows)} signal nets, summed capacitance "
+          f"{error:+.1%} against the extraction, within {VERIFY_LIMIT:.0%}: {verdict}")
+    return 0 if verdict == "PASS" else 1
 
 
 def main():
+    global SIZES
     parser = argparse.ArgumentParser(description="per-layer wire resistance and capacitance for the flow's estimates")
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--rules", required=True)
+    parser.add_argument("--lef")
+    parser.add_argument("--rules")
+    parser.add_argument("--cells", nargs="+", required=True, help="cell and macro LEFs, for the cells' sizes")
     parser.add_argument("--design", nargs=2, action="append", metavar=("DEF", "SPEF"), required=True)
     parser.add_argument("--check", nargs=2, action="append", metavar=("DEF", "SPEF"), default=[])
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--verify", metavar="RC_TCL", help="judge these figures on --design, and write nothing")
+    parser.add_argument("--out")
+    parser.add_argument("--report")
     args = parser.parse_args()
+    if args.verify:
+        try:
+            SIZES = read_sizes(args.cells)
+            return max(verify(args.verify, def_path, spef_path) for def_path, spef_path in args.design)
+        except FitError as error:
+            print(f"layer_rc: {error}: FAIL", file=sys.stderr)
+            return 1
+    if not (args.out and args.report and args.lef and args.rules):
+        parser.error("--lef, --rules, --out and --report are needed unless --verify is given")
     try:
+        SIZES = read_sizes(args.cells)
         lef = read_lef(args.lef)
         rules = read_rules(args.rules)
         rows, signal, clock, per_um, error = fit(args.design)
@@ -204,9 +276,13 @@ def main():
         for label, eff in (("signal", signal_eff), ("clock", clock_eff)):
             lines.append(f"{label}: {eff['length']:.0f} um, {eff['cap'] * 1000:.4f} fF/um; {eff['long']} nets of "
                          f"{LONG_NET_UM:.0f} um or more, {eff['res']:.4f} ohm/um (layers {eff['wire_res'] / eff['res_sum']:.1%} "
-                         f"and cuts {eff['cut_res'] / eff['res_sum']:.1%} of their extracted resistance)")
+                         f"and cuts {eff['cut_res'] / eff['res_sum']:.1%} of their extracted resistance); over all nets "
+                         f"{eff['all_res']:.4f} ohm/um, cuts {eff['all_cut_share']:.1%}")
+        lines.append(f"signal nets of {LONG_NET_UM:.0f} um or more route {signal_eff['detour']:.3f} times the half perimeter "
+                     f"of their cells, so placement takes {signal_eff['res'] * signal_eff['detour']:.4f} ohm/um and "
+                     f"{signal_eff['cap'] * signal_eff['detour'] * 1000:.4f} fF/um")
         for def_path, spef_path in args.check:
-            found = paired(read_def(def_path), read_spef(spef_path))
+            found = paired(read_def(def_path, SIZES), read_spef(spef_path))
             found = [row for row in found if not row[1]["clock"]]
             lengths = numpy.array([[row[1]["length"][layer] for layer in LAYERS] for row in found])
             caps = numpy.array([row[2]["cap"] for row in found])
@@ -229,8 +305,9 @@ def main():
                    f"-capacitance [expr {{{per_um[index]:.6e} * $scale}}]")
     for cut in CUTS:
         out.append(f"  set_layer_rc {{*}}$scene -via {cut} -resistance {cut_res[cut] / 1000.0:.6e}")
-    out.append(f"  set_wire_rc {{*}}$scene -signal -resistance {signal_eff['res'] / 1000.0:.6e} "
-               f"-capacitance [expr {{{signal_eff['cap']:.6e} * $scale}}]")
+    detour = signal_eff["detour"]
+    out.append(f"  set_wire_rc {{*}}$scene -signal -resistance {signal_eff['res'] * detour / 1000.0:.6e} "
+               f"-capacitance [expr {{{signal_eff['cap'] * detour:.6e} * $scale}}]")
     out.append(f"  set_wire_rc {{*}}$scene -clock -resistance {clock_eff['res'] / 1000.0:.6e} "
                f"-capacitance [expr {{{clock_eff['cap']:.6e} * $scale}}]")
     out.append("}")

@@ -13,7 +13,7 @@ foreach corner $corners {
   set_layer_rc {*}$scene -via Via2 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via3 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via4 -resistance 2.000000e-02
-  set_wire_rc {*}$scene -signal -resistance 1.121650e-03 -capacitance [expr {1.667116e-04 * $scale}]
+  set_wire_rc {*}$scene -signal -resistance 1.485612e-03 -capacitance [expr {2.208076e-04 * $scale}]
   set_wire_rc {*}$scene -clock -resistance 1.899242e-03 -capacitance [expr {1.395502e-04 * $scale}]
 }
 

@@ -13,7 +13,7 @@ foreach corner $corners {
   set_layer_rc {*}$scene -via Via2 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via3 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via4 -resistance 2.000000e-02
-  set_wire_rc {*}$scene -signal -resistance 1.220308e-03 -capacitance [expr {2.048643e-04 * $scale}]
+  set_wire_rc {*}$scene -signal -resistance 1.277029e-03 -capacitance [expr {2.143867e-04 * $scale}]
   set_wire_rc {*}$scene -clock -resistance 1.362227e-03 -capacitance [expr {1.510850e-04 * $scale}]
 }
 
