@@ -727,6 +727,80 @@ TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um sh
 Each tap feeds a TopMetal1 pair of 20 um beneath it, which crosses the pairs through TopVia2 arrays. The slices'
 TopMetal1 straps are 98 um shorter.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels hold groups of spare cells, so that a functional fix after tape-out needs new metal and via masks
+only. The mix follows the fixes that this logic is likely to need: a state or enable term in a bank sequencer, the
+hazard table or the credit counters, a select in the crossbar or the merge, a CRC or compare term, a buffer on a
+long net, and one register for a new state bit or pipeline stage.
+
+===================== ===== ========= ======================================================================
+cell                  count um2       use
+===================== ===== ========= ======================================================================
+``sg13g2_dfrbpq_1``   1     49.0      a new state bit or pipeline stage
+``sg13g2_mux2_1``     1     18.1      a select or a register's enable
+``sg13g2_xor2_1``     1     14.5      a CRC, compare or counter term
+``sg13g2_a21oi_1``    1     9.1       next-state and decode terms
+``sg13g2_o21ai_1``    1     9.1       next-state and decode terms
+``sg13g2_nand2_1``    2     14.5      gating and decode
+``sg13g2_nor2_1``     2     14.5      gating and decode
+``sg13g2_inv_2``      2     14.5      an inversion, or as a pair a buffer on a long net
+``sg13g2_tielo``      3     21.8      the group's 24 inputs, at most 8 a tie cell (the Liberty fanout limit)
+**group**             14    **165.1**
+===================== ===== ========= ======================================================================
+
+Every input of a group is held low by one of its own tie cells and every output is open. The flip-flop's clock,
+data and reset are all tied low, so it is held in reset with its clock stopped and draws no clock power. A fix
+connects its clock to a leaf net of the tree that has a load to spare, and its reset to the reset net of the
+logic that it joins. The scan chains never take a spare flip-flop. It is placed after the scan swap, as a plain
+``sg13g2_dfrbpq_1`` without a scan input, and the chains are stitched from the scan flip-flops of each clock.
+
+Each logic area is cut into the fewest equal boxes whose half width and half height add up to at most a distance
+D, and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies
+within D of a group's centre, counted as x plus y. The slice's areas are its logic column, the band south of
+``u_bank3``, the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the
+north band, the last four across the macro column. The top's areas are its north strip and, in the south strip,
+the stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register,
+and its groups serve fixes on the channel ports. The count sets D at each level. The share of the cell area is
+taken from the layouts of release 1.1: the slice's placed cells (the design area of its placement, 834,104 um2,
+less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of 1,332,394 um2).
+
+================================ =========================================== ===================================
+figure                           slice                                       top
+================================ =========================================== ===================================
+D                                200 um                                      150 um
+logic column                     390 x 1,123 um, 2 x 6 groups
+bands across the macro column    784 um wide, 3 groups in each of four
+north strip                                                                  4,886 x 110 um, 26 groups in a row
+south strip                                                                  5 groups of one
+groups                           24 (336 cells)                              31 (434 cells)
+spare area                       3,963 um2                                   5,118 um2
+cell area of release 1.1         233,695 um2 placed                          412,906 um2 routed
+share                            1.70%                                       1.24%
+================================ =========================================== ===================================
+
+At 200 um the top would take 22 groups (0.88%) and at 150 um the slice 38 (2.7%). A slice group lies in two rows
+and a top group in three. Groups of three rows in the slice tipped its global route over its capacity at the
+pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs, Spare cells).
+
+Each instance is named ``spare_<area>_<index>_<cell>_<n>`` (``spare_column_4_nand2_1_0``) and each tie net
+``spare_<area>_<index>_low_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage places every group
+with status FIRM after the scan swap and the pins, ahead of the power grid and global placement, and marks each
+spare cell and tie net dont_touch. Repair then neither buffers nor resizes them, and the clock tree takes no spare
+flip-flop for a sink, because its clock pin is on a tie net. The top's grouping of tie cells and its removal of
+buffers on tie nets pass over dont_touch ties. The outlines, the rows and every other floorplan setting stay as
+they were. The utilization and floorplan checks give the spares' area apart and judge the targets on the design's
+cells alone. Sign-off's placement figures count them with the rest. The project's spare check holds each routed
+level to this plan: the count and the mix of every group, fixed placement, every register within D of a group,
+every input on a tie cell of its group, every output open, and no spare on a scan chain.
+
+A metal-only fix may change Metal1 to Metal5 and Via1 to Via4 at either level. The base layers (wells, Activ,
+GatPoly, the implants and Cont) stay, and so do the grid's TopVia1 and TopMetal1, and at the top TopVia2 and
+TopMetal2. Both levels route signals on Metal1 to Metal5 alone, so such a fix keeps the slice's abstract and its
+supply pins. A fix inside the slice is made in all four slices, because the top places one slice layout four
+times, and its timing views must be written again before the top is timed.
+
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^
 

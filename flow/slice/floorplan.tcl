@@ -1,6 +1,7 @@
 source flow/slice/settings.tcl
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
@@ -108,6 +109,26 @@ puts "north pins: [llength $names] at $pitch um from $column_east um"
 # south pins on Metal2, spaced for the top's port cells beneath them
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
 place_pins -hor_layers {Metal3} -ver_layers {Metal2} -corner_avoidance 10 -min_distance $pin_spacing
+
+# spare cells over the logic column, and over the bands across the macro column: south of u_bank3, each pin
+# channel and north of u_bank0
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / 1000.0}]
+set column_west [expr {[[[dict get $banks 0] getBBox] xMax] / 1000.0 + $macro_halo}]
+set areas [list column [list $column_west [expr {[$core yMin] / 1000.0}] [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]]
+set south_edge [expr {[$core yMin] / 1000.0}]
+set name south
+foreach bank {3 2 1 0} {
+  set box [[dict get $banks $bank] getBBox]
+  set north_edge [expr {[$box yMin] / 1000.0 - $macro_halo}]
+  if {$north_edge - $south_edge >= $spare_rows * 3.78} {
+    lappend areas $name [list $core_west $south_edge $column_west $north_edge]
+  }
+  set south_edge [expr {[$box yMax] / 1000.0 + $macro_halo}]
+  set name channel$bank[expr {$bank - 1}]
+}
+lappend areas north [list $core_west $south_edge $column_west [expr {[$core yMax] / 1000.0}]]
+place_spares $areas
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

@@ -46,6 +46,17 @@ proc through_band {block} {
 set south_pins {flash_*}
 set utilization 0.62
 
+# spare cells: groups of this mix, at most spare_distance um (x plus y) from any point of the logic column and of
+# the bands across the macro column; 24 groups of 165 um2 are 1.7% of the placed cells
+set spare_mix {sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2
+  sg13g2_nor2_1 2 sg13g2_inv_2 2}
+set spare_distance 200.0
+set spare_groups 24
+# groups of three rows tipped the global route over at the pin channels' east ends (16 gcell edges, each by one
+# track), and of one row by one edge; the slice's route has next to no margin there
+set spare_rows 2
+set spare_tie_fanout 8
+
 # power grid
 set pin_band 40.0
 set supply_pin_layer TopMetal1

@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
@@ -77,6 +78,20 @@ foreach inst $slices {
       -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] 0] -force_to_die_boundary
   }
 }
+
+# spare cells over the north strip, and in the south strip beneath each channel and edge margin, where no port
+# cell stands
+set core [$block getCoreArea]
+set areas [list north [list [expr {[$core xMin] / 1000.0}] $north_bottom [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]]
+set strip_bottom [expr {[$core yMin] / 1000.0}]
+set strip_top [expr {$strip_bottom + $south_rows * 3.78}]
+set west [expr {[$core xMin] / 1000.0}]
+foreach inst $slices {
+  lappend areas south[expr {[llength $areas] / 2 - 1}] [list $west $strip_bottom [expr {[[$inst getBBox] xMin] / 1000.0}] $strip_top]
+  set west [expr {[[$inst getBBox] xMax] / 1000.0}]
+}
+lappend areas south[expr {[llength $areas] / 2 - 1}] [list $west $strip_bottom [expr {[$core xMax] / 1000.0}] $strip_top]
+place_spares $areas
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

@@ -110,11 +110,12 @@ foreach latch $lockup_latches {
 
 # the timing-driven placement buffers the tie nets into trees of its own, which carry a constant: the flow's timer
 # leaves them untimed, while sign-off found chains of single-drive buffers over 1.4 mm of wire and 7% over the slew
-# limit at the slow corner; every buffer fed by a tie cell goes, with those that it feeds
+# limit at the slow corner; every buffer fed by a tie cell goes, with those that it feeds; the spares' ties are
+# left as they are
 proc tie_buffers {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           lappend nets [$iterm getNet]
@@ -142,7 +143,8 @@ if {[llength $names]} {
 puts "buffers on tie nets removed: [llength $names]"
 
 # the scan flip-flops without a reset have their clear tied high, about 3,000 pins: a tie cell for each would take
-# 16,700 um2, so the tied pins share a tie cell in groups of at most $tie_fanout within a square of $tie_bin um
+# 16,700 um2, so the tied pins share a tie cell in groups of at most $tie_fanout within a square of $tie_bin um;
+# the spares keep their own
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -158,7 +160,7 @@ proc cluster_ties {master_name} {
   set bin [expr {round($tie_bin * 1000)}]
   set ties 0
   foreach tie [$block getInsts] {
-    if {[$tie getMaster] ne $master} {
+    if {[$tie getMaster] ne $master || [$tie isDoNotTouch]} {
       continue
     }
     set net [[output_iterm $tie] getNet]
