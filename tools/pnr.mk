@@ -17,7 +17,7 @@ merge_slice_FLOW := flow/slice
 merge_top_FLOW := flow/top
 merge_top_VIEWS := $(addprefix $(PNR_DIR)/merge_slice/,merge_slice.lef merge_slice_slow.lib merge_slice_typ.lib merge_slice_fast.lib)
 merge_top_BLOCKS := BLOCK_LEFS=$(PNR_DIR)/merge_slice/merge_slice.lef BLOCK_LIBS=$(PNR_DIR)/merge_slice/merge_slice_CORNER.lib
-PNR_COMMON := flow/libraries.tcl flow/scan.tcl tools/pnr_hooks.tcl
+PNR_COMMON := flow/libraries.tcl flow/scan.tcl flow/spares.tcl tools/pnr_hooks.tcl
 
 .PHONY: pnr check-floorplan check-floorplan-cases
 pnr: $(addprefix place-,$(PNR_LEVELS))
