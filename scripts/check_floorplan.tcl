@@ -53,9 +53,10 @@ proc physical_only {master} {
   regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]
 }
 
-# cells and blocks
+# cells and blocks; spare cells are placed and kept out like the others, but their area stands apart
 set blocks {}
 set cell_area 0
+set spare_area 0
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,11 +64,18 @@ foreach inst [$block getInsts] {
     lappend blocks $inst
   } elseif {![physical_only $master]} {
     lappend cells $inst
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
 }
 set unplaced [llength [lsearch -all -inline -not [lmap inst $cells {$inst isPlaced}] 1]]
-judge placement [expr {$unplaced == 0 && [llength $cells] > 0}] "[llength $cells] cells, $unplaced not placed"
+set spares [llength [lsearch -all [lmap inst $cells {$inst getName}] spare_*]]
+judge placement [expr {$unplaced == 0 && [llength $cells] > 0}] \
+  "[expr {[llength $cells] - $spares}] cells and $spares spare cells, $unplaced not placed"
 
 # utilization
 set die_area [expr {double([$die dx]) * [$die dy]}]
@@ -87,7 +95,8 @@ if {$design eq "merge_slice"} {
   set what "own cells over the north and south strips"
 }
 judge utilization [expr {abs($measured - $utilization) <= $tolerance}] \
-  [format "%.3f of %s, target %.2f within %.2f" $measured $what $utilization $tolerance]
+  [format "%.3f of %s, target %.2f within %.2f; spares %.0f um2 apart" $measured $what $utilization $tolerance \
+    [expr {$spare_area / 1e6}]]
 
 # outline: the top's die between the aspects that the settings give; the slice's follows from the top's
 if {[info exists aspect]} {

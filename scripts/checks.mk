@@ -25,7 +25,7 @@ CHECK_PEAK_POWER_W ?= 0.25
 CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the MBIST run's measured peak (make peak-power)
 CHECK_PEAK_POWER_RUNS ?=
 
-OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization latency-figures
+OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization spares latency-figures
 .PHONY: check-antenna-strict check-antenna-strict-case own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 own-checks-cases: $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
@@ -124,6 +124,15 @@ check-utilization:
 	$(CHECKS_PYTHON) scripts/utilization.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)
 
+# spare cells of both routed levels against the plan in each level's settings
+check-spares:
+	mkdir -p $(CHECKS_DIR)
+	DEF=$(CHECK_SLICE_DEF) SETTINGS=flow/slice/settings.tcl $(CHECKS_OPENROAD) scripts/check_spares.tcl \
+	    > $(CHECKS_DIR)/spares_slice.log 2>&1; status=$$?; grep '^pass\|^FAIL\|^      \|^spares\|^check_spares' $(CHECKS_DIR)/spares_slice.log; \
+	    DEF=$(CHECK_TOP_DEF) SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CHECK_SLICE_LEF) $(CHECKS_OPENROAD) scripts/check_spares.tcl \
+	    > $(CHECKS_DIR)/spares_top.log 2>&1; top=$$?; grep '^pass\|^FAIL\|^      \|^spares\|^check_spares' $(CHECKS_DIR)/spares_top.log; \
+	    test $$status -eq 0 -a $$top -eq 0
+
 # antennas of the top's GDS with the slices merged in, by the kit's deck made stricter across the slices' edges;
 # a run takes about 12 minutes on one core
 check-antenna-strict:
@@ -184,6 +193,11 @@ check-utilization-case:
 	$(call checks_expect_failure,utilization_bad,$(CHECKS_PYTHON) scripts/utilization.py \
 	    --slice-def tests/cases/utilization_bad_slice.def --top-def tests/cases/utilization_bad_top.def \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF))
+
+# one group of the slice with a fault of each kind, and too few groups
+check-spares-case:
+	$(call checks_expect_failure,spares_bad,env DEF=tests/cases/spares_bad.def SETTINGS=flow/slice/settings.tcl \
+	    $(CHECKS_OPENROAD) scripts/check_spares.tcl)
 
 # the routed top without its antenna diodes; the slice's router mends its own antennas by changing layer and
 # places no diode

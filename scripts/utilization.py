@@ -11,6 +11,8 @@ SLICE_TARGET = 0.62
 TOP_TARGET = 0.68
 CHANNEL_LIMIT_UM = 50.0
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)")
+# spare cells stand apart from the design's cells in every figure
+SPARE = re.compile(r"^spare_")
 
 
 class CheckError(Exception):
@@ -46,7 +48,8 @@ def read_def(path, macros, sites):
     if not (units and die and section):
         raise CheckError(f"{path} lacks units, a rectangular die area or components")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "cells": [], "blocks": [], "rows": [], "occupied": set()}
+    design = {"die": [int(value) / scale for value in die.groups()], "cells": [], "spares": [], "blocks": [], "rows": [],
+              "occupied": set()}
     for statement in section.group(1).split(";"):
         fields = statement.split()
         if len(fields) < 3 or fields[0] != "-":
@@ -66,7 +69,9 @@ def read_def(path, macros, sites):
             design["blocks"].append(entry)
         else:
             design["occupied"].add(round(y, 3))
-            if not PHYSICAL.match(master):
+            if SPARE.match(name):
+                design["spares"].append(entry)
+            elif not PHYSICAL.match(master):
                 design["cells"].append(entry)
     for site, x, y, count_x, count_y in re.findall(
             r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M):
@@ -109,8 +114,11 @@ def main():
     outline = (x1 - x0) * (y1 - y0)
     cells = sum(cell["area"] for cell in slice_design["cells"])
     memories = sum(block["area"] for block in slice_design["blocks"])
+    spares = sum(cell["area"] for cell in slice_design["spares"])
     print(f"slice outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {cells:.0f} um2 of {len(slice_design['cells'])} cells "
           f"and {memories:.0f} um2 of {len(slice_design['blocks'])} macros")
+    print(f"slice spares: {spares:.0f} um2 of {len(slice_design['spares'])} cells, {100 * spares / cells if cells else 0:.2f}% of the "
+          f"cells; with them {100 * (cells + spares + memories) / outline:.1f}% of the outline")
     judge("slice, cells and macros over the outline", (cells + memories) / outline, SLICE_TARGET, results)
 
     # top: its own cells over the rows of its north and south strips
@@ -125,17 +133,22 @@ def main():
               "south": [row for row in rows if row[1] + row[3] <= slice_bottom]}
     other_rows = len(rows) - len(strips["north"]) - len(strips["south"])
     own = sum(cell["area"] for cell in top["cells"])
+    top_spares = sum(cell["area"] for cell in top["spares"])
     row_area = sum(row[2] * row[3] for row in rows)
     for strip, rows in strips.items():
         area = sum(row[2] * row[3] for row in rows)
         inside = sum(cell["area"] for cell in top["cells"]
                      if rows and min(row[1] for row in rows) <= cell["box"][1] < max(row[1] + row[3] for row in rows))
+        spare = sum(cell["area"] for cell in top["spares"]
+                    if rows and min(row[1] for row in rows) <= cell["box"][1] < max(row[1] + row[3] for row in rows))
         print(f"top {strip} strip: {len(rows)} rows, {area:.0f} um2, {inside:.0f} um2 of cells, "
-              f"{100 * inside / area if area else 0:.1f}%")
+              f"{100 * inside / area if area else 0:.1f}%, and {spare:.0f} um2 of spares")
     if empty_rows:
         print(f"top: {empty_rows} rows hold no cell or filler and are left out")
     if other_rows:
         print(f"top: {other_rows} rows that hold cells lie outside the strips and are counted with them")
+    print(f"top spares: {top_spares:.0f} um2 of {len(top['spares'])} cells, {100 * top_spares / own if own else 0:.2f}% "
+          f"of the own cells; with them {100 * (own + top_spares) / row_area if row_area else 0:.1f}% of the strips")
     judge("top, own cells over its strips", own / row_area if row_area else 0.0, TOP_TARGET, results)
 
     # channels between neighbouring slices
