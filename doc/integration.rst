@@ -599,6 +599,16 @@ the pin, which the func views don't hold. Chip timing must take the resets' maxi
 constraints and not from either model. The lockup latches' setup differed by at most 0.021 ns where a latch does
 not borrow.
 
+Spare cells
+-----------
+
+Each slice holds 24 groups of spare cells and the top 31, so that a functional fix can be made on Metal1 to Metal5
+and Via1 to Via4 alone, with the base layers, TopMetal1 and TopMetal2 kept (Specification, Floorplan, Spare cells).
+Every instance is named ``spare_*``. Each group holds a flip-flop held in reset, a mux, an XOR, AOI, OAI, NAND and
+NOR gates and inverters, with every input on a tie cell of the group and every output open. The netlists written
+from the layouts hold them, and they add no port, arc or scan chain. A fix inside the slice is made in all four
+slices, since the top places one slice layout four times, and changes the slice's views that the top reads.
+
 Fill
 ----
 

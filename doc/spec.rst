@@ -762,9 +762,10 @@ within D of a group's centre, counted as x plus y. The slice's areas are its log
 ``u_bank3``, the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the
 north band, the last four across the macro column. The top's areas are its north strip and, in the south strip,
 the stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register,
-and its groups serve fixes on the channel ports. The count sets D at each level. The share of the cell area is
-taken from the layouts of release 1.1: the slice's placed cells (the design area of its placement, 834,104 um2,
-less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of 1,332,394 um2).
+and its groups serve fixes on the channel ports. D is chosen at each level so that the spares take 1 to 2% of its
+cell area, taken from the layouts of release 1.1: the slice's placed cells (the design area of its placement,
+834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of
+1,332,394 um2).
 
 ================================ =========================================== ===================================
 figure                           slice                                       top

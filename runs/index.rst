@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of records 13 and later and the density run at b9ac7fc, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
+Every run below was made on 24 December 2026, except those of records 13 to 21 and the density run at b9ac7fc, made on 25 December, and those of record 22, made on 26 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
 that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
 stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
 times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
@@ -885,6 +885,70 @@ figures before and after.
      - 6,187,650 die
      - ``make signoff SIGNOFF_JOBS=6`` on a fresh clone of 1f223ea with an empty HOME, 22:26 to 23:45
      - 21
+   * - slice with spare cells in groups of three rows
+     - routed, router DRC 0, antenna nets 0
+     - 0.00
+     - 0.00
+     - +0.09
+     - 16 edges by 16 tracks, 13 by 13 after the repair
+     - 0
+     - 854,712 (65%)
+     - ``make route-merge_slice`` after b20769f, 02:08 to 02:09
+     - 22
+   * - slice, groups of one and two rows, and three rows with groups left out (record 22 trials)
+     - routed, router DRC 0
+     - 0.00
+     - 0.00
+     - +0.06 to +0.09
+     - none with two rows; 1 edge with one row; 1 to 12 edges with groups left out
+     - 0
+     -
+     - layout stages on copies of the flow, 02:09 to 02:11
+     - 22
+   * - slice with spare cells in groups of two rows
+     - routed, router DRC 0, antenna nets 0
+     - 0.00
+     - 0.00
+     - +0.08
+     - none in either global route
+     - 0
+     - 858,330 (65%)
+     - ``make route-merge_slice`` after b20769f, 02:11; again at 9408168, 02:18, with the same final DEF
+     - 22
+   * - top with spare cells
+     - routed, router DRC 0, antenna nets 0, floorplan and spare checks pass
+     - 0.00
+     - 0.00
+     - +0.09
+     - none in any global route
+     - 0
+     - 5,748,364 (93%)
+     - ``make gds-merge_top`` after b20769f, 02:11 to 02:12; again at 9408168, 02:18, with the same final DEF
+     - 22
+   * - slice sign-off with spare cells
+     - SIGNOFF PARTIAL, the 18 checks of lock, design, equiv, timing and layout passed, and structure, rtl, size
+       and crossings in a second run
+     - +0.519
+     - 0
+     - +0.066
+     - none
+     - 0
+     - 1,332,394 die
+     - ``signoff run signoff/merge_slice.toml --only lock,design,equiv,timing,layout -j 4`` after b20769f, 02:13
+       to 02:16
+     - 22
+   * - top sign-off with spare cells
+     - SIGNOFF PARTIAL, the 18 checks of lock, design, equiv, timing and layout passed
+     - 0.000 on the lockup latches, +0.161 to flip-flops (``u_events3.prog_entry[3]`` to
+       ``u_hazard.entry_done[26]``)
+     - 0
+     - +0.067
+     - none
+     - 0
+     - 6,187,650 die
+     - ``signoff run signoff/merge_top.toml --only lock,design,equiv,timing,layout -j 4`` after b20769f, 02:27
+       to 02:31
+     - 22
 
 Records
 -------
@@ -913,6 +977,7 @@ file                           record
 ``19_release.rst``             Release 1.0
 ``20_overflow_zero.rst``       Global route without overflow at 3.86:1
 ``21_release_1_1.rst``         Release 1.1
+``22_spares.rst``              Spare cells
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
