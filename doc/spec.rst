@@ -735,34 +735,42 @@ only. The mix follows the fixes that this logic is likely to need: a state or en
 hazard table or the credit counters, a select in the crossbar or the merge, a CRC or compare term, a buffer on a
 long net, and one register for a new state bit or pipeline stage.
 
-===================== ===== ========= ======================================================================
-cell                  count um2       use
-===================== ===== ========= ======================================================================
-``sg13g2_dfrbpq_1``   1     49.0      a new state bit or pipeline stage
-``sg13g2_mux2_1``     1     18.1      a select or a register's enable
-``sg13g2_xor2_1``     1     14.5      a CRC, compare or counter term
-``sg13g2_a21oi_1``    1     9.1       next-state and decode terms
-``sg13g2_o21ai_1``    1     9.1       next-state and decode terms
-``sg13g2_nand2_1``    2     14.5      gating and decode
-``sg13g2_nor2_1``     2     14.5      gating and decode
-``sg13g2_inv_2``      2     14.5      an inversion, or as a pair a buffer on a long net
-``sg13g2_tielo``      3     21.8      the group's 24 inputs, at most 8 a tie cell (the Liberty fanout limit)
-**group**             14    **165.1**
-===================== ===== ========= ======================================================================
+======================== ===== ========= ===================================================================
+cell                     count um2       use
+======================== ===== ========= ===================================================================
+``sg13g2_sdfrbpq_1``     1     63.5      a new state bit or pipeline stage, which metal can put on a chain
+``sg13g2_mux2_1``        1     18.1      a select or a register's enable
+``sg13g2_xor2_1``        1     14.5      a CRC, compare or counter term
+``sg13g2_a21oi_1``       1     9.1       next-state and decode terms
+``sg13g2_o21ai_1``       1     9.1       next-state and decode terms
+``sg13g2_nand2_1``       1     7.3       gating and decode
+``sg13g2_nor2_1``        1     7.3       gating and decode
+``sg13g2_inv_2``         2     14.5      an inversion, or as a pair a buffer on a long net
+``sg13g2_dlygate4sd3_1`` 1     16.3      hold padding, 0.24 to 0.32 ns at the fast corner
+``sg13g2_tielo``         3     21.8      the group's 22 inputs held low, at most 8 a tie cell (the Liberty
+                                         fanout limit)
+``sg13g2_tiehi``         1     7.3       the flip-flop's reset held high
+**group**                14    **188.8**
+======================== ===== ========= ===================================================================
 
-Every input of a group is held low by one of its own tie cells and every output is open. The flip-flop's clock,
-data and reset are all tied low, so it is held in reset with its clock stopped and draws no clock power. A fix
-connects its clock to a leaf net of the tree that has a load to spare, and its reset to the reset net of the
-logic that it joins. The scan chains never take a spare flip-flop. It is placed after the scan swap, as a plain
-``sg13g2_dfrbpq_1`` without a scan input, and the chains are stitched from the scan flip-flops of each clock.
+Every input of a group is held by one of its own tie cells and every output is open. The flip-flop's clock, data,
+scan data and scan enable are tied low and its reset high, so its clock is stopped and it draws no clock power. A
+fix connects its clock to a leaf net of the tree that has a load to spare. A data register keeps its reset on the
+tie-high (data registers have no reset), and a control register takes the reset net of the logic that it joins.
+The spare flip-flop is a scan flip-flop, so that a fix can keep full scan: metal cuts the chain of its clock
+between two neighbours and routes their scan data through it, which makes that chain one bit longer. Until then
+no chain takes a spare, because the chains are stitched from the flip-flops of each clock, a spare's clock is on a
+tie, and the stitching passes over every ``spare_*`` cell. The delay cell serves a fix that drives a macro input,
+whose hold is 0.28 to 0.34 ns at the fast corner, from a spare flip-flop.
 
 Each logic area is cut into the fewest equal boxes whose half width and half height add up to at most a distance
 D, and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies
 within D of a group's centre, counted as x plus y. The slice's areas are its logic column, the band south of
 ``u_bank3``, the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the
 north band, the last four across the macro column. The top's areas are its north strip and, in the south strip,
-the stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register,
-and its groups serve fixes on the channel ports. D is chosen at each level so that the spares take 1 to 2% of its
+the stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register.
+Its groups serve fixes on the channel ports near a channel, and a port cell beneath the middle of a slice lies
+589 um from the nearest of them, a long wire on the 3.5 ns south budget. D is chosen at each level so that the spares take 1 to 2% of its
 cell area, taken from the layouts of release 1.1: the slice's placed cells (the design area of its placement,
 834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of
 1,332,394 um2).
@@ -776,17 +784,17 @@ bands across the macro column    784 um wide, 3 groups in each of four
 north strip                                                                  4,886 x 110 um, 26 groups in a row
 south strip                                                                  5 groups of one
 groups                           24 (336 cells)                              31 (434 cells)
-spare area                       3,963 um2                                   5,118 um2
+spare area                       4,531 um2                                   5,852 um2
 cell area of release 1.1         233,695 um2 placed                          412,906 um2 routed
-share                            1.70%                                       1.24%
+share                            1.94%                                       1.42%
 ================================ =========================================== ===================================
 
-At 200 um the top would take 22 groups (0.88%) and at 150 um the slice 38 (2.7%). A slice group lies in two rows
+At 200 um the top would take 22 groups (1.0%) and at 150 um the slice 38 (3.1%). A slice group lies in two rows
 and a top group in three. Groups of three rows in the slice tipped its global route over its capacity at the
 pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs, Spare cells).
 
 Each instance is named ``spare_<area>_<index>_<cell>_<n>`` (``spare_column_4_nand2_1_0``) and each tie net
-``spare_<area>_<index>_low_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage places every group
+``spare_<area>_<index>_low_<n>`` or ``_high_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage places every group
 with status FIRM after the scan swap and the pins, ahead of the power grid and global placement, and marks each
 spare cell and tie net dont_touch. Repair then neither buffers nor resizes them, and the clock tree takes no spare
 flip-flop for a sink, because its clock pin is on a tie net. The top's grouping of tie cells and its removal of
@@ -796,11 +804,15 @@ cells alone. Sign-off's placement figures count them with the rest. The project'
 level to this plan: the count and the mix of every group, fixed placement, every register within D of a group,
 every input on a tie cell of its group, every output open, and no spare on a scan chain.
 
-A metal-only fix may change Metal1 to Metal5 and Via1 to Via4 at either level. The base layers (wells, Activ,
-GatPoly, the implants and Cont) stay, and so do the grid's TopVia1 and TopMetal1, and at the top TopVia2 and
-TopMetal2. Both levels route signals on Metal1 to Metal5 alone, so such a fix keeps the slice's abstract and its
-supply pins. A fix inside the slice is made in all four slices, because the top places one slice layout four
-times, and its timing views must be written again before the top is timed.
+A metal-only fix may change Metal1 to Metal5 and Via1 to Via4 at either level, except where the slice leaves a
+layer to the top. The base layers (wells, Activ, GatPoly, the implants and Cont) stay, and so do the grid's TopVia1
+and TopMetal1, and at the top TopVia2 and TopMetal2. In the slice's through band the top routes its own nets: a
+slice fix keeps off Metal5 north of ``u_bank0``'s south halo (y of 899 um and more) across the whole slice, and
+off Metal4 there over the logic column and north of ``u_bank0`` over the macro column, so it uses Metal1 to Metal3
+and Via1 and Via2 alone. Five slice groups stand in the band (``column_10``, ``column_11`` and the three ``north``
+groups). A fix there that needs more layers changes both levels and routes the top's through nets again. Elsewhere
+a fix keeps the slice's abstract and its supply pins. A fix inside the slice is made in all four slices, because
+the top places one slice layout four times, and its timing views must be written again before the top is timed.
 
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -54,7 +54,7 @@ proc scan_stitch {clock ports} {
   set flops {}
   foreach cell [get_cells [all_registers -clock [get_clocks $clock]]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

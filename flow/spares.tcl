@@ -51,27 +51,35 @@ proc spare_group {name x y} {
     }
   }
 
-  # inputs on tie cells, at most spare_tie_fanout pins a tie, the libraries' fanout limit
-  set inputs {}
+  # inputs on tie cells, at most spare_tie_fanout pins a tie, the libraries' fanout limit; the flip-flop's reset
+  # is held high, so that a fix may use it as a data register, which has no reset
+  set low {}
+  set high {}
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend high $iterm
+      } else {
+        lappend low $iterm
       }
     }
   }
-  set tie_master [$db findMaster sg13g2_tielo]
-  set ties 0
-  for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
-    set tie [odb::dbInst_create $block $tie_master spare_${name}_tielo_$ties]
-    set net [odb::dbNet_create $block spare_${name}_low_$ties]
-    [$tie findITerm L_LO] connect $net
-    foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
-      $iterm connect $net
+  foreach {level inputs kind pin} [list low $low tielo L_LO high $high tiehi L_HI] {
+    set tie_master [$db findMaster sg13g2_$kind]
+    set ties 0
+    for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
+      set tie [odb::dbInst_create $block $tie_master spare_${name}_${kind}_$ties]
+      set net [odb::dbNet_create $block spare_${name}_${level}_$ties]
+      [$tie findITerm $pin] connect $net
+      foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
+        $iterm connect $net
+      }
+      $net setDoNotTouch 1
+      lappend cells $tie
+      incr ties
     }
-    $net setDoNotTouch 1
-    lappend cells $tie
-    incr ties
   }
 
   # rows: the widest cell first, each to the row that is shortest so far

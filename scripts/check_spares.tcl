@@ -45,17 +45,24 @@ judge groups [expr {[dict size $groups] == $spare_groups}] "[dict size $groups] 
 # mix: each group holds the cells of spare_mix by name and master, and its tie cells
 set wanted [dict create]
 set inputs 0
+set resets 0
 foreach {master count} $spare_mix {
   dict set wanted $master $count
-  set pins 0
   foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-      incr pins
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getName] eq "RESET_B"} {
+      incr resets $count
+    } else {
+      incr inputs $count
     }
   }
-  incr inputs [expr {$count * $pins}]
 }
 dict set wanted sg13g2_tielo [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+if {$resets} {
+  dict set wanted sg13g2_tiehi [expr {($resets + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+}
 set mix_faults {}
 dict for {group members} $groups {
   set found [dict create]
@@ -201,23 +208,21 @@ dict for {group members} $groups {
 }
 verdict open-outputs $driven "$outputs outputs, none connected"
 
-# scan: no spare is a scan flip-flop, and no scan pin of the design is on a spare's net
+# scan: a spare flip-flop's scan data and enable are held low by its group's tie, and no scan pin or port of
+# the design is on a spare's net
 set scan_faults {}
 dict for {group members} $groups {
   foreach inst $members {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-      lappend scan_faults "[$inst getName] is a scan flip-flop"
-    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      if {[[$iterm getMTerm] getName] in {SCD SCE} && ![string match *_low_* [$net getName]]} {
         lappend scan_faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
       }
       foreach other [$net getITerms] {
-        if {$other ne $iterm && [[$other getMTerm] getName] in {SCD SCE}} {
+        if {$other ne $iterm && [[$other getMTerm] getName] in {SCD SCE} && [group_of [$other getInst]] ne $group} {
           lappend scan_faults "[$inst getName] is on [$net getName] with [[$other getInst] getName]/[[$other getMTerm] getName]"
         }
       }

@@ -26,7 +26,7 @@ CHECK_PEAK_POWER_W ?= 0.25
 CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the MBIST run's measured peak (make peak-power)
 CHECK_PEAK_POWER_RUNS ?=
 
-OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization spares latency-figures
+OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization spares latency-figures layer-rc
 .PHONY: check-antenna-strict check-antenna-strict-case own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 own-checks-cases: $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
@@ -121,6 +121,14 @@ check-clock-slew: $(CHECKS_CLOCK_SESSIONS)
 check-clock-tree: $(filter %-func-slow %-func-fast,$(CHECKS_CLOCK_SESSIONS))
 	$(CHECKS_PYTHON) scripts/clock_tree.py --sessions $(CHECKS_DIR)/clocks
 
+# the flow's wire figures against each routed level's own nominal extraction
+CHECKS_RC_CELLS := $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+check-layer-rc:
+	$(CHECKS_PYTHON) scripts/layer_rc.py --verify flow/slice/rc.tcl --cells $(CHECKS_RC_CELLS) \
+	    --design $(CHECK_SLICE_DEF) $(CHECKS_PNR)/merge_slice/final.spef
+	$(CHECKS_PYTHON) scripts/layer_rc.py --verify flow/top/rc.tcl --cells $(CHECKS_RC_CELLS) $(CHECK_SLICE_LEF) \
+	    --design $(CHECK_TOP_DEF) $(CHECKS_PNR)/merge_top/final.spef
+
 check-utilization:
 	$(CHECKS_PYTHON) scripts/utilization.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF)
@@ -194,6 +202,11 @@ check-utilization-case:
 	$(call checks_expect_failure,utilization_bad,$(CHECKS_PYTHON) scripts/utilization.py \
 	    --slice-def tests/cases/utilization_bad_slice.def --top-def tests/cases/utilization_bad_top.def \
 	    --lefs $(CHECKS_KIT_LEFS) $(CHECK_SLICE_LEF))
+
+# figures with every layer's capacitance a fifth high, on the routed slice
+check-layer-rc-case:
+	$(call checks_expect_failure,layer_rc_high,$(CHECKS_PYTHON) scripts/layer_rc.py --verify tests/cases/layer_rc_high.tcl \
+	    --cells $(CHECKS_RC_CELLS) --design $(CHECK_SLICE_DEF) $(CHECKS_PNR)/merge_slice/final.spef)
 
 # one group of the slice with a fault of each kind, and too few groups
 check-spares-case:

@@ -47,9 +47,9 @@ set south_pins {flash_*}
 set utilization 0.62
 
 # spare cells: groups of this mix, at most spare_distance um (x plus y) from any point of the logic column and of
-# the bands across the macro column; 24 groups of 165 um2 are 1.7% of the placed cells
-set spare_mix {sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2
-  sg13g2_nor2_1 2 sg13g2_inv_2 2}
+# the bands across the macro column; 24 groups of 189 um2 are 1.9% of the placed cells
+set spare_mix {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1
+  sg13g2_nor2_1 1 sg13g2_inv_2 2 sg13g2_dlygate4sd3_1 1}
 set spare_distance 200.0
 set spare_groups 24
 # groups of three rows tipped the global route over at the pin channels' east ends (16 gcell edges, each by one

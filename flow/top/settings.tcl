@@ -29,9 +29,9 @@ set west_pins {jtag_* scan_*}
 set utilization 0.68
 
 # spare cells: groups of this mix, at most spare_distance um (x plus y) from any point of the north strip, and
-# one beneath each channel and edge margin in the south strip; 31 groups of 165 um2 are 1.2% of the routed cells
-set spare_mix {sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2
-  sg13g2_nor2_1 2 sg13g2_inv_2 2}
+# one beneath each channel and edge margin in the south strip; 31 groups of 189 um2 are 1.4% of the routed cells
+set spare_mix {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1
+  sg13g2_nor2_1 1 sg13g2_inv_2 2 sg13g2_dlygate4sd3_1 1}
 set spare_distance 150.0
 set spare_groups 31
 set spare_rows 3
