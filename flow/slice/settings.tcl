@@ -80,8 +80,9 @@ set tree_buffer_distance 1000.0
 set macro_lead 0.2
 set macro_buffer_delay 0.25
 set macro_clock_buffer sg13g2_buf_8
-# hold of the macros' inputs is up to about 1 ns at the slow corner
-set hold_margin 0.1
+# hold of the macros' inputs is up to about 1 ns at the slow corner; at 0.1 the routed slice kept 0.052 ns at
+# u_bank3's data inputs at the fast corner, whose short nets the global routes read slower than routed
+set hold_margin 0.15
 
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this
