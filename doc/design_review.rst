@@ -328,3 +328,113 @@ register stages of the dispatch and event paths across the wider die.
      - Both now give the north band across the whole width and the logic column down to ``u_bank0``'s halo.
      - The specification, and the slice's abstract.
      - corrected
+
+Review of the spare plan and the wire parasitics
+------------------------------------------------
+
+The spare cell plan (Specification, Floorplan, Spare cells) and the derivation of the flow's wire figures
+(Specification, Wire parasitics) were reviewed before the layouts of release 1.2, with the requirements and the
+specification alone. The review measured on copies of the layouts of 26 December 02:30 (e031a5b, before the
+spares) and of the spare trial, and recomputed the mix's areas and tie counts, the group counts and shares, the
+rules' and the LEF's resistances, the units of the generated figures and the corner scaling of the routed SPEF.
+Those held. The state column gives the layouts of release 1.2 (Runs, Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 20 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - A fix adds a register stage from a spare flip-flop to a macro's ``A_ADDR``. The macro's hold at the fast
+       corner is 0.28 to 0.34 ns, so the fix needs about 0.2 ns of padding after clock-to-output, while the
+       group's two ``sg13g2_inv_2`` give about 40 ps. The fix can't meet hold with metal alone.
+     - serious
+     - One ``sg13g2_dlygate4sd3_1`` (0.24 to 0.32 ns at the fast corner) in every group.
+     - The spare check (mix of every group).
+     - fixed
+   * - S2
+     - The spare flip-flop was a plain ``sg13g2_dfrbpq_1``. A fix that uses it for a new state bit leaves that
+       bit off every chain, against full scan, and the fix's own sign-off fails the scan target.
+     - serious
+     - The spare is ``sg13g2_sdfrbpq_1`` with its scan data and enable tied low, off the chains until a fix
+       cuts a chain of its clock and routes it through the spare. Stitching passes over ``spare_*`` cells.
+     - The spare check (scan pins on the group's tie, no design scan net on a spare).
+     - fixed
+   * - S3
+     - The plan let a slice fix use Metal1 to Metal5 everywhere, but the slice's abstract leaves Metal5 north of
+       y = 899 um, and Metal4 over the logic column there, to the top's through nets. Five groups stand in that
+       band. A fix routed there on Metal4 or Metal5 meets the top's wires, which only the top's DRC and LVS see.
+     - serious
+     - The plan gives the layers by area: Metal1 to Metal3 in the through band, and a fix that needs more
+       changes both levels.
+     - The specification.
+     - corrected
+   * - P1
+     - The slice's views were written from the nominal extraction at every corner. On the routed slice the
+       mean clock arrival at 400 registers is 1.443 ns nominal and 1.500 ns with the slow corner's 1.12, and 0.664
+       and 0.636 ns at the fast corner, so the top's sign-off was 57 ps optimistic in setup and 28 ps in hold on
+       paths from a slice.
+     - serious
+     - Each corner's view is written from that corner's scaled extraction, in a session of its own.
+     - ``make check-model-accuracy`` (allowances without a capacitance term).
+     - fixed
+   * - P2
+     - The per-micron figures were fitted to routed length but applied to the estimate's shorter tree. For nets
+       of 1 mm or more the placement estimate gave 0.86 of the extracted capacitance, which cancels most of the
+       slow corner's 1.12 on exactly the nets where wire delay counts.
+     - minor
+     - The signal figures for placement are multiplied by the routed length of the nets of 200 um or more over
+       the half perimeter of their cells (1.324 in the slice, 1.046 in the top).
+     - The flow's last slack against sign-off's (Runs, Release 1.2).
+     - fixed
+   * - P3
+     - The derivation said that the clock tree is estimated from the clock figure, but the estimator prices trunks
+       by the layer figures, as its log says. Fitted to signal nets, they put the clock wires' capacitance 11% (slice) to
+       26% (top) above the extraction, and 45% on the top's trunks of 500 to 1,000 um, with the delay to each sink
+       within 10% at the median.
+     - minor
+     - The specification says how the trunks are priced and what that gives. The figures stay, since the
+       delay to the sinks, which sets skew and latency, is within 10%.
+     - The project's clock tree check, and the flow's last slack against sign-off's.
+     - corrected in the text, figures kept
+   * - P4
+     - Some figures of the text could not be found in the fit's report or disagreed with it: "1.7 to 2.7 times"
+       is 1.6 to 2.7, the cut shares over all nets were not printed, and "a little more" stood for 17% and 23%.
+     - minor
+     - The report prints every figure that the text quotes, and the text was corrected.
+     - ``flow/slice/rc.txt``, ``flow/top/rc.txt``.
+     - corrected
+   * - P5
+     - Nothing said when the figures must be fitted again, and the spares alone change both placements.
+     - minor
+     - ``make check-layer-rc`` (in ``own-checks`` and CI) fails when a routed level's summed extracted
+       capacitance is more than 5% from its committed figures; it fails on figures a fifth high.
+     - ``make check-layer-rc``, ``check-layer-rc-case``.
+     - fixed
+   * - P6
+     - The fit read any SPEF as nominal, so pointing it at ``final_slow.spef`` (``*C_UNIT 1.12 PF``) would fit
+       12% high without a message.
+     - minor
+     - The fit stops unless the units are 1 PF and 1 OHM; it does so on ``final_slow.spef``.
+     - ``scripts/layer_rc.py``.
+     - fixed
+   * - S4
+     - Data registers have no reset, and the spare flip-flop's reset was tied low with its other inputs, so a
+       fix using it as a data register needed a tie-high that the group did not hold.
+     - minor
+     - Each group holds an ``sg13g2_tiehi`` on the flip-flop's reset.
+     - The spare check (mix and ties).
+     - fixed
+   * - S5
+     - The south strip's groups stand only beneath the channels and edge margins, so a port cell beneath the
+       middle of a slice lies 589 um from the nearest, four times the 150 um of the distance rule, which the
+       check does not apply to port cells.
+     - minor
+     - The plan states their real reach. A fix on a port far from a channel routes along the strip.
+     - The specification.
+     - corrected in the text

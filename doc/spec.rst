@@ -990,7 +990,7 @@ slice  1.122 ohm/um, 0.167 fF/um / 1.486, 0.221        1.899 ohm/um, 0.140 fF/um
 top    1.220 ohm/um, 0.205 fF/um / 1.277, 0.214        1.362 ohm/um, 0.151 fF/um
 ====== =============================================== ================================
 
-The tree builder prices its trunks by the layer figures above (the estimator says so in EST-0326), and not by the
+The tree builder prices its trunks by the layer figures above (the estimator says so in its log), and not by the
 clock figure, which serves the other clock nets. The layer figures are fitted to signal nets, and put the
 extracted clock wires' capacitance 11% (slice) to 26% (top) high, with the delay to each sink within 10% at the
 median.

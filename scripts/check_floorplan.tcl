@@ -365,9 +365,10 @@ foreach index $indexes {
     lappend chain_faults "chain $index $fault"
   }
 }
+# spare flip-flops stay off the chains until a fix puts one on
 set scan_flops 0
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -92,8 +92,8 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# area back from paths with slack to spare: the repairs at sign-off's wire figures grew the top's own cells by
-# 16,000 um2, past its strips' utilization target, and the routed top still met setup with 0.67 ns to spare
+# area back from paths with slack to spare, here and on the global routes: the repairs at sign-off's wire figures
+# grew the top's own cells by 16,000 um2, past its strips' utilization target
 repair_timing -recover_power 100
 detailed_placement
 check_placement -verbose

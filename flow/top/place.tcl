@@ -303,9 +303,11 @@ check_placement -verbose
 
 # setup on ideal clocks, since at a density of 0.75 the host ready path came out 0.03 ns short; buffers stay,
 # because the repair took 299 out, among them the reset tree's, whose recovery checks it does not weigh, and timed
-# in full its result missed by 2.4 ns and was taken back whole
+# in full its result missed by 2.4 ns and was taken back whole; the repair stops 0.35 ns short and leaves the rest
+# to the repairs after the tree, since carried to the end at sign-off's wire figures it upsized 3,930 cells and
+# added 743 buffers (15,800 um2), and the routed top met setup with 0.77 ns to spare
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin -0.35
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
