@@ -5,14 +5,14 @@ EQ_ROUTED_FROM ?= $(or $(PNR_DIR),build/pnr)
 EQ_ROUTED_WALL_S := 3600
 EQ_ROUTED_TOP_CLOCKS := 'clk', 'jtag_tck'
 
-.PHONY: eqcheck-routed $(addprefix eqcheck-routed-,$(EQ_ROUTED_LEVELS))
-eqcheck-routed: $(addprefix eqcheck-routed-,$(EQ_ROUTED_LEVELS))
+.PHONY: equivalence-routed $(addprefix equivalence-routed-,$(EQ_ROUTED_LEVELS))
+equivalence-routed: $(addprefix equivalence-routed-,$(EQ_ROUTED_LEVELS))
 
 # $(1) level, $(2) black box, $(3) clocks
 define eq_routed_level
 $(1)_ROUTED_SOURCES := $$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 
-eqcheck-routed-$(1): $(EQ_ROUTED_DIR)/$(1)/final.v $(EQ_ROUTED_DIR)/$(1)/ref.v $(EQ_ROUTED_DIR)/$(1).eq.yaml
+equivalence-routed-$(1): $(EQ_ROUTED_DIR)/$(1)/final.v $(EQ_ROUTED_DIR)/$(1)/ref.v $(EQ_ROUTED_DIR)/$(1).eq.yaml
 	cd "$$$$(realpath $(EQ_ROUTED_DIR))" && eqcheck --config $(1).eq.yaml > $(1)/eqcheck.log 2>&1; \
 	    status=$$$$?; tail -n 1 $(1)/eqcheck.log; exit $$$$status
 

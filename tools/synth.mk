@@ -6,9 +6,9 @@ SYNTH_SRAM_LIB := $(SYNTH_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_s
 EQCHECK_WALL_S := 3600
 SYNTH_TOP_CLOCKS := 'clk', 'jtag_tck'
 
-.PHONY: synth eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
+.PHONY: synth equivalence $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equivalence-,$(SYNTH_LEVELS))
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
-eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+equivalence: $(addprefix equivalence-,$(SYNTH_LEVELS))
 
 # $(1) level, $(2) black box, $(3) clocks
 define synth_level
@@ -50,7 +50,7 @@ $(SYNTH_DIR)/$(1).eq.yaml: tools/synth.mk
 	    "report_json: '$(1)/eqcheck.json'" \
 	    > $$@
 
-eqcheck-$(1): $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/ref.v $(SYNTH_DIR)/$(1).eq.yaml
+equivalence-$(1): $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/ref.v $(SYNTH_DIR)/$(1).eq.yaml
 	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config $(1).eq.yaml > $(1)/eqcheck.log 2>&1; \
 	    status=$$$$?; tail -n 1 $(1)/eqcheck.log; exit $$$$status
 endef
