@@ -43,7 +43,7 @@ ci:
 # every part runs, and the target fails if any did
 SIGNOFF_CHECKS := check-floorplan own-checks own-checks-cases check-antenna-strict check-antenna-strict-case \
     scan-shift scan-shift-cases four-state four-state-cases sram-model-lockstep sram-model-lockstep-case \
-    sram-model-rules-case eqcheck-routed flat-timing flat-timing-cases peak-power peak-power-cases grid-report \
+    sram-model-rules-case equivalence-routed flat-timing flat-timing-cases peak-power peak-power-cases grid-report \
     handoff handoff-case check-pin-list check-pin-list-case fill-density-case
 signoff: all
 	status=0; \

@@ -47,5 +47,5 @@ in a run of its own with ``--only equiv,rtl``:
                       u_config.latency[0], u_config.latency[1]
 
 These stand in ``signoff/pending`` as 'tool:' rows, since ``[[inserted]]`` takes only the top's own ports, and the
-project's ``eqcheck-routed`` proves the routed top equivalent to the RTL with the latches taken as buffers. Not
+project's ``equivalence-routed`` proves the routed top equivalent to the RTL with the latches taken as buffers. Not
 finished when this record was written: the netlist runs, mutants, power, IR and DRC of this run.

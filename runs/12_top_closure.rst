@@ -25,7 +25,7 @@ The comparison of the slices' scan inputs failed as before. Its cause is in the 
 layout rewired the 16 slice scan inputs through lockup latches that the RTL did not have. The latches went into the
 top's RTL behind a ``scan_lockup`` wrapper (c671da8), and the flow now places them beside the slices' pins before
 global placement, which otherwise put a buffer between latch and pin. Synthesis and the routed netlist prove equal
-to the RTL (``make eqcheck``, ``eqcheck-routed``), and sign-off then passed both items:
+to the RTL (``make equivalence``, ``equivalence-routed``), and sign-off then passed both items:
 
 .. code-block:: text
 

@@ -110,7 +110,7 @@ top layout, e76fd76                 18:26 to 18:35    no gcell edge over capacit
                                                       antenna nets 0
 top sign-off, ``-j 8 --record``,    18:41 to 19:14    SIGNOFF PASS, 30 checks; 0.000 ns on the lockup latches, +0.248 ns
 e76fd76                                               to flip-flops, hold +0.065 ns, die 6,187,648 um2
-project checks, e76fd76             18:41 to 18:58    scan shift (21 chains), four-state, eqcheck of the routed
+project checks, e76fd76             18:41 to 18:58    scan shift (21 chains), four-state, equivalence of the routed
                                                       netlists, flat timing, peak power, strict antennas, fill density,
                                                       hand-off, floorplan, each with its bad input: passed
 grid report, pictures, pin list,    18:53 to 19:00    passed
@@ -129,7 +129,7 @@ top layout, c55de16                 20:36 to 20:37    placed -0.33 ns; no edge o
                                                       router DRC 0, antenna nets 0; routed 0.00 ns setup, +0.09 ns hold
 CI, c55de16                         20:37 to 20:58    38 of 38 steps passed, among them the clock tree check (slices
                                                       0.045 to 0.155 ns ahead at the slow corner), the strict
-                                                      antennas, scan shift, four-state, eqcheck and flat timing
+                                                      antennas, scan shift, four-state, equivalence and flat timing
 top sign-off, ``-j 6 --record``,    from 20:37        26 checks passed (slack, IR, bench, mutants and more);
 c55de16                                               LVS failed on the rewritten slice GDS (see above); DRC with
                                                       the extra rules still running when the session ended

@@ -845,7 +845,7 @@ figures before and after.
      - ``signoff run signoff/merge_top.toml -j 6 --record`` at c55de16, from 20:37
      - 21
    * - project checks of release 1.1
-     - passed, each with its bad input (CI for own checks, scan shift, four-state and eqcheck)
+     - passed, each with its bad input (CI for own checks, scan shift, four-state and equivalence)
      -
      -
      -

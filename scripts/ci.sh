@@ -118,8 +118,8 @@ step sram-model-lockstep-case make sram-model-lockstep-case
 step sram-model-rules-case make sram-model-rules-case
 step early-merge_slice make early-merge_slice
 step early-merge_top make early-merge_top
-step eqcheck make eqcheck
-step eqcheck-routed make eqcheck-routed
+step equivalence make equivalence
+step equivalence-routed make equivalence-routed
 step flat-timing make flat-timing
 step flat-timing-cases make flat-timing-cases
 step peak-power-cases make peak-power-cases
