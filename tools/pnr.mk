@@ -83,16 +83,26 @@ endef
 $(eval $(call pnr_level,merge_slice))
 $(eval $(call pnr_level,merge_top))
 
-# the routed slice as the top sees it: an abstract and one timing view a corner, each written in a session of its own
+# the routed slice as the top sees it: an abstract and one timing view a corner, each written in a session of its
+# own from that corner's parasitics, which are extracted from the routed DEF as sign-off extracts them
+PNR_EXTRACT := openroad -no_init -threads 1 -exit
+PNR_EXTRACT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+PNR_KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 .PHONY: views-merge_slice
 views-merge_slice: $(merge_top_VIEWS)
-$(PNR_DIR)/merge_slice/merge_slice.lef $(PNR_DIR)/merge_slice/merge_slice_slow.lib &: $(PNR_DIR)/merge_slice/5_route.odb flow/slice/views.tcl
-	CORNER=slow $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_slow.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_slow.log; exit 1; }
+$(PNR_DIR)/merge_slice/corner_%.spef: $(PNR_DIR)/merge_slice/final.def scripts/corner_parasitics.tcl
+	LEFS="$(PNR_KIT_LEFS)" DEF=$< CORNER=$* EXTRACT_RULES=$(PNR_EXTRACT_RULES) SPEF=$@.part \
+	    $(PNR_EXTRACT) scripts/corner_parasitics.tcl > $(PNR_DIR)/merge_slice/corner_$*.log 2>&1 \
+	    || { rm -f $@.part; tail -n 20 $(PNR_DIR)/merge_slice/corner_$*.log; exit 1; }
+	mv $@.part $@
+$(PNR_DIR)/merge_slice/merge_slice.lef $(PNR_DIR)/merge_slice/merge_slice_slow.lib &: $(PNR_DIR)/merge_slice/5_route.odb \
+    $(PNR_DIR)/merge_slice/corner_slow.spef flow/slice/views.tcl
+	CORNER=slow VIEW_SPEF=$(PNR_DIR)/merge_slice/corner_slow.spef $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl \
+	    > $(PNR_DIR)/merge_slice/views_slow.log 2>&1 || { tail -n 20 $(PNR_DIR)/merge_slice/views_slow.log; exit 1; }
 $(PNR_DIR)/merge_slice/merge_slice_typ.lib $(PNR_DIR)/merge_slice/merge_slice_fast.lib: $(PNR_DIR)/merge_slice/merge_slice_%.lib: \
-    $(PNR_DIR)/merge_slice/5_route.odb flow/slice/views.tcl
-	CORNER=$* $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl > $(PNR_DIR)/merge_slice/views_$*.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/merge_slice/views_$*.log; exit 1; }
+    $(PNR_DIR)/merge_slice/5_route.odb $(PNR_DIR)/merge_slice/corner_%.spef flow/slice/views.tcl
+	CORNER=$* VIEW_SPEF=$(PNR_DIR)/merge_slice/corner_$*.spef $(merge_slice_ENV) $(PNR_RUN) flow/slice/views.tcl \
+	    > $(PNR_DIR)/merge_slice/views_$*.log 2>&1 || { tail -n 20 $(PNR_DIR)/merge_slice/views_$*.log; exit 1; }
 
 # the check must fail on each fault that its bad input holds
 check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expected \
