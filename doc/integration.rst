@@ -391,9 +391,10 @@ view        files                                     content
 GDS         ``LEVEL.gds``                             routed layout, for the top with the four slices merged in
 LEF         ``LEVEL.lef``                             abstract with the size, pins on their layers, obstructions
                                                       on the layers that the level uses, and supply pins
-Liberty     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing model in func mode at the slow (1.08 V, 125 C),
-            ``LEVEL_fast.lib``                        typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-                                                      with supply pins, the die's area and the level's leakage
+Liberty     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing model with the arcs of func and shift mode at the
+            ``LEVEL_fast.lib``                        slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                                                      (1.32 V, -40 C) corners, with supply pins, the die's area
+                                                      and the level's leakage
 netlist     ``LEVEL.v``                               routed netlist with the scan chains stitched
 netlist     ``LEVEL_lvs.v``                           the same with supply pins, fillers and antenna diodes, for
                                                       LVS
@@ -409,12 +410,11 @@ chip step                   views
 =========================== ========================================================================================
 floorplan, placement and    ``merge_top.lef``, and ``merge_top_slow.lib`` and ``merge_top_fast.lib`` for timing-driven
 routing                     placement and routing
-static timing, func mode    ``merge_top_slow.lib``, ``merge_top_typ.lib`` and ``merge_top_fast.lib``, with the block as
-                            one cell
-static timing, shift mode,  ``merge_top.v`` and ``merge_slice.v``, ``merge_top_CORNER.spef`` and
-and timing into the block   ``merge_slice_CORNER.spef`` once for each of ``u_slice0`` to ``u_slice3``, with
-                            ``merge_top_func.sdc`` or ``merge_top_shift.sdc`` for the block alone. The Liberty models
-                            are written in func mode only
+static timing, func and     ``merge_top_slow.lib``, ``merge_top_typ.lib`` and ``merge_top_fast.lib``, with the block as
+shift mode                  one cell, the same file in both modes
+timing into the block       ``merge_top.v`` and ``merge_slice.v``, ``merge_top_CORNER.spef`` and
+                            ``merge_slice_CORNER.spef`` once for each of ``u_slice0`` to ``u_slice3``, with
+                            ``merge_top_func.sdc`` or ``merge_top_shift.sdc`` for the block alone
 stream-out, DRC and fill    ``merge_top.gds``, which holds the slices (Fill)
 LVS                         ``merge_top.gds`` against ``merge_top_lvs.v`` with ``merge_slice_lvs.v`` for its four
                             ``merge_slice`` instances
@@ -428,11 +428,33 @@ Metal5 open over the through band but for the grid, and TopMetal1 open in the ba
 its supply pins.
 
 Each timing model is written in a session with one corner loaded, from the level's constraints without their
-``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. The
-top's models read the slices' models and the top's parasitics of the same corner. The slice's models read the
-flow's own extraction at nominal capacitance at every corner. The top's models leave out path exceptions with
-``-through`` or ``-to``, which in func mode are the setup false paths to ``scan_out`` and the maximum delays and
-hold false paths between the clocks ``clk`` and ``tck``, so there they can be tighter than the block.
+``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. Each
+level's model reads that corner's parasitics of the level, extracted from the routed DEF as sign-off extracts them
+(the kit's rules, the technology LEF's cut resistances, and every capacitance scaled by 1.12, 1.0 and 0.88 at the
+slow, typical and fast corners). The top's models read the slices' models of the same corner.
+
+A model holds the arcs of both modes, because sign-off and chip timing read one Liberty file a corner. It is
+written with ``TIMING_MODE`` set to neither mode, so the constraints leave ``scan_en`` and ``scan_mode`` free and
+apply neither mode's false paths on the chains. Against a model written in one mode, the merged model adds the setup
+and hold arcs of ``scan_en`` and ``scan_mode``, the slice's ``rst_n`` and the top's ``rst_n`` straight to every
+register's clear (which scan mode selects), and at the top the setup arcs of ``scan_in``. Every other arc is within
+0.0004 ns of the one-mode model's (Model accuracy, Allowed difference). The models leave out path exceptions with
+``-through`` or ``-to``, which are the maximum delays and hold false paths between the clocks ``clk`` and ``tck``, so
+there they can be tighter than the block.
+
+============================ ================================================ ====================================
+analysis                     slice                                            top
+============================ ================================================ ====================================
+top's sign-off, func and     ``build/pnr/merge_slice/merge_slice_CORNER.lib`` the top's routed netlist and SPEF
+shift, slow and fast         (``[[macro]]`` of the top's sign-off)
+top's own flow               the same views
+chip timing, func and shift  inside ``merge_top_CORNER.lib``                  ``merge_top_CORNER.lib``
+chip timing into the block   ``merge_slice.v`` and its SPEF                   ``merge_top.v`` and its SPEF
+============================ ================================================ ====================================
+
+In func mode the merged models time the slices' and the top's reset pins through the scan-mode path to every
+register's clear, which func mode holds off by case analysis inside the block. Those arcs are pessimistic, and the
+resets' maximum delays are to be taken from the hand-off constraints, not from the models.
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a

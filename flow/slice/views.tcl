@@ -2,26 +2,31 @@ source flow/slice/settings.tcl
 read_db $::env(RESULTS)/5_route.odb
 source flow/libraries.tcl
 
-# the block's arcs must not carry the slow library's input driver, so its lines are left out
+# The model carries both modes' arcs, since the top's sign-off reads one view a corner in func and in shift. The
+# constraints hold scan_en and scan_mode only in those two modes, so any other mode leaves them free. The slow
+# library's input driver is left out of the block's arcs.
+set ::env(TIMING_MODE) both
 set file [open $::env(SDC)]
 set lines [lsearch -all -inline -not -glob [split [read $file] "\n"] {*set_driving_cell*}]
 close $file
-set sdc $::env(RESULTS)/views.sdc
+set sdc $::env(RESULTS)/views_$corner.sdc
 set file [open $sdc w]
 puts $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# the platform's RC script gives Via1 to Via4 2 ohm a cut, a tenth of the technology LEF's 20 ohm, which made the
-# views faster than the slice that sign-off extracts
-foreach layer {Via1 Via2 Via3 Via4} {
-  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/views_$corner.spef
-read_spef $::env(RESULTS)/views_$corner.spef
+# this corner's parasitics as sign-off extracts them
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${design}_$corner $::env(RESULTS)/${design}_$corner.lib
+
+# the shift arcs must be there: scan_en, which func holds at 0, sets up the scan flip-flops
+set file [open $::env(RESULTS)/${design}_$corner.lib]
+set text [read $file]
+close $file
+if {![regexp {pin\("scan_en"\) \{[^\}]*timing\(\)} $text]} {
+  error "the model of $corner has no arc at scan_en"
+}
 if {$corner eq "slow"} {
   set lef $::env(RESULTS)/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef

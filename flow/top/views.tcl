@@ -2,7 +2,10 @@ source flow/top/settings.tcl
 read_db $::env(RESULTS)/5_route.odb
 source flow/libraries.tcl
 
-# the model's arcs must not carry the slow library's input driver, so its lines are left out
+# The model carries both modes' arcs, since chip timing reads one model a corner in func and in shift. The
+# constraints hold scan_en and scan_mode, and make the chains false paths, only in those two modes, so any other
+# mode leaves them free. The slow library's input driver is left out of the model's arcs.
+set ::env(TIMING_MODE) both
 set file [open $::env(SDC)]
 set lines [lsearch -all -inline -not -glob [split [read $file] "\n"] {*set_driving_cell*}]
 close $file
@@ -17,6 +20,14 @@ read_sdc $sdc
 read_spef $::env(SPEF)
 set lib $::env(OUT)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $lib
+
+# the shift arcs must be there: scan_en, which func holds at 0, sets up the scan flip-flops
+set file [open $lib]
+set text [read $file]
+close $file
+if {![regexp {pin\("scan_en"\) \{[^\}]*timing\(\)} $text]} {
+  error "the model of $corner has no arc at scan_en"
+}
 
 # the die's area and the top's leakage, with the slices' leakage from their own models
 source flow/liberty_power.tcl
