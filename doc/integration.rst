@@ -513,8 +513,8 @@ from the register that the models session chose, so that paths from the ports di
 The wrapper session compares each port of ``merge_top`` with its slack in the models session, the context that the
 top's models are written in. The wrapper counts the budgets from the clock at the model's pin and the top from its
 reference register, so that register's clock arrival (late in setup, early in hold) is taken off the wrapper's
-slack. The top's models are written in func mode only, and so are the slice's views, so the top's model is compared
-in func mode only, and shift mode is timed against the slices' func views, as sign-off times it.
+slack. The models of both levels hold the arcs of both modes, so the slices' views and the top's model are compared
+in func and in shift mode, each against the true timing of that mode.
 
 Lockup latches and resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -527,69 +527,116 @@ their setup is shown and not judged. Their hold has no borrowing and is judged l
 clock pin can't carry that, and keeps the latency that the constraint leaves out, so the resets are shown and not
 judged at either level.
 
+Arcs of the other mode
+^^^^^^^^^^^^^^^^^^^^^^
+
+A model with both modes' arcs can give a pin a path that the mode's own timing blocks by its case analysis or its
+false paths. Such a pin has a path through the model and none in the true timing of the mode. The check passes it
+where the true timing of the other mode, at the same corner, has a path at that pin, because the model then carries
+that mode's arc, and an arc that the mode can't use only adds pessimism. The table lists it as ``other mode`` with
+no difference. A pin with a path through the model and none in the true timing of either mode fails, and so does a
+pin with a true path and none through the model. Where both timings have a path, the other mode's arcs move the
+model's slack by at most 0.0004 ns (Allowed difference), which the pessimistic allowance holds.
+
 Allowed difference
 ^^^^^^^^^^^^^^^^^^
 
-The slice's views are written from the flow's nominal extraction at every corner, with the technology LEF's 20 ohm
-a cut on Via1 to Via4 as sign-off counts them, while sign-off and the flat session scale every capacitance by 1.12
-at the slow corner and by 0.88 at the fast one. The delay of a stage scales
-with its load in about half of its value (a ``sg13g2_buf_16`` of the slice's tree gives 0.183 ns at 0.278 pF, of
-which about 0.09 ns is its own), and wire delay scales whole, so the slice's own delay on a crossing path is taken
-to change by 0.12 x 0.55 = 6.6%. For an input that delay is the slice's clock insertion less its input stage
-(1.28 ns early and 1.42 ns late to ``u_slice0/u_bist.test_enable`` at the slow corner and 0.44 times as much at the
-fast corner, less about 0.35 ns through the input buffer). For an output it is the whole clock-to-output arc, up to
-3.3 ns at the slow corner and 1.4 ns at the fast one (``bist_res_fail[0]`` at the 0.178 pF that the top puts on it).
-A longer true delay makes an input's hold and an output's setup worse than the model says at the slow corner, and
-the reverse holds at the fast corner.
+The allowances below were derived from the sources of difference, each measured on the design or its libraries,
+before the check was run on the models that hold both modes. The figures come from the layouts of c55de16 and the
+views of 971baf5 (26 December). ``make model-allowances`` prints the figures that the models and the kit's
+Liberty give, and the others were measured in OpenROAD sessions as described.
 
-The views carry the slice's 5% OCV derate in their clock-to-output arcs, and the top derates those arcs again, which
-is pessimistic by 5% of the arc. A path that leaves a slice and comes back into the same slice shares the slice's
-clock tree, whose early and late arrivals (10% apart) a model can't bring together, so the model keeps their
-difference as pessimism. NLDM interpolation between the tables' points and the clock pin's load are taken as
-0.01 ns each, and the input slew at a slice pin, which reaches 0.58 ns from the long wires of the dispatch stage,
-as 0.03 ns, each way. Output load is not counted apart, because the models session drives the same top wires as the
-flat one.
+The slices' views now read the parasitics that the flat session reads. The SPEF of each corner that the views read
+and the one that ``make flat-timing`` extracts for the slice have the same content at both corners, and so do the
+top's hand-off SPEF and the flat session's top SPEF, so capacitance no longer differs between the timings.
 
-=============================== ========== ========= ========== =========
-source, ns                      slow setup slow hold fast setup fast hold
-=============================== ========== ========= ========== =========
-capacitance, optimistic         0.218 out  0.070 in  0.027 in   0.092 out
-capacitance, pessimistic        0.060 in   0.218 out 0.092 out  0.031 in
-double OCV derate, pessimistic  0.165 out  0.165 out 0.070 out  0.070 out
-clock common path, pessimistic  0.130      0.130     0.060      0.060
-interpolation, slew, clock load 0.050      0.050     0.050      0.050
-**allowed optimistic**          **0.27**   **0.12**  **0.08**   **0.14**
-**allowed pessimistic**         **0.35**   **0.56**  **0.27**   **0.18**
-=============================== ========== ========= ========== =========
+A view gives its clock-to-output arcs without the OCV derate, and the top derates them once. The slow view of
+``bist_res_fail[1]`` gives 2.857 ns at the tables' first clock slew and a load of 0.0234 pF, and the slice alone
+times that arc at 2.859 ns without derates and 3.001 ns with them. The setup and hold checks of a view carry the
+derate (``disp_data[51]`` at the slow corner: the view's setup check of -0.651 ns is the slice's derated timing,
+-0.729 ns without derates), and the top derates no check. No arc is therefore derated twice. The allowances before
+this derivation counted a double derate of 5% on every output arc, which does not happen.
 
-Each allowance adds the sources of its direction at the worse kind of pin (in or out), and the last source counts in
-both directions. The allowances were derived after the first run of the check had been read: the output stage's
-share of the capacitance source, the top's input load and the 0.03 ns slew term were set with its figures in view,
-so the check guards the models against a change of the layouts more than it proves the derivation.
+The sources that remain are the following.
 
-The top's models and the top share netlist, parasitics and slice views, so what remains is the input slew and load.
-The models are written without the ports' driving cells, so the wire of each input net is folded into the arcs at
-the tables' input slews, and the model gives the pin the net's whole capacitance (up to 0.37 pF on ``scan_in[9]`` and
-0.359 pF on ``host_in_hdr[9]``, whose wire runs to the ingress). The port's driving cell ``sg13g2_buf_4`` then drives
-that capacitance as one lump, while in the top it drives the RC network (0.334 ns against 0.687 ns on
-``host_in_hdr[9]`` at the slow corner). The error is bounded by the driving cell's load slope (1.09 ns/pF at the
-slow corner and 0.44 ns/pF at the fast one) on a third of the largest pin capacitance, 0.14 ns and 0.06 ns. It makes
-the model late, which is pessimistic in setup and optimistic in hold. The models leave out exceptions with
-``-through`` or ``-to`` (Integration notes, Hand-off views), which can only make them tighter.
+- Clock common path. A path that leaves a slice and comes back into the same slice shares the slice's own clock
+  tree, whose early and late arrivals the flat session brings together and a model can't. The slice's latest clock
+  arrival is 1.571 ns at the slow corner and 0.719 ns at the fast one (the slice alone with its corner parasitics,
+  derates included), and early and late differ by 10% of the nominal arrival, 0.150 and 0.068 ns. This source is
+  pessimistic only.
+- Interpolation. A quarter of the largest departure of a table point from the line through its neighbours, at
+  slews up to 0.64 ns and loads up to 0.4 pF, bounds the error of linear interpolation over one step. It is
+  0.0078 ns at the slow corner and 0.0036 ns at the fast one in the slices' views, and 0.0091 and 0.0044 ns in the
+  top's models.
+- Input pin load. The model puts a slice input's capacitance (up to 0.0074 pF at the slow corner and 0.0063 pF at
+  the fast one, ``flash_ret_data[44]``) at the pin as one lump, where the flat session has the slice's own RC
+  network behind it. The error is at most that capacitance times the largest load slope of the top's cells that
+  drive slice inputs (4.96 ns/pF at the slow corner and 2.59 ns/pF at the fast one): 0.037 and 0.016 ns.
+- Input slew. The same lump changes the slew at the pin by at most the drivers' slew slope (6.09 and 2.47 ns/pF)
+  times the capacitance, and a check moves by at most 0.618 and 0.515 ns per ns of data slew: 0.028 and 0.008 ns.
+- Clock pin. The slice's ``clk`` pin (0.0187 pF at the slow corner, 0.0206 pF at the fast one) is driven by a
+  ``sg13g2_buf_4`` in the top (1.20 and 0.51 ns/pF of delay, 1.48 and 0.60 ns/pF of slew), and the arcs move by at
+  most 0.603 and 0.398 ns per ns of clock slew: 0.039 and 0.016 ns.
+- Other mode. Against views written in func mode alone and in shift mode alone at the same corner and parasitics,
+  the merged views differ by at most 0.0004 ns on every arc but the added ones and those of ``rst_n``, and the
+  top's merged models by at most 0.0003 ns. This source is pessimistic only.
 
-================================ ========== ========= ========== =========
-top's model, ns                  slow setup slow hold fast setup fast hold
-================================ ========== ========= ========== =========
-input load, pessimistic          0.14                 0.06
-input load, optimistic                      0.14                 0.06
-exceptions left out, pessimistic 0.05                 0.05
-interpolation                    0.02       0.02      0.02       0.02
-**allowed optimistic**           **0.02**   **0.16**  **0.02**   **0.08**
-**allowed pessimistic**          **0.21**   **0.02**  **0.13**   **0.02**
-================================ ========== ========= ========== =========
+Output load is not counted apart, because both sessions drive the same top wires from an arc that the timer
+reduces the same way. The interpolation, input and clock sources can go either way and count in both directions.
+
+======================== ========== ========== ========== ==========
+slices, ns               slow setup slow hold  fast setup fast hold
+======================== ========== ========== ========== ==========
+interpolation            0.008      0.008      0.004      0.004
+input pin load           0.037      0.037      0.016      0.016
+input slew               0.028      0.028      0.008      0.008
+clock pin                0.039      0.039      0.016      0.016
+clock common path        0.150      0.150      0.068      0.068
+other mode               0.0004     0.0004     0.0004     0.0004
+**allowed optimistic**   **0.12**   **0.12**   **0.05**   **0.05**
+**allowed pessimistic**  **0.27**   **0.27**   **0.12**   **0.12**
+======================== ========== ========== ========== ==========
+
+The optimistic allowance adds the first four sources, the pessimistic one all six, each rounded up to the next
+0.01 ns.
+
+The top's models and the top share netlist, parasitics and slice views, so what remains is at the ports. The
+models are written without the ports' driving cells, so the model gives an input pin the whole capacitance of its
+net, which the constraints' driving cell ``sg13g2_buf_4`` then drives as one lump, while in the top it drives the RC
+network. The lump makes the driving cell slower and its slew longer, so the model is late at an input: pessimistic
+in setup and optimistic in hold. The bound is the capacitance times the cell's load slope (1.20 ns/pF at the slow
+corner, 0.51 ns/pF at the fast one), and for the slew the capacitance times its slew slope (1.48 and 0.60 ns/pF) and
+the checks' largest slope against data slew (0.618 and 0.515 ns/ns). The chain inputs carry long wires from the
+west edge (0.2676 pF on ``scan_in[10]`` at the slow corner, 0.2110 pF at the fast one), the other inputs at most
+0.0410 and 0.0330 pF (``host_in_hdr[25]``), so the chain inputs have allowances of their own. ``scan_en`` and
+``scan_mode`` are held in both modes and time no path. The clock pins are driven the same way (``clk`` 0.0385 pF and
+0.0376 pF), which moves every arc either way.
+
+======================== ========== ========== ========== ==========
+top's model, ns          slow setup slow hold  fast setup fast hold
+======================== ========== ========== ========== ==========
+interpolation            0.009      0.009      0.004      0.004
+clock pin                0.082      0.082      0.029      0.029
+inputs, pessimistic      0.087                 0.027
+inputs, optimistic                  0.087                 0.027
+chain inputs instead     0.566      0.566      0.174      0.174
+other mode, pessimistic  0.0003     0.0003     0.0003     0.0003
+**inputs**               **0.10 /** **0.18 /** **0.04 /** **0.07 /**
+                         **0.18**   **0.10**   **0.07**   **0.04**
+**chain inputs**         **0.10 /** **0.66 /** **0.04 /** **0.21 /**
+                         **0.66**   **0.10**   **0.21**   **0.04**
+**outputs**              **0.10 /** **0.10 /** **0.04 /** **0.04 /**
+                         **0.10**   **0.10**   **0.04**   **0.04**
+======================== ========== ========== ========== ==========
+
+Each allowance is given as optimistic / pessimistic. Interpolation and the clock pin count both ways, the input
+source in its own direction, and the other mode on the pessimistic side.
 
 Results
 ^^^^^^^
+
+The figures below are from the views written in func mode at the flow's nominal extraction, judged against the
+allowances that preceded this derivation.
 
 ``make -j 4 check-model-accuracy`` at c55de16 passed on the layouts of c55de16 (25 December, 20:57 to 21:06), with
 the parasitics of ``make flat-timing`` and the hand-off's models. Every slice pin and every port had a path in both

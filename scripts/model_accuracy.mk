@@ -50,12 +50,21 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
         REFERENCE=$(MODEL_DIR)/models-$(mode)-$(corner)/reference.tsv \
         MODEL_PINS=$(MODEL_DIR)/models-$(mode)-$(corner)/slice_pins.tsv)$(eval $(call model_session,flat,$(mode),$(corner)))))
 
-# the top's own model in an empty level; it is written in func mode only
-$(foreach corner,$(MODEL_CORNERS),$(eval \
-    MODEL_INPUTS_wrapper_func_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_HANDOFF)/merge_top.lef \
+# the top's own model in an empty level, in each mode, since one model holds the arcs of both
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
+    MODEL_INPUTS_wrapper_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_HANDOFF)/merge_top.lef \
         $(MODEL_HANDOFF)/merge_top_$(corner).lib)$(eval \
-    MODEL_ENV_wrapper_func_$(corner) := TOP_NETLIST=$(MODEL_LAYOUTS)/merge_top/final.v TOP_LEF=$(MODEL_HANDOFF)/merge_top.lef \
-        TOP_LIB=$(MODEL_HANDOFF)/merge_top_$(corner).lib)$(eval $(call model_session,wrapper,func,$(corner))))
+    MODEL_ENV_wrapper_$(mode)_$(corner) := TOP_NETLIST=$(MODEL_LAYOUTS)/merge_top/final.v TOP_LEF=$(MODEL_HANDOFF)/merge_top.lef \
+        TOP_LIB=$(MODEL_HANDOFF)/merge_top_$(corner).lib)$(eval $(call model_session,wrapper,$(mode),$(corner)))))
+
+# figures of the views and the kit's Liberty that the allowances are derived from (Integration notes, Model accuracy)
+MODEL_KIT_LIBS := slow:sg13g2_stdcell_slow_1p08V_125C.lib fast:sg13g2_stdcell_fast_1p32V_m40C.lib
+.PHONY: model-allowances
+model-allowances:
+	for pair in $(MODEL_KIT_LIBS); do corner=$${pair%%:*}; \
+	    python3 scripts/model_allowances.py --corner $$corner --slice-lib $(MODEL_LAYOUTS)/merge_slice/merge_slice_$$corner.lib \
+	        --top-lib $(MODEL_HANDOFF)/merge_top_$$corner.lib --kit-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$${pair#*:} \
+	        --top-netlist $(MODEL_LAYOUTS)/merge_top/final.v || exit 1; done
 
 .PHONY: check-model-accuracy check-model-accuracy-case
 check-model-accuracy: $(MODEL_SUMMARIES)

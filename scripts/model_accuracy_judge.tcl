@@ -1,13 +1,19 @@
-# allowed difference, model slack minus true slack in ns, as {optimistic pessimistic} for each corner and check;
-# Integration notes, Model accuracy derives them
+# allowed difference, model slack minus true slack in ns, as {optimistic pessimistic} for each corner and check, and
+# at the top for each kind of port; Integration notes, Model accuracy derives them
 set allowed {
   slices {
-    slow {setup {0.27 0.35} hold {0.12 0.56}}
-    fast {setup {0.08 0.27} hold {0.14 0.18}}
+    slow {setup {0.12 0.27} hold {0.12 0.27}}
+    fast {setup {0.05 0.12} hold {0.05 0.12}}
   }
   top {
-    slow {setup {0.02 0.21} hold {0.16 0.02}}
-    fast {setup {0.02 0.13} hold {0.08 0.02}}
+    slow {
+      setup {input {0.10 0.18} scan {0.10 0.66} output {0.10 0.10}}
+      hold {input {0.18 0.10} scan {0.66 0.10} output {0.10 0.10}}
+    }
+    fast {
+      setup {input {0.04 0.07} scan {0.04 0.21} output {0.04 0.04}}
+      hold {input {0.07 0.04} scan {0.21 0.04} output {0.04 0.04}}
+    }
   }
 }
 set number {^-?[0-9]+\.[0-9]+$}
@@ -76,8 +82,10 @@ proc slack_of {row column offset} {
   lindex $row $column
 }
 
-# one value pair: both slacks or neither, and the difference within its limits
-proc compare {level session check name model true allowance} {
+# One value pair: both slacks or neither, and the difference within its limits. A path through the model with none
+# in this mode's true timing passes only where the other mode's true timing has one, since the model then carries
+# that mode's arc; it returns "other" and is shown.
+proc compare {level session check name model true other allowance} {
   lassign $allowance optimistic pessimistic
   if {$model eq "none" && $true eq "none"} {
     return {}
@@ -93,7 +101,10 @@ proc compare {level session check name model true allowance} {
     return {}
   }
   if {$true eq "none"} {
-    fail "$session $check: $name has a path through the model ($model ns) and none in the true timing"
+    if {$other ne "none" && [regexp $::number $other]} {
+      return other
+    }
+    fail "$session $check: $name has a path through the model ($model ns) and none in the true timing of either mode"
     return {}
   }
   set difference [expr {$model - $true}]
@@ -107,6 +118,32 @@ proc compare {level session check name model true allowance} {
   return $difference
 }
 
+# one compared pair into the table, and into the largest differences of its level, mode, corner, check and kind
+proc record {level mode corner check name kind model true difference allowance paths} {
+  set judged [expr {$allowance ne {1e9 1e9}}]
+  if {$difference eq "other"} {
+    puts $::table [join [list $level $mode $corner $check $name "other mode" $model none none shown shown {*}$paths] "\t"]
+    dict incr ::other_mode "$level $mode $corner"
+    return
+  }
+  puts $::table [join [list $level $mode $corner $check $name $kind $model $true [format %.4f $difference] \
+    {*}[expr {$judged ? $allowance : {shown shown}}] {*}$paths] "\t"]
+  set key [list $level $mode $corner $check $kind]
+  foreach {side sign} {optimistic 1 pessimistic -1} {
+    if {![dict exists $::largest $key $side] || $sign * $difference > $sign * [lindex [dict get $::largest $key $side] 0]} {
+      dict set ::largest $key $side [list $difference $name $model $true $judged {*}$allowance]
+    }
+  }
+}
+
+# the other mode's rows of a session's table, where its session was run, else none
+proc other_rows {path columns} {
+  if {![file exists $path]} {
+    return {}
+  }
+  read_rows $path $columns
+}
+
 if {[llength $argv] < 2} {
   fail "usage: model_accuracy_judge.tcl FOLDER MODE-CORNER..."
   exit 1
@@ -115,18 +152,21 @@ set folder [lindex $argv 0]
 set table [open $folder/table.tsv w]
 puts $table [join {level mode corner check pin kind model true difference optimistic_allowed pessimistic_allowed model_path true_path} "\t"]
 set largest {}
+set other_mode {}
 
 foreach session [lrange $argv 1 end] {
   if {![regexp {^(func|shift)-(slow|fast)$} $session -> mode corner]} {
     fail "unknown session $session"
     continue
   }
+  set other_session [expr {$mode eq "func" ? "shift" : "func"}]-$corner
 
   # slice pins: the top with the slices' views against both levels flat
   set models [read_summary $folder/models-$session models $mode $corner]
   set flat [read_summary $folder/flat-$session flat $mode $corner]
   set model_pins [read_rows $folder/models-$session/slice_pins.tsv 8]
   set flat_pins [read_rows $folder/flat-$session/slice_pins.tsv 8]
+  set other_flat_pins [other_rows $folder/flat-$other_session/slice_pins.tsv 8]
   if {![dict size $model_pins] || [dict size $model_pins] != [dict size $flat_pins]} {
     fail "$session: [dict size $model_pins] slice pins through the models, [dict size $flat_pins] flat"
   }
@@ -139,7 +179,8 @@ foreach session [lrange $argv 1 end] {
       fail "$session: no flat figures for $name"
       continue
     }
-    set other [dict get $flat_pins $name]
+    set true_row [dict get $flat_pins $name]
+    set other_row [expr {[dict exists $other_flat_pins $name] ? [dict get $other_flat_pins $name] : {}}]
     set kind [lindex $row 1]
     if {$kind ni {data lockup clock}} {
       fail "$session: unknown kind $kind of $name"
@@ -155,7 +196,8 @@ foreach session [lrange $argv 1 end] {
     foreach {check delay} $checks {
       set column [expr {$check eq "setup" ? 4 : 5}]
       set model [slack_of $row $column 2]
-      set true [slack_of $other $column 2]
+      set true [slack_of $true_row $column 2]
+      set other [expr {[llength $other_row] ? [slack_of $other_row $column 2] : "none"}]
 
       # A lockup latch that borrows ends its setup path with zero slack in both timings, and the difference moves
       # into the borrowed time, so these paths are shown and not judged. So are the resets, as at the ports.
@@ -164,30 +206,20 @@ foreach session [lrange $argv 1 end] {
       } else {
         set allowance [dict get $allowed slices $corner $check]
       }
-      set difference [compare slices "$mode $corner" $check $name $model $true $allowance]
-      if {$difference eq ""} {
-        continue
-      }
-      set paths [list [lindex $row [expr {$column + 2}]] [lindex $other [expr {$column + 2}]]]
-      puts $table [join [list slices $mode $corner $check $name $kind $model $true [format %.4f $difference] \
-        {*}[expr {$allowance eq {1e9 1e9} ? {shown shown} : $allowance}] {*}$paths] "\t"]
-      set key [list slices $mode $corner $check $kind]
-      foreach {side sign} {optimistic 1 pessimistic -1} {
-        if {![dict exists $largest $key $side] || $sign * $difference > $sign * [lindex [dict get $largest $key $side] 0]} {
-          dict set largest $key $side [list $difference $name $model $true {*}$paths]
-        }
+      set difference [compare slices "$mode $corner" $check $name $model $true $other $allowance]
+      if {$difference ne ""} {
+        record slices $mode $corner $check $name $kind $model $true $difference $allowance \
+          [list [lindex $row [expr {$column + 2}]] [lindex $true_row [expr {$column + 2}]]]
       }
     }
   }
   puts "$mode $corner slice pins: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }]"
 
   # the top's ports: its own model in an empty level against the top with the slices' views
-  if {$mode ne "func"} {
-    continue
-  }
   set wrapper [read_summary $folder/wrapper-$session wrapper $mode $corner]
   set model_ports [read_rows $folder/wrapper-$session/ports.tsv 6]
   set top_ports [read_rows $folder/models-$session/ports.tsv 6]
+  set other_top_ports [other_rows $folder/models-$other_session/ports.tsv 6]
   set references [read_rows $folder/models-$session/reference.tsv 4]
   if {![dict size $model_ports] || [dict size $model_ports] != [dict size $top_ports]} {
     fail "$session: [dict size $model_ports] ports through the top's model, [dict size $top_ports] in the top"
@@ -213,39 +245,42 @@ foreach session [lrange $argv 1 end] {
       fail "$session: no figures of the top at $name"
       continue
     }
-    set other [dict get $top_ports $name]
+    set true_row [dict get $top_ports $name]
+    set other_row [expr {[dict exists $other_top_ports $name] ? [dict get $other_top_ports $name] : {}}]
     set direction [lindex $row 1]
     set clock [expr {[string match jtag_* $name] || $name in {scan_in[20] scan_out[20]} ? "tck" : "clk"}]
+    if {$name in $resets} {
+      set kind reset
+    } elseif {$direction eq "input" && [string match {scan_in*} $name]} {
+      set kind scan
+    } elseif {$direction in {input output}} {
+      set kind $direction
+    } else {
+      fail "$session: unknown direction $direction of $name"
+      continue
+    }
     lassign [dict get $offsets $clock] early late
     foreach {check delay} $checks {
       set column [expr {$check eq "setup" ? 2 : 3}]
       set model [slack_of $row $column 2]
-      set true [slack_of $other $column 2]
-      if {$model ne "none" && [regexp $number $model] && $name ni $resets} {
+      set true [slack_of $true_row $column 2]
+      set other [expr {[llength $other_row] ? [slack_of $other_row $column 2] : "none"}]
+      if {$model ne "none" && [regexp $number $model] && $kind ne "reset"} {
         set shift [dict get [list input,setup -$late input,hold $early output,setup $late output,hold -$early] \
           $direction,$check]
         set model [format %.4f [expr {$model + $shift}]]
       }
       # The resets are bounded by a maximum delay that ignores clock latency, which the model's arcs against its
       # clock pin can't carry, so they are shown and not judged.
-      if {$name in $resets} {
+      if {$kind eq "reset"} {
         set allowance {1e9 1e9}
       } else {
-        set allowance [dict get $allowed top $corner $check]
+        set allowance [dict get $allowed top $corner $check $kind]
       }
-      set difference [compare top "$mode $corner" $check $name $model $true $allowance]
-      if {$difference eq ""} {
-        continue
-      }
-      set paths [list [lindex $row [expr {$column + 2}]] [lindex $other [expr {$column + 2}]]]
-      set kind [expr {$name in $resets ? "reset" : "port"}]
-      puts $table [join [list top $mode $corner $check $name $kind $model $true [format %.4f $difference] \
-        {*}[expr {$allowance eq {1e9 1e9} ? {shown shown} : $allowance}] {*}$paths] "\t"]
-      set key [list top $mode $corner $check $kind]
-      foreach {side sign} {optimistic 1 pessimistic -1} {
-        if {![dict exists $largest $key $side] || $sign * $difference > $sign * [lindex [dict get $largest $key $side] 0]} {
-          dict set largest $key $side [list $difference $name $model $true {*}$paths]
-        }
+      set difference [compare top "$mode $corner" $check $name $model $true $other $allowance]
+      if {$difference ne ""} {
+        record top $mode $corner $check $name $kind $model $true $difference $allowance \
+          [list [lindex $row [expr {$column + 2}]] [lindex $true_row [expr {$column + 2}]]]
       }
     }
   }
@@ -253,17 +288,17 @@ foreach session [lrange $argv 1 end] {
 }
 close $table
 
-# largest difference each way, for each level, mode, corner and check
+# largest difference each way, for each level, mode, corner, check and kind
 dict for {key sides} $largest {
   foreach side {optimistic pessimistic} {
-    lassign [dict get $sides $side] difference name model true
-    set level [lindex $key 0]
-    lassign [dict get $allowed $level [lindex $key 2] [lindex $key 3]] optimistic pessimistic
-    set limit [expr {([lindex $key 4] eq "lockup" && [lindex $key 3] eq "setup") || [lindex $key 4] eq "reset" ? "not judged" :
-      [format "allowed %.3f" [expr {$side eq "optimistic" ? $optimistic : $pessimistic}]]}]
+    lassign [dict get $sides $side] difference name model true judged optimistic pessimistic
+    set limit [expr {$judged ? [format "allowed %.3f" [expr {$side eq "optimistic" ? $optimistic : $pessimistic}]] : "not judged"}]
     puts [format "%s %s %s %s %s largest %s %+.3f ns at %s (model %.3f, true %.3f), %s" {*}$key $side $difference \
       $name $model $true $limit]
   }
+}
+dict for {key count} $other_mode {
+  puts "$key: $count checks with a path through the model only in the other mode, pessimistic and shown"
 }
 
 if {$failed} {
