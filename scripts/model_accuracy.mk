@@ -21,21 +21,29 @@ $(MODEL_DIR)/merge_block_%.spef: $(MODEL_PARASITICS)/merge_top_%.spef $(MODEL_PA
 	    > $(MODEL_DIR)/merge_block_$*.log 2>&1 || { cat $(MODEL_DIR)/merge_block_$*.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-# $(1) view, $(2) mode, $(3) corner; a failed session leaves no summary and shows the end of its log
+# $(1) view, $(2) mode, $(3) corner; a failed session leaves no summary and shows the end of its log. The layouts,
+# parasitics and models that a session reads have rules of their own, which can start a layout run, so they are no
+# prerequisites: the recipe fails where one is missing and runs the session again where one is newer than its summary.
+.PHONY: model-session-inputs
+model-session-inputs:
 define model_session
-$(MODEL_DIR)/$(1)-$(2)-$(3)/summary.txt: $(MODEL_SCRIPTS) $$(MODEL_INPUTS_$(1)_$(2)_$(3))
-	rm -rf $(MODEL_DIR)/$(1)-$(2)-$(3) $(MODEL_DIR)/$(1)-$(2)-$(3).part
-	mkdir -p $(MODEL_DIR)
-	$$(MODEL_ENV_$(1)_$(2)_$(3)) TIMING_VIEW=$(1) TIMING_MODE=$(2) CORNER=$(3) SDC=constraints/merge_top.sdc \
-	    REPORTS=$(MODEL_DIR)/$(1)-$(2)-$(3).part $(MODEL_RUN) scripts/model_accuracy.tcl > $(MODEL_DIR)/$(1)-$(2)-$(3).log 2>&1 \
-	    || { tail -n 20 $(MODEL_DIR)/$(1)-$(2)-$(3).log; exit 1; }
-	mv $(MODEL_DIR)/$(1)-$(2)-$(3).part $(MODEL_DIR)/$(1)-$(2)-$(3)
+$(MODEL_DIR)/$(1)-$(2)-$(3)/summary.txt: $(MODEL_SCRIPTS) $$(MODEL_INPUTS_$(1)_$(2)_$(3)) model-session-inputs
+	for input in $$(MODEL_READS_$(1)_$(2)_$(3)); do [ -f $$$$input ] || { echo "no $$$$input"; exit 1; }; done
+	if [ -f $$@ ] && [ -z "$$$$(find $(MODEL_SCRIPTS) $$(MODEL_INPUTS_$(1)_$(2)_$(3)) $$(MODEL_READS_$(1)_$(2)_$(3)) -newer $$@)" ]; then \
+	    echo "$(1)-$(2)-$(3) is current"; \
+	else \
+	    rm -rf $(MODEL_DIR)/$(1)-$(2)-$(3) $(MODEL_DIR)/$(1)-$(2)-$(3).part && mkdir -p $(MODEL_DIR) && \
+	    $$(MODEL_ENV_$(1)_$(2)_$(3)) TIMING_VIEW=$(1) TIMING_MODE=$(2) CORNER=$(3) SDC=constraints/merge_top.sdc \
+	        REPORTS=$(MODEL_DIR)/$(1)-$(2)-$(3).part $(MODEL_RUN) scripts/model_accuracy.tcl > $(MODEL_DIR)/$(1)-$(2)-$(3).log 2>&1 \
+	        || { tail -n 20 $(MODEL_DIR)/$(1)-$(2)-$(3).log; exit 1; }; \
+	    mv $(MODEL_DIR)/$(1)-$(2)-$(3).part $(MODEL_DIR)/$(1)-$(2)-$(3); \
+	fi
 MODEL_SUMMARIES += $(MODEL_DIR)/$(1)-$(2)-$(3)/summary.txt
 endef
 
 # the top with the slices' Liberty views, as sign-off times it
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
-    MODEL_INPUTS_models_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_LAYOUTS)/merge_slice/merge_slice.lef \
+    MODEL_READS_models_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_LAYOUTS)/merge_slice/merge_slice.lef \
         $(MODEL_LAYOUTS)/merge_slice/merge_slice_$(corner).lib $(MODEL_PARASITICS)/merge_top_$(corner).spef)$(eval \
     MODEL_ENV_models_$(mode)_$(corner) := TOP_NETLIST=$(MODEL_LAYOUTS)/merge_top/final.v \
         SLICE_LEF=$(MODEL_LAYOUTS)/merge_slice/merge_slice.lef SLICE_LIB=$(MODEL_LAYOUTS)/merge_slice/merge_slice_$(corner).lib \
@@ -43,8 +51,9 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
 
 # both levels flat, with the port budgets counted from the register that the model session chose
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
-    MODEL_INPUTS_flat_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_LAYOUTS)/merge_slice/final.v \
-        $(MODEL_DIR)/merge_block_$(corner).spef $(MODEL_DIR)/models-$(mode)-$(corner)/summary.txt)$(eval \
+    MODEL_READS_flat_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_LAYOUTS)/merge_slice/final.v)$(eval \
+    MODEL_INPUTS_flat_$(mode)_$(corner) := $(MODEL_DIR)/merge_block_$(corner).spef \
+        $(MODEL_DIR)/models-$(mode)-$(corner)/summary.txt)$(eval \
     MODEL_ENV_flat_$(mode)_$(corner) := TOP_NETLIST=$(MODEL_LAYOUTS)/merge_top/final.v \
         SLICE_NETLIST=$(MODEL_LAYOUTS)/merge_slice/final.v FLAT_SPEF=$(MODEL_DIR)/merge_block_$(corner).spef \
         REFERENCE=$(MODEL_DIR)/models-$(mode)-$(corner)/reference.tsv \
@@ -52,7 +61,7 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
 
 # the top's own model in an empty level, in each mode, since one model holds the arcs of both
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
-    MODEL_INPUTS_wrapper_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_HANDOFF)/merge_top.lef \
+    MODEL_READS_wrapper_$(mode)_$(corner) := $(MODEL_LAYOUTS)/merge_top/final.v $(MODEL_HANDOFF)/merge_top.lef \
         $(MODEL_HANDOFF)/merge_top_$(corner).lib)$(eval \
     MODEL_ENV_wrapper_$(mode)_$(corner) := TOP_NETLIST=$(MODEL_LAYOUTS)/merge_top/final.v TOP_LEF=$(MODEL_HANDOFF)/merge_top.lef \
         TOP_LIB=$(MODEL_HANDOFF)/merge_top_$(corner).lib)$(eval $(call model_session,wrapper,$(mode),$(corner)))))
@@ -73,9 +82,9 @@ check-model-accuracy: $(MODEL_SUMMARIES)
 
 # a slice view with one arc made faster must fail against the same flat sessions
 MODEL_CASE := $(CHECKS_CASES)/model_accuracy_fast_arc
-$(MODEL_CASE)/merge_slice_slow.lib: $(MODEL_LAYOUTS)/merge_slice/merge_slice_slow.lib tests/cases/model_accuracy_fast_arc.tcl
+$(MODEL_CASE)/merge_slice_slow.lib: tests/cases/model_accuracy_fast_arc.tcl model-session-inputs
 	mkdir -p $(@D)
-	tclsh tests/cases/model_accuracy_fast_arc.tcl $< $@
+	tclsh tests/cases/model_accuracy_fast_arc.tcl $(MODEL_LAYOUTS)/merge_slice/merge_slice_slow.lib $@
 
 check-model-accuracy-case: $(MODEL_CASE)/merge_slice_slow.lib $(MODEL_DIR)/flat-func-slow/summary.txt \
     $(MODEL_DIR)/wrapper-func-slow/summary.txt
