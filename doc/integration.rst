@@ -521,7 +521,10 @@ Lockup latches and resets
 
 The 32 slice pins whose worst path starts or ends at a scan lockup latch are given apart as ``lockup``. A latch that
 borrows ends its setup path with zero slack in both timings, and the difference moves into the borrowed time, so
-their setup is shown and not judged. Their hold has no borrowing and is judged like the other pins.
+their setup is shown and not judged. Their hold has no borrowing and is judged like the other pins. The same holds
+for the top's ports whose worst setup path in the top ends at a lockup latch, which are ``scan_in[0]`` to
+``scan_in[15]`` in shift mode: the top gives them 0.000 ns, and the model, which times through the latch, gives
+the slack at the slice's chain input behind it. Their hold is judged as a chain input's.
 
 ``rst_n`` and ``jtag_trst_n`` are bounded by a maximum delay that ignores clock latency. A model's arc against its
 clock pin can't carry that, and keeps the latency that the constraint leaves out, so the resets are shown and not
@@ -747,9 +750,9 @@ of the timing models is given in Model accuracy.
   (Runs, Slice signed off).
 - The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82
   times the flow's, 2% less in total (Runs, Flat timing at sign-off's corners). Peak power and the clock slew and
-  tree checks read the flow's extraction, and the slice's timing models read it at nominal capacitance at every
-  corner. The routed extraction of both levels and the slice's views count the technology LEF's 20 ohm a cut on
-  Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm.
+  tree checks read the flow's extraction. The routed extraction of both levels counts the technology LEF's 20 ohm
+  a cut on Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm. The timing views
+  of both levels read sign-off's extraction of their own corner (Hand-off views).
 - Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
@@ -769,7 +772,9 @@ of the timing models is given in Model accuracy.
   TopMetal2 that the block does not use was not considered.
 - The Liberty models give the level's leakage at their corner and no internal or switching power, so the chip's
   power analysis has no model of the block's dynamic power but its netlists and Grid at peak workload.
-- The Liberty models are written in func mode only. Shift mode at the chip level was not timed with them.
+- The Liberty models hold the arcs of both modes in one file a corner, so in func mode they also time the
+  resets through the scan-mode path to every register's clear, which is pessimistic (Hand-off views). No chip-level
+  analysis with the models has been run.
 - The NWell and pSD of the cells at the west and east ends of the top's rows reach 0.24 um beyond the die, which
   the abstract does not show (Fill). A chip cell placed against either edge was not checked for the well and
   implant rules against them.

@@ -264,9 +264,20 @@ if {$view eq "models" || $view eq "wrapper"} {
     foreach delay {max min} {
       lappend row [slack [get_property $port slack_$delay]]
     }
+
+    # a setup path that ends at a lockup latch, which borrows, is told apart as at the slice pins
+    set kind [expr {$view eq "wrapper" ? "model" : "data"}]
     foreach delay {max min} {
-      lappend row [path_ends [find_timing_paths -through $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
+      set path [find_timing_paths -through $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {$path ne "" && $delay eq "max" && $view eq "models"} {
+        set cell [join [lrange [split [get_full_name [get_property $path endpoint]] /] 0 end-1] /]
+        if {[dict exists $latches $cell]} {
+          set kind lockup
+        }
+      }
+      lappend row [path_ends $path]
     }
+    lappend row $kind
     puts $table [join $row "\t"]
     incr count
   }

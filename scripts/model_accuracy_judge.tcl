@@ -217,9 +217,9 @@ foreach session [lrange $argv 1 end] {
 
   # the top's ports: its own model in an empty level against the top with the slices' views
   set wrapper [read_summary $folder/wrapper-$session wrapper $mode $corner]
-  set model_ports [read_rows $folder/wrapper-$session/ports.tsv 6]
-  set top_ports [read_rows $folder/models-$session/ports.tsv 6]
-  set other_top_ports [other_rows $folder/models-$other_session/ports.tsv 6]
+  set model_ports [read_rows $folder/wrapper-$session/ports.tsv 7]
+  set top_ports [read_rows $folder/models-$session/ports.tsv 7]
+  set other_top_ports [other_rows $folder/models-$other_session/ports.tsv 7]
   set references [read_rows $folder/models-$session/reference.tsv 4]
   if {![dict size $model_ports] || [dict size $model_ports] != [dict size $top_ports]} {
     fail "$session: [dict size $model_ports] ports through the top's model, [dict size $top_ports] in the top"
@@ -251,6 +251,11 @@ foreach session [lrange $argv 1 end] {
     set clock [expr {[string match jtag_* $name] || $name in {scan_in[20] scan_out[20]} ? "tck" : "clk"}]
     if {$name in $resets} {
       set kind reset
+    } elseif {[lindex $true_row 6] eq "lockup"} {
+      set kind lockup
+    } elseif {[lindex $true_row 6] ne "data"} {
+      fail "$session: unknown kind [lindex $true_row 6] of $name"
+      continue
     } elseif {$direction eq "input" && [string match {scan_in*} $name]} {
       set kind scan
     } elseif {$direction in {input output}} {
@@ -271,9 +276,12 @@ foreach session [lrange $argv 1 end] {
         set model [format %.4f [expr {$model + $shift}]]
       }
       # The resets are bounded by a maximum delay that ignores clock latency, which the model's arcs against its
-      # clock pin can't carry, so they are shown and not judged.
-      if {$kind eq "reset"} {
+      # clock pin can't carry, so they are shown and not judged, and so is the setup of a port into a lockup latch.
+      # A lockup latch's hold is judged as a chain input's.
+      if {$kind eq "reset" || ($kind eq "lockup" && $check eq "setup")} {
         set allowance {1e9 1e9}
+      } elseif {$kind eq "lockup"} {
+        set allowance [dict get $allowed top $corner $check scan]
       } else {
         set allowance [dict get $allowed top $corner $check $kind]
       }
