@@ -31,6 +31,14 @@ vars = { TIMING_MODE = "shift" }
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_model.sv"]
 
+# scan ports cross the top from its west edge; the first entry that matches a port binds, so this one
+# stands ahead of the catch-all
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
 # budgets from the top: a register above the slice on the north side, the top's port and its buffer on the south
 [[timing.port]]
 name = ["*"]
@@ -38,13 +46,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
-
-# scan ports cross the top from its west edge
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
