@@ -454,7 +454,11 @@ chip timing into the block   ``merge_slice.v`` and its SPEF                   ``
 
 In func mode the merged models time the slices' and the top's reset pins through the scan-mode path to every
 register's clear, which func mode holds off by case analysis inside the block. Those arcs are pessimistic, and the
-resets' maximum delays are to be taken from the hand-off constraints, not from the models.
+resets' maximum delays are to be taken from the hand-off constraints, not from the models. In the top's sign-off
+timing with these views (26 December, layouts of c55de16), ``u_slice3/rst_n`` has +1.204 ns of setup in func mode at
+the slow corner, against +6.382 ns with the views written in func mode and +5.054 ns in flat timing. Every other
+endpoint moved by at most 0.148 ns (``ch2_rd_cmd_unit[2]``, output setup at the slow corner, from the slice's arcs at
+sign-off's capacitance), and no endpoint was added or lost in either mode (Runs, Timing models of both modes).
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
@@ -638,38 +642,50 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-The figures below are from the views written in func mode at the flow's nominal extraction, judged against the
-allowances that preceded this derivation.
+``make -j 4 check-model-accuracy`` at 200ba1c passed on the layouts of c55de16 (26 December, 02:38 to 02:52), with
+the slice's views and the top's hand-off models that hold both modes, the parasitics of ``make flat-timing`` and
+the allowances above. Every slice pin and every port had a path in both timings or in neither, in both modes, so no
+pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For the top
+the allowance is that of the kind of port where the difference lies.
 
-``make -j 4 check-model-accuracy`` at c55de16 passed on the layouts of c55de16 (25 December, 20:57 to 21:06), with
-the parasitics of ``make flat-timing`` and the hand-off's models. Every slice pin and every port had a path in both
-timings or in neither. The largest differences, model minus true, were the following; shift mode gave the same
-largest differences for the slices.
+====== ===== ====== ===== ========================================= ========================================= ===========
+level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
+====== ===== ====== ===== ========================================= ========================================= ===========
+slices func  slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[48]``   0.12 / 0.27
+slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
+slices func  fast   setup +0.001 ``u_slice2/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
+slices func  fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
+slices shift slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[11]``   0.12 / 0.27
+slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
+slices shift fast   setup +0.001 ``u_slice0/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
+slices shift fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
+top    func  slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
+top    func  slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
+top    func  fast   setup +0.003 ``host_in_crc[8]``                 -0.005 ``ch2_prog_data[60]``              0.04 / 0.04
+top    func  fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
+top    shift slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
+top    shift slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
+top    shift fast   setup +0.003 ``host_in_crc[11]``                -0.006 ``scan_out[13]``                   0.04 / 0.04
+top    shift fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
+====== ===== ====== ===== ========================================= ========================================= ===========
 
-====== ===== ====== ===== ======================================== ======================================== ===========
-level  mode  corner check largest optimistic, ns                   largest pessimistic, ns                  allowed, ns
-====== ===== ====== ===== ======================================== ======================================== ===========
-slices func  slow   setup +0.147 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice0/flash_ret_data[25]``   0.27 / 0.35
-slices func  slow   hold  +0.055 ``u_slice1/flash_ret_data[25]``   -0.120 ``u_slice3/flash_rd_cmd_unit[2]`` 0.12 / 0.56
-slices func  fast   setup +0.032 ``u_slice0/bist_addr[1]``         -0.076 ``u_slice2/bist_res_fail[1]``     0.08 / 0.27
-slices func  fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice1/bist_addr[1]``         0.14 / 0.18
-top    func  slow   setup +0.006 ``host_in_data[27]``              -0.010 ``ch1_rd_cmd_unit[24]``           0.02 / 0.21
-top    func  slow   hold  +0.089 ``scan_in[11]``                   -0.007 ``scan_in[17]``                   0.16 / 0.02
-top    func  fast   setup +0.003 ``host_in_crc[8]``                -0.005 ``ch2_prog_cmd_tag[7]``           0.02 / 0.13
-top    func  fast   hold  +0.034 ``scan_in[14]``                   -0.004 ``host_in_crc[8]``                0.08 / 0.02
-====== ===== ====== ===== ======================================== ======================================== ===========
+The first run on these models, at 49e0d07 (02:24 to 02:38), failed on 32 items: the setup of ``scan_in[0]`` to
+``scan_in[15]`` in shift mode at both corners, where the top ends the path at a lockup latch that borrows and the
+model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, against 16.933 ns at
+``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the lockup
+slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The same check at 1cd74e7, whose slice views counted the platform's 2 ohm a cut, failed on 992 pins: the views were
-optimistic by up to 0.178 ns in hold at the slow corner (``u_slice3/bist_addr[1]``, allowed 0.12) and by 0.102 ns
-in setup at the fast corner (allowed 0.08). On the layouts of de8998d, with the views at 2 ohm, it had passed with
-+0.219 ns and +0.099 ns at the slow corner. The paths that were read by hand in that release (Runs, Release 1.0)
-were not read again.
+The resets, shown and not judged, differ most. In func mode the models' reset arcs through the scan-mode path make
+a slice's ``rst_n`` 3.850 ns pessimistic at the slow corner (model +1.204 ns, true +5.054 ns at ``u_slice3/rst_n``)
+and 1.462 ns at the fast one. In shift mode the models are optimistic at the resets, by 1.373 ns at a slice's
+``rst_n`` and 2.066 ns at the top's, at the slow corner, because the models can't carry the maximum delay that ignores
+clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
+model. ``make check-model-accuracy-case`` failed as it must, with ``u_slice0/bist_res_valid`` 0.524 ns optimistic in
+setup against 0.12 ns.
 
-The resets were optimistic through the models at every corner, by 1.329 ns at a slice's ``rst_n`` and by 0.250 ns
-at the top's ``jtag_trst_n`` (func, slow). In shift mode ``scan_mode`` takes every register's clear straight from
-the pin, which the func views don't hold. Chip timing must take the resets' maximum delays from the hand-off
-constraints and not from either model. The lockup latches' setup differed by at most 0.021 ns where a latch does
-not borrow.
+With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
+differences up to +0.147 ns in setup and -0.120 ns in hold at the slices at the slow corner, mostly from the 12% of
+capacitance that those views left out.
 
 Fill
 ----

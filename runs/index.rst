@@ -1,14 +1,15 @@
 Runs
 ====
 
-Every run below was made on 24 December 2026, except those of records 13 and later and the density run at b9ac7fc, made on 25 December. "After 8ed5beb" means the working tree at commit 8ed5beb with changes
-that were committed later. Setup figures are at the slow corner. Hold figures are the worst of the corners that the
-stage times, the slow corner alone at placement and the slow and fast corners from the clock tree on. Placement
-times with ideal clocks, so its hold figure says little. Overflow is that of the global route, and area is the
-design area that the layout tool reports (cells and blocks, with its utilization of the core). For a sign-off run
-of the top, setup gives sign-off's figure on the scan lockup latches, which borrow time, beside its worst flip-flop
-(the worst "max setup" row of its report of func mode at the slow corner). A record gives the cause, the fix and the
-figures before and after.
+Every run below was made on 24 December 2026, except those of records 13 to 21 and the density run at b9ac7fc, made
+on 25 December, and those of record 22, made on 26 December. "After 8ed5beb" means the working tree at commit
+8ed5beb with changes that were committed later. Setup figures are at the slow corner. Hold figures are the worst of
+the corners that the stage times, the slow corner alone at placement and the slow and fast corners from the clock
+tree on. Placement times with ideal clocks, so its hold figure says little. Overflow is that of the global route,
+and area is the design area that the layout tool reports (cells and blocks, with its utilization of the core). For a
+sign-off run of the top, setup gives sign-off's figure on the scan lockup latches, which borrow time, beside its
+worst flip-flop (the worst "max setup" row of its report of func mode at the slow corner). A record gives the cause,
+the fix and the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -885,6 +886,37 @@ figures before and after.
      - 6,187,650 die
      - ``make signoff SIGNOFF_JOBS=6`` on a fresh clone of 1f223ea with an empty HOME, 22:26 to 23:45
      - 21
+   * - top's timing checks on the slice's views of both modes
+     - 8 timing checks passed; only the slices' ``rst_n`` moved by more than 0.148 ns (+1.204 ns, func, slow)
+     - 0.000 on the lockup latches, +0.223 to flip-flops
+     - 0
+     - +0.062
+     -
+     -
+     -
+     - ``signoff run signoff/merge_top.toml --only timing -j 4`` at 971baf5 (layouts of c55de16), 26 December
+     - 22
+   * - model accuracy on the models of both modes, first run
+     - failed: the setup of ``scan_in[0]`` to ``[15]`` in shift mode, which ends at borrowing lockup latches
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make -j 4 check-model-accuracy`` at 49e0d07, 26 December, 02:24 to 02:38
+     - 22
+   * - model accuracy on the models of both modes
+     - passed in both modes at both corners, the largest difference +0.089 ns (top, ``scan_in[11]``, hold);
+       its bad input failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make -j 4 check-model-accuracy check-model-accuracy-case`` at 200ba1c, 26 December, 02:38 to 02:52
+     - 22
 
 Records
 -------
@@ -913,6 +945,7 @@ file                           record
 ``19_release.rst``             Release 1.0
 ``20_overflow_zero.rst``       Global route without overflow at 3.86:1
 ``21_release_1_1.rst``         Release 1.1
+``22_merged_views.rst``        Timing models of both modes
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
