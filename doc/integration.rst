@@ -482,8 +482,8 @@ Model accuracy
 Sign-off times the top with each slice as its Liberty view, and chip integration will time the block as the top's
 own Liberty view. ``make -j 4 check-model-accuracy`` measures how far both models stand from the timing that they
 replace, at the slow and fast corners and in func and shift mode, and fails where a difference is over the allowance
-derived below, where a pin or port has a path in one timing and none in the other, or where a session, file or line
-is missing or can't be read. It reads the routed levels, the corner parasitics of ``make flat-timing`` and the
+derived below, where a pin or port has a path in one timing and none in the other (but for an arc of the other mode,
+below), or where a session, file or line is missing or can't be read. It reads the routed levels, the corner parasitics of ``make flat-timing`` and the
 hand-off's top models as they are, and builds none of them. It writes every compared pin and port with both slacks
 to ``build/checks/model_accuracy/table.tsv``. ``make check-model-accuracy-case`` shows it failing on a slice view
 whose ``bist_res_valid`` arcs are 0.5 ns faster.
