@@ -551,7 +551,7 @@ Allowed difference
 The allowances below were derived from the sources of difference, each measured on the design or its libraries,
 before the check was run on the models that hold both modes. The figures come from the layouts of c55de16 and the
 views of 971baf5 (26 December). ``make model-allowances`` prints the figures that the models and the kit's
-Liberty give, and the others were measured in OpenROAD sessions as described.
+Liberty give and the slice's clock common path, and the others were measured in OpenROAD sessions as described.
 
 The slices' views now read the parasitics that the flat session reads. The SPEF of each corner that the views read
 and the one that ``make flat-timing`` extracts for the slice have the same content at both corners, and so do the
@@ -568,8 +568,8 @@ The sources that remain are the following.
 
 - Clock common path. A path that leaves a slice and comes back into the same slice shares the slice's own clock
   tree, whose early and late arrivals the flat session brings together and a model can't. The slice's latest clock
-  arrival is 1.571 ns at the slow corner and 0.719 ns at the fast one (the slice alone with its corner parasitics,
-  derates included), and early and late differ by 10% of the nominal arrival, 0.150 and 0.068 ns. This source is
+  arrival is 1.571 ns at the slow corner and 0.721 ns at the fast one (the slice alone with its corner parasitics,
+  derates included), and early and late differ by 10% of the nominal arrival, 0.150 and 0.069 ns. This source is
   pessimistic only.
 - Interpolation. A quarter of the largest departure of a table point from the line through its neighbours, at
   slews up to 0.64 ns and loads up to 0.4 pF, bounds the error of linear interpolation over one step. It is
@@ -598,7 +598,7 @@ interpolation            0.008      0.008      0.004      0.004
 input pin load           0.037      0.037      0.016      0.016
 input slew               0.028      0.028      0.008      0.008
 clock pin                0.039      0.039      0.016      0.016
-clock common path        0.150      0.150      0.068      0.068
+clock common path        0.150      0.150      0.069      0.069
 other mode               0.0004     0.0004     0.0004     0.0004
 **allowed optimistic**   **0.12**   **0.12**   **0.05**   **0.05**
 **allowed pessimistic**  **0.27**   **0.27**   **0.12**   **0.12**

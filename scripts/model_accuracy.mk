@@ -70,10 +70,15 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval \
 MODEL_KIT_LIBS := slow:sg13g2_stdcell_slow_1p08V_125C.lib fast:sg13g2_stdcell_fast_1p32V_m40C.lib
 .PHONY: model-allowances
 model-allowances:
+	mkdir -p $(MODEL_DIR)
 	for pair in $(MODEL_KIT_LIBS); do corner=$${pair%%:*}; \
 	    python3 scripts/model_allowances.py --corner $$corner --slice-lib $(MODEL_LAYOUTS)/merge_slice/merge_slice_$$corner.lib \
 	        --top-lib $(MODEL_HANDOFF)/merge_top_$$corner.lib --kit-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$${pair#*:} \
-	        --top-netlist $(MODEL_LAYOUTS)/merge_top/final.v || exit 1; done
+	        --top-netlist $(MODEL_LAYOUTS)/merge_top/final.v || exit 1; \
+	    CORNER=$$corner SLICE_NETLIST=$(MODEL_LAYOUTS)/merge_slice/final.v SDC=constraints/merge_slice.sdc \
+	        SLICE_SPEF=$(MODEL_PARASITICS)/merge_slice_$$corner.spef $(MODEL_RUN) scripts/model_allowances.tcl \
+	        > $(MODEL_DIR)/allowances_$$corner.log 2>&1 || { tail -n 20 $(MODEL_DIR)/allowances_$$corner.log; exit 1; }; \
+	    grep 'clock common path' $(MODEL_DIR)/allowances_$$corner.log; done
 
 .PHONY: check-model-accuracy check-model-accuracy-case
 check-model-accuracy: $(MODEL_SUMMARIES)
