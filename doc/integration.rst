@@ -391,9 +391,10 @@ view        files                                     content
 GDS         ``LEVEL.gds``                             routed layout, for the top with the four slices merged in
 LEF         ``LEVEL.lef``                             abstract with the size, pins on their layers, obstructions
                                                       on the layers that the level uses, and supply pins
-Liberty     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing model in func mode at the slow (1.08 V, 125 C),
-            ``LEVEL_fast.lib``                        typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-                                                      with supply pins, the die's area and the level's leakage
+Liberty     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing model with the arcs of func and shift mode at the
+            ``LEVEL_fast.lib``                        slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                                                      (1.32 V, -40 C) corners, with supply pins, the die's area
+                                                      and the level's leakage
 netlist     ``LEVEL.v``                               routed netlist with the scan chains stitched
 netlist     ``LEVEL_lvs.v``                           the same with supply pins, fillers and antenna diodes, for
                                                       LVS
@@ -409,12 +410,11 @@ chip step                   views
 =========================== ========================================================================================
 floorplan, placement and    ``merge_top.lef``, and ``merge_top_slow.lib`` and ``merge_top_fast.lib`` for timing-driven
 routing                     placement and routing
-static timing, func mode    ``merge_top_slow.lib``, ``merge_top_typ.lib`` and ``merge_top_fast.lib``, with the block as
-                            one cell
-static timing, shift mode,  ``merge_top.v`` and ``merge_slice.v``, ``merge_top_CORNER.spef`` and
-and timing into the block   ``merge_slice_CORNER.spef`` once for each of ``u_slice0`` to ``u_slice3``, with
-                            ``merge_top_func.sdc`` or ``merge_top_shift.sdc`` for the block alone. The Liberty models
-                            are written in func mode only
+static timing, func and     ``merge_top_slow.lib``, ``merge_top_typ.lib`` and ``merge_top_fast.lib``, with the block as
+shift mode                  one cell, the same file in both modes
+timing into the block       ``merge_top.v`` and ``merge_slice.v``, ``merge_top_CORNER.spef`` and
+                            ``merge_slice_CORNER.spef`` once for each of ``u_slice0`` to ``u_slice3``, with
+                            ``merge_top_func.sdc`` or ``merge_top_shift.sdc`` for the block alone
 stream-out, DRC and fill    ``merge_top.gds``, which holds the slices (Fill)
 LVS                         ``merge_top.gds`` against ``merge_top_lvs.v`` with ``merge_slice_lvs.v`` for its four
                             ``merge_slice`` instances
@@ -428,11 +428,37 @@ Metal5 open over the through band but for the grid, and TopMetal1 open in the ba
 its supply pins.
 
 Each timing model is written in a session with one corner loaded, from the level's constraints without their
-``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. The
-top's models read the slices' models and the top's parasitics of the same corner. The slice's models read the
-flow's own extraction at nominal capacitance at every corner. The top's models leave out path exceptions with
-``-through`` or ``-to``, which in func mode are the setup false paths to ``scan_out`` and the maximum delays and
-hold false paths between the clocks ``clk`` and ``tck``, so there they can be tighter than the block.
+``set_driving_cell`` lines, because with several corners loaded the fast model gets the slow clock-to-output. Each
+level's model reads that corner's parasitics of the level, extracted from the routed DEF as sign-off extracts them
+(the kit's rules, the technology LEF's cut resistances, and every capacitance scaled by 1.12, 1.0 and 0.88 at the
+slow, typical and fast corners). The top's models read the slices' models of the same corner.
+
+A model holds the arcs of both modes, because sign-off and chip timing read one Liberty file a corner. It is
+written with ``TIMING_MODE`` set to neither mode, so the constraints leave ``scan_en`` and ``scan_mode`` free and
+apply neither mode's false paths on the chains. Against a model written in one mode, the merged model adds the setup
+and hold arcs of ``scan_en`` and ``scan_mode``, the slice's ``rst_n`` and the top's ``rst_n`` straight to every
+register's clear (which scan mode selects), and at the top the setup arcs of ``scan_in``. Every other arc is within
+0.0004 ns of the one-mode model's (Model accuracy, Allowed difference). The models leave out path exceptions with
+``-through`` or ``-to``, which are the maximum delays and hold false paths between the clocks ``clk`` and ``tck``, so
+there they can be tighter than the block.
+
+============================ ================================================ ====================================
+analysis                     slice                                            top
+============================ ================================================ ====================================
+top's sign-off, func and     ``build/pnr/merge_slice/merge_slice_CORNER.lib`` the top's routed netlist and SPEF
+shift, slow and fast         (``[[macro]]`` of the top's sign-off)
+top's own flow               the same views
+chip timing, func and shift  inside ``merge_top_CORNER.lib``                  ``merge_top_CORNER.lib``
+chip timing into the block   ``merge_slice.v`` and its SPEF                   ``merge_top.v`` and its SPEF
+============================ ================================================ ====================================
+
+In func mode the merged models time the slices' and the top's reset pins through the scan-mode path to every
+register's clear, which func mode holds off by case analysis inside the block. Those arcs are pessimistic, and the
+resets' maximum delays are to be taken from the hand-off constraints, not from the models. In the top's sign-off
+timing with these views (26 December, layouts of c55de16), ``u_slice3/rst_n`` has +1.204 ns of setup in func mode at
+the slow corner, against +6.382 ns with the views written in func mode and +5.054 ns in flat timing. Every other
+endpoint moved by at most 0.148 ns (``ch2_rd_cmd_unit[2]``, output setup at the slow corner, from the slice's arcs at
+sign-off's capacitance), and no endpoint was added or lost in either mode (Runs, Timing models of both modes).
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
@@ -456,8 +482,8 @@ Model accuracy
 Sign-off times the top with each slice as its Liberty view, and chip integration will time the block as the top's
 own Liberty view. ``make -j 4 check-model-accuracy`` measures how far both models stand from the timing that they
 replace, at the slow and fast corners and in func and shift mode, and fails where a difference is over the allowance
-derived below, where a pin or port has a path in one timing and none in the other, or where a session, file or line
-is missing or can't be read. It reads the routed levels, the corner parasitics of ``make flat-timing`` and the
+derived below, where a pin or port has a path in one timing and none in the other (but for an arc of the other mode,
+below), or where a session, file or line is missing or can't be read. It reads the routed levels, the corner parasitics of ``make flat-timing`` and the
 hand-off's top models as they are, and builds none of them. It writes every compared pin and port with both slacks
 to ``build/checks/model_accuracy/table.tsv``. ``make check-model-accuracy-case`` shows it failing on a slice view
 whose ``bist_res_valid`` arcs are 0.5 ns faster.
@@ -491,113 +517,175 @@ from the register that the models session chose, so that paths from the ports di
 The wrapper session compares each port of ``merge_top`` with its slack in the models session, the context that the
 top's models are written in. The wrapper counts the budgets from the clock at the model's pin and the top from its
 reference register, so that register's clock arrival (late in setup, early in hold) is taken off the wrapper's
-slack. The top's models are written in func mode only, and so are the slice's views, so the top's model is compared
-in func mode only, and shift mode is timed against the slices' func views, as sign-off times it.
+slack. The models of both levels hold the arcs of both modes, so the slices' views and the top's model are compared
+in func and in shift mode, each against the true timing of that mode.
 
 Lockup latches and resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The 32 slice pins whose worst path starts or ends at a scan lockup latch are given apart as ``lockup``. A latch that
 borrows ends its setup path with zero slack in both timings, and the difference moves into the borrowed time, so
-their setup is shown and not judged. Their hold has no borrowing and is judged like the other pins.
+their setup is shown and not judged. Their hold has no borrowing and is judged like the other pins. The same holds
+for the top's ports whose worst setup path in the top ends at a lockup latch, which are ``scan_in[0]`` to
+``scan_in[15]`` in shift mode: the top gives them 0.000 ns, and the model, which times through the latch, gives
+the slack at the slice's chain input behind it. Their hold is judged as a chain input's.
 
 ``rst_n`` and ``jtag_trst_n`` are bounded by a maximum delay that ignores clock latency. A model's arc against its
 clock pin can't carry that, and keeps the latency that the constraint leaves out, so the resets are shown and not
 judged at either level.
 
+Arcs of the other mode
+^^^^^^^^^^^^^^^^^^^^^^
+
+A model with both modes' arcs can give a pin a path that the mode's own timing blocks by its case analysis or its
+false paths. Such a pin has a path through the model and none in the true timing of the mode. The check passes it
+where the true timing of the other mode, at the same corner, has a path at that pin, because the model then carries
+that mode's arc, and an arc that the mode can't use only adds pessimism. The table lists it as ``other mode`` with
+no difference. A pin with a path through the model and none in the true timing of either mode fails, and so does a
+pin with a true path and none through the model. Where both timings have a path, the other mode's arcs move the
+model's slack by at most 0.0004 ns (Allowed difference), which the pessimistic allowance holds.
+
 Allowed difference
 ^^^^^^^^^^^^^^^^^^
 
-The slice's views are written from the flow's nominal extraction at every corner, with the technology LEF's 20 ohm
-a cut on Via1 to Via4 as sign-off counts them, while sign-off and the flat session scale every capacitance by 1.12
-at the slow corner and by 0.88 at the fast one. The delay of a stage scales
-with its load in about half of its value (a ``sg13g2_buf_16`` of the slice's tree gives 0.183 ns at 0.278 pF, of
-which about 0.09 ns is its own), and wire delay scales whole, so the slice's own delay on a crossing path is taken
-to change by 0.12 x 0.55 = 6.6%. For an input that delay is the slice's clock insertion less its input stage
-(1.28 ns early and 1.42 ns late to ``u_slice0/u_bist.test_enable`` at the slow corner and 0.44 times as much at the
-fast corner, less about 0.35 ns through the input buffer). For an output it is the whole clock-to-output arc, up to
-3.3 ns at the slow corner and 1.4 ns at the fast one (``bist_res_fail[0]`` at the 0.178 pF that the top puts on it).
-A longer true delay makes an input's hold and an output's setup worse than the model says at the slow corner, and
-the reverse holds at the fast corner.
+The allowances below were derived from the sources of difference, each measured on the design or its libraries,
+before the check was run on the models that hold both modes. The figures come from the layouts of c55de16 and the
+views of 971baf5 (26 December). ``make model-allowances`` prints the figures that the models and the kit's
+Liberty give and the slice's clock common path, and the others were measured in OpenROAD sessions as described.
 
-The views carry the slice's 5% OCV derate in their clock-to-output arcs, and the top derates those arcs again, which
-is pessimistic by 5% of the arc. A path that leaves a slice and comes back into the same slice shares the slice's
-clock tree, whose early and late arrivals (10% apart) a model can't bring together, so the model keeps their
-difference as pessimism. NLDM interpolation between the tables' points and the clock pin's load are taken as
-0.01 ns each, and the input slew at a slice pin, which reaches 0.58 ns from the long wires of the dispatch stage,
-as 0.03 ns, each way. Output load is not counted apart, because the models session drives the same top wires as the
-flat one.
+The slices' views now read the parasitics that the flat session reads. The SPEF of each corner that the views read
+and the one that ``make flat-timing`` extracts for the slice have the same content at both corners, and so do the
+top's hand-off SPEF and the flat session's top SPEF, so capacitance no longer differs between the timings.
 
-=============================== ========== ========= ========== =========
-source, ns                      slow setup slow hold fast setup fast hold
-=============================== ========== ========= ========== =========
-capacitance, optimistic         0.218 out  0.070 in  0.027 in   0.092 out
-capacitance, pessimistic        0.060 in   0.218 out 0.092 out  0.031 in
-double OCV derate, pessimistic  0.165 out  0.165 out 0.070 out  0.070 out
-clock common path, pessimistic  0.130      0.130     0.060      0.060
-interpolation, slew, clock load 0.050      0.050     0.050      0.050
-**allowed optimistic**          **0.27**   **0.12**  **0.08**   **0.14**
-**allowed pessimistic**         **0.35**   **0.56**  **0.27**   **0.18**
-=============================== ========== ========= ========== =========
+A view gives its clock-to-output arcs without the OCV derate, and the top derates them once. The slow view of
+``bist_res_fail[1]`` gives 2.857 ns at the tables' first clock slew and a load of 0.0234 pF, and the slice alone
+times that arc at 2.859 ns without derates and 3.001 ns with them. The setup and hold checks of a view carry the
+derate (``disp_data[51]`` at the slow corner: the view's setup check of -0.651 ns is the slice's derated timing,
+-0.729 ns without derates), and the top derates no check. No arc is therefore derated twice. The allowances before
+this derivation counted a double derate of 5% on every output arc, which does not happen.
 
-Each allowance adds the sources of its direction at the worse kind of pin (in or out), and the last source counts in
-both directions. The allowances were derived after the first run of the check had been read: the output stage's
-share of the capacitance source, the top's input load and the 0.03 ns slew term were set with its figures in view,
-so the check guards the models against a change of the layouts more than it proves the derivation.
+The sources that remain are the following.
 
-The top's models and the top share netlist, parasitics and slice views, so what remains is the input slew and load.
-The models are written without the ports' driving cells, so the wire of each input net is folded into the arcs at
-the tables' input slews, and the model gives the pin the net's whole capacitance (up to 0.37 pF on ``scan_in[9]`` and
-0.359 pF on ``host_in_hdr[9]``, whose wire runs to the ingress). The port's driving cell ``sg13g2_buf_4`` then drives
-that capacitance as one lump, while in the top it drives the RC network (0.334 ns against 0.687 ns on
-``host_in_hdr[9]`` at the slow corner). The error is bounded by the driving cell's load slope (1.09 ns/pF at the
-slow corner and 0.44 ns/pF at the fast one) on a third of the largest pin capacitance, 0.14 ns and 0.06 ns. It makes
-the model late, which is pessimistic in setup and optimistic in hold. The models leave out exceptions with
-``-through`` or ``-to`` (Integration notes, Hand-off views), which can only make them tighter.
+- Clock common path. A path that leaves a slice and comes back into the same slice shares the slice's own clock
+  tree, whose early and late arrivals the flat session brings together and a model can't. The slice's latest clock
+  arrival is 1.571 ns at the slow corner and 0.721 ns at the fast one (the slice alone with its corner parasitics,
+  derates included), and early and late differ by 10% of the nominal arrival, 0.150 and 0.069 ns. This source is
+  pessimistic only.
+- Interpolation. A quarter of the largest departure of a table point from the line through its neighbours, at
+  slews up to 0.64 ns and loads up to 0.4 pF, bounds the error of linear interpolation over one step. It is
+  0.0078 ns at the slow corner and 0.0036 ns at the fast one in the slices' views, and 0.0091 and 0.0044 ns in the
+  top's models.
+- Input pin load. The model puts a slice input's capacitance (up to 0.0074 pF at the slow corner and 0.0063 pF at
+  the fast one, ``flash_ret_data[44]``) at the pin as one lump, where the flat session has the slice's own RC
+  network behind it. The error is at most that capacitance times the largest load slope of the top's cells that
+  drive slice inputs (4.96 ns/pF at the slow corner and 2.59 ns/pF at the fast one): 0.037 and 0.016 ns.
+- Input slew. The same lump changes the slew at the pin by at most the drivers' slew slope (6.09 and 2.47 ns/pF)
+  times the capacitance, and a check moves by at most 0.618 and 0.515 ns per ns of data slew: 0.028 and 0.008 ns.
+- Clock pin. The slice's ``clk`` pin (0.0187 pF at the slow corner, 0.0206 pF at the fast one) is driven by a
+  ``sg13g2_buf_4`` in the top (1.20 and 0.51 ns/pF of delay, 1.48 and 0.60 ns/pF of slew), and the arcs move by at
+  most 0.603 and 0.398 ns per ns of clock slew: 0.039 and 0.016 ns.
+- Other mode. Against views written in func mode alone and in shift mode alone at the same corner and parasitics,
+  the merged views differ by at most 0.0004 ns on every arc but the added ones and those of ``rst_n``, and the
+  top's merged models by at most 0.0003 ns. This source is pessimistic only.
 
-================================ ========== ========= ========== =========
-top's model, ns                  slow setup slow hold fast setup fast hold
-================================ ========== ========= ========== =========
-input load, pessimistic          0.14                 0.06
-input load, optimistic                      0.14                 0.06
-exceptions left out, pessimistic 0.05                 0.05
-interpolation                    0.02       0.02      0.02       0.02
-**allowed optimistic**           **0.02**   **0.16**  **0.02**   **0.08**
-**allowed pessimistic**          **0.21**   **0.02**  **0.13**   **0.02**
-================================ ========== ========= ========== =========
+Output load is not counted apart, because both sessions drive the same top wires from an arc that the timer
+reduces the same way. The interpolation, input and clock sources can go either way and count in both directions.
+
+======================== ========== ========== ========== ==========
+slices, ns               slow setup slow hold  fast setup fast hold
+======================== ========== ========== ========== ==========
+interpolation            0.008      0.008      0.004      0.004
+input pin load           0.037      0.037      0.016      0.016
+input slew               0.028      0.028      0.008      0.008
+clock pin                0.039      0.039      0.016      0.016
+clock common path        0.150      0.150      0.069      0.069
+other mode               0.0004     0.0004     0.0004     0.0004
+**allowed optimistic**   **0.12**   **0.12**   **0.05**   **0.05**
+**allowed pessimistic**  **0.27**   **0.27**   **0.12**   **0.12**
+======================== ========== ========== ========== ==========
+
+The optimistic allowance adds the first four sources, the pessimistic one all six, each rounded up to the next
+0.01 ns.
+
+The top's models and the top share netlist, parasitics and slice views, so what remains is at the ports. The
+models are written without the ports' driving cells, so the model gives an input pin the whole capacitance of its
+net, which the constraints' driving cell ``sg13g2_buf_4`` then drives as one lump, while in the top it drives the RC
+network. The lump makes the driving cell slower and its slew longer, so the model is late at an input: pessimistic
+in setup and optimistic in hold. The bound is the capacitance times the cell's load slope (1.20 ns/pF at the slow
+corner, 0.51 ns/pF at the fast one), and for the slew the capacitance times its slew slope (1.48 and 0.60 ns/pF) and
+the checks' largest slope against data slew (0.618 and 0.515 ns/ns). The chain inputs carry long wires from the
+west edge (0.2676 pF on ``scan_in[10]`` at the slow corner, 0.2110 pF at the fast one), the other inputs at most
+0.0410 and 0.0330 pF (``host_in_hdr[25]``), so the chain inputs have allowances of their own. ``scan_en`` and
+``scan_mode`` are held in both modes and time no path. The clock pins are driven the same way (``clk`` 0.0385 pF and
+0.0376 pF), which moves every arc either way.
+
+======================== ========== ========== ========== ==========
+top's model, ns          slow setup slow hold  fast setup fast hold
+======================== ========== ========== ========== ==========
+interpolation            0.009      0.009      0.004      0.004
+clock pin                0.082      0.082      0.029      0.029
+inputs, pessimistic      0.087                 0.027
+inputs, optimistic                  0.087                 0.027
+chain inputs instead     0.566      0.566      0.174      0.174
+other mode, pessimistic  0.0003     0.0003     0.0003     0.0003
+**inputs**               **0.10 /** **0.18 /** **0.04 /** **0.07 /**
+                         **0.18**   **0.10**   **0.07**   **0.04**
+**chain inputs**         **0.10 /** **0.66 /** **0.04 /** **0.21 /**
+                         **0.66**   **0.10**   **0.21**   **0.04**
+**outputs**              **0.10 /** **0.10 /** **0.04 /** **0.04 /**
+                         **0.10**   **0.10**   **0.04**   **0.04**
+======================== ========== ========== ========== ==========
+
+Each allowance is given as optimistic / pessimistic. Interpolation and the clock pin count both ways, the input
+source in its own direction, and the other mode on the pessimistic side.
 
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` at c55de16 passed on the layouts of c55de16 (25 December, 20:57 to 21:06), with
-the parasitics of ``make flat-timing`` and the hand-off's models. Every slice pin and every port had a path in both
-timings or in neither. The largest differences, model minus true, were the following; shift mode gave the same
-largest differences for the slices.
+``make -j 4 check-model-accuracy`` at 200ba1c passed on the layouts of c55de16 (26 December, 02:38 to 02:52), with
+the slice's views and the top's hand-off models that hold both modes, the parasitics of ``make flat-timing`` and
+the allowances above. Every slice pin and every port had a path in both timings or in neither, in both modes, so no
+pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For the top
+the allowance is that of the kind of port where the difference lies.
 
-====== ===== ====== ===== ======================================== ======================================== ===========
-level  mode  corner check largest optimistic, ns                   largest pessimistic, ns                  allowed, ns
-====== ===== ====== ===== ======================================== ======================================== ===========
-slices func  slow   setup +0.147 ``u_slice0/flash_rd_cmd_unit[2]`` -0.050 ``u_slice0/flash_ret_data[25]``   0.27 / 0.35
-slices func  slow   hold  +0.055 ``u_slice1/flash_ret_data[25]``   -0.120 ``u_slice3/flash_rd_cmd_unit[2]`` 0.12 / 0.56
-slices func  fast   setup +0.032 ``u_slice0/bist_addr[1]``         -0.076 ``u_slice2/bist_res_fail[1]``     0.08 / 0.27
-slices func  fast   hold  +0.064 ``u_slice1/bist_res_fail[1]``     -0.036 ``u_slice1/bist_addr[1]``         0.14 / 0.18
-top    func  slow   setup +0.006 ``host_in_data[27]``              -0.010 ``ch1_rd_cmd_unit[24]``           0.02 / 0.21
-top    func  slow   hold  +0.089 ``scan_in[11]``                   -0.007 ``scan_in[17]``                   0.16 / 0.02
-top    func  fast   setup +0.003 ``host_in_crc[8]``                -0.005 ``ch2_prog_cmd_tag[7]``           0.02 / 0.13
-top    func  fast   hold  +0.034 ``scan_in[14]``                   -0.004 ``host_in_crc[8]``                0.08 / 0.02
-====== ===== ====== ===== ======================================== ======================================== ===========
+====== ===== ====== ===== ========================================= ========================================= ===========
+level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
+====== ===== ====== ===== ========================================= ========================================= ===========
+slices func  slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[48]``   0.12 / 0.27
+slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
+slices func  fast   setup +0.001 ``u_slice2/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
+slices func  fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
+slices shift slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[11]``   0.12 / 0.27
+slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
+slices shift fast   setup +0.001 ``u_slice0/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
+slices shift fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
+top    func  slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
+top    func  slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
+top    func  fast   setup +0.003 ``host_in_crc[8]``                 -0.005 ``ch2_prog_data[60]``              0.04 / 0.04
+top    func  fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
+top    shift slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
+top    shift slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
+top    shift fast   setup +0.003 ``host_in_crc[11]``                -0.006 ``scan_out[13]``                   0.04 / 0.04
+top    shift fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
+====== ===== ====== ===== ========================================= ========================================= ===========
 
-The same check at 1cd74e7, whose slice views counted the platform's 2 ohm a cut, failed on 992 pins: the views were
-optimistic by up to 0.178 ns in hold at the slow corner (``u_slice3/bist_addr[1]``, allowed 0.12) and by 0.102 ns
-in setup at the fast corner (allowed 0.08). On the layouts of de8998d, with the views at 2 ohm, it had passed with
-+0.219 ns and +0.099 ns at the slow corner. The paths that were read by hand in that release (Runs, Release 1.0)
-were not read again.
+The first run on these models, at 49e0d07 (02:24 to 02:38), failed on 32 items: the setup of ``scan_in[0]`` to
+``scan_in[15]`` in shift mode at both corners, where the top ends the path at a lockup latch that borrows and the
+model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, against 16.933 ns at
+``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the lockup
+slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The resets were optimistic through the models at every corner, by 1.329 ns at a slice's ``rst_n`` and by 0.250 ns
-at the top's ``jtag_trst_n`` (func, slow). In shift mode ``scan_mode`` takes every register's clear straight from
-the pin, which the func views don't hold. Chip timing must take the resets' maximum delays from the hand-off
-constraints and not from either model. The lockup latches' setup differed by at most 0.021 ns where a latch does
-not borrow.
+The resets, shown and not judged, differ most. In func mode the models' reset arcs through the scan-mode path make
+a slice's ``rst_n`` 3.850 ns pessimistic at the slow corner (model +1.204 ns, true +5.054 ns at ``u_slice3/rst_n``)
+and 1.462 ns at the fast one. In shift mode the models are optimistic at the resets, by 1.373 ns at a slice's
+``rst_n`` and 2.066 ns at the top's, at the slow corner, because the models can't carry the maximum delay that ignores
+clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
+model. ``make check-model-accuracy-case`` failed as it must, with ``u_slice0/bist_res_valid`` 0.524 ns optimistic in
+setup against 0.12 ns.
+
+With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
+differences up to +0.147 ns in setup and -0.120 ns in hold at the slices at the slow corner, mostly from the 12% of
+capacitance that those views left out.
 
 Spare cells
 -----------
@@ -688,9 +776,9 @@ of the timing models is given in Model accuracy.
   (Runs, Slice signed off).
 - The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82
   times the flow's, 2% less in total (Runs, Flat timing at sign-off's corners). Peak power and the clock slew and
-  tree checks read the flow's extraction, and the slice's timing models read it at nominal capacitance at every
-  corner. The routed extraction of both levels and the slice's views count the technology LEF's 20 ohm a cut on
-  Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm.
+  tree checks read the flow's extraction. The routed extraction of both levels counts the technology LEF's 20 ohm
+  a cut on Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm. The timing views
+  of both levels read sign-off's extraction of their own corner (Hand-off views).
 - Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
@@ -710,7 +798,9 @@ of the timing models is given in Model accuracy.
   TopMetal2 that the block does not use was not considered.
 - The Liberty models give the level's leakage at their corner and no internal or switching power, so the chip's
   power analysis has no model of the block's dynamic power but its netlists and Grid at peak workload.
-- The Liberty models are written in func mode only. Shift mode at the chip level was not timed with them.
+- The Liberty models hold the arcs of both modes in one file a corner, so in func mode they also time the
+  resets through the scan-mode path to every register's clear, which is pessimistic (Hand-off views). No chip-level
+  analysis with the models has been run.
 - The NWell and pSD of the cells at the west and east ends of the top's rows reach 0.24 um beyond the die, which
   the abstract does not show (Fill). A chip cell placed against either edge was not checked for the well and
   implant rules against them.
