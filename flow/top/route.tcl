@@ -20,7 +20,7 @@ report_worst_slack -min
 global_route -start_incremental
 # margins for single nets, whose estimate misses the extraction by 14% at the median
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_target
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -recover_power 100
 detailed_placement

@@ -50,7 +50,9 @@ set signal_layers Metal2-Metal5
 # the share of each layer's tracks that global routing leaves to detailed routing, as the platform sets it; at
 # 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
-set place_density 0.75
+# at 0.75 the first global route held 24 gcell edges one track over, over the north band of u_slice1, where the
+# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5
+set place_density 0.70
 # the tree balances the slices against the top's registers at the slow corner, so at the fast one the slices'
 # outputs reached the channel ports 0.12 ns short of hold through a plain buffer, and the channel inputs reached
 # the slices 0.05 ns short; this cell adds 0.21 ns there, and 0.5 ns at the slow corner against 3.5 ns of budget
@@ -68,8 +70,11 @@ set tree_buffer_distance 1000.0
 set hold_margin 0.08
 
 # routing
-# detailed routing starts only if setup on the global routes misses by less than this
-set route_slack_limit 0.1
+# detailed routing starts only if setup on the global routes misses by less than this; the global routes read the
+# long nets that detour into the slices' band 40 to 60% above their extraction, so their repair stops at -0.3 ns
+# and the repair on the routed wires closes the rest
+set route_slack_limit 0.35
+set route_setup_target -0.3
 # the repair on the routed wires keeps this much setup in hand, since sign-off's extraction reads a net's
 # capacitance up to 1.8 times the flow's
 set routed_setup_margin 0.15
