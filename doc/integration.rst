@@ -79,7 +79,7 @@ Commands and credits. At the chip level they mean the following.
 - The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
   Initial program credits have ``prog_credit_init`` high. ``chk_gen`` has no reset, and it is defined only while
   ``chk_ready`` is high. A four-state simulation of the netlist shows it unknown until then.
-- The channel outputs leave through a delay cell in the south strip, which the 3.5 ns output budget allows for.
+- Each channel port passes through a delay cell in the south strip, which the 3.5 ns budgets allow for.
 - It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
   it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
   generation in the tags is a second guard and does not replace this.
@@ -466,7 +466,7 @@ slice's from its own model. On the layouts of c55de16 (``make handoff``, 25 Dece
 slow corner, 4.8 uW at the typical and 10.8 uW at the fast, and the top with its four slices 124.0, 24.6 and
 54.7 uW. The models hold no internal or switching power.
 
-The parasitics are extracted from the routed DEF with the platform's rules, as sign-off extracts them, with every
+The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
 slices' pins, so chip timing reads the slice's SPEF once for each instance.
 
@@ -774,11 +774,10 @@ of the timing models is given in Model accuracy.
   been run.
 - Sign-off prices the macros' power from the timer's view of their enables, about 8% under a count of accesses
   (Runs, Slice signed off).
-- The flow's own extraction is not sign-off's. Sign-off's nominal capacitance of a net lies between 0.34 and 1.82
-  times the flow's, 2% less in total (Runs, Flat timing at sign-off's corners). Peak power and the clock slew and
-  tree checks read the flow's extraction. The routed extraction of both levels counts the technology LEF's 20 ohm
-  a cut on Via1 to Via4; the platform's RC script, which the stages before it read, gives 2 ohm. The timing views
-  of both levels read sign-off's extraction of their own corner (Hand-off views).
+- The flow's estimates are fitted to the kit's extraction of release 1.1's layouts (Specification, Wire
+  parasitics), and ``make check-layer-rc`` holds each routed level within 5% of them. The global routes still read
+  the top's long nets that detour into the slices' band 40 to 60% above their extraction, so the flow repairs the
+  top's last setup on the routed wires.
 - Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge

@@ -350,10 +350,15 @@ def trace(design, index, clocks):
     return {"flops": flops, "latches": latches, "fault": "does not end"}
 
 
+# spare cells for metal-only fixes stay off the chains, with their scan pins on tie cells
+def spare(instance):
+    return instance.rsplit("/", 1)[-1].startswith("spare_")
+
+
 # the scan enable's buffer tree: every SCE pin must be reached from the port through buffers and pairs of
 # inverters alone
 def enable_tree(design):
-    enables = sum(1 for cell, _, _ in design.cells if "SCE" in design.pins[cell])
+    enables = sum(1 for cell, instance, _ in design.cells if "SCE" in design.pins[cell] and not spare(instance))
     reached = 0
     buffers = 0
     depth = 0
@@ -395,7 +400,9 @@ def main():
     design = Design(netlist, options.top, liberty_pins(options.liberty))
 
     chains = sorted(int(re.search(r"\[(\d+)\]", port).group(1)) for port in design.ports if port.startswith("scan_in["))
-    scan_flops = sum(1 for cell, _, _ in design.cells if "SCD" in design.pins[cell] and "SCE" in design.pins[cell])
+    scan_flops = sum(1 for cell, instance, _ in design.cells
+                     if "SCD" in design.pins[cell] and "SCE" in design.pins[cell] and not spare(instance))
+    spares = sum(1 for cell, instance, _ in design.cells if "SCD" in design.pins[cell] and spare(instance))
     faults = []
     lengths = {}
     on_chains = set()
@@ -431,7 +438,7 @@ def main():
         if clashes:
             print("note: %s has %d names of both a net and an instance, such as %s" % (name, len(clashes), clashes[0]))
 
-    print("scan flip-flops: %d, on chains: %d" % (scan_flops, len(on_chains)))
+    print("scan flip-flops: %d, on chains: %d; spare scan flip-flops apart: %d" % (scan_flops, len(on_chains), spares))
     print("scan_en: %d of %d scan enables through %d buffers and inverters, %d levels deep, fanout at most %d"
           % (reached, enables, buffers, depth, fanout))
     for fault in faults:
