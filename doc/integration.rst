@@ -79,7 +79,7 @@ Commands and credits. At the chip level they mean the following.
 - The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
   Initial program credits have ``prog_credit_init`` high. ``chk_gen`` has no reset, and it is defined only while
   ``chk_ready`` is high. A four-state simulation of the netlist shows it unknown until then.
-- Each channel port passes through a delay cell in the south strip, which the 3.5 ns budgets allow for.
+- The channel inputs pass through a delay cell in the south strip, which the 3.5 ns input budget allows for.
 - It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
   it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
   generation in the tags is a second guard and does not replace this.
@@ -692,10 +692,15 @@ Spare cells
 
 Each slice holds 24 groups of spare cells and the top 31, so that a functional fix can be made on Metal1 to Metal5
 and Via1 to Via4 alone, with the base layers, TopMetal1 and TopMetal2 kept (Specification, Floorplan, Spare cells).
-Every instance is named ``spare_*``. Each group holds a flip-flop held in reset, a mux, an XOR, AOI, OAI, NAND and
-NOR gates and inverters, with every input on a tie cell of the group and every output open. The netlists written
-from the layouts hold them, and they add no port, arc or scan chain. A fix inside the slice is made in all four
-slices, since the top places one slice layout four times, and changes the slice's views that the top reads.
+Inside the slice's through band, north of y = 899 um, a slice fix keeps to Metal1 to Metal3, because the top
+routes its own nets there on Metal4 and Metal5. Every instance is named ``spare_*``. Each group holds a scan
+flip-flop with its clock stopped and its reset held high, a mux, an XOR, AOI, OAI, NAND and NOR gates, two
+inverters and a hold delay cell, with every input on a tie cell of the group and every output open. The groups
+stand over the slice's logic column, the bands across its macro column, the top's north strip, and beneath the
+top's channels and edge margins in its south strip; every register lies within 200 um (slice) or 150 um (top) of a
+group, measured in x plus y. The netlists written from the layouts hold them, and they add no port, arc or scan
+chain. A fix inside the slice is made in all four slices, since the top places one slice layout four times, and
+changes the slice's views that the top reads.
 
 Fill
 ----

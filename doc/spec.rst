@@ -232,10 +232,9 @@ Port budgets
 Each port is registered at the boundary, with no logic between the pin and its register. The budgets below are the
 input and output delays that the chip outside takes, measured from the mean clock arrival at the port registers.
 The ``chk_`` registers are inside the slices, and the top adds only a port cell and an antenna diode in the south
-strip. The port cell of each port is a delay cell (``sg13g2_dlygate4sd3_1``). The slices' registers are clocked
-ahead of the top's at the fast corner at their outputs and after them at their inputs, and through a plain buffer
-hold missed by 0.12 ns at the outputs and by 0.05 ns at the inputs. The cell takes 0.5 ns of the 3.5 ns budget at
-the slow corner.
+strip. The port cell of an input is a delay cell (``sg13g2_dlygate4sd3_1``), because the slices' registers are
+clocked after the top's reference register at the fast corner, and hold at the inputs otherwise missed by 0.05 ns.
+It takes 0.5 ns of the 3.5 ns input budget at the slow corner. That of an output is a buffer.
 
 =============================== ============== =============
 ports                           edge           budget

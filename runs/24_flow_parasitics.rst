@@ -3,7 +3,7 @@ Flow parasitics of sign-off
 
 The flow's wire estimates and extraction were moved from the platform's RC script to figures fitted to the kit's
 extraction (Specification, Wire parasitics), and both levels were laid out again with them on 26 December 2026 from
-02:07 to 03:35, first on the release 1.1 flow (e031a5b and d5cb3a8), then with the spare cells (4b4f5fe) and the
+02:07 to 04:10, first on the release 1.1 flow (e031a5b and d5cb3a8), then with the spare cells (4b4f5fe) and the
 timing models of both modes (f7d2eba). Each layout was timed in the flow's last report and, for the first layouts,
 by ``signoff run --only timing`` on the same DEF.
 
@@ -66,6 +66,24 @@ placement density 0.70, global-route repair to -0.6 ns          none / none     
 placement density 0.70, global-route repair to 0                none / none         425,900    +0.454    +0.062
 placement density 0.70, global-route repair to -0.3 ns          none / none         423,200    +0.749    +0.070
 =============================================================== =================== ========== ========= =========
+
+Sign-off's timing of the last of these layouts (03:35) gave the channel outputs 0.444 ns of hold at the fast
+corner through their delay cells, and the channel inputs 0.231 ns: with sign-off's parasitics the slices are
+clocked after the top's reference register at the fast corner, where release 1.1's figures had them ahead. The
+outputs therefore take plain buffers again, 716 cells and 6,500 um2 fewer. The top was then placed at four
+densities with the repair on the global routes stopped at -0.3 ns:
+
+================================= =================== ========== ========= =========
+placement density                 overflow, 1st / 2nd own cells  setup, ns hold, ns
+================================= =================== ========== ========= =========
+0.65                              none / none         421,800    +0.802    +0.107
+0.68                              none / none         425,400    +0.665    +0.080
+0.70                              10 / 7 edges        432,200    +0.530    +0.079
+0.72                              none / none         422,200    +0.782    +0.123
+================================= =================== ========== ========= =========
+
+The overflow follows small changes of the placement rather than the density itself, and 0.72 was taken, the
+nearest to the former 0.75 that routes clean. Its own cells fill 70.4% of the strips.
 
 The global-route estimate reads the top's long nets 40 to 60% above their extraction. On the worst path of the
 first global route (``u_hazard.entry_valid[23]`` to ``u_hazard.g_entry[22].stored_id[5]``, -0.908 ns), the net

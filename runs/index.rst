@@ -958,7 +958,7 @@ the fix and the figures before and after.
      -
      -
      - ``signoff run signoff/merge_top.toml --only timing -j 4`` at 971baf5 (layouts of c55de16), 26 December
-     - 22
+     - 23
    * - model accuracy on the models of both modes, first run
      - failed: the setup of ``scan_in[0]`` to ``[15]`` in shift mode, which ends at borrowing lockup latches
      -
@@ -968,7 +968,7 @@ the fix and the figures before and after.
      -
      -
      - ``make -j 4 check-model-accuracy`` at 49e0d07, 26 December, 02:24 to 02:38
-     - 22
+     - 23
    * - model accuracy on the models of both modes
      - passed in both modes at both corners, the largest difference +0.089 ns (top, ``scan_in[11]``, hold);
        its bad input failed
@@ -979,7 +979,7 @@ the fix and the figures before and after.
      -
      -
      - ``make -j 4 check-model-accuracy check-model-accuracy-case`` at 200ba1c, 26 December, 02:38 to 02:52
-     - 22
+     - 23
 
 Records
 -------

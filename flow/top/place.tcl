@@ -34,14 +34,14 @@ proc place_in_row {inst centre row} {
 }
 
 # port buffers, and their nets once the diodes are on, are left as they are, so that buffer_ports adds no second
-# buffer and repairs put nothing into the strip; each port gets a delay cell for hold at the fast corner
+# buffer and repairs put nothing into the strip; inputs get a delay cell for hold at the fast corner
 set port_cells {}
 foreach bterm [$block getBTerms] {
   if {![string match ch* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set name port_[regsub -all {\W} [$bterm getName] _]
-  set cell $port_delay_cell
+  set cell [expr {[$bterm getIoType] eq "INPUT" ? $port_delay_cell : $port_buffer_cell}]
   insert_buffer -net [$bterm getNet] -buffer_cell $cell -buffer_name $name -net_name $name
   set box [[lindex [$bterm getBPins] 0] getBBox]
   foreach iterm [[$bterm getNet] getITerms] {

@@ -51,11 +51,14 @@ set signal_layers Metal2-Metal5
 # 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
 # at 0.75 the first global route held 24 gcell edges one track over, over the north band of u_slice1, where the
-# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5
-set place_density 0.70
-# the tree balances the slices against the top's registers at the slow corner, so at the fast one the slices'
-# outputs reached the channel ports 0.12 ns short of hold through a plain buffer, and the channel inputs reached
-# the slices 0.05 ns short; this cell adds 0.21 ns there, and 0.5 ns at the slow corner against 3.5 ns of budget
+# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5; with the channel outputs on plain
+# buffers, 0.70 held 10 and 0.65, 0.68 and 0.72 none
+set place_density 0.72
+# the tree balances the slices against the top's registers at the slow corner; at the fast one the slices are
+# clocked after the top's reference register, so the channel inputs reached the slices 0.05 ns short of hold
+# through a plain buffer, and the outputs, with this cell, kept 0.44 ns; the cell adds 0.21 ns at the fast
+# corner, and 0.5 ns at the slow one against 3.5 ns of budget
+set port_buffer_cell sg13g2_buf_1
 set port_delay_cell sg13g2_dlygate4sd3_1
 # tied pins that share a tie cell, and the square that they lie in
 set tie_fanout 8
