@@ -96,7 +96,7 @@ Pins
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
 folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote on the layouts of c55de16 (25
-December).
+December); ``make check-pin-list`` found it unchanged on the layouts of 18a8ff3 (26 December).
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
 from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
@@ -157,11 +157,11 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.50 mW, against
-79.07 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of c55de16). The figures below are for those layouts. They were made by ``make grid-report`` and
-``make grid-picture`` at c55de16 (25 December, 20:50 to 20:57), which read the peak from the summaries of the two
-peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.21 mW, against
+78.84 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of 18a8ff3). The figures below are for those layouts. They were made by ``make grid-report`` at
+18a8ff3 (26 December, 04:10 to 04:18) and ``make grid-picture`` (05:05), which read the peak from the summaries
+of the two peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -176,14 +176,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.50 mW by class, as for the estimate                                        measured total,
+measured    188.21 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.50 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.21 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 17.9 mW and each slice 42.7 mW at the peak, each macro 8.88 mW of
-it. The class split gives 15.3 mW and 43.3 mW for the same total, and 20.3 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 18.9 mW and each slice 42.3 mW at the peak. The class split gives
+15.4 mW and 43.2 mW for the same total, and 20.4 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -199,17 +199,17 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 7.46 = 9.99, 0.83%      3.16 + 9.32 = 12.48, 1.04%
-estimate    VSS   3.28 + 7.91 = 11.20, 0.93%     4.10 + 9.89 = 13.99, 1.17%
-measured    VDD   1.91 + 5.62 = 7.53, 0.63%      2.38 + 7.03 = 9.41, 0.78%
-measured    VSS   2.47 + 5.97 = 8.44, 0.70%      3.09 + 7.46 = 10.55, 0.88%
-activity    VDD   2.27 + 6.45 = 8.72, 0.73%      2.84 + 8.06 = 10.90, 0.91%
-activity    VSS   2.68 + 7.26 = 9.93, 0.83%      3.34 + 9.07 = 12.42, 1.03%
+estimate    VDD   2.53 + 7.47 = 10.00, 0.83%     3.16 + 9.34 = 12.50, 1.04%
+estimate    VSS   3.29 + 7.83 = 11.12, 0.93%     4.11 + 9.78 = 13.89, 1.16%
+measured    VDD   1.90 + 5.63 = 7.53, 0.63%      2.38 + 7.03 = 9.41, 0.78%
+measured    VSS   2.48 + 5.89 = 8.37, 0.70%      3.10 + 7.36 = 10.46, 0.87%
+activity    VDD   2.42 + 7.81 = 10.23, 0.85%     3.02 + 9.77 = 12.79, 1.07%
+activity    VSS   2.79 + 7.32 = 10.12, 0.84%     3.49 + 9.16 = 12.65, 1.05%
 =========== ===== ============================== ==============================
 
-At the measured peak the worst rail is VSS, at 1.03% of 1.2 V at 1.25 times peak power against the limit of 2%.
-At the peak the top takes 0.60% of its 1.0% and the slice 0.22% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 17.9 mW rather than 15.3 mW and most of
+At the measured peak the worst rail is VDD, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
+At the peak the top takes 0.65% of its 1.0% and the slice 0.20% of its 0.6%. Spread by instance, the top's drop is
+larger than spread by class at the same total, because its own cells draw 18.9 mW rather than 15.4 mW and most of
 them lie in the north strip. Its worst terminals lie among the ingress's cells in the strip's east half, whose
 rails are fed from a via stack every 212 um (Specification, Power grid).
 
@@ -217,19 +217,18 @@ rails are fed from a via stack every 212 um (Specification, Power grid).
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
 estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
-estimate  VDD   top         ``FILLER_10_9054``                                    (4346.2, 1179.4)
-estimate  VSS   slice       ``FILLER_6_1110``                                     (534.7, 26.5)
-estimate  VSS   top         ``FILLER_5_9167``                                     (4401.1, 1160.5)
-activity  VDD   slice       ``FILLER_1_958``                                      (460.1, 7.6)
-activity  VDD   top         ``FILLER_0_1141``                                     (548.6, 7.6)
-activity  VSS   slice       ``input3395``                                         (480.4, 4.0)
-activity  VSS   top         ``u_ingress.port_data[25]$_DFF_P_``                   (4074.2, 1259.0)
+estimate  VDD   top         ``FILLER_26_9041``                                    (4341.6, 1239.8)
+estimate  VSS   slice       ``FILLER_7_1182``                                     (567.6, 34.0)
+estimate  VSS   top         ``rebuffer3121``                                      (4385.1, 1160.2)
+activity  VDD   slice       ``_09227_``                                           (440.5, 325.4)
+activity  VDD   top         ``FILLER_0_1053``                                     (505.7, 7.6)
+activity  VSS   slice       ``FILLER_83_930``                                     (446.9, 321.3)
+activity  VSS   top         ``FILLER_21_9130``                                    (4382.9, 1220.9)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 18.9) um in the top. The
-measured analysis by class has the worst terminals of the estimate, but for the top's VSS
-(``u_dispatch.stage_beat_crc[17]$_DFF_P_`` at (4391.5, 1160.2)). A filler's terminal stands for the rail that it
-joins.
+measured analysis by class has the worst terminals of the estimate, but for the slice's VSS (``FILLER_7_1211`` at
+(583.2, 34.0)). A filler's terminal stands for the rail that it joins.
 
 .. figure:: pictures/merge_top_ir.png
 
@@ -238,8 +237,8 @@ joins.
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 9.84 mV on VDD, at the south edge of ``u_slice3``, and 9.63 mV on VSS. Both lie below the sums
-of the table, which add the two levels' worsts at different places.
+The map's worst is 10.01 mV on VDD and 9.77 mV on VSS, in the lower half of the slices' macro columns. Both lie
+below the sums of the table, which add the two levels' worsts at different places.
 
 Tap currents
 ^^^^^^^^^^^^
@@ -251,19 +250,19 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1256.3)    30.70            38.38            50.98
-VDD 1 (1453.4, 1256.3)   29.69            37.11            49.29
-VDD 2 (2430.7, 1256.3)   33.19            41.49            55.17
-VDD 3 (3408.0, 1256.3)   30.98            38.73            51.38
-VDD 4 (4385.3, 1256.3)   32.52            40.65            53.59
-VSS 0 (501.1, 1256.3)    32.02            40.02            53.19
-VSS 1 (1478.4, 1256.3)   30.19            37.73            50.12
-VSS 2 (2455.7, 1256.3)   33.46            41.82            55.56
-VSS 3 (3433.0, 1256.3)   29.93            37.41            49.62
-VSS 4 (4410.3, 1256.3)   31.49            39.36            51.93
+VDD 0 (476.1, 1256.3)    30.74            38.43            51.03
+VDD 1 (1453.4, 1256.3)   29.62            37.03            49.26
+VDD 2 (2430.7, 1256.3)   33.10            41.37            55.18
+VDD 3 (3408.0, 1256.3)   30.91            38.64            51.36
+VDD 4 (4385.3, 1256.3)   32.47            40.59            53.58
+VSS 0 (501.1, 1256.3)    32.03            40.04            53.22
+VSS 1 (1478.4, 1256.3)   30.13            37.67            50.12
+VSS 2 (2455.7, 1256.3)   33.35            41.69            55.55
+VSS 3 (3433.0, 1256.3)   29.86            37.33            49.59
+VSS 4 (4410.3, 1256.3)   31.47            39.33            51.94
 ===== ================== ================ ================ =================
 
-Each rail carries 157.1 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
+Each rail carries 156.8 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
 the largest current of a tap at 1.25 times the estimate is 55.6 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
@@ -277,18 +276,18 @@ straps, and the standard cells' own Metal1 pins are left out. A via's location i
 =========== =========== ========= ===== ==================== ========= ===========
 level       element     layer     net   location (um)        activity  estimate
 =========== =========== ========= ===== ==================== ========= ===========
-slice       strap       Metal1    VSS   (763.0, 842.9)       15.2%     13.7%
-slice       via         TopVia1   VDD   (739.5, 746.5)       2.7%      3.5%
-slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.6%      7.8%
-top         strap       Metal1    VDD   (3677.1, 1255.0)     42.2%     33.4%
-top         via         Via4      VDD   (4281.3, 1255.0)     10.9%     9.8%
+slice       strap       Metal1    VSS   (758.7, 328.9)       17.5%     13.9%
+slice       via         TopVia1   VDD   (739.5, 746.5)       2.8%      3.5%
+slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.7%      7.8%
+top         strap       Metal1    VSS   (3745.4, 1258.7)     40.1%     32.8%
+top         via         Via4      VSS   (4360.7, 1258.7)     10.6%     9.8%
 top         macro pin   TopMetal1 VDD   (2402.4, 1121.4)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
 under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (453.6, 1255.0) um, and the worst via of the top
-a TopVia2 array at (455.3, 1115.3) um (11.2%, and 8.3% in the activity analysis). The worst macro pins are
+(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (3379.6, 1255.0) um, and the worst via of the
+top a TopVia2 array at (455.3, 1115.3) um (11.1%, and 8.3% in the activity analysis). The worst macro pins are
 ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of
 the straps that the top's grid adds, TopMetal1 reaches 13.9% and TopMetal2 5.7% in the activity analysis. The report
 gives every layer.
@@ -326,8 +325,8 @@ chain     ports                      clock in shift        flip-flops of        
 ========= ========================== ===================== ======================= ==========================
 
 No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
-cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of c55de16 (25
-December), which traced all 13,364 scan flip-flops onto the chains and saw each chain's pattern after exactly its
+cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of 18a8ff3 (26
+December), which traced all 13,364 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each chain's pattern after exactly its
 number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
 with the TAP's falling-edge flip-flops (Specification, Scan).
 
@@ -462,9 +461,9 @@ sign-off's capacitance), and no endpoint was added or lost in either mode (Runs,
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of c55de16 (``make handoff``, 25 December) the slice leaks 25.2 uW at the
-slow corner, 4.8 uW at the typical and 10.8 uW at the fast, and the top with its four slices 124.0, 24.6 and
-54.7 uW. The models hold no internal or switching power.
+slice's from its own model. On the layouts of 18a8ff3 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
+slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 127.4, 25.4 and
+56.5 uW, the spare cells included. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
@@ -642,45 +641,48 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` at 200ba1c passed on the layouts of c55de16 (26 December, 02:38 to 02:52), with
-the slice's views and the top's hand-off models that hold both modes, the parasitics of ``make flat-timing`` and
-the allowances above. Every slice pin and every port had a path in both timings or in neither, in both modes, so no
-pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For the top
-the allowance is that of the kind of port where the difference lies.
+``make -j 2 check-model-accuracy`` passed on the layouts of release 1.2 (18a8ff3, 26 December, 04:19 to 04:50),
+with the slice's views and the top's hand-off models that hold both modes, the parasitics of ``make flat-timing``
+and the allowances above. Every slice pin and every port had a path in both timings or in neither, in both modes,
+so no pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For
+the top the allowance is that of the kind of port where the difference lies.
 
 ====== ===== ====== ===== ========================================= ========================================= ===========
 level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
 ====== ===== ====== ===== ========================================= ========================================= ===========
-slices func  slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[48]``   0.12 / 0.27
-slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
-slices func  fast   setup +0.001 ``u_slice2/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
-slices func  fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
-slices shift slow   setup +0.002 ``u_slice2/bist_res_fail[1]``      -0.002 ``u_slice0/flash_prog_data[11]``   0.12 / 0.27
-slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice1/bist_res_fail[0]``      0.12 / 0.27
-slices shift fast   setup +0.001 ``u_slice0/flash_ret_tag[0]``      -0.001 ``u_slice0/flash_rd_cmd_unit[10]`` 0.05 / 0.12
-slices shift fast   hold  +0.001 ``u_slice0/flash_rd_cmd_unit[10]`` -0.001 ``u_slice1/flash_ret_sector[1]``   0.05 / 0.12
-top    func  slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
-top    func  slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
-top    func  fast   setup +0.003 ``host_in_crc[8]``                 -0.005 ``ch2_prog_data[60]``              0.04 / 0.04
-top    func  fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
-top    shift slow   setup +0.006 ``host_in_data[27]``               -0.010 ``ch1_gen``                        0.10 / 0.10
-top    shift slow   hold  +0.089 ``scan_in[11]``                    -0.007 ``scan_in[17]``                    0.66 / 0.10
-top    shift fast   setup +0.003 ``host_in_crc[11]``                -0.006 ``scan_out[13]``                   0.04 / 0.04
-top    shift fast   hold  +0.034 ``scan_in[14]``                    -0.004 ``host_in_crc[8]``                 0.21 / 0.04
+slices func  slow   setup +0.002 ``u_slice1/flash_ret_tag[7]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.12 / 0.27
+slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[3]``      -0.002 ``u_slice1/flash_ret_tag[6]``      0.12 / 0.27
+slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice2/flash_prog_cmd_tag[7]`` 0.05 / 0.12
+slices func  fast   hold  +0.001 ``u_slice1/flash_rd_cmd_unit[18]`` -0.002 ``u_slice0/bist_addr[6]``          0.05 / 0.12
+slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[7]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.12 / 0.27
+slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[3]``      -0.002 ``u_slice1/flash_ret_tag[6]``      0.12 / 0.27
+slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice0/flash_prog_cmd_tag[7]`` 0.05 / 0.12
+slices shift fast   hold  +0.001 ``u_slice1/flash_rd_cmd_unit[18]`` -0.002 ``u_slice0/bist_addr[6]``          0.05 / 0.12
+top    func  slow   setup +0.002 ``jtag_tms``                       -0.003 ``host_cpl_valid``                 0.10 / 0.10
+top    func  slow   hold  +0.072 ``scan_in[11]``                    -0.004 ``scan_out[6]``                    0.66 / 0.10
+top    func  fast   setup +0.001 ``jtag_tdi``                       -0.002 ``jtag_tdo``                       0.04 / 0.04
+top    func  fast   hold  +0.031 ``scan_in[11]``                    -0.002 ``jtag_tdi``                       0.21 / 0.04
+top    shift slow   setup +0.002 ``jtag_tms``                       -0.008 ``scan_out[2]``                    0.10 / 0.10
+top    shift slow   hold  +0.072 ``scan_in[11]``                    -0.004 ``scan_out[6]``                    0.66 / 0.10
+top    shift fast   setup +0.001 ``jtag_tdi``                       -0.003 ``scan_out[13]``                   0.04 / 0.04
+top    shift fast   hold  +0.031 ``scan_in[11]``                    -0.002 ``jtag_tdi``                       0.21 / 0.04
 ====== ===== ====== ===== ========================================= ========================================= ===========
 
-The first run on these models, at 49e0d07 (02:24 to 02:38), failed on 32 items: the setup of ``scan_in[0]`` to
+The same check at 200ba1c on the layouts of c55de16 (02:38 to 02:52) had passed with differences of the same size,
+the top's largest +0.089 ns in hold at ``scan_in[11]``.
+
+The first run on the models of both modes, at 49e0d07 (02:24 to 02:38, layouts of c55de16), failed on 32 items: the setup of ``scan_in[0]`` to
 ``scan_in[15]`` in shift mode at both corners, where the top ends the path at a lockup latch that borrows and the
 model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, against 16.933 ns at
 ``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the lockup
 slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The resets, shown and not judged, differ most. In func mode the models' reset arcs through the scan-mode path make
-a slice's ``rst_n`` 3.850 ns pessimistic at the slow corner (model +1.204 ns, true +5.054 ns at ``u_slice3/rst_n``)
-and 1.462 ns at the fast one. In shift mode the models are optimistic at the resets, by 1.373 ns at a slice's
-``rst_n`` and 2.066 ns at the top's, at the slow corner, because the models can't carry the maximum delay that ignores
-clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
-model. ``make check-model-accuracy-case`` failed as it must, with ``u_slice0/bist_res_valid`` 0.524 ns optimistic in
+The resets, shown and not judged, differ most. On the layouts of release 1.2, in func mode the models' reset arcs
+through the scan-mode path make a slice's ``rst_n`` 3.231 ns pessimistic at the slow corner (model +1.286 ns, true
++4.517 ns at ``u_slice3/rst_n``) and 1.211 ns at the fast one. In shift mode the models are optimistic at the
+resets, by 1.250 ns at a slice's ``rst_n`` and 1.937 ns at the top's, at the slow corner, because the models can't
+carry the maximum delay that ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
+model. ``make check-model-accuracy-case`` failed as it must, with ``u_slice0/bist_res_valid`` 0.525 ns optimistic in
 setup against 0.12 ns.
 
 With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
@@ -741,14 +743,13 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are laid out at the outline of 3.86:1, on the layouts that the flow builds from c55de16.
-``signoff run --record`` gives SIGNOFF PASS at both levels (slice 29 checks, top 30, on those layouts as the flow
-builds them at 1f223ea), and so does ``make signoff`` on a fresh clone of 1f223ea (Runs, Release 1.1). Both
-levels route without router violations, and every global route of both ends with no gcell edge over its adjusted
-capacity. The top's sign-off gives +0.223 ns of setup to its worst flip-flop (func, slow corner), 0.000 ns on the
-scan lockup latches, which borrow time, and +0.059 ns of hold (fast corner). The IR drop and current density
-figures are those of Grid at peak workload; the MBIST run on the routed netlists draws 188 mW and the full-load
-run 79 mW (``make peak-power`` at c55de16).
+Both levels are laid out at the outline of 3.86:1, on the layouts that the flow builds from 18a8ff3 (release 1.2),
+with the spare cells in place. ``signoff run --record`` and ``--release`` give SIGNOFF PASS at both levels (Runs,
+Release 1.2). Both levels route without router violations, and every global route of both ends with no gcell edge
+over its adjusted capacity. The top's sign-off gives +0.868 ns of setup to its worst flip-flop (func, slow corner),
+0.000 ns on the scan lockup latches, which borrow time, and +0.124 ns of hold (fast corner); the slice's gives
++0.629 ns and +0.124 ns. The IR drop and current density figures are those of Grid at peak workload; the MBIST run
+on the routed netlists draws 188 mW and the full-load run 79 mW (``make peak-power`` at 18a8ff3).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -756,10 +757,10 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
 the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of c55de16 every flip-flop path has at least +0.222 ns of setup
-(func, slow, from the ingress's header queue to the dispatch root) and +0.087 ns of hold (fast). The flow's own SPEF
-(``final.spef`` in the layout folder), which peak power and the clock checks read, is not sign-off's extraction. The
-hand-off SPEF are extracted as sign-off extracts them (Hand-off views).
+includes the slices' registers. On the layouts of 18a8ff3 every flip-flop path has at least +0.628 ns of setup
+(func, slow, a slice's read path from ``u_bank1``) and +0.128 ns of hold (fast). The flow's own SPEF (``final.spef``
+and one file a corner in the layout folder), which peak power and the clock checks read, is extracted with the
+kit's rules and the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).
 
 The nets that cross the slices' edges were checked for antennas with the kit's deck made stricter (``make
 check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins; it found

@@ -763,16 +763,16 @@ no chain takes a spare, because the chains are stitched from the flip-flops of e
 tie, and the stitching passes over every ``spare_*`` cell. The delay cell serves a fix that drives a macro input,
 whose hold is 0.28 to 0.34 ns at the fast corner, from a spare flip-flop.
 
-Each logic area is cut into the fewest equal boxes whose half width and half height add up to at most a distance
-D, and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies
+Each logic area is cut into the fewest equal boxes whose half width and half height add up to at most a distance D,
+and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies
 within D of a group's centre, counted as x plus y. The slice's areas are its logic column, the band south of
 ``u_bank3``, the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the
-north band, the last four across the macro column. The top's areas are its north strip and, in the south strip,
-the stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register.
-Its groups serve fixes on the channel ports near a channel, and a port cell beneath the middle of a slice lies
-589 um from the nearest of them, a long wire on the 3.5 ns south budget. D is chosen at each level so that the spares take 1 to 2% of its
-cell area, taken from the layouts of release 1.1: the slice's placed cells (the design area of its placement,
-834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of
+north band, the last four across the macro column. The top's areas are its north strip and, in the south strip, the
+stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register. Its
+groups serve fixes on the channel ports near a channel, and a port cell beneath the middle of a slice lies 589 um
+from the nearest of them, a long wire on the 3.5 ns south budget. D is chosen at each level so that the spares take
+1 to 2% of its cell area, taken from the layouts of release 1.1: the slice's placed cells (the design area of its
+placement, 834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of
 1,332,394 um2).
 
 ================================ =========================================== ===================================
@@ -784,7 +784,7 @@ bands across the macro column    784 um wide, 3 groups in each of four
 north strip                                                                  4,886 x 110 um, 26 groups in a row
 south strip                                                                  5 groups of one
 groups                           24 (336 cells)                              31 (434 cells)
-spare area                       4,531 um2                                   5,852 um2
+spare area                       4,529 um2                                   5,850 um2
 cell area of release 1.1         233,695 um2 placed                          412,906 um2 routed
 share                            1.94%                                       1.42%
 ================================ =========================================== ===================================
@@ -794,15 +794,15 @@ and a top group in three. Groups of three rows in the slice tipped its global ro
 pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs, Spare cells).
 
 Each instance is named ``spare_<area>_<index>_<cell>_<n>`` (``spare_column_4_nand2_1_0``) and each tie net
-``spare_<area>_<index>_low_<n>`` or ``_high_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage places every group
-with status FIRM after the scan swap and the pins, ahead of the power grid and global placement, and marks each
-spare cell and tie net dont_touch. Repair then neither buffers nor resizes them, and the clock tree takes no spare
-flip-flop for a sink, because its clock pin is on a tie net. The top's grouping of tie cells and its removal of
-buffers on tie nets pass over dont_touch ties. The outlines, the rows and every other floorplan setting stay as
-they were. The utilization and floorplan checks give the spares' area apart and judge the targets on the design's
-cells alone. Sign-off's placement figures count them with the rest. The project's spare check holds each routed
-level to this plan: the count and the mix of every group, fixed placement, every register within D of a group,
-every input on a tie cell of its group, every output open, and no spare on a scan chain.
+``spare_<area>_<index>_low_<n>`` or ``_high_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage
+places every group with status FIRM after the scan swap and the pins, ahead of the power grid and global placement,
+and marks each spare cell and tie net dont_touch. Repair then neither buffers nor resizes them, and the clock tree
+takes no spare flip-flop for a sink, because its clock pin is on a tie net. The top's grouping of tie cells and its
+removal of buffers on tie nets pass over dont_touch ties. The outlines, the rows and every other floorplan setting
+stay as they were. The utilization and floorplan checks give the spares' area apart and judge the targets on the
+design's cells alone. Sign-off's placement figures count them with the rest. The project's spare check holds each
+routed level to this plan: the count and the mix of every group, fixed placement, every register within D of a
+group, every input on a tie cell of its group, every output open, and no spare on a scan chain.
 
 A metal-only fix may change Metal1 to Metal5 and Via1 to Via4 at either level, except where the slice leaves a
 layer to the top. The base layers (wells, Activ, GatPoly, the implants and Cont) stay, and so do the grid's TopVia1

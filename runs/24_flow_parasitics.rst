@@ -62,10 +62,18 @@ top, from the same slice and views                              overflow, 1st / 
 =============================================================== =================== ========== ========= =========
 full repairs (3d9a179's placement, new views)                   24 / 1 edges        432,300    +0.753    +0.073
 placement repair to the end, no recovery                        31 / 23 edges       431,300    +0.619    +0.097
-placement density 0.70, global-route repair to -0.6 ns          none / none         stopped at -0.18 ns on the global routes
+placement density 0.70, global-route repair to -0.6 ns          none / none         stopped    -0.18 GR
 placement density 0.70, global-route repair to 0                none / none         425,900    +0.454    +0.062
 placement density 0.70, global-route repair to -0.3 ns          none / none         423,200    +0.749    +0.070
 =============================================================== =================== ========== ========= =========
+
+The run with the repair to -0.6 ns stopped before detailed routing, at -0.18 ns on the global routes ("GR").
+The global-route estimate reads the top's long nets 40 to 60% above their extraction. On the worst path of the
+first global route (``u_hazard.entry_valid[23]`` to ``u_hazard.g_entry[22].stored_id[5]``, -0.908 ns), the net
+of ``rebuffer5088`` runs 1,138 um in the global route (418 um of it on Metal4, down into the slices' band and back)
+between pins 695 um apart, and reads 0.252 pF against 0.184 pF extracted after detailed routing at the slow corner;
+the same path, routed and extracted without any repair, has +0.411 ns. The repair on the global routes therefore
+stops at -0.3 ns, and the repair on the routed wires, which reads the extraction, closes the rest.
 
 Sign-off's timing of the last of these layouts (03:35) gave the channel outputs 0.444 ns of hold at the fast
 corner through their delay cells, and the channel inputs 0.231 ns: with sign-off's parasitics the slices are
@@ -78,16 +86,9 @@ placement density                 overflow, 1st / 2nd own cells  setup, ns hold,
 ================================= =================== ========== ========= =========
 0.65                              none / none         421,800    +0.802    +0.107
 0.68                              none / none         425,400    +0.665    +0.080
-0.70                              10 / 7 edges        432,200    +0.530    +0.079
+0.70                              10 / 7 edges        432,100    +0.530    +0.079
 0.72                              none / none         422,200    +0.782    +0.123
 ================================= =================== ========== ========= =========
 
 The overflow follows small changes of the placement rather than the density itself, and 0.72 was taken, the
 nearest to the former 0.75 that routes clean. Its own cells fill 70.4% of the strips.
-
-The global-route estimate reads the top's long nets 40 to 60% above their extraction. On the worst path of the
-first global route (``u_hazard.entry_valid[23]`` to ``u_hazard.g_entry[22].stored_id[5]``, -0.908 ns), the net
-of ``rebuffer5088`` runs 1,138 um in the global route (418 um of it on Metal4, down into the slices' band and back)
-between pins 695 um apart, and reads 0.252 pF against 0.184 pF extracted after detailed routing at the slow corner;
-the same path, routed and extracted without any repair, has +0.411 ns. The repair on the global routes therefore
-stops at -0.3 ns, and the repair on the routed wires, which reads the extraction, closes the rest.

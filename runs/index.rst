@@ -949,6 +949,7 @@ the fix and the figures before and after.
      - 6,187,650 die
      - ``signoff run signoff/merge_top.toml --only lock,design,equiv,timing,layout -j 4`` after b20769f, 02:27
        to 02:31
+     - 22
    * - top's timing checks on the slice's views of both modes
      - 8 timing checks passed; only the slices' ``rst_n`` moved by more than 0.148 ns (+1.204 ns, func, slow)
      - 0.000 on the lockup latches, +0.223 to flip-flops
@@ -980,6 +981,106 @@ the fix and the figures before and after.
      -
      - ``make -j 4 check-model-accuracy check-model-accuracy-case`` at 200ba1c, 26 December, 02:38 to 02:52
      - 23
+   * - slice, sign-off's wire parasitics (e031a5b)
+     - routed
+     - +0.845
+     - 0
+     - +0.069
+     - none
+     - 0
+     - 851,553
+     - make route-merge_slice, 26 December, 02:07 to 02:08
+     - 24
+   * - top, sign-off's wire parasitics (e031a5b)
+     - routed
+     - +0.434 to flip-flops
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 5,758,568
+     - make route-merge_top, 26 December, 02:23 to 02:26
+     - 24
+   * - top, density 0.75 and 0.70, spares, models of both modes
+     - routed
+     - +0.753
+     - 0
+     - +0.073
+     - 24 and 1 edges
+     - 0
+     - 5,767,771
+     - make route-merge_top, 26 December, 03:00 to 03:04 (3d9a179); trials 03:05 to 03:35 (record 24)
+     - 24
+   * - top, channel outputs on buffers, density 0.65 to 0.72 (trials)
+     - routed
+     - +0.530 to +0.802
+     - 0
+     - +0.079 to +0.123
+     - none but at 0.70 (10 and 7 edges)
+     - 0
+     - 421,800 to 432,200 own cells
+     - copies of the top's databases, 26 December, 03:55 to 04:02
+     - 24
+   * - slice, release 1.2 (18a8ff3's flow)
+     - routed, views
+     - +0.632
+     - 0
+     - +0.087
+     - none
+     - 0
+     - 863,547
+     - make report-merge_slice views-merge_slice, 26 December, 02:45 to 03:01
+     - 25
+   * - top, release 1.2 (18a8ff3)
+     - routed
+     - +0.782 to flip-flops
+     - 0
+     - +0.123
+     - none
+     - 0
+     - 5,751,768
+     - make report-merge_top gds-merge_top, 26 December, 04:03 to 04:06
+     - 25
+   * - slice sign-off, -j 6 --record, 18a8ff3's layout
+     - SIGNOFF PASS, 29 checks
+     - +0.629
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --record, 26 December, 03:35 to 03:45
+     - 25
+   * - top sign-off, -j 8 --record, 18a8ff3
+     - SIGNOFF PASS, 30 checks
+     - 0.000 latches, +0.868 flip-flops
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 6,187,648 die
+     - signoff run --record, 26 December, 04:07 to 04:50
+     - 25
+   * - project checks, 18a8ff3
+     - all passed with their bad inputs
+     - +0.628 flat
+     - 0
+     - +0.128 flat
+     -
+     -
+     -
+     - make check-floorplan own-checks own-checks-cases scan-shift four-state equivalence-routed flat-timing peak-power grid-report handoff, 26 December, 04:07 to 04:50
+     - 25
+   * - model accuracy, 18a8ff3
+     - passed, 4 sessions
+     -
+     -
+     -
+     -
+     -
+     -
+     - make -j 2 check-model-accuracy check-model-accuracy-case, 26 December, 04:19 to 04:50
+     - 25
 
 Records
 -------
@@ -1010,7 +1111,10 @@ file                           record
 ``21_release_1_1.rst``         Release 1.1
 ``22_spares.rst``              Spare cells
 ``23_merged_views.rst``        Timing models of both modes
+``24_flow_parasitics.rst``     Flow parasitics of sign-off
+``25_release_1_2.rst``         Release 1.2
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
-3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21).
+3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21), and release 1.2, with spare
+cells and the flow on sign-off's wire parasitics, in record 25.

@@ -28,7 +28,7 @@ def read_signoff(path):
         slack = float(fields[4])
         if fields[1] == "max":
             setup = slack if setup is None else min(setup, slack)
-            if fields[2] == "setup" and "lockup" not in fields[5]:
+            if fields[2] in ("setup", "recovery") and "lockup" not in fields[5]:
                 flops = slack if flops is None else min(flops, slack)
         elif fields[1] == "min":
             hold = slack if hold is None else min(hold, slack)
