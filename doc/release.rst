@@ -59,8 +59,10 @@ Sign-off
 
 ``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30, the top's
 DRC with the kit's extra rules), and so does ``signoff run --release`` (slice 30 checks, top 31, each with its
-record check; a release of this size runs the DRC without the extra rules). ``make signoff`` on a fresh clone with
-an empty HOME is recorded in Runs, Release 1.2. ``signoff/pending`` is empty (Runs, Release 1.2).
+record check; a release of this size runs the DRC without the extra rules). ``make signoff`` on a fresh clone of
+a2c826d with an empty HOME gave SIGNOFF PASS at both levels with their record checks, passed every project check
+with its bad input, the hand-off and the timing model check, and built the hand-off folder from a clean tree.
+``signoff/pending`` is empty (Runs, Release 1.2).
 
 Known weaknesses
 ----------------

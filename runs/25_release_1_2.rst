@@ -66,7 +66,17 @@ record runs had passed:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-``make signoff SIGNOFF_JOBS=6`` on a fresh clone of a2c826d with an empty HOME started at 05:07.
+``make signoff SIGNOFF_JOBS=6`` on a fresh clone of a2c826d with an empty HOME ran from 05:07 to 06:50 and exited
+0. It built both levels with four threads at placement and the tree, and their DEF and GDS files are byte for byte
+those of the record runs. Both levels gave SIGNOFF PASS with their record checks, and every project check with its
+bad input, the hand-off and the model accuracy check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
+   handoff: 24 views at a2c826d27a552385848f6f4e5716e37263c88ae4 (clean) in build/handoff/manifest.tsv
+   exit 0
 
 Flow against sign-off
 ---------------------
@@ -136,6 +146,10 @@ CI, 18a8ff3                         04:39 to 04:58    40 of 40 steps passed
 slice sign-off, ``-j 4 --release``  04:51 to 05:04    SIGNOFF PASS, 30 checks, record included
 top sign-off, ``-j 6 --release``    05:04 to 05:16    SIGNOFF PASS, 31 checks, record included
 drop map, ``make grid-picture``     05:05 to 05:06    worst 10.01 mV on VDD, 9.77 mV on VSS at 1.25 x 188.2 mW
+``make signoff SIGNOFF_JOBS=6`` on  05:07 to 06:50    SIGNOFF PASS at both levels with their record checks, every
+a fresh clone of a2c826d, empty                       project check with its bad input, hand-off (24 views, clean
+HOME                                                  tree) and model accuracy passed; DEF and GDS as the records'
+CI, 2d94e02                         05:32 to 05:49    40 of 40 steps passed
 =================================== ================= ==================================================================
 
 A first release run on a fresh clone of 18a8ff3 (04:07 to 05:06) gave SIGNOFF PASS at the slice and failed the

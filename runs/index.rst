@@ -1081,6 +1081,56 @@ the fix and the figures before and after.
      -
      - make -j 2 check-model-accuracy check-model-accuracy-case, 26 December, 04:19 to 04:50
      - 25
+   * - slice sign-off, -j 4 --release, 18a8ff3's layout
+     - SIGNOFF PASS, 30 checks
+     - +0.629
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --release, 26 December, 04:51 to 05:04
+     - 25
+   * - top sign-off, -j 6 --release, 18a8ff3
+     - SIGNOFF PASS, 31 checks
+     - 0.000 latches, +0.868 flip-flops
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 6,187,648 die
+     - signoff run --release, 26 December, 05:04 to 05:16
+     - 25
+   * - release run on a fresh clone of 18a8ff3
+     - slice SIGNOFF PASS, top record check failed (release 1.1's figures in runs/signoff.csv)
+     -
+     -
+     -
+     -
+     -
+     -
+     - make signoff SIGNOFF_JOBS=5, empty HOME, 26 December, 04:07 to 05:06
+     - 25
+   * - release run on a fresh clone of a2c826d
+     - SIGNOFF PASS at both levels, every project check passed
+     - 0.000 latches, +0.868 flip-flops
+     - 0
+     - +0.124
+     - none
+     - 0
+     -
+     - make signoff SIGNOFF_JOBS=6, empty HOME, 26 December, 05:07 to 06:50
+     - 25
+   * - CI, 18a8ff3 and 2d94e02
+     - 40 of 40 steps passed, each
+     -
+     -
+     -
+     - none
+     - 0
+     -
+     - .ci/run on clean clones, 26 December, 04:39 to 04:58 and 05:32 to 05:49
+     - 25
 
 Records
 -------
