@@ -152,6 +152,16 @@ check-latency-figures:
 	$(CHECKS_PYTHON) scripts/latency_figures.py --hazard-log "$(CHECK_HAZARD_LOG)" \
 	    --rtl $(CHECK_HAZARD_RTL) --out $(CHECKS_DIR)/latency
 
+# the top's own cells by origin and by region, from the stage layouts of one run; CELL_AREA_DIR points at another
+# run's folder
+CELL_AREA_DIR ?= $(CHECKS_PNR)/merge_top
+CELL_AREA_NETLIST ?= build/synth/merge_top/synth.v
+CELL_AREA_LEFS = $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SLICE_LEF)
+.PHONY: cell-area check-cell-area-case
+cell-area:
+	$(CHECKS_PYTHON) scripts/cell_area.py --layout $(CELL_AREA_DIR) --netlist $(CELL_AREA_NETLIST) \
+	    --lefs $(CELL_AREA_LEFS) --out $(CELL_AREA_DIR)/cell_area.tsv
+
 # each check must fail on its bad input, with the failures that its .expected file lists
 CHECKS_CASES := $(CHECKS_DIR)/cases
 # $(1) case name, $(2) command
@@ -224,3 +234,9 @@ check-latency-figures-case:
 	    --hazard-log tests/cases/latency_figures_bad.log \
 	    --rtl rtl/common/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv tests/cases/latency_figures_two_stage.sv \
 	    --out $(CHECKS_CASES)/latency_figures_bad)
+
+# a master that no LEF gives, a cell over a slice and a cell of no known origin
+check-cell-area-case:
+	$(call checks_expect_failure,cell_area_bad,$(CHECKS_PYTHON) scripts/cell_area.py --layout tests/cases/cell_area_bad \
+	    --netlist tests/cases/cell_area_bad/synth.v --lefs $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    tests/cases/cell_area_bad/merge_slice.lef --out $(CHECKS_CASES)/cell_area_bad.tsv)

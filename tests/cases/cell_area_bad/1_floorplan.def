@@ -1,0 +1,21 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN merge_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 400320 90720 ) ;
+ROW ROW_0 CoreSite 0 3780 N DO 834 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 0 7560 FS DO 834 BY 1 STEP 480 0 ;
+ROW ROW_19 CoreSite 0 75600 FS DO 834 BY 1 STEP 480 0 ;
+ROW ROW_20 CoreSite 0 79380 N DO 834 BY 1 STEP 480 0 ;
+
+COMPONENTS 6 ;
+    - u_core.state_reg$_DFF_P_ sg13g2_sdfrbpq_1 ;
+    - _101_ sg13g2_nand2_1 ;
+    - _102_ sg13g2_inv_1 ;
+    - spare_north_0_inv_0 sg13g2_inv_2 + PLACED ( 200160 79380 ) N ;
+    - u_slice0 merge_slice + FIXED ( 20160 11340 ) N ;
+    - u_slice1 merge_slice + FIXED ( 220320 11340 ) N ;
+END COMPONENTS
+
+END DESIGN
