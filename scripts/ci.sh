@@ -134,6 +134,7 @@ step own-checks-cases make own-checks-cases
 step handoff-case make handoff-case
 step check-pin-list-case make check-pin-list-case
 step fill-density-case make fill-density-case
+step check-cell-area-case make check-cell-area-case
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
