@@ -240,3 +240,14 @@ check-cell-area-case:
 	$(call checks_expect_failure,cell_area_bad,$(CHECKS_PYTHON) scripts/cell_area.py --layout tests/cases/cell_area_bad \
 	    --netlist tests/cases/cell_area_bad/synth.v --lefs $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
 	    tests/cases/cell_area_bad/merge_slice.lef --out $(CHECKS_CASES)/cell_area_bad.tsv)
+
+# gcell capacity and usage of the top's global routes, before and after their repair, and of its routed wires,
+# with pictures of the strip north of the slices
+GCELL_DIR ?= $(CHECKS_PNR)/merge_top
+GCELL_OUT ?= $(GCELL_DIR)/gcell_usage
+gcell_usage = $(CHECKS_PYTHON) scripts/gcell_usage.py --tech-lef $(CHECKS_TECH_LEF) --settings flow/top/settings.tcl
+.PHONY: gcell-usage
+gcell-usage:
+	$(gcell_usage) --first-guide $(GCELL_DIR)/5_1_first.guide --repaired-guide $(GCELL_DIR)/5_1_repaired.guide \
+	    --placed-def $(GCELL_DIR)/4_cts.def --routed-def $(GCELL_DIR)/final.def --block-lef $(CHECK_SLICE_LEF) --out $(GCELL_OUT)
+
