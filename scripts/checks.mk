@@ -246,8 +246,15 @@ check-cell-area-case:
 GCELL_DIR ?= $(CHECKS_PNR)/merge_top
 GCELL_OUT ?= $(GCELL_DIR)/gcell_usage
 gcell_usage = $(CHECKS_PYTHON) scripts/gcell_usage.py --tech-lef $(CHECKS_TECH_LEF) --settings flow/top/settings.tcl
-.PHONY: gcell-usage
+.PHONY: gcell-usage check-gcell-usage-case
 gcell-usage:
 	$(gcell_usage) --first-guide $(GCELL_DIR)/5_1_first.guide --repaired-guide $(GCELL_DIR)/5_1_repaired.guide \
 	    --placed-def $(GCELL_DIR)/4_cts.def --routed-def $(GCELL_DIR)/final.def --block-lef $(CHECK_SLICE_LEF) --out $(GCELL_OUT)
 
+# a guide line that can't be read, a guide and a wire on layers that the technology lacks, a net that the layout
+# lacks, and a signal layer without tracks
+check-gcell-usage-case:
+	$(call checks_expect_failure,gcell_usage_bad,$(gcell_usage) --first-guide tests/cases/gcell_usage_bad/top.guide \
+	    --repaired-guide tests/cases/gcell_usage_bad/top.guide --placed-def tests/cases/gcell_usage_bad/top.def \
+	    --routed-def tests/cases/gcell_usage_bad/top.def --block-lef tests/cases/gcell_usage_bad/block.lef \
+	    --out $(CHECKS_CASES)/gcell_usage_bad)
