@@ -136,6 +136,7 @@ step check-pin-list-case make check-pin-list-case
 step fill-density-case make fill-density-case
 step check-cell-area-case make check-cell-area-case
 step check-gcell-usage-case make check-gcell-usage-case
+step model-allowances-case make model-allowances-case
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
