@@ -91,7 +91,8 @@ def arcs(path):
     for template in library.find('lu_table_template'):
         variables = [template.attributes.get('variable_%d' % number) for number in (1, 2, 3)]
         indices = [numbers(template.attributes.get('index_%d' % number, [])) for number in (1, 2, 3)]
-        templates[template.arguments[0]] = [(variable, index) for variable, index in zip(variables, indices) if variable]
+        templates[template.arguments[0]] = [(variable, index) for variable, index in zip(variables, indices)
+                                            if variable]
     cells = library.find('cell')
     if len(cells) != 1:
         raise SystemExit('%s holds %d cells' % (path, len(cells)))
@@ -257,6 +258,7 @@ def modes(arguments):
     singles = {mode: arcs(path) for mode, path in (('func', arguments.func), ('shift', arguments.shift))}
     problems = []
     worst = {mode: (0.0, 'none') for mode in singles}
+    fastest = (0.0, 'none')
     apart = {mode: (0.0, 'none') for mode in singles}
     paired = {mode: 0 for mode in singles}
 
@@ -284,6 +286,8 @@ def modes(arguments):
                         largest = apart if pin in arguments.apart else worst
                         if abs(difference) > abs(largest[mode][0]):
                             largest[mode] = (difference, '%s %s' % (name, table))
+                        if pin not in arguments.apart and difference < fastest[0]:
+                            fastest = (difference, '%s %s in %s' % (name, table, mode))
             if set(merged[key]) - set(tables):
                 problems.append('%s: the merged view has tables that the %s view lacks' % (name, mode))
     # the merged view of this writer must hold the arcs of the view that was handed off; this writer writes no
@@ -295,18 +299,19 @@ def modes(arguments):
     written = arc_names(merged)
     for pin, related, timing_type in sorted(release ^ written):
         if timing_type not in ('min_pulse_width', 'minimum_period'):
-            problems.append('%s %s against %s is in %s view alone' % (
-                pin, timing_type, related, 'the handed-off' if (pin, related, timing_type) in release else 'this merged'))
+            view = 'the handed-off' if (pin, related, timing_type) in release else 'this merged'
+            problems.append('%s %s against %s is in %s view alone' % (pin, timing_type, related, view))
     added = sorted(set(merged) - set(singles['func']) - set(singles['shift']))
     added_pins = sorted({key[0] for key in added})
     largest = max(worst.values(), key=lambda item: abs(item[0]))
     print('%s %s views: %d late arcs in the merged view, %d in the handed-off one' % (
         arguments.corner, arguments.level, len(written), len(release)))
-    print('%s %s other mode: %d func and %d shift arcs paired, largest difference %+.5f ns (%s), allowed %.4f ns; '
-          '%d arcs added at %s; %s apart, %+.5f ns in func (%s) and %+.5f ns in shift (%s)' % (
-              arguments.corner, arguments.level, paired['func'], paired['shift'], largest[0], largest[1],
-              arguments.allowance, len(added), ' '.join(added_pins) or 'no pin', ' '.join(arguments.apart) or 'no pin',
-              apart['func'][0], apart['func'][1], apart['shift'][0], apart['shift'][1]))
+    print('%s %s other mode: %d func and %d shift arcs paired, largest difference %+.5f ns (%s), allowed %.4f ns, '
+          'most negative %+.5f ns (%s); %d arcs added at %s; %s apart, %+.5f ns in func (%s) and %+.5f ns in shift '
+          '(%s)' % (arguments.corner, arguments.level, paired['func'], paired['shift'], largest[0], largest[1],
+                    arguments.allowance, fastest[0], fastest[1], len(added), ' '.join(added_pins) or 'no pin',
+                    ' '.join(arguments.apart) or 'no pin', apart['func'][0], apart['func'][1], apart['shift'][0],
+                    apart['shift'][1]))
     if abs(largest[0]) > arguments.allowance:
         problems.append('largest difference %+.4f ns at %s is over the allowance of %.4f ns' % (
             largest[0], largest[1], arguments.allowance))
