@@ -549,19 +549,43 @@ Allowed difference
 
 The allowances below were derived from the sources of difference, each measured on the design or its libraries,
 before the check was run on the models that hold both modes. The figures come from the layouts of c55de16 and the
-views of 971baf5 (26 December). ``make model-allowances`` prints the figures that the models and the kit's
-Liberty give and the slice's clock common path, and the others were measured in OpenROAD sessions as described.
+views of 971baf5 (26 December), but for the derate and the other mode, which come from release 1.2 (below).
+``make model-allowances`` prints every figure: those that the models and the kit's Liberty give, the slice's clock
+common path, the derate on the views' arcs and the other mode. It reads the layouts, parasitics and hand-off
+models that ``MODEL_LAYOUTS``, ``MODEL_PARASITICS`` and ``MODEL_HANDOFF`` name, and fails where the derate or the
+other mode is not as stated here.
 
 The slices' views now read the parasitics that the flat session reads. The SPEF of each corner that the views read
 and the one that ``make flat-timing`` extracts for the slice have the same content at both corners, and so do the
 top's hand-off SPEF and the flat session's top SPEF, so capacitance no longer differs between the timings.
 
-A view gives its clock-to-output arcs without the OCV derate, and the top derates them once. The slow view of
-``bist_res_fail[1]`` gives 2.857 ns at the tables' first clock slew and a load of 0.0234 pF, and the slice alone
-times that arc at 2.859 ns without derates and 3.001 ns with them. The setup and hold checks of a view carry the
-derate (``disp_data[51]`` at the slow corner: the view's setup check of -0.651 ns is the slice's derated timing,
--0.729 ns without derates), and the top derates no check. No arc is therefore derated twice. The allowances before
-this derivation counted a double derate of 5% on every output arc, which does not happen.
+A view gives its clock-to-output arcs without the OCV derate, and the top derates them once. Its setup and hold
+checks carry the derate, and the top derates no check, so no arc is derated twice. The allowances before this
+derivation counted a double derate of 5% on every output arc, which does not happen.
+
+The target shows this on every arc of the slice's views. It times the slice alone, with its corner's parasitics
+and the constraints that the views are written from, once with the constraints' derates and once without, and
+reads each view table at the session's clock and data slew (zero, the tables' first index) and at a load on the
+table's axis (0.0234 or 0.039 pF). A view value matches a timing where it lies within 0.01 ns of it. The
+clock-to-output values are the late and early arcs, rising and falling, of the 205 outputs, and the checks are
+the setup and hold arcs of 282 inputs. On release 1.2's layouts and views (``make model-allowances`` at 576607b,
+26 December, 07:52 to 07:54):
+
+====== =============================================== ==============================================
+corner clock-to-output values                          check values
+====== =============================================== ==============================================
+slow   820 underated within 0.0044 ns, none derated    1128 derated within 0.0010 ns, none underated
+       (``flash_prog_data[1]``)                        (``bist_addr[8]``)
+fast   820 underated within 0.0015 ns, none derated    1128 derated within 0.0006 ns, none underated
+       (``flash_prog_cmd_unit[22]``)                   (``flash_ret_tag[1]``)
+====== =============================================== ==============================================
+
+The two timings of a value stand at least 0.096 and 0.047 ns apart at the slow corner and 0.041 and 0.021 ns at
+the fast one, so no value matches both. The slow view of ``bist_res_fail[1]`` gives 2.335 ns at zero clock slew
+and 0.0234 pF, where the slice alone gives 2.335 ns without derates and 2.451 ns with them. The view's setup check
+of ``disp_data[51]``, -0.283 ns, is the slice's derated timing, against -0.379 ns without derates. The setup arc
+of ``rst_n`` is shown apart (4.131 ns in the slow view), because the reset's check comes from a maximum delay
+that ignores clock latency, not from the period.
 
 The sources that remain are the following.
 
@@ -583,9 +607,30 @@ The sources that remain are the following.
 - Clock pin. The slice's ``clk`` pin (0.0187 pF at the slow corner, 0.0206 pF at the fast one) is driven by a
   ``sg13g2_buf_4`` in the top (1.20 and 0.51 ns/pF of delay, 1.48 and 0.60 ns/pF of slew), and the arcs move by at
   most 0.603 and 0.398 ns per ns of clock slew: 0.039 and 0.016 ns.
-- Other mode. Against views written in func mode alone and in shift mode alone at the same corner and parasitics,
-  the merged views differ by at most 0.0004 ns on every arc but the added ones and those of ``rst_n``, and the
-  top's merged models by at most 0.0003 ns. This source is pessimistic only.
+- Other mode. Views and top models written in func mode alone, in shift mode alone and with both modes, at the
+  same corner and parasitics, are compared arc by arc, each arc of a single-mode view against the same arc of the
+  merged one. The merged views add the arcs of ``scan_en`` and ``scan_mode`` and move those of ``rst_n`` (below).
+  On every other arc the merged slice view is later by at most 0.0004 ns at the slow corner
+  (``flash_rd_cmd_tag[0]``) and 0.00005 ns at the fast one, and the merged top model by at most 0.0002 ns
+  (``host_cpl_data[8]``) and 0.00004 ns. No merged arc is earlier by more than 0.00003 ns, the writer's last
+  digit. This source is pessimistic only.
+
+The target writes the views of the other mode with OpenROAD's ``write_timing_model``, which leaves every derate out
+and gives clock-to-output tables on load alone and scalar checks, so the three are compared with one another and
+not with the handed-off views. The merged one holds the arcs of the handed-off view but for its pulse width and
+period checks, and times the top's lockup latches from the other clock edge. On release 1.2 (the same run):
+
+====== ============================================== ==============================================
+corner slices (768 arcs of each mode)                 top (2103 func and 2125 shift arcs)
+====== ============================================== ==============================================
+slow   +0.00040 ns (``flash_rd_cmd_tag[0]``),         +0.00019 ns (``host_cpl_data[8]``),
+       ``rst_n`` +4.226 ns in func                    ``rst_n`` +1.238 ns in func
+fast   +0.00005 ns (``bist_res_fail[2]``),            +0.00004 ns (``host_in_ready``),
+       ``rst_n`` +1.668 ns in func                    ``rst_n`` +0.568 ns in func
+====== ============================================== ==============================================
+
+The merged view gives ``rst_n`` the scan-mode path to every register's clear, which func mode blocks, and its arc
+in shift mode is the merged one. The slice's figure at the slow corner equals its allowance.
 
 Output load is not counted apart, because both sessions drive the same top wires from an arc that the timer
 reduces the same way. The interpolation, input and clock sources can go either way and count in both directions.

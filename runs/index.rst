@@ -1131,6 +1131,16 @@ the fix and the figures before and after.
      -
      - .ci/run on clean clones, 26 December, 04:39 to 04:58 and 05:32 to 05:49
      - 25
+   * - derate and other mode over every arc, release 1.2's layouts and views
+     - measured and passed at both levels and corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - make -j 4 model-allowances, 26 December, 07:52 to 07:54, 576607b
+     - 26
 
 Records
 -------
@@ -1163,6 +1173,7 @@ file                           record
 ``23_merged_views.rst``        Timing models of both modes
 ``24_flow_parasitics.rst``     Flow parasitics of sign-off
 ``25_release_1_2.rst``         Release 1.2
+``26_model_allowances.rst``    Derate and other mode over every arc
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
