@@ -553,7 +553,9 @@ views of 971baf5 (26 December), but for the derate and the other mode, which com
 ``make model-allowances`` prints every figure: those that the models and the kit's Liberty give, the slice's clock
 common path, the derate on the views' arcs and the other mode. It reads the layouts, parasitics and hand-off
 models that ``MODEL_LAYOUTS``, ``MODEL_PARASITICS`` and ``MODEL_HANDOFF`` name, and fails where the derate or the
-other mode is not as stated here.
+other mode is not as stated here. ``make model-allowances-case`` shows it failing on a slice view whose
+clock-to-output arcs carry the derate and on a func view with one setup arc 0.01 ns later. It needs no build, and
+CI runs it.
 
 The slices' views now read the parasitics that the flat session reads. The SPEF of each corner that the views read
 and the one that ``make flat-timing`` extracts for the slice have the same content at both corners, and so do the
