@@ -614,8 +614,8 @@ The sources that remain are the following.
   merged one. The merged views add the arcs of ``scan_en`` and ``scan_mode`` and move those of ``rst_n`` (below).
   On every other arc the merged slice view is later by at most 0.0004 ns at the slow corner
   (``flash_rd_cmd_tag[0]``) and 0.00005 ns at the fast one, and the merged top model by at most 0.0002 ns
-  (``host_cpl_data[8]``) and 0.00004 ns. No merged arc is earlier by more than 0.00003 ns, the writer's last
-  digit. This source is pessimistic only.
+  (``host_cpl_data[8]``) and 0.00004 ns. A merged arc is earlier by at most 0.00003 ns, within the writer's last
+  digit, so this source is counted as pessimistic only.
 
 The target writes the views of the other mode with OpenROAD's ``write_timing_model``, which leaves every derate out
 and gives clock-to-output tables on load alone and scalar checks, so the three are compared with one another and
