@@ -117,8 +117,8 @@ spare flip-flops, whose clock pins are on tie nets, and the structure check noth
 slice's GDS was written again at 02:18, from the same DEF, while its DRC and LVS ran. The top's LVS takes the slices
 as black boxes on the strength of that run.
 
-``make eqcheck-routed-merge_slice`` and ``eqcheck-routed-merge_top`` both gave EQUIVALENT on the routed netlists
-with spares. ``make flat-timing`` passed its four sessions: every flip-flop path has +0.162 ns of setup (func, slow,
+Equivalence of the routed netlists with the RTL (``make equivalence-routed-merge_slice`` and
+``equivalence-routed-merge_top``) held at both levels with the spares in place. ``make flat-timing`` passed its four sessions: every flip-flop path has +0.162 ns of setup (func, slow,
 from ``u_events3.prog_entry[3]`` to ``u_hazard.entry_done[26]``) and +0.066 ns of hold (fast), and the paths
 across the slices' ports +4.766 ns of setup (release 1.1: +0.222, +0.087 and +5.196 ns).
 
