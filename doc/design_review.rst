@@ -438,3 +438,81 @@ Those held. The state column gives the layouts of release 1.2 (Runs, Release 1.2
      - The plan states their real reach. A fix on a port far from a channel routes along the strip.
      - The specification.
      - corrected in the text
+
+Review of the outline of release 1.3
+------------------------------------
+
+The outline of release 1.3 and the south strip's spare groups (Specification, Floorplan, Outline of release 1.3
+and Spare cells) were reviewed before the layouts of release 1.3, with the requirements and the specification
+alone. The plan under review gave the north strip one row more (30) and the south strip a fourth row for 18 spare
+groups spread over the whole die. The review recomputed the rows, die area, aspect ratio, utilization, tracks,
+group counts and lengths, and the reach of a port fix from the kit's LEF and Liberty. Those held where not listed
+below. The state column gives the layouts of release 1.3 (Runs, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 20 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - A1
+     - A fourth south row took one of the 34 rows, so the north strip had 30 rows and 378 usable tracks, 13 more
+       than the 29 rows of release 1.2. At 10% less capacity that leaves 340, fewer than the 365 that release 1.2
+       used with no margin, and the plan had no figure that it could pass its own routing test.
+     - serious
+     - The north strip has 31 rows (338 rows in all, 6,243,100 um2 against the goal of 6,260,000 um2). The
+       global route at 10% less capacity was run on the candidates before the outline was fixed (Runs, Release
+       1.3).
+     - ``make routing-margin`` in CI, with ``routing-margin-case``.
+     - see Runs, Release 1.3
+   * - A2
+     - The floorplan check counted the south strip's port cells, diodes and spare row, which thin the figure out by
+       4 points. The north strip, where the placer works, could stand above 0.70 placed while the check read
+       0.65, and a saving of 3% of the cells would have failed the check.
+     - serious
+     - The floorplan check judges the top's own cells over the north strip's rows against 0.68 within 0.05.
+     - The floorplan check, and its bad input.
+     - fixed
+   * - B1
+     - The south strip has no clock net and no scan chain, and the nearest leaf net lies 1,130 um away across a
+       slice, so a spare flip-flop there could never be clocked.
+     - minor
+     - The south groups hold the mix without the flip-flop and its tie-high (12 cells, 118 um2). A register fix on
+       a channel port is made inside the slice.
+     - The spare check (each area's mix).
+     - fixed
+   * - B2
+     - Groups spread evenly over the die put four of 18 more than 150 um from any port cell and two in the
+       channels, and the group's end cells stand 25 um beyond its centre.
+     - minor
+     - Five groups in the fourth row beneath each slice, none in the channels or edge margins. The rule is
+       measured to the group's centre, and the specification says so.
+     - The spare check, which now holds every cell of the top, port cells and diodes included, to 150 um.
+     - fixed
+   * - A3
+     - The specification gave no height that the neighbours allow, called 6,260,000 um2 a goal in one section and
+       a limit in another, and did not say what further growth would do.
+     - minor
+     - The die area is a goal of the sign-off limits. The outline keeps 16,900 um2 to it, less than a row, so
+       a later growth is met in the north strip's density.
+     - The sign-off die area goal.
+     - corrected in the text
+   * - B3
+     - The plan did not say how the fourth row's rail is fed, nor that the rest of the row is closed to the
+       placer; an unfed rail would make every fix in that row impossible.
+     - minor
+     - Each south rail is stacked to the TopMetal1 straps of the channels and edge margins as the other rails are,
+       and the south strip is a placement blockage during global placement.
+     - The IR drop check, and ``make cell-area`` (no own cell in the fourth row).
+     - see Runs, Release 1.3
+   * - A4
+     - The own cells counted the 31 groups of release 1.2 while the plan had 45, the north and south cell areas
+       did not add up, and the spare share stood above the stated 1 to 2%.
+     - minor
+     - The derivation counts the 47 groups of release 1.3 (7,500 um2, 1.81%).
+     - The specification.
+     - corrected

@@ -727,6 +727,41 @@ TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um sh
 Each tap feeds a TopMetal1 pair of 20 um beneath it, which crosses the pairs through TopVia2 arrays. The slices'
 TopMetal1 straps are 98 um shorter.
 
+Outline of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Once every repair read sign-off's wire parasitics, the routed top's own cells of release 1.2 took 416,300 um2 and
+its spare cells 5,850 um2. They filled 70.4% of the strips, with the spares apart, and the north strip 74.0%. Its
+global route at 10% less usable capacity held 14 gcell edges over, so the strip had no routing margin either. In the
+south strip the port cells and diodes fill the three rows beneath the slices' pins, so no spare group could stand
+within 150 um of the port cells under the middle of a slice (589 um at release 1.2). The north strip therefore
+gains two rows and the south strip one, for the spare groups. The slices, the channels and the die width stay as
+they are.
+
+================================ ===================================================================================
+top                              derivation
+================================ ===================================================================================
+own cells, 423,900 um2           standard cells of the routed top of release 1.2, port cells, diodes and tie cells
+                                 included (416,300 um2), and the 47 spare groups of release 1.3 (7,500 um2)
+rows, 623,400 um2                423,900 um2 / 0.68
+33.8 rows                        623,400 um2 / (3.78 um x 4,886.4 um), so at least 34
+south strip, 4 rows (15.1 um)    port cells in the lowest two rows by turns, diodes in the third, and spare groups
+                                 in the fourth, next to the slices, one row deep
+north strip, 31 rows (117.2 um)  the routing margin: at 29 rows the global route at 10% less capacity held 14
+                                 edges over, at 31 rows none (Runs, Release 1.3)
+north strip tracks, 390          70% of Metal3 and Metal5 over 31 rows at 0.42 um
+die height, 1,277.6 um           338 rows: 2 edge rows, 4 south rows, two gap rows, the slices' 299 rows and 31
+                                 north rows
+die, 6.24 mm2                    4,886.4 x 1,277.6 um, 6,243,100 um2, 3.82:1, under the goal of 6,260,000 um2
+utilization, 64.4%               release 1.2's own cells over the 35 rows, spares apart; the north strip alone,
+                                 396,500 um2 over 31 rows, 69.3%
+================================ ===================================================================================
+
+The floorplan check judges the north strip alone, where the placer works: the south strip holds only the fixed
+port cells, diodes and spares, and would thin the figure out by 4 points. The die keeps 16,900 um2 to its goal,
+less than a row. A later growth of the top's cells therefore has to be met in the north strip's density and not by
+more rows.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -764,16 +799,18 @@ tie, and the stitching passes over every ``spare_*`` cell. The delay cell serves
 whose hold is 0.28 to 0.34 ns at the fast corner, from a spare flip-flop.
 
 Each logic area is cut into the fewest equal boxes whose half width and half height add up to at most a distance D,
-and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies
-within D of a group's centre, counted as x plus y. The slice's areas are its logic column, the band south of
-``u_bank3``, the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the
-north band, the last four across the macro column. The top's areas are its north strip and, in the south strip, the
-stretch beneath each channel and edge margin, where no port cell stands. The south strip holds no register. Its
-groups serve fixes on the channel ports near a channel, and a port cell beneath the middle of a slice lies 589 um
-from the nearest of them, a long wire on the 3.5 ns south budget. D is chosen at each level so that the spares take
-1 to 2% of its cell area, taken from the layouts of release 1.1: the slice's placed cells (the design area of its
-placement, 834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2 less four slices of
-1,332,394 um2).
+and a group stands at the centre of each box. Every point of the area, and so every register in it, then lies within
+D of a group's centre, counted as x plus y. The slice's areas are its logic column, the band south of ``u_bank3``,
+the pin channels between ``u_bank3`` and ``u_bank2`` and between ``u_bank1`` and ``u_bank0``, and the north band,
+the last four across the macro column. The top's areas are its north strip and, from release 1.3, the south strip
+beneath each slice, whose fourth row, next to the slices, holds groups of one row. The channels and edge margins of
+the south strip hold no cell. At the top every cell, the port cells and diodes included, lies within D of a group's
+centre, so that a fix on a channel port has its spare cells within 150 um of the port cell, and the end of a one-row
+group 25 um further. The south strip has no clock and no scan chain, so its groups hold no flip-flop and no
+tie-high: a fix that needs a register on a channel port is made inside the slice. D is chosen at each level so that
+the spares take 1 to 2% of its cell area, taken from the layouts of release 1.1: the slice's placed cells (the
+design area of its placement, 834,104 um2, less the macros' 600,410 um2) and the top's routed cells (5,742,480 um2
+less four slices of 1,332,394 um2).
 
 ================================ =========================================== ===================================
 figure                           slice                                       top
@@ -781,16 +818,17 @@ figure                           slice                                       top
 D                                200 um                                      150 um
 logic column                     390 x 1,123 um, 2 x 6 groups
 bands across the macro column    784 um wide, 3 groups in each of four
-north strip                                                                  4,886 x 110 um, 26 groups in a row
-south strip                                                                  5 groups of one
-groups                           24 (336 cells)                              31 (434 cells)
-spare area                       4,529 um2                                   5,850 um2
+north strip                                                                  4,886 x 117 um, 27 groups in a row
+south strip                                                                  1,179 x 15 um beneath each slice, 5
+                                                                             groups of 12 cells in its fourth row
+groups                           24 (336 cells)                              47 (618 cells)
+spare area                       4,529 um2                                   7,458 um2
 cell area of release 1.1         233,695 um2 placed                          412,906 um2 routed
-share                            1.94%                                       1.42%
+share                            1.94%                                       1.81%
 ================================ =========================================== ===================================
 
 At 200 um the top would take 22 groups (1.0%) and at 150 um the slice 38 (3.1%). A slice group lies in two rows
-and a top group in three. Groups of three rows in the slice tipped its global route over its capacity at the
+and a top group in three, or in one in the south strip. Groups of three rows in the slice tipped its global route over its capacity at the
 pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs, Spare cells).
 
 Each instance is named ``spare_<area>_<index>_<cell>_<n>`` (``spare_column_4_nand2_1_0``) and each tie net
@@ -802,7 +840,7 @@ removal of buffers on tie nets pass over dont_touch ties. The outlines, the rows
 stay as they were. The utilization and floorplan checks give the spares' area apart and judge the targets on the
 design's cells alone. Sign-off's placement figures count them with the rest. The project's spare check holds each
 routed level to this plan: the count and the mix of every group, fixed placement, every register within D of a
-group, every input on a tie cell of its group, every output open, and no spare on a scan chain.
+group (at the top every cell), every input on a tie cell of its group, every output open, and no spare on a scan chain.
 
 A metal-only fix may change Metal1 to Metal5 and Via1 to Via4 at either level, except where the slice leaves a
 layer to the top. The base layers (wells, Activ, GatPoly, the implants and Cont) stay, and so do the grid's TopVia1

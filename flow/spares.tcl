@@ -37,14 +37,21 @@ proc spare_rows_across {x1 x2} {
   return [lsort -integer -index 0 $found]
 }
 
-# one group of spare_mix centred on x y (um), with every input on a tie cell of its own and every output open
-proc spare_group {name x y} {
+# one group of spare_mix centred on x y (um) in spare_rows rows, or in as many as given, with every input on a tie
+# cell of its own and every output open
+proc spare_group {name x y {rows_used ""} {mix ""}} {
   global spare_mix spare_rows spare_tie_fanout
+  if {$rows_used eq ""} {
+    set rows_used $spare_rows
+  }
+  if {$mix eq ""} {
+    set mix $spare_mix
+  }
   set db [ord::get_db]
   set block [ord::get_db_block]
 
   set cells {}
-  foreach {master count} $spare_mix {
+  foreach {master count} $mix {
     regsub {^sg13g2_} $master {} kind
     for {set n 0} {$n < $count} {incr n} {
       lappend cells [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$n]
@@ -85,8 +92,8 @@ proc spare_group {name x y} {
   # rows: the widest cell first, each to the row that is shortest so far
   set widths [lmap inst $cells {[$inst getMaster] getWidth}]
   set total [tcl::mathop::+ {*}$widths]
-  set lengths [lrepeat $spare_rows 0]
-  set members [lrepeat $spare_rows {}]
+  set lengths [lrepeat $rows_used 0]
+  set members [lrepeat $rows_used {}]
   foreach entry [lsort -integer -decreasing -index 1 [lmap inst $cells width $widths {list $inst $width}]] {
     set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
     lset lengths $shortest [expr {[lindex $lengths $shortest] + [lindex $entry 1]}]
@@ -96,11 +103,11 @@ proc spare_group {name x y} {
   set x1 [expr {round($x * 1000) - $span / 2}]
   set rows [spare_rows_across $x1 [expr {$x1 + $span}]]
   set height [[[lindex $rows 0 1] getSite] getHeight]
-  set centre [expr {round($y * 1000) - $spare_rows * $height / 2}]
+  set centre [expr {round($y * 1000) - $rows_used * $height / 2}]
   set best ""
-  for {set first 0} {$first + $spare_rows <= [llength $rows]} {incr first} {
-    set window [lrange $rows $first [expr {$first + $spare_rows - 1}]]
-    if {[lindex $window end 0] - [lindex $window 0 0] != ($spare_rows - 1) * $height} {
+  for {set first 0} {$first + $rows_used <= [llength $rows]} {incr first} {
+    set window [lrange $rows $first [expr {$first + $rows_used - 1}]]
+    if {[lindex $window end 0] - [lindex $window 0 0] != ($rows_used - 1) * $height} {
       continue
     }
     set offset [expr {abs([lindex $window 0 0] - $centre)}]
@@ -109,7 +116,7 @@ proc spare_group {name x y} {
     }
   }
   if {$best eq ""} {
-    error "no $spare_rows rows in a run for spare group $name at $x $y"
+    error "no $rows_used rows in a run for spare group $name at $x $y"
   }
 
   foreach entry [lindex $best 1] row_members $members {
@@ -129,15 +136,21 @@ proc spare_group {name x y} {
   return [llength $cells]
 }
 
-# groups over named boxes, in um; the count must be the one that the settings plan
-proc place_spares {areas} {
+# groups over named boxes, in um; an area in rows_at is given the rows of its groups, the y of their centre and
+# its mix, the others keep spare_rows about the box's centres; the count must be the one that the settings plan
+proc place_spares {areas {rows_at {}}} {
   global spare_distance spare_groups
   set groups 0
   set cells 0
   foreach {area box} $areas {
     set index 0
     foreach centre [spare_centres $box $spare_distance] {
-      incr cells [spare_group ${area}_$index {*}$centre]
+      if {[dict exists $rows_at $area]} {
+        lassign [dict get $rows_at $area] rows_used y mix
+        incr cells [spare_group ${area}_$index [lindex $centre 0] $y $rows_used $mix]
+      } else {
+        incr cells [spare_group ${area}_$index {*}$centre]
+      }
       incr index
       incr groups
     }

@@ -42,29 +42,37 @@ foreach inst [$block getInsts] {
 }
 judge groups [expr {[dict size $groups] == $spare_groups}] "[dict size $groups] groups, $spare_groups planned"
 
-# mix: each group holds the cells of spare_mix by name and master, and its tie cells
-set wanted [dict create]
-set inputs 0
-set resets 0
-foreach {master count} $spare_mix {
-  dict set wanted $master $count
-  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getName] eq "RESET_B"} {
-      incr resets $count
-    } else {
-      incr inputs $count
+# mix: each group holds the cells of its area's mix by name and master, and its tie cells
+proc wanted_cells {mix} {
+  global spare_tie_fanout
+  set wanted [dict create]
+  set inputs 0
+  set resets 0
+  foreach {master count} $mix {
+    dict set wanted $master $count
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getName] eq "RESET_B"} {
+        incr resets $count
+      } else {
+        incr inputs $count
+      }
     }
   }
-}
-dict set wanted sg13g2_tielo [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-if {$resets} {
-  dict set wanted sg13g2_tiehi [expr {($resets + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  dict set wanted sg13g2_tielo [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  if {$resets} {
+    dict set wanted sg13g2_tiehi [expr {($resets + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  }
+  return $wanted
 }
 set mix_faults {}
+set kinds {}
 dict for {group members} $groups {
+  regexp {^([a-z]+)} $group -> area
+  set wanted [wanted_cells [expr {[info exists spare_mix_$area] ? [set spare_mix_$area] : $spare_mix}]]
+  lappend kinds "[tcl::mathop::+ {*}[dict values $wanted]] cells in $area"
   set found [dict create]
   foreach inst $members {
     set master [[$inst getMaster] getName]
@@ -78,7 +86,7 @@ dict for {group members} $groups {
     lappend mix_faults "$group holds [lsort -stride 2 $found]"
   }
 }
-verdict mix $mix_faults "[tcl::mathop::+ {*}[dict values $wanted]] cells of [dict size $wanted] kinds in every group"
+verdict mix $mix_faults "every group as its area's mix: [join [lsort -unique $kinds] {, }]"
 
 # fixed in place
 set loose {}
@@ -91,7 +99,11 @@ dict for {group members} $groups {
 }
 verdict fixed $loose "every spare cell fixed"
 
-# distance: every register of the design within spare_distance um, x plus y, of a group's centre
+# distance: every register of the design, or at a level whose settings say so every cell, within spare_distance
+# um, x plus y, of a group's centre
+if {![info exists spare_reach]} {
+  set spare_reach registers
+}
 set centres {}
 dict for {group members} $groups {
   set xs {}
@@ -110,10 +122,11 @@ set worst 0
 set worst_name ""
 set far {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] ||
+      [regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} {
     continue
   }
-  set clocked 0
+  set clocked [expr {$spare_reach eq "cells"}]
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getName] in {CLK GATE GATE_N}} {
       set clocked 1
@@ -142,9 +155,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$registers == 0} {
-  lappend far "no registers"
+  lappend far "no $spare_reach"
 }
-verdict distance $far "$registers registers, the furthest [um $worst] um from a group ($worst_name), limit $spare_distance um"
+verdict distance $far "$registers $spare_reach, the furthest [um $worst] um from a group ($worst_name), limit $spare_distance um"
 
 # inputs: each on a net that a tie cell of the same group drives, and that reaches nothing outside the group
 proc group_of {inst} {

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # clock trees, one for clk and one for tck, within the libraries' fanout limit of 8; the tree builder takes the
 # slices' internal latency from their timing views and balances their clock pins against the top's registers
 clock_tree_synthesis -sink_clustering_size $tree_cluster -distance_between_buffers $tree_buffer_distance \
-  {*}[router_options clock_tree_synthesis]
+  -apply_ndr $tree_ndr {*}[router_options clock_tree_synthesis]
 set ::clock_tree_built 1
 
 # the tree balances each slice's clock pin against the stage registers above it, whose clock comes early; routed,
@@ -89,7 +89,7 @@ global_connect
 # timing repair behind the trees; hold at both corners
 # margins for single nets, whose estimate misses the extraction by 14% at the median
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # area back from paths with slack to spare, here and on the global routes: the repairs at sign-off's wire figures

@@ -79,19 +79,21 @@ foreach inst $slices {
   }
 }
 
-# spare cells over the north strip, and in the south strip beneath each channel and edge margin, where no port
-# cell stands
+# spare cells over the north strip, and beneath each slice in the south strip's row next to the slices, which
+# holds nothing else; the port cells and diodes fill the rows beneath, and the channels and edge margins hold no
+# cell
 set core [$block getCoreArea]
 set areas [list north [list [expr {[$core xMin] / 1000.0}] $north_bottom [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]]
 set strip_bottom [expr {[$core yMin] / 1000.0}]
 set strip_top [expr {$strip_bottom + $south_rows * 3.78}]
-set west [expr {[$core xMin] / 1000.0}]
+set rows_at {}
 foreach inst $slices {
-  lappend areas south[expr {[llength $areas] / 2 - 1}] [list $west $strip_bottom [expr {[[$inst getBBox] xMin] / 1000.0}] $strip_top]
-  set west [expr {[[$inst getBBox] xMax] / 1000.0}]
+  set area south[lsearch $slices $inst]
+  set box [$inst getBBox]
+  lappend areas $area [list [expr {[$box xMin] / 1000.0}] $strip_bottom [expr {[$box xMax] / 1000.0}] $strip_top]
+  dict set rows_at $area [list 1 [expr {$strip_top - 3.78 / 2}] $spare_mix_south]
 }
-lappend areas south[expr {[llength $areas] / 2 - 1}] [list $west $strip_bottom [expr {[$core xMax] / 1000.0}] $strip_top]
-place_spares $areas
+place_spares $areas $rows_at
 
 write_db $::env(RESULTS)/1_floorplan.odb
 write_def $::env(RESULTS)/1_floorplan.def

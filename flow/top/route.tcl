@@ -7,11 +7,67 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set reports $::env(RESULTS)/reports
 
+# worst setup at edge-triggered registers, apart from the lockup latches, which borrow
+proc flop_setup {{file ""}} {
+  set paths [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins] -sort_by_slack \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {$file ne ""} {
+    set channel [open $file w]
+    foreach path $paths {
+      puts $channel [format "%s\t%.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $channel
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+# hold repair pads the endpoint's own net, which at an output port is kept from repair; and with both corners loaded
+# the port budgets count from another register than in sign-off's sessions of one corner. A session of the fast
+# corner alone lists the port paths under the hold margin, and each gets a delay cell: an output before the cell
+# that drives its port, an input before the pin where its path ends
+proc mend_port_hold {list} {
+  set block [ord::get_db_block]
+  set file [open $list]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set mended 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line kind name slack
+    if {$kind eq "output"} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    } else {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pins]]]
+    set net [[$inst findITerm [get_property $pins lib_pin_name]] getNet]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cell hold_port_[incr mended]
+    insert_buffer -buffer_cell $::port_hold_cell -load_pins $pins -buffer_name $cell -net_name $cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  puts "port paths given a delay cell for hold at the fast corner: $mended of [llength $lines]"
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+write_guides $::env(RESULTS)/5_1_first.guide
 estimate_parasitics -global_routing
+puts "setup to flip-flops on the first global routes: [flop_setup]"
 report_wns
 report_tns
 report_worst_slack -min
@@ -25,10 +81,14 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -recover_power 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
+write_guides $::env(RESULTS)/5_1_repaired.guide
 estimate_parasitics -global_routing
+puts "setup to flip-flops on the repaired global routes: [flop_setup $reports/5_1_setup_ends.tsv]"
 report_wns
 report_tns
 report_worst_slack -min
+write_db $::env(RESULTS)/5_1_grt.odb
+write_def $::env(RESULTS)/5_1_grt.def
 
 # detailed routing only on timing that is nearly met
 if {[sta::worst_slack -max] < -$route_slack_limit} {
@@ -51,6 +111,12 @@ check_antennas -report_file $reports/5_antennas.rpt
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS)/routed.spef
 corner_parasitics $::env(RESULTS)/routed.spef
+puts "setup to flip-flops on the routed wires: [flop_setup $reports/5_2_setup_ends.tsv]"
+write_db $::env(RESULTS)/5_2_routed.odb
+set ::env(PORT_HOLD_DB) $::env(RESULTS)/5_2_routed.odb
+set ::env(PORT_HOLD_SPEF) $::env(RESULTS)/routed_fast.spef
+set ::env(PORT_HOLD_LIST) $reports/5_2_port_hold.txt
+exec {*}$::env(PNR_SIDE_RUN) flow/top/port_hold.tcl > $::env(RESULTS)/5_2_port_hold.log 2>@1
 report_wns
 report_worst_slack -min
 set block [ord::get_db_block]
@@ -62,7 +128,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+mend_port_hold $reports/5_2_port_hold.txt
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
@@ -154,6 +221,7 @@ write_verilog $::env(RESULTS)/final.v
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(RESULTS)/final.spef
 corner_parasitics $::env(RESULTS)/final.spef
+puts "setup to flip-flops on the final wires: [flop_setup]"
 report_design_area
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/5_route_setup.rpt

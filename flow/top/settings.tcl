@@ -1,11 +1,12 @@
 set design merge_top
 
 # floorplan, in rows of 3.78 um and sites of 0.48 um
-# outline: the routed top's own cells took 405,800 um2 with the clock trees, repairs and diodes; at 68% they need
-# 596,700 um2 of rows, 32.3 rows of 18,470 um2 across the 4,886 um die, so the north strip has 29 rows
-# the south strip holds only the 1,208 port buffers and delay cells and as many diodes (21,800 um2), 39% of 3 rows
-set south_rows 3
-set north_rows 29
+# outline: the routed top of release 1.2 took 422,200 um2 of own and spare cells; at 68% they need 620,900 um2
+# of rows, 33.6 rows of 18,471 um2 across the 4,886 um die; the south strip holds the 1,208 port cells and as
+# many diodes in three rows and spare groups in a fourth, and the north strip gets the other 30 rows and one more,
+# so that a global route at 10% less capacity holds no edge over
+set south_rows 4
+set north_rows 31
 set gap_rows 1
 # rows above each slice's logic column, where its north pins lie, that hold its dispatch and event stage: 178 cells
 # of 11,300 um2 in 10 rows of 430 um at 69%; spread over the whole slice, their wires to the pins met at the
@@ -28,12 +29,16 @@ set host_completion_span {100.0 800.0}
 set west_pins {jtag_* scan_*}
 set utilization 0.68
 
-# spare cells: groups of this mix, at most spare_distance um (x plus y) from any point of the north strip, and
-# one beneath each channel and edge margin in the south strip; 31 groups of 189 um2 are 1.4% of the routed cells
+# spare cells: groups of this mix, at most spare_distance um (x plus y) from any point of the north strip and of
+# the south strip beneath the slices, and so from every cell, port cells included; the south strip has no clock,
+# so its groups hold no flip-flop
 set spare_mix {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1
   sg13g2_nor2_1 1 sg13g2_inv_2 2 sg13g2_dlygate4sd3_1 1}
+set spare_mix_south {sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1
+  sg13g2_inv_2 2 sg13g2_dlygate4sd3_1 1}
 set spare_distance 150.0
-set spare_groups 31
+set spare_groups 47
+set spare_reach cells
 set spare_rows 3
 set spare_tie_fanout 8
 
@@ -51,15 +56,16 @@ set signal_layers Metal2-Metal5
 # 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
 # at 0.75 the first global route held 24 gcell edges one track over, over the north band of u_slice1, where the
-# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5; with the channel outputs on plain
-# buffers, 0.70 held 10 and 0.65, 0.68 and 0.72 none
-set place_density 0.72
+# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5; over 31 north rows, 0.72 and 0.74
+# left the global route at 10% less capacity 1 and 7 edges over, in the slices' north band, and 0.70 none
+set place_density 0.70
 # the tree balances the slices against the top's registers at the slow corner; at the fast one the slices are
 # clocked after the top's reference register, so the channel inputs reached the slices 0.05 ns short of hold
-# through a plain buffer, and the outputs, with this cell, kept 0.44 ns; the cell adds 0.21 ns at the fast
-# corner, and 0.5 ns at the slow one against 3.5 ns of budget
+# through a plain buffer, and the outputs, with this cell, kept 0.44 ns; the inputs' delay cell of 0.13 ns at the
+# fast corner leaves them 0.14 ns of hold, where the longer sg13g2_dlygate4sd3_1 kept 0.29 ns and cost them 0.3 ns
+# of setup at the slow one
 set port_buffer_cell sg13g2_buf_1
-set port_delay_cell sg13g2_dlygate4sd3_1
+set port_delay_cell sg13g2_dlygate4sd2_1
 # tied pins that share a tie cell, and the square that they lie in
 set tie_fanout 8
 set tie_bin 30.0
@@ -68,18 +74,31 @@ set scan_chains {clk {16 17 18 19} tck {20}}
 # clock trees
 set tree_cluster 8
 set tree_buffer_distance 1000.0
-# the SDC's hold uncertainty is on top of this; at 0.1 the global-route repair padded 660 ends, most of them
-# port paths that met hold, and at 0.05 the routed top kept 0.045 ns at the fast corner
-set hold_margin 0.08
+# trunks at the flow's own spacing: with the tree builder's double spacing they took two tracks each where they
+# dropped into the slices' north band, which held the global route at 10% less capacity 1 to 9 edges over there
+set tree_ndr none
+# the repair after the tree aims well above zero: the estimate prices the tree at the per-layer figures of crowded
+# signal wires, and the routed top came out 0.5 to 0.8 ns above the global routes' slack; at 0 and 0.3 ns its
+# worst flip-flop kept 0.69 to 0.94 ns routed, with the queue's enables on one weak buffer
+set cts_setup_margin 0.7
+# the SDC's hold uncertainty is on top of this; at 0.1 the global-route repair of release 1.1 padded 660 ends,
+# most of them port paths that met hold, at 0.05 the routed top kept 0.045 ns at the fast corner, and at 0.08 the
+# host inputs of the outline of release 1.3 kept 0.116 ns
+set hold_margin 0.11
+# port paths that a session of the fast corner alone finds under the hold margin on the routed wires get this cell;
+# the repair's session, with both corners, read the outputs of host_cpl_data 0.04 to 0.08 ns higher
+set port_hold_cell sg13g2_dlygate4sd1_1
 
 # routing
-# detailed routing starts only if setup on the global routes misses by less than this; the global routes read the
-# long nets that detour into the slices' band 40 to 60% above their extraction, so their repair stops at -0.3 ns
-# and the repair on the routed wires closes the rest
+# detailed routing starts only if setup on the global routes misses by less than this; their repair goes to zero,
+# which the lockup latches, borrowing, stand at
 set route_slack_limit 0.35
-set route_setup_target -0.3
+set route_setup_target 0.0
 # the repair on the routed wires keeps this much setup in hand, since sign-off's extraction reads a net's
 # capacitance up to 1.8 times the flow's
 set routed_setup_margin 0.15
+# and this much hold, which sign-off's single corners read as the flow does on paths between registers; the
+# repairs before it stop at hold_margin, so that they pad no more than needed on estimated wires
+set routed_hold_margin 0.14
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
