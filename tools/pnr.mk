@@ -56,8 +56,10 @@ $(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$(
 	grep -h 'ahead of its\|^Design area\|^wns\|^tns\|^worst slack\|CTS-0901' $(PNR_DIR)/$(1)/4_cts.log
 
 # detailed routing takes most of the time, so this stage gets more threads
-$(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl
-	$$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
+# a route stage may time a saved step in a session of its own, as PNR_SIDE_RUN
+$(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl \
+    $$(wildcard $$($(1)_FLOW)/port_hold.tcl)
+	PNR_SIDE_RUN="$(PNR_RUN)" $$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/5_route.log; exit 1; }
 	grep -h 'overflow\|adjusted capacity\|^Total .*%\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
 
@@ -126,3 +128,19 @@ check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def
 	    > $(PNR_DIR)/cases/floorplan_bad_top.log 2>&1; test $$? -eq 1
 	grep '^FAIL' $(PNR_DIR)/cases/floorplan_bad_top.log | awk '{print $$2}' > $(PNR_DIR)/cases/floorplan_bad_top.failed
 	diff tests/cases/floorplan_bad_top.expected $(PNR_DIR)/cases/floorplan_bad_top.failed
+
+# routing margin of the top: its placed database with the clock trees, globally routed with each signal layer's
+# usable capacity 10% below the flow's; the case halves it and must fail
+.PHONY: routing-margin routing-margin-case
+routing-margin: $(PNR_DIR)/merge_top/4_cts.odb flow/top/margin.tcl
+	mkdir -p $(PNR_DIR)/merge_top/reports
+	MARGIN_REPORT=$(PNR_DIR)/merge_top/reports/margin_congestion.rpt $(merge_top_ENV) $(PNR_RUN) flow/top/margin.tcl \
+	    > $(PNR_DIR)/merge_top/margin.log 2>&1; status=$$?; grep '^routing margin\|margin is not met' $(PNR_DIR)/merge_top/margin.log; \
+	    exit $$status
+routing-margin-case: $(PNR_DIR)/merge_top/4_cts.odb flow/top/margin.tcl tests/cases/routing_margin_tight.tcl \
+    tests/cases/routing_margin_tight.expected
+	mkdir -p $(PNR_DIR)/cases
+	MARGIN_CASE=tests/cases/routing_margin_tight.tcl MARGIN_REPORT=$(PNR_DIR)/cases/margin_congestion.rpt \
+	    $(merge_top_ENV) $(PNR_RUN) flow/top/margin.tcl > $(PNR_DIR)/cases/routing_margin_tight.log 2>&1; test $$? -ne 0
+	grep -q -f tests/cases/routing_margin_tight.expected $(PNR_DIR)/cases/routing_margin_tight.log
+	grep '^routing margin' $(PNR_DIR)/cases/routing_margin_tight.log
