@@ -44,8 +44,8 @@ ci:
 SIGNOFF_CHECKS := check-floorplan own-checks own-checks-cases check-antenna-strict check-antenna-strict-case \
     scan-shift scan-shift-cases four-state four-state-cases sram-model-lockstep sram-model-lockstep-case \
     sram-model-rules-case equivalence-routed flat-timing flat-timing-cases peak-power peak-power-cases grid-report \
-    handoff handoff-case check-pin-list check-pin-list-case fill-density-case check-cell-area-case \
-    model-allowances-case
+    handoff handoff-case check-pin-list check-pin-list-case fill-density-case check-cell-area-case cell-area \
+    check-gcell-usage-case gcell-usage routing-margin routing-margin-case model-allowances-case
 signoff: all
 	status=0; \
 	signoff run signoff/merge_slice.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -108,6 +108,10 @@ step routed-merge_top routed merge_top
 background check-antenna-strict make check-antenna-strict
 background check-antenna-strict-case make check-antenna-strict-case
 step check-floorplan make check-floorplan
+step routing-margin make routing-margin
+step routing-margin-case make routing-margin-case
+step cell-area make cell-area
+step gcell-usage make gcell-usage
 step scan-shift-merge_slice make scan-shift-merge_slice
 step scan-shift-merge_top make scan-shift-merge_top
 step scan-shift-cases make scan-shift-cases
