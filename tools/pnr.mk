@@ -3,6 +3,7 @@ PNR_DIR ?= build/pnr
 PNR_THREADS ?= 4
 PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(PNR_THREADS) -exit
 PNR_RUN_ROUTE = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads 8 -exit
+PNR_SIDE := laypnr -threads $(PNR_THREADS) -exit
 PNR_GDS := klayout -zz -r
 PNR_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PNR_CHECK := openroad -no_init -exit
@@ -59,7 +60,7 @@ $(PNR_DIR)/$(1)/4_cts.odb: $(PNR_DIR)/$(1)/3_place.odb $$($(1)_FLOW)/cts.tcl $$(
 # a route stage may time a saved step in a session of its own, as PNR_SIDE_RUN
 $(PNR_DIR)/$(1)/5_route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/4_cts.odb $$($(1)_FLOW)/route.tcl $$($(1)_SETTINGS) $(PNR_COMMON) $$($(1)_FLOW)/rc.tcl \
     $$(wildcard $$($(1)_FLOW)/port_hold.tcl)
-	PNR_SIDE_RUN="$(PNR_RUN)" $$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
+	PNR_SIDE_RUN="$(PNR_SIDE)" $$($(1)_ENV) $(PNR_RUN_ROUTE) $$($(1)_FLOW)/route.tcl > $(PNR_DIR)/$(1)/5_route.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/$(1)/5_route.log; exit 1; }
 	grep -h 'overflow\|adjusted capacity\|^Total .*%\|violations\|^Design area\|^wns\|^tns\|^worst slack' $(PNR_DIR)/$(1)/5_route.log
 
