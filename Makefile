@@ -71,12 +71,14 @@ RC_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 RC_LAYOUTS ?= build/pnr
 RC_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(RC_LAYOUTS)/merge_slice/merge_slice.lef
-.PHONY: layer-rc
-layer-rc:
+.PHONY: layer-rc layer-rc-merge_slice layer-rc-merge_top
+layer-rc: layer-rc-merge_slice layer-rc-merge_top
+layer-rc-merge_slice:
 	python3 scripts/layer_rc.py --lef $(RC_TECH_LEF) --rules $(RC_KIT_RULES) --cells $(RC_CELL_LEFS) \
 	    --design $(RC_LAYOUTS)/merge_slice/final.def $(RC_LAYOUTS)/merge_slice/final.spef \
 	    --check $(RC_LAYOUTS)/merge_top/final.def $(RC_LAYOUTS)/merge_top/final.spef \
 	    --out flow/slice/rc.tcl --report flow/slice/rc.txt
+layer-rc-merge_top:
 	python3 scripts/layer_rc.py --lef $(RC_TECH_LEF) --rules $(RC_KIT_RULES) --cells $(RC_CELL_LEFS) \
 	    --design $(RC_LAYOUTS)/merge_top/final.def $(RC_LAYOUTS)/merge_top/final.spef \
 	    --check $(RC_LAYOUTS)/merge_slice/final.def $(RC_LAYOUTS)/merge_slice/final.spef \

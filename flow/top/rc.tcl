@@ -4,17 +4,17 @@
 foreach corner $corners {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  set_layer_rc {*}$scene -layer Metal1 -resistance 6.875000e-04 -capacitance [expr {1.434846e-04 * $scale}]
-  set_layer_rc {*}$scene -layer Metal2 -resistance 4.400000e-04 -capacitance [expr {1.503553e-04 * $scale}]
-  set_layer_rc {*}$scene -layer Metal3 -resistance 4.400000e-04 -capacitance [expr {2.338984e-04 * $scale}]
-  set_layer_rc {*}$scene -layer Metal4 -resistance 4.400000e-04 -capacitance [expr {1.743240e-04 * $scale}]
-  set_layer_rc {*}$scene -layer Metal5 -resistance 4.400000e-04 -capacitance [expr {2.129542e-04 * $scale}]
+  set_layer_rc {*}$scene -layer Metal1 -resistance 6.875000e-04 -capacitance [expr {1.455688e-04 * $scale}]
+  set_layer_rc {*}$scene -layer Metal2 -resistance 4.400000e-04 -capacitance [expr {1.376557e-04 * $scale}]
+  set_layer_rc {*}$scene -layer Metal3 -resistance 4.400000e-04 -capacitance [expr {2.176254e-04 * $scale}]
+  set_layer_rc {*}$scene -layer Metal4 -resistance 4.400000e-04 -capacitance [expr {1.341795e-04 * $scale}]
+  set_layer_rc {*}$scene -layer Metal5 -resistance 4.400000e-04 -capacitance [expr {2.180421e-04 * $scale}]
   set_layer_rc {*}$scene -via Via1 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via2 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via3 -resistance 2.000000e-02
   set_layer_rc {*}$scene -via Via4 -resistance 2.000000e-02
-  set_wire_rc {*}$scene -signal -resistance 1.277029e-03 -capacitance [expr {2.143867e-04 * $scale}]
-  set_wire_rc {*}$scene -clock -resistance 1.362227e-03 -capacitance [expr {1.510850e-04 * $scale}]
+  set_wire_rc {*}$scene -signal -resistance 1.221041e-03 -capacitance [expr {2.074922e-04 * $scale}]
+  set_wire_rc {*}$scene -clock -resistance 1.262989e-03 -capacitance [expr {1.632419e-04 * $scale}]
 }
 
 # the database's cuts as the technology LEF gives them, for the flow's extraction
