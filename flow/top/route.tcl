@@ -127,7 +127,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+# the lockup latches stand at zero by borrowing, which the repair would take for its worst ends and stop at; they
+# are left out of this repair alone
+set_false_path -to [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input"]
 repair_timing -setup -setup_margin $routed_setup_margin
+read_sdc $::env(SDC)
 repair_timing -hold -hold_margin $routed_hold_margin
 mend_port_hold $reports/5_2_port_hold.txt
 detailed_placement

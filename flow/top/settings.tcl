@@ -56,15 +56,16 @@ set signal_layers Metal2-Metal5
 # 50% of Metal2, 30% of Metal3 and 15% above the placement ended 0.93 ns short and its repair gave up
 set layer_adjustment 0.05
 # at 0.75 the first global route held 24 gcell edges one track over, over the north band of u_slice1, where the
-# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5; over 31 north rows, 0.72 and 0.74
-# left the global route at 10% less capacity 1 and 7 edges over, in the slices' north band, and 0.70 none
-set place_density 0.70
-# the tree balances the slices against the top's registers at the slow corner; at the fast one the slices are
-# clocked after the top's reference register, so the channel inputs reached the slices 0.05 ns short of hold
-# through a plain buffer, and the outputs, with this cell, kept 0.44 ns; the inputs' delay cell of 0.13 ns at the
-# fast corner leaves them 0.14 ns of hold, where the longer sg13g2_dlygate4sd3_1 kept 0.29 ns and cost them 0.3 ns
-# of setup at the slow one
-set port_buffer_cell sg13g2_buf_1
+# dispatch trunk to u_dispatch0 left the crowded strip for the slices' Metal5; over 31 north rows the global route
+# at 10% less capacity held 0 to 9 edges over at 0.70 to 0.74, all in the gcells of the slices' north band and
+# edge beneath the strip's west half, and none at 0.68
+set place_density 0.68
+# at the fast corner the port budgets count from the register nearest the mean clock arrival; a later slice clock
+# moves hold from the channel inputs to the outputs, and with the inputs on a delay cell of 0.13 ns and the outputs
+# on plain buffers the two kept 0.187 and 0.086 ns, too little together for 0.124 ns at each, so the outputs take a
+# delay cell of 0.1 ns (0.14 ns kept); each input's cell costs 0.30 ns of its 3.5 ns budget at the slow corner,
+# against 0.63 ns with sg13g2_dlygate4sd3_1
+set port_buffer_cell sg13g2_dlygate4sd1_1
 set port_delay_cell sg13g2_dlygate4sd2_1
 # tied pins that share a tie cell, and the square that they lie in
 set tie_fanout 8
@@ -94,9 +95,10 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 # which the lockup latches, borrowing, stand at
 set route_slack_limit 0.35
 set route_setup_target 0.0
-# the repair on the routed wires keeps this much setup in hand, since sign-off's extraction reads a net's
-# capacitance up to 1.8 times the flow's
-set routed_setup_margin 0.15
+# the repair on the routed wires aims at this much setup, with the lockup latches left out: after the tree's
+# repair to +0.7 ns the routed top kept +0.73 to +0.96 ns, and the repair on the extracted wires takes it above
+# +0.9 ns with the sizes of a few hundred cells
+set routed_setup_margin 0.9
 # and this much hold, which sign-off's single corners read as the flow does on paths between registers; the
 # repairs before it stop at hold_margin, so that they pad no more than needed on estimated wires
 set routed_hold_margin 0.14
