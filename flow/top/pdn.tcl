@@ -100,9 +100,11 @@ pdngen -dont_add_pins -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt
 # the straps between the slices' pins keep their stacks to the rails on one rail of their net in rail_stack_step,
 # one rail further south from each strap to the next: the TopVia1 pad of a stack takes three Metal5 tracks, and a
 # stack on every rail left 11 of the 14 Metal5 tracks of a gcell along each strap, every 26.5 um, where the global
-# route overfilled the north strip
+# route overfilled the north strip; the south strip, with no wires along it, keeps them all, since with one in four
+# the rail between its two rows of port cells was fed every 424 um and dropped 1.4% beneath slice 0
 set strap_width [expr {round($band_strap_width * 1000)}]
 set core_bottom_dbu [[$block getCoreArea] yMin]
+set south_top_dbu [expr {$core_bottom_dbu + $south_rows * 3780}]
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -133,7 +135,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set rail [expr {round((([$shape yMin] + [$shape yMax]) / 2 - $core_bottom_dbu) / 3780.0) / 2}]
-      if {($rail + $strap) % $rail_stack_step == 0} {
+      if {($rail + $strap) % $rail_stack_step == 0 || [$shape yMax] < $south_top_dbu} {
         incr kept
       } else {
         odb::dbSBox_destroy $shape
