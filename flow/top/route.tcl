@@ -23,14 +23,16 @@ proc flop_setup {{file ""}} {
 
 # hold repair pads the endpoint's own net, which at an output port is kept from repair; and with both corners loaded
 # the port budgets count from another register than in sign-off's sessions of one corner. A session of the fast
-# corner alone lists the port paths under the hold margin, and each gets a delay cell: an output before the cell
-# that drives its port, an input before the pin where its path ends
+# corner alone lists the port paths under the hold margin. A channel port's own cell, kept in its place beneath the
+# slice's pin, becomes the next longer delay cell; any other path gets a delay cell, an output before the cell that
+# drives its port, an input before the pin where its path ends
 proc mend_port_hold {list} {
   set block [ord::get_db_block]
   set file [open $list]
   set lines [split [string trim [read $file]] "\n"]
   close $file
-  set mended 0
+  set inserted 0
+  set swapped 0
   foreach line $lines {
     if {$line eq ""} {
       continue
@@ -50,15 +52,36 @@ proc mend_port_hold {list} {
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pins]]]
     set net [[$inst findITerm [get_property $pins lib_pin_name]] getNet]
-    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net isDoNotTouch]} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set port_cell [expr {[string match port_* [$inst getName]] ? $inst : ""}]
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match port_* [[$iterm getInst] getName]]} {
+          set port_cell [$iterm getInst]
+        }
+      }
+    }
+    if {$port_cell ne ""} {
+      set master [[$port_cell getMaster] getName]
+      if {[dict exists $::port_hold_steps $master]} {
+        $port_cell setDoNotTouch 0
+        $port_cell swapMaster [[ord::get_db] findMaster [dict get $::port_hold_steps $master]]
+        $port_cell setDoNotTouch 1
+        incr swapped
+      }
+      continue
+    }
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$net isDoNotTouch]} {
       continue
     }
     lassign [$inst getLocation] x y
-    set cell hold_port_[incr mended]
+    set cell hold_port_[incr inserted]
     insert_buffer -buffer_cell $::port_hold_cell -load_pins $pins -buffer_name $cell -net_name $cell \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
-  puts "port paths given a delay cell for hold at the fast corner: $mended of [llength $lines]"
+  puts "port paths under the hold margin at the fast corner: [llength $lines], $inserted given a delay cell, $swapped port cells made longer"
 }
 
 # global route

@@ -86,9 +86,12 @@ set cts_setup_margin 0.7
 # most of them port paths that met hold, at 0.05 the routed top kept 0.045 ns at the fast corner, and at 0.08 the
 # host inputs of the outline of release 1.3 kept 0.116 ns
 set hold_margin 0.11
-# port paths that a session of the fast corner alone finds under the hold margin on the routed wires get this cell;
-# the repair's session, with both corners, read the outputs of host_cpl_data 0.04 to 0.08 ns higher
+# port paths that a session of the fast corner alone finds under the hold margin on the routed wires get this cell,
+# or, at a channel port, its port cell becomes the next of these; the repair's session, with both corners, read the
+# outputs of host_cpl_data 0.04 to 0.08 ns higher
 set port_hold_cell sg13g2_dlygate4sd1_1
+set port_hold_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this; their repair goes to zero,
