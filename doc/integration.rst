@@ -547,9 +547,11 @@ model's slack by at most 0.0004 ns (Allowed difference), which the pessimistic a
 Allowed difference
 ^^^^^^^^^^^^^^^^^^
 
-The allowances below were derived from the sources of difference, each measured on the design or its libraries,
-before the check was run on the models that hold both modes. The figures come from the layouts of c55de16 and the
-views of 971baf5 (26 December), but for the derate and the other mode, which come from release 1.2 (below).
+The allowances below were derived from the sources of difference, each measured on the design or its libraries.
+They were first derived from the layouts of c55de16, before the check was run on the models that hold both modes.
+On the layouts of release 1.3 the slices' sources are larger than those of c55de16 and the top's smaller, so the
+allowances were derived again by the same rules. The figures come from release 1.3's layouts, parasitics and
+hand-off models (``make -j 4 model-allowances`` at 0d51a8a, 26 December, 09:33 to 09:35).
 ``make model-allowances`` prints every figure: those that the models and the kit's Liberty give, the slice's clock
 common path, the derate on the views' arcs and the other mode. It reads the layouts, parasitics and hand-off
 models that ``MODEL_LAYOUTS``, ``MODEL_PARASITICS`` and ``MODEL_HANDOFF`` name, and fails where the derate or the
@@ -570,8 +572,7 @@ and the constraints that the views are written from, once with the constraints' 
 reads each view table at the session's clock and data slew (zero, the tables' first index) and at a load on the
 table's axis (0.0234 or 0.039 pF). A view value matches a timing where it lies within 0.01 ns of it. The
 clock-to-output values are the late and early arcs, rising and falling, of the 205 outputs, and the checks are
-the setup and hold arcs of 282 inputs. On release 1.2's layouts and views (``make model-allowances`` at 576607b,
-26 December, 07:52 to 07:54):
+the setup and hold arcs of 282 inputs. On release 1.3's layouts and views (the same run), as on release 1.2's:
 
 ====== =============================================== ==============================================
 corner clock-to-output values                          check values
@@ -593,42 +594,42 @@ The sources that remain are the following.
 
 - Clock common path. A path that leaves a slice and comes back into the same slice shares the slice's own clock
   tree, whose early and late arrivals the flat session brings together and a model can't. The slice's latest clock
-  arrival is 1.571 ns at the slow corner and 0.721 ns at the fast one (the slice alone with its corner parasitics,
-  derates included), and early and late differ by 10% of the nominal arrival, 0.150 and 0.069 ns. This source is
+  arrival is 1.655 ns at the slow corner and 0.723 ns at the fast one (the slice alone with its corner parasitics,
+  derates included), and early and late differ by 10% of the nominal arrival, 0.158 and 0.069 ns. This source is
   pessimistic only.
 - Interpolation. A quarter of the largest departure of a table point from the line through its neighbours, at
   slews up to 0.64 ns and loads up to 0.4 pF, bounds the error of linear interpolation over one step. It is
-  0.0078 ns at the slow corner and 0.0036 ns at the fast one in the slices' views, and 0.0091 and 0.0044 ns in the
+  0.0074 ns at the slow corner and 0.0037 ns at the fast one in the slices' views, and 0.0095 and 0.0041 ns in the
   top's models.
-- Input pin load. The model puts a slice input's capacitance (up to 0.0074 pF at the slow corner and 0.0063 pF at
-  the fast one, ``flash_ret_data[44]``) at the pin as one lump, where the flat session has the slice's own RC
-  network behind it. The error is at most that capacitance times the largest load slope of the top's cells that
-  drive slice inputs (4.96 ns/pF at the slow corner and 2.59 ns/pF at the fast one): 0.037 and 0.016 ns.
-- Input slew. The same lump changes the slew at the pin by at most the drivers' slew slope (6.09 and 2.47 ns/pF)
-  times the capacitance, and a check moves by at most 0.618 and 0.515 ns per ns of data slew: 0.028 and 0.008 ns.
-- Clock pin. The slice's ``clk`` pin (0.0187 pF at the slow corner, 0.0206 pF at the fast one) is driven by a
+- Input pin load. The model puts a slice input's capacitance (up to 0.0144 pF at the slow corner and 0.0118 pF at
+  the fast one, ``disp_data[52]``) at the pin as one lump, where the flat session has the slice's own RC network
+  behind it. The error is at most that capacitance times the largest load slope of the top's cells that drive
+  slice inputs (4.96 ns/pF at the slow corner and 2.59 ns/pF at the fast one): 0.072 and 0.031 ns.
+- Input slew. The same lump changes the slew at the pin by at most the drivers' slew slope (6.09 and 2.49 ns/pF)
+  times the capacitance, and a check moves by at most 0.618 and 0.515 ns per ns of data slew: 0.054 and 0.015 ns.
+- Clock pin. The slice's ``clk`` pin (0.0233 pF at the slow corner, 0.0213 pF at the fast one) is driven by a
   ``sg13g2_buf_4`` in the top (1.20 and 0.51 ns/pF of delay, 1.48 and 0.60 ns/pF of slew), and the arcs move by at
-  most 0.603 and 0.398 ns per ns of clock slew: 0.039 and 0.016 ns.
+  most 0.609 and 0.411 ns per ns of clock slew: 0.049 and 0.016 ns.
 - Other mode. Views and top models written in func mode alone, in shift mode alone and with both modes, at the
   same corner and parasitics, are compared arc by arc, each arc of a single-mode view against the same arc of the
   merged one. The merged views add the arcs of ``scan_en`` and ``scan_mode`` and move those of ``rst_n`` (below).
   On every other arc the merged slice view is later by at most 0.0004 ns at the slow corner
   (``flash_rd_cmd_tag[0]``) and 0.00005 ns at the fast one, and the merged top model by at most 0.0002 ns
-  (``host_cpl_data[8]``) and 0.00004 ns. A merged arc is earlier by at most 0.00003 ns, within the writer's last
+  (``scan_out[20]``) and 0.00004 ns. A merged arc is earlier by at most 0.00002 ns, within the writer's last
   digit, so this source is counted as pessimistic only.
 
 The target writes the views of the other mode with OpenROAD's ``write_timing_model``, which leaves every derate out
 and gives clock-to-output tables on load alone and scalar checks, so the three are compared with one another and
 not with the handed-off views. The merged one holds the arcs of the handed-off view but for its pulse width and
-period checks, and times the top's lockup latches from the other clock edge. On release 1.2 (the same run):
+period checks, and times the top's lockup latches from the other clock edge. On release 1.3 (the same run):
 
 ====== ============================================== ==============================================
 corner slices (768 arcs of each mode)                 top (2103 func and 2125 shift arcs)
 ====== ============================================== ==============================================
-slow   +0.00040 ns (``flash_rd_cmd_tag[0]``),         +0.00019 ns (``host_cpl_data[8]``),
-       ``rst_n`` +4.226 ns in func                    ``rst_n`` +1.238 ns in func
+slow   +0.00040 ns (``flash_rd_cmd_tag[0]``),         +0.00017 ns (``scan_out[20]``),
+       ``rst_n`` +4.226 ns in func                    ``rst_n`` +0.824 ns in func
 fast   +0.00005 ns (``bist_res_fail[2]``),            +0.00004 ns (``host_in_ready``),
-       ``rst_n`` +1.668 ns in func                    ``rst_n`` +0.568 ns in func
+       ``rst_n`` +1.668 ns in func                    ``rst_n`` +0.323 ns in func
 ====== ============================================== ==============================================
 
 The merged view gives ``rst_n`` the scan-mode path to every register's clear, which func mode blocks, and its arc
@@ -640,14 +641,14 @@ reduces the same way. The interpolation, input and clock sources can go either w
 ======================== ========== ========== ========== ==========
 slices, ns               slow setup slow hold  fast setup fast hold
 ======================== ========== ========== ========== ==========
-interpolation            0.008      0.008      0.004      0.004
-input pin load           0.037      0.037      0.016      0.016
-input slew               0.028      0.028      0.008      0.008
-clock pin                0.039      0.039      0.016      0.016
-clock common path        0.150      0.150      0.069      0.069
+interpolation            0.007      0.007      0.004      0.004
+input pin load           0.072      0.072      0.031      0.031
+input slew               0.054      0.054      0.015      0.015
+clock pin                0.049      0.049      0.016      0.016
+clock common path        0.158      0.158      0.069      0.069
 other mode               0.0004     0.0004     0.0004     0.0004
-**allowed optimistic**   **0.12**   **0.12**   **0.05**   **0.05**
-**allowed pessimistic**  **0.27**   **0.27**   **0.12**   **0.12**
+**allowed optimistic**   **0.19**   **0.19**   **0.07**   **0.07**
+**allowed pessimistic**  **0.35**   **0.35**   **0.14**   **0.14**
 ======================== ========== ========== ========== ==========
 
 The optimistic allowance adds the first four sources, the pessimistic one all six, each rounded up to the next
@@ -660,26 +661,26 @@ network. The lump makes the driving cell slower and its slew longer, so the mode
 in setup and optimistic in hold. The bound is the capacitance times the cell's load slope (1.20 ns/pF at the slow
 corner, 0.51 ns/pF at the fast one), and for the slew the capacitance times its slew slope (1.48 and 0.60 ns/pF) and
 the checks' largest slope against data slew (0.618 and 0.515 ns/ns). The chain inputs carry long wires from the
-west edge (0.2676 pF on ``scan_in[10]`` at the slow corner, 0.2110 pF at the fast one), the other inputs at most
-0.0410 and 0.0330 pF (``host_in_hdr[25]``), so the chain inputs have allowances of their own. ``scan_en`` and
-``scan_mode`` are held in both modes and time no path. The clock pins are driven the same way (``clk`` 0.0385 pF and
-0.0376 pF), which moves every arc either way.
+west edge (0.2152 pF on ``scan_in[13]`` at the slow corner, 0.1700 pF at the fast one), the other inputs at most
+0.0360 and 0.0330 pF (``jtag_trst_n``), so the chain inputs have allowances of their own. ``scan_en`` and
+``scan_mode`` are held in both modes and time no path. The clock pins are driven the same way (``clk`` 0.0175 pF and
+0.0167 pF), which moves every arc either way.
 
 ======================== ========== ========== ========== ==========
 top's model, ns          slow setup slow hold  fast setup fast hold
 ======================== ========== ========== ========== ==========
-interpolation            0.009      0.009      0.004      0.004
-clock pin                0.082      0.082      0.029      0.029
-inputs, pessimistic      0.087                 0.027
-inputs, optimistic                  0.087                 0.027
-chain inputs instead     0.566      0.566      0.174      0.174
+interpolation            0.010      0.010      0.004      0.004
+clock pin                0.037      0.037      0.013      0.013
+inputs, pessimistic      0.076                 0.027
+inputs, optimistic                  0.076                 0.027
+chain inputs instead     0.455      0.455      0.140      0.140
 other mode, pessimistic  0.0003     0.0003     0.0003     0.0003
-**inputs**               **0.10 /** **0.18 /** **0.04 /** **0.07 /**
-                         **0.18**   **0.10**   **0.07**   **0.04**
-**chain inputs**         **0.10 /** **0.66 /** **0.04 /** **0.21 /**
-                         **0.66**   **0.10**   **0.21**   **0.04**
-**outputs**              **0.10 /** **0.10 /** **0.04 /** **0.04 /**
-                         **0.10**   **0.10**   **0.04**   **0.04**
+**inputs**               **0.05 /** **0.13 /** **0.02 /** **0.05 /**
+                         **0.13**   **0.05**   **0.05**   **0.02**
+**chain inputs**         **0.05 /** **0.51 /** **0.02 /** **0.16 /**
+                         **0.51**   **0.05**   **0.16**   **0.02**
+**outputs**              **0.05 /** **0.05 /** **0.02 /** **0.02 /**
+                         **0.05**   **0.05**   **0.02**   **0.02**
 ======================== ========== ========== ========== ==========
 
 Each allowance is given as optimistic / pessimistic. Interpolation and the clock pin count both ways, the input
@@ -688,32 +689,33 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 2 check-model-accuracy`` passed on the layouts of release 1.2 (18a8ff3, 26 December, 04:19 to 04:50),
-with the slice's views and the top's hand-off models that hold both modes, the parasitics of ``make flat-timing``
-and the allowances above. Every slice pin and every port had a path in both timings or in neither, in both modes,
-so no pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For
-the top the allowance is that of the kind of port where the difference lies.
+``make -j 4 check-model-accuracy`` was run at 0d51a8a on the layouts of release 1.3 (26 December, 09:51 to 10:09),
+with the slice's views and the top's hand-off models that hold both modes, parasitics extracted from the same
+layouts as ``make flat-timing`` extracts them, and the allowances above. It failed, because both sessions of the
+fast corner stop before the judge. At the fast corner the register nearest the mean clock arrival of ``tck`` is
+now ``u_tap.u_busy_sync.stage1``, the first stage of a synchronizer from ``clk``, and the session reads the
+reference register's clock arrival from the hold check at its data pin, which this crossing does not have (its
+hold is a false path). The fast corner of release 1.3 is therefore not checked. The judge run on the two slow
+sessions alone passed. Every slice pin and every port had a path in both timings or in neither, in both modes, so
+no pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For the
+top the allowance is that of the kind of port where the difference lies.
 
 ====== ===== ====== ===== ========================================= ========================================= ===========
 level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
 ====== ===== ====== ===== ========================================= ========================================= ===========
-slices func  slow   setup +0.002 ``u_slice1/flash_ret_tag[7]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.12 / 0.27
-slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[3]``      -0.002 ``u_slice1/flash_ret_tag[6]``      0.12 / 0.27
-slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice2/flash_prog_cmd_tag[7]`` 0.05 / 0.12
-slices func  fast   hold  +0.001 ``u_slice1/flash_rd_cmd_unit[18]`` -0.002 ``u_slice0/bist_addr[6]``          0.05 / 0.12
-slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[7]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.12 / 0.27
-slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[3]``      -0.002 ``u_slice1/flash_ret_tag[6]``      0.12 / 0.27
-slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice0/flash_prog_cmd_tag[7]`` 0.05 / 0.12
-slices shift fast   hold  +0.001 ``u_slice1/flash_rd_cmd_unit[18]`` -0.002 ``u_slice0/bist_addr[6]``          0.05 / 0.12
-top    func  slow   setup +0.002 ``jtag_tms``                       -0.003 ``host_cpl_valid``                 0.10 / 0.10
-top    func  slow   hold  +0.072 ``scan_in[11]``                    -0.004 ``scan_out[6]``                    0.66 / 0.10
-top    func  fast   setup +0.001 ``jtag_tdi``                       -0.002 ``jtag_tdo``                       0.04 / 0.04
-top    func  fast   hold  +0.031 ``scan_in[11]``                    -0.002 ``jtag_tdi``                       0.21 / 0.04
-top    shift slow   setup +0.002 ``jtag_tms``                       -0.008 ``scan_out[2]``                    0.10 / 0.10
-top    shift slow   hold  +0.072 ``scan_in[11]``                    -0.004 ``scan_out[6]``                    0.66 / 0.10
-top    shift fast   setup +0.001 ``jtag_tdi``                       -0.003 ``scan_out[13]``                   0.04 / 0.04
-top    shift fast   hold  +0.031 ``scan_in[11]``                    -0.002 ``jtag_tdi``                       0.21 / 0.04
+slices func  slow   setup +0.002 ``u_slice0/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
+slices func  slow   hold  +0.002 ``u_slice1/evt_prog_entry[1]``     -0.002 ``u_slice1/flash_ret_tag[6]``      0.19 / 0.35
+slices shift slow   setup +0.002 ``u_slice0/flash_ret_tag[0]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.19 / 0.35
+slices shift slow   hold  +0.002 ``u_slice1/evt_prog_entry[1]``     -0.002 ``u_slice1/flash_ret_tag[6]``      0.19 / 0.35
+top    func  slow   setup +0.002 ``host_in_data[63]``               -0.003 ``host_in_ready``                  0.05 / 0.05
+top    func  slow   hold  +0.046 ``scan_in[13]``                    -0.006 ``scan_out[7]``                    0.51 / 0.05
+top    shift slow   setup +0.002 ``host_in_data[63]``               -0.009 ``scan_out[1]``                    0.05 / 0.05
+top    shift slow   hold  +0.046 ``scan_in[13]``                    -0.006 ``scan_out[7]``                    0.51 / 0.05
 ====== ===== ====== ===== ========================================= ========================================= ===========
+
+On the layouts of release 1.2 (18a8ff3, 26 December, 04:19 to 04:50) the same check had passed in all four
+sessions with the allowances of c55de16, the largest differences +0.072 ns in hold at ``scan_in[11]`` (slow) and
++0.031 ns (fast), and at most 0.003 ns at the slices.
 
 The same check at 200ba1c on the layouts of c55de16 (02:38 to 02:52) had passed with differences of the same size,
 the top's largest +0.089 ns in hold at ``scan_in[11]``.
@@ -724,13 +726,13 @@ model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, again
 ``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the lockup
 slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The resets, shown and not judged, differ most. On the layouts of release 1.2, in func mode the models' reset arcs
-through the scan-mode path make a slice's ``rst_n`` 3.231 ns pessimistic at the slow corner (model +1.286 ns, true
-+4.517 ns at ``u_slice3/rst_n``) and 1.211 ns at the fast one. In shift mode the models are optimistic at the
-resets, by 1.250 ns at a slice's ``rst_n`` and 1.937 ns at the top's, at the slow corner, because the models can't
-carry the maximum delay that ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
-model. ``make check-model-accuracy-case`` failed as it must, with ``u_slice0/bist_res_valid`` 0.525 ns optimistic in
-setup against 0.12 ns.
+The resets, shown and not judged, differ most. On the layouts of release 1.3, in func mode the models' reset arcs
+through the scan-mode path make a slice's ``rst_n`` 3.233 ns pessimistic at the slow corner (model +1.790 ns, true
++5.022 ns at ``u_slice2/rst_n``). In shift mode the models are optimistic at the resets, by 1.249 ns at a slice's
+``rst_n`` and 2.237 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
+ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
+model. ``make check-model-accuracy-case`` failed as it must (in the same run), with ``u_slice0/bist_res_valid``
+0.525 ns optimistic in setup against 0.19 ns.
 
 With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
 differences up to +0.147 ns in setup and -0.120 ns in hold at the slices at the slow corner, mostly from the 12% of

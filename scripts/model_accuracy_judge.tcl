@@ -2,17 +2,17 @@
 # at the top for each kind of port; Integration notes, Model accuracy derives them
 set allowed {
   slices {
-    slow {setup {0.12 0.27} hold {0.12 0.27}}
-    fast {setup {0.05 0.12} hold {0.05 0.12}}
+    slow {setup {0.19 0.35} hold {0.19 0.35}}
+    fast {setup {0.07 0.14} hold {0.07 0.14}}
   }
   top {
     slow {
-      setup {input {0.10 0.18} scan {0.10 0.66} output {0.10 0.10}}
-      hold {input {0.18 0.10} scan {0.66 0.10} output {0.10 0.10}}
+      setup {input {0.05 0.13} scan {0.05 0.51} output {0.05 0.05}}
+      hold {input {0.13 0.05} scan {0.51 0.05} output {0.05 0.05}}
     }
     fast {
-      setup {input {0.04 0.07} scan {0.04 0.21} output {0.04 0.04}}
-      hold {input {0.07 0.04} scan {0.21 0.04} output {0.04 0.04}}
+      setup {input {0.02 0.05} scan {0.02 0.16} output {0.02 0.02}}
+      hold {input {0.05 0.02} scan {0.16 0.02} output {0.02 0.02}}
     }
   }
 }
