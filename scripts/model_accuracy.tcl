@@ -190,17 +190,25 @@ if {$view eq "models"} {
     }
     set pin [lindex $words 3]
 
-    # its clock arrival, as the capture clock of its own checks: early in setup, late in hold
+    # its clock arrival, as the capture clock of its own checks: early in setup, late in hold; a synchroniser's first
+    # stage has no timed check at its data pin, so there its clock pin's own early and late arrivals stand in
     set row [list $clock [get_full_name $pin]]
-    foreach delay {max min} {
+    foreach delay {max min} arrival {arrival_min_rise arrival_max_rise} {
       set data [lmap other [get_pins -of_objects [$pin instance]] {
         expr {[get_name $other] eq "D" ? $other : [continue]}
       }]
       set path [lindex [find_timing_paths -to $data -path_delay $delay -group_path_count 1] 0]
-      if {$path eq ""} {
-        error "no $delay check at the data pin of [get_full_name $pin]"
+      if {$path ne ""} {
+        set value [sta::time_sta_ui [$path target_clk_delay]]
+        puts "reference $clock $delay: [format %.4f $value] ns by its check, [format %.4f [get_property $pin $arrival]] ns at its clock pin"
+      } else {
+        set value [get_property $pin $arrival]
+        if {$value eq "" || ![string is double $value]} {
+          error "no $delay check at the data pin of [get_full_name $pin] and no clock arrival at its clock pin"
+        }
+        puts "reference $clock $delay: [format %.4f $value] ns at its clock pin, which has no timed check at its data pin"
       }
-      lappend row [format %.4f [sta::time_sta_ui [$path target_clk_delay]]]
+      lappend row [format %.4f $value]
     }
     puts $reference [join $row "\t"]
   }

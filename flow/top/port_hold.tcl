@@ -6,8 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(PORT_HOLD_SPEF)
 
-# port paths under the hold margin at the fast corner, timed alone as sign-off times it
-set file [open $::env(PORT_HOLD_LIST) w]
+# port paths under the hold margin at the fast corner, timed alone as sign-off times it, in the SDC's mode
+set file [open $::env(PORT_HOLD_LIST) a]
 foreach port [all_outputs] {
   set paths [find_timing_paths -path_delay min -to $port]
   if {[llength $paths] && [get_property [lindex $paths 0] slack] < $routed_hold_margin} {

@@ -23,9 +23,9 @@ proc flop_setup {{file ""}} {
 
 # hold repair pads the endpoint's own net, which at an output port is kept from repair; and with both corners loaded
 # the port budgets count from another register than in sign-off's sessions of one corner. A session of the fast
-# corner alone lists the port paths under the hold margin. A channel port's own cell, kept in its place beneath the
-# slice's pin, becomes the next longer delay cell; any other path gets a delay cell, an output before the cell that
-# drives its port, an input before the pin where its path ends
+# corner alone, in each mode, lists the port paths under the hold margin. A channel port's own cell, kept in its
+# place beneath the slice's pin, becomes the next longer delay cell; any other path gets a delay cell, an output
+# before the cell that drives its port, an input before the pin where its path ends
 proc mend_port_hold {list} {
   set block [ord::get_db_block]
   set file [open $list]
@@ -139,7 +139,12 @@ write_db $::env(RESULTS)/5_2_routed.odb
 set ::env(PORT_HOLD_DB) $::env(RESULTS)/5_2_routed.odb
 set ::env(PORT_HOLD_SPEF) $::env(RESULTS)/routed_fast.spef
 set ::env(PORT_HOLD_LIST) $reports/5_2_port_hold.txt
-exec {*}$::env(PNR_SIDE_RUN) flow/top/port_hold.tcl > $::env(RESULTS)/5_2_port_hold.log 2>@1
+file delete -force $::env(PORT_HOLD_LIST)
+foreach mode {func shift} {
+  set ::env(TIMING_MODE) $mode
+  exec {*}$::env(PNR_SIDE_RUN) flow/top/port_hold.tcl > $::env(RESULTS)/5_2_port_hold_$mode.log 2>@1
+}
+unset ::env(TIMING_MODE)
 report_wns
 report_worst_slack -min
 set block [ord::get_db_block]
