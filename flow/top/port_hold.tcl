@@ -10,13 +10,13 @@ read_spef $::env(PORT_HOLD_SPEF)
 set file [open $::env(PORT_HOLD_LIST) a]
 foreach port [all_outputs] {
   set paths [find_timing_paths -path_delay min -to $port]
-  if {[llength $paths] && [get_property [lindex $paths 0] slack] < $routed_hold_margin} {
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < [expr {$routed_hold_margin + $port_hold_allowance}]} {
     puts $file [format "output %s %.3f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
   }
 }
 foreach port [all_inputs -no_clocks] {
   foreach path [find_timing_paths -path_delay min -from $port -group_path_count 100 -endpoint_path_count 1] {
-    if {[get_property $path slack] < $routed_hold_margin} {
+    if {[get_property $path slack] < [expr {$routed_hold_margin + $port_hold_allowance}]} {
       puts $file [format "input %s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
   }

@@ -46,6 +46,11 @@ proc mend_port_hold {list} {
       set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     } else {
       set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      # a delay cell before a register's pin slows every path into it
+      set setup [get_property $pins slack_max]
+      if {[llength $pins] == 1 && [string is double -strict $setup] && $setup < $::port_hold_setup_floor} {
+        continue
+      }
     }
     if {[llength $pins] != 1} {
       continue

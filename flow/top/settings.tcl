@@ -92,6 +92,11 @@ set hold_margin 0.11
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_steps {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# sign-off's extraction can choose another register nearest the mean clock arrival, 0.053 ns earlier at the fast
+# corner (scan_in[1] to its lockup latch read +0.113 ns there and +0.17 ns here), so port paths are held to this
+# much more; an input's delay cell goes in only where the pin keeps this much setup
+set port_hold_allowance 0.06
+set port_hold_setup_floor 1.2
 
 # routing
 # detailed routing starts only if setup on the global routes misses by less than this; their repair goes to zero,
