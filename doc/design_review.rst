@@ -468,7 +468,8 @@ below. The state column gives the layouts of release 1.3 (Runs, Release 1.3).
        global route at 10% less capacity was run on the candidates before the outline was fixed (Runs, Release
        1.3).
      - ``make routing-margin`` in CI, with ``routing-margin-case``.
-     - see Runs, Release 1.3
+     - passed at ea282e6: no gcell edge over at 10% less capacity (14 at 29 north rows, 1 to 9 at 31 rows and
+       densities of 0.69 to 0.74, Runs, Causes of the top's area and routing margin)
    * - A2
      - The floorplan check counted the south strip's port cells, diodes and spare row, which thin the figure out by
        4 points. The north strip, where the placer works, could stand above 0.70 placed while the check read
@@ -505,10 +506,11 @@ below. The state column gives the layouts of release 1.3 (Runs, Release 1.3).
      - The plan did not say how the fourth row's rail is fed, nor that the rest of the row is closed to the
        placer; an unfed rail would make every fix in that row impossible.
      - minor
-     - Each south rail is stacked to the TopMetal1 straps of the channels and edge margins as the other rails are,
-       and the south strip is a placement blockage during global placement.
+     - The band straps keep every stack to the south strip's rails, where the north strip keeps one in four, so
+       each south rail is fed every 53 um; the south strip is a placement blockage during global placement.
      - The IR drop check, and ``make cell-area`` (no own cell in the fourth row).
-     - see Runs, Release 1.3
+     - passed at ea282e6: the south strip holds only the port cells, their diodes and the spares, and sign-off's
+       IR check passed once the band straps kept every stack in the south strip (Runs, Release 1.3)
    * - A4
      - The own cells counted the 31 groups of release 1.2 while the plan had 45, the north and south cell areas
        did not add up, and the spare share stood above the stated 1 to 2%.

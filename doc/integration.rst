@@ -79,7 +79,8 @@ Commands and credits. At the chip level they mean the following.
 - The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
   Initial program credits have ``prog_credit_init`` high. ``chk_gen`` has no reset, and it is defined only while
   ``chk_ready`` is high. A four-state simulation of the netlist shows it unknown until then.
-- The channel inputs pass through a delay cell in the south strip, which the 3.5 ns input budget allows for.
+- Every channel port passes through a delay cell in the south strip, 0.15 to 0.6 ns at the slow corner, which the
+  3.5 ns budgets allow for.
 - It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
   it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
   generation in the tags is a second guard and does not replace this.
@@ -95,8 +96,9 @@ Pins
 
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
-folder, ``build/handoff/merge_top/merge_top.lef``, which ``make handoff`` wrote on the layouts of c55de16 (25
-December); ``make check-pin-list`` found it unchanged on the layouts of 18a8ff3 (26 December).
+folder, ``build/handoff/merge_top/merge_top.lef``; it was written again from the abstract of the layouts of
+ea282e6 (26 December), whose die is 11.34 um taller; the pins were placed again on it, so the positions of the
+north and west edges' pins differ from those of release 1.2 (the host port's groups keep their spans).
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
 from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
@@ -140,12 +142,12 @@ Supply and routing over the block
 ---------------------------------
 
 Supply enters only at five VDD and five VSS taps on TopMetal2 along the north edge, fixed by the chip's pad plan.
-In the abstract each tap is 20.00 x 20.00 um, from y = 1,246.30 um to the north edge. The VDD tap of pair i (0 to 4)
+In the abstract each tap is 20.00 x 20.00 um, from y = 1,257.64 um to the north edge. The VDD tap of pair i (0 to 4)
 starts at x = 466.14 + 977.28 i um, and the VSS tap of the pair 5.00 um east of it, so pair i is centred at
 488.64 + 977.28 i um, (2i+1)/10 of the die width. The block has no other supply connection.
 
 The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 with one rectangle over the whole die,
-0 to 4,886.40 um by 0 to 1,266.30 um. TopMetal2 is obstructed everywhere but over the ten taps, including the
+0 to 4,886.40 um by 0 to 1,277.64 um. TopMetal2 is obstructed everywhere but over the ten taps, including the
 5.00 um gap within each pair, by twelve rectangles. The chip may therefore route nothing across the block on any
 layer. It reaches the block only at the signal pins on the edges and at the taps, where its TopMetal2 supply lines
 must end. Every chip connection between the north and south sides goes round the east or west end of the block,
@@ -157,11 +159,11 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.21 mW, against
-78.84 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of 18a8ff3). The figures below are for those layouts. They were made by ``make grid-report`` at
-18a8ff3 (26 December, 04:10 to 04:18) and ``make grid-picture`` (05:05), which read the peak from the summaries
-of the two peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.54 mW, against
+79.51 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of ea282e6). The figures below are for those layouts. They were made by ``make grid-report`` at
+b149fae (26 December, 11:51 to 12:06) and ``make grid-picture``, which read the peak from the summaries of the two
+peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -176,14 +178,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.21 mW by class, as for the estimate                                        measured total,
+measured    188.54 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.21 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.54 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 18.9 mW and each slice 42.3 mW at the peak. The class split gives
-15.4 mW and 43.2 mW for the same total, and 20.4 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 19.2 mW and each slice 42.3 mW at the peak. The class split gives
+15.4 mW and 43.3 mW for the same total, and 20.4 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -199,34 +201,35 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 7.47 = 10.00, 0.83%     3.16 + 9.34 = 12.50, 1.04%
-estimate    VSS   3.29 + 7.83 = 11.12, 0.93%     4.11 + 9.78 = 13.89, 1.16%
-measured    VDD   1.90 + 5.63 = 7.53, 0.63%      2.38 + 7.03 = 9.41, 0.78%
-measured    VSS   2.48 + 5.89 = 8.37, 0.70%      3.10 + 7.36 = 10.46, 0.87%
-activity    VDD   2.42 + 7.81 = 10.23, 0.85%     3.02 + 9.77 = 12.79, 1.07%
-activity    VSS   2.79 + 7.32 = 10.12, 0.84%     3.49 + 9.16 = 12.65, 1.05%
+estimate    VDD   2.53 + 7.57 = 10.09, 0.84%     3.16 + 9.46 = 12.61, 1.05%
+estimate    VSS   3.29 + 7.94 = 11.23, 0.94%     4.11 + 9.92 = 14.03, 1.17%
+measured    VDD   1.90 + 5.71 = 7.61, 0.63%      2.38 + 7.13 = 9.51, 0.79%
+measured    VSS   2.48 + 5.99 = 8.47, 0.71%      3.10 + 7.48 = 10.58, 0.88%
+activity    VDD   2.42 + 7.85 = 10.26, 0.86%     3.02 + 9.81 = 12.83, 1.07%
+activity    VSS   2.79 + 6.71 = 9.50, 0.79%      3.49 + 8.38 = 11.88, 0.99%
 =========== ===== ============================== ==============================
 
 At the measured peak the worst rail is VDD, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
 At the peak the top takes 0.65% of its 1.0% and the slice 0.20% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 18.9 mW rather than 15.4 mW and most of
-them lie in the north strip. Its worst terminals lie among the ingress's cells in the strip's east half, whose
-rails are fed from a via stack every 212 um (Specification, Power grid).
+larger than spread by class at the same total, because its own cells draw 19.2 mW rather than 15.4 mW and most of
+them lie in the north strip. Its worst VDD terminal lies in the south strip beneath slice 0, on the rail between the
+two rows of port cells, and its worst VSS terminal among the ingress's cells at the north edge of the strip's east
+half, whose rails are fed from a via stack every 212 um (Specification, Power grid).
 
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
 estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
-estimate  VDD   top         ``FILLER_26_9041``                                    (4341.6, 1239.8)
+estimate  VDD   top         ``u_slice3`` (its supply terminal)                    (4294.6, 1132.9)
 estimate  VSS   slice       ``FILLER_7_1182``                                     (567.6, 34.0)
-estimate  VSS   top         ``rebuffer3121``                                      (4385.1, 1160.2)
+estimate  VSS   top         ``u_hazard.g_entry[30].stored_id[1]``                 (521.3, 1183.4)
 activity  VDD   slice       ``_09227_``                                           (440.5, 325.4)
-activity  VDD   top         ``FILLER_0_1053``                                     (505.7, 7.6)
+activity  VDD   top         ``FILLER_1_1078``                                     (517.9, 7.6)
 activity  VSS   slice       ``FILLER_83_930``                                     (446.9, 321.3)
-activity  VSS   top         ``FILLER_21_9130``                                    (4382.9, 1220.9)
+activity  VSS   top         ``FILLER_33_8694``                                    (4173.4, 1266.3)
 ========= ===== =========== ===================================================== ====================
 
-The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 18.9) um in the top. The
+The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 22.7) um in the top. The
 measured analysis by class has the worst terminals of the estimate, but for the slice's VSS (``FILLER_7_1211`` at
 (583.2, 34.0)). A filler's terminal stands for the rail that it joins.
 
@@ -279,17 +282,19 @@ level       element     layer     net   location (um)        activity  estimate
 slice       strap       Metal1    VSS   (758.7, 328.9)       17.5%     13.9%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.8%      3.5%
 slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.7%      7.8%
-top         strap       Metal1    VSS   (3745.4, 1258.7)     40.1%     32.8%
-top         via         Via4      VSS   (4360.7, 1258.7)     10.6%     9.8%
-top         macro pin   TopMetal1 VDD   (2402.4, 1121.4)     3.7%      5.0%
+top         strap       Metal1    VDD   (4174.4, 1270.1)     42.7%     29.0%
+top         via         Via4      VDD   (4175.4, 1270.1)     12.1%     8.7%
+top         macro pin   TopMetal1 VDD   (2402.4, 1125.2)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
 under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (3379.6, 1255.0) um, and the worst via of the
-top a TopVia2 array at (455.3, 1115.3) um (11.1%, and 8.3% in the activity analysis). The worst macro pins are
+(792.2, 771.1) um, the worst strap of the top a Metal1 VSS rail at (2559.0, 1266.3) um, and the worst via of the
+top a TopVia2 array at (455.3, 1119.0) um (11.0%, and 8.2% in the activity analysis). The top's worst rail, 42.7%
+against 40.1% in release 1.2, is the VDD rail of its northmost row beside a via stack of the band straps, among the
+ingress's cells. The worst macro pins are
 ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of
-the straps that the top's grid adds, TopMetal1 reaches 13.9% and TopMetal2 5.7% in the activity analysis. The report
+the straps that the top's grid adds, TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity analysis. The report
 gives every layer.
 
 Limits of these figures
@@ -461,9 +466,9 @@ sign-off's capacitance), and no endpoint was added or lost in either mode (Runs,
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of 18a8ff3 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
-slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 127.4, 25.4 and
-56.5 uW, the spare cells included. The models hold no internal or switching power.
+slice's from its own model. On the layouts of ea282e6 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
+slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 127.7, 25.4 and
+56.7 uW, the spare cells included. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
@@ -689,28 +694,35 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` was run at 0d51a8a on the layouts of release 1.3 (26 December, 09:51 to 10:09),
-with the slice's views and the top's hand-off models that hold both modes, parasitics extracted from the same
-layouts as ``make flat-timing`` extracts them, and the allowances above. It failed, because both sessions of the
-fast corner stop before the judge. At the fast corner the register nearest the mean clock arrival of ``tck`` is
-now ``u_tap.u_busy_sync.stage1``, the first stage of a synchronizer from ``clk``, and the session reads the
-reference register's clock arrival from the hold check at its data pin, which this crossing does not have (its
-hold is a false path). The fast corner of release 1.3 is therefore not checked. The judge run on the two slow
-sessions alone passed. Every slice pin and every port had a path in both timings or in neither, in both modes, so
-no pin passed on an arc of the other mode. The largest differences, model minus true, were the following. For the
-top the allowance is that of the kind of port where the difference lies.
+``make -j 2 check-model-accuracy`` passed in all four sessions on the layouts of release 1.3 (ea282e6, 26 December,
+11:12 to 11:39), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
+from the same layouts as ``make flat-timing`` extracts them, and the allowances above. The register nearest the mean
+clock arrival of ``tck`` at the fast corner is now ``u_tap.u_busy_sync.stage1``, the first stage of a synchroniser
+from ``clk``, whose data pin has no timed check (its hold is a false path), so the check takes that register's
+clock arrival at its clock pin, early in setup and late in hold, where it took it from its checks before. Every
+slice pin and every port had a path in both timings or in neither, in both modes, so no pin passed on an arc of the
+other mode. The largest differences, model minus true, were the following. For the top the allowance is that of
+the kind of port where the difference lies.
 
 ====== ===== ====== ===== ========================================= ========================================= ===========
 level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
 ====== ===== ====== ===== ========================================= ========================================= ===========
-slices func  slow   setup +0.002 ``u_slice0/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
-slices func  slow   hold  +0.002 ``u_slice1/evt_prog_entry[1]``     -0.002 ``u_slice1/flash_ret_tag[6]``      0.19 / 0.35
-slices shift slow   setup +0.002 ``u_slice0/flash_ret_tag[0]``      -0.003 ``u_slice1/flash_prog_data[18]``   0.19 / 0.35
-slices shift slow   hold  +0.002 ``u_slice1/evt_prog_entry[1]``     -0.002 ``u_slice1/flash_ret_tag[6]``      0.19 / 0.35
-top    func  slow   setup +0.002 ``host_in_data[63]``               -0.003 ``host_in_ready``                  0.05 / 0.05
-top    func  slow   hold  +0.046 ``scan_in[13]``                    -0.006 ``scan_out[7]``                    0.51 / 0.05
-top    shift slow   setup +0.002 ``host_in_data[63]``               -0.009 ``scan_out[1]``                    0.05 / 0.05
-top    shift slow   hold  +0.046 ``scan_in[13]``                    -0.006 ``scan_out[7]``                    0.51 / 0.05
+slices func  slow   setup +0.002 ``u_slice1/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
+slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice2/flash_ret_tag[6]``      0.19 / 0.35
+slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice0/flash_prog_cmd_tag[7]`` 0.07 / 0.14
+slices func  fast   hold  +0.001 ``u_slice2/flash_rd_cmd_unit[18]`` -0.002 ``u_slice1/flash_ret_tag[0]``      0.07 / 0.14
+slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
+slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice2/flash_ret_tag[6]``      0.19 / 0.35
+slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice1/flash_prog_valid``      0.07 / 0.14
+slices shift fast   hold  +0.001 ``u_slice2/flash_rd_cmd_unit[18]`` -0.002 ``u_slice1/flash_ret_tag[0]``      0.07 / 0.14
+top    func  slow   setup +0.002 ``host_in_crc[12]``                -0.006 ``ch2_prog_data[1]``               0.05 / 0.05
+top    func  slow   hold  +0.038 ``scan_in[5]``                     -0.007 ``scan_out[4]``                    0.51 / 0.05
+top    func  fast   setup +0.001 ``host_cpl_ready``                 -0.003 ``ch3_prog_sector[2]``             0.02 / 0.02
+top    func  fast   hold  +0.021 ``scan_in[13]``                    -0.001 ``ch0_ret_crc[19]``                0.16 / 0.02
+top    shift slow   setup +0.002 ``host_in_crc[12]``                -0.009 ``scan_out[1]``                    0.05 / 0.05
+top    shift slow   hold  +0.038 ``scan_in[5]``                     -0.007 ``scan_out[4]``                    0.51 / 0.05
+top    shift fast   setup +0.001 ``host_cpl_ready``                 -0.004 ``scan_out[15]``                   0.02 / 0.02
+top    shift fast   hold  +0.021 ``scan_in[13]``                    -0.001 ``ch0_ret_crc[19]``                0.16 / 0.02
 ====== ===== ====== ===== ========================================= ========================================= ===========
 
 On the layouts of release 1.2 (18a8ff3, 26 December, 04:19 to 04:50) the same check had passed in all four
@@ -741,17 +753,18 @@ capacitance that those views left out.
 Spare cells
 -----------
 
-Each slice holds 24 groups of spare cells and the top 31, so that a functional fix can be made on Metal1 to Metal5
+Each slice holds 24 groups of spare cells and the top 47, so that a functional fix can be made on Metal1 to Metal5
 and Via1 to Via4 alone, with the base layers, TopMetal1 and TopMetal2 kept (Specification, Floorplan, Spare cells).
-Inside the slice's through band, north of y = 899 um, a slice fix keeps to Metal1 to Metal3, because the top
-routes its own nets there on Metal4 and Metal5. Every instance is named ``spare_*``. Each group holds a scan
-flip-flop with its clock stopped and its reset held high, a mux, an XOR, AOI, OAI, NAND and NOR gates, two
-inverters and a hold delay cell, with every input on a tie cell of the group and every output open. The groups
-stand over the slice's logic column, the bands across its macro column, the top's north strip, and beneath the
-top's channels and edge margins in its south strip; every register lies within 200 um (slice) or 150 um (top) of a
-group, measured in x plus y. The netlists written from the layouts hold them, and they add no port, arc or scan
-chain. A fix inside the slice is made in all four slices, since the top places one slice layout four times, and
-changes the slice's views that the top reads.
+Inside the slice's through band, north of y = 899 um, a slice fix keeps to Metal1 to Metal3, because the top routes
+its own nets there on Metal4 and Metal5. Every instance is named ``spare_*``. Each group holds a scan flip-flop with
+its clock stopped and its reset held high, a mux, an XOR, AOI, OAI, NAND and NOR gates, two inverters and a hold
+delay cell, with every input on a tie cell of the group and every output open. The top's 20 groups in the fourth row
+of its south strip, five beneath each slice, hold no flip-flop, since that strip has no clock. The groups stand over
+the slice's logic column, the bands across its macro column, the top's north strip and its south strip; every
+register of the slice lies within 200 um of a group, and every cell of the top, port cells included, within 150 um,
+measured in x plus y to the group's centre. The netlists written from the layouts hold them, and they add no port,
+arc or scan chain. A fix inside the slice is made in all four slices, since the top places one slice layout four
+times, and changes the slice's views that the top reads.
 
 Fill
 ----
@@ -792,13 +805,13 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are laid out at the outline of 3.86:1, on the layouts that the flow builds from 18a8ff3 (release 1.2),
+Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from ea282e6 (release 1.3),
 with the spare cells in place. ``signoff run --record`` and ``--release`` give SIGNOFF PASS at both levels (Runs,
-Release 1.2). Both levels route without router violations, and every global route of both ends with no gcell edge
-over its adjusted capacity. The top's sign-off gives +0.868 ns of setup to its worst flip-flop (func, slow corner),
-0.000 ns on the scan lockup latches, which borrow time, and +0.124 ns of hold (fast corner); the slice's gives
+Release 1.3). Both levels route without router violations, and every global route of both ends with no gcell edge
+over its adjusted capacity. The top's sign-off gives +0.957 ns of setup to its worst flip-flop (func, slow corner),
+0.000 ns on the scan lockup latches, which borrow time, and +0.154 ns of hold (fast corner); the slice's gives
 +0.629 ns and +0.124 ns. The IR drop and current density figures are those of Grid at peak workload; the MBIST run
-on the routed netlists draws 188 mW and the full-load run 79 mW (``make peak-power`` at 18a8ff3).
+on the routed netlists draws 189 mW and the full-load run 80 mW (``make peak-power`` at b149fae).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -806,8 +819,8 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
 the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of 18a8ff3 every flip-flop path has at least +0.628 ns of setup
-(func, slow, a slice's read path from ``u_bank1``) and +0.128 ns of hold (fast). The flow's own SPEF (``final.spef``
+includes the slices' registers. On the layouts of ea282e6 every flip-flop path has at least +0.628 ns of setup
+(func, slow, a slice's read path from ``u_bank1``) and +0.133 ns of hold (fast). The flow's own SPEF (``final.spef``
 and one file a corner in the layout folder), which peak power and the clock checks read, is extracted with the
 kit's rules and the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).
 

@@ -1,40 +1,41 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of ``merge_top`` is the block at the outline of 3.86:1 (4,886.4 x 1,266.3 um), with four hardened
+Release 1.3 of ``merge_top`` is the block at the outline of 3.82:1 (4,886.4 x 1,277.6 um), with four hardened
 ``merge_slice`` partitions of 1,178.9 x 1,130.2 um, each level holding spare cells for metal-only fixes. Its layouts
-are those that the flow builds from the sources of 18a8ff3. The figures of this release name their runs in the
-README's table and in Runs, Release 1.2.
+are those that the flow builds from the sources of ea282e6. The slice's layout is that of release 1.2, byte for
+byte. The figures of this release name their runs in the README's table and in Runs, Release 1.3.
 
-Release 1.1 is the flow of c55de16 with the GDS written without its time at 1f223ea; ``make`` at 1f223ea rebuilds
-its layouts byte for byte (Runs, Release 1.1).
+Release 1.2 is the flow of 18a8ff3, and ``make`` at 18a8ff3 rebuilds its layouts (Runs, Release 1.2). Release 1.1 is
+the flow of c55de16 with the GDS written without its time at 1f223ea.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-The outline, the floorplan, the RTL, the constraints and the limits are those of release 1.1.
+The RTL, the constraints, the limits and the bench are those of release 1.2, and so is the slice's layout.
 
-- Wire parasitics. The flow's estimates and extraction take sign-off's figures: per-layer resistance from the
-  kit's extraction rules, 20 ohm a cut from the technology LEF, per-layer capacitance fitted to the kit's
-  extraction of each level's routed layout, and every capacitance 12% up at the slow corner and 12% down at the
-  fast one (Specification, Wire parasitics). The platform's RC script is no longer read. ``make check-layer-rc``
-  holds each routed level within 5% of its figures, and ``make report-LEVEL`` gives the flow's last slack for each
-  mode and corner beside sign-off's.
-- Timing views. Each corner's Liberty view of both levels is written in a session of its own from that corner's
-  parasitics as sign-off extracts them, and holds the arcs of func and shift mode, so that sign-off times the
-  slices' scan paths in shift mode through the views (Integration notes, Hand-off views). The model accuracy
-  allowances were derived from their sources before the check ran on the new views, and the check compares shift
-  mode too (Integration notes, Model accuracy).
-- Spare cells. 24 groups of 14 cells in each slice and 31 in the top, 1.94% and 1.42% of the cell area of release
-  1.1, with a scan flip-flop, a mux, an XOR, AOI and OAI gates, a NAND, a NOR, two inverters and a hold delay cell
-  in each (Specification, Floorplan, Spare cells). ``make check-spares`` holds both routed levels to the plan.
-- Closure with the new parasitics. The slice is placed routability-driven and repairs hold to 0.15 ns. The top's
-  channel inputs take a delay cell and its outputs a plain buffer, its placement density is 0.72, its placement
-  repair keeps its buffers and stops 0.35 ns short, area is recovered after the tree and the global-route repair,
-  the global-route repair stops at -0.3 ns, and the repair on the routed wires closes the rest (Runs, Flow
-  parasitics of sign-off).
-- The slice's port budget for the scan ports in shift mode stands ahead of the catch-all entry, and the make
-  targets of equivalence are named by the step (``equivalence``, ``equivalence-routed``).
+- Outline. The top's north strip has 31 rows (29 before) and its south strip 4 (3 before), so the die is 6,243,100
+  um2 against the goal of 6,260,000 um2 (Specification, Floorplan, Outline of release 1.3). The top's own cells fill
+  65.6% of its strips routed (70.4% before), the north strip 69.7% (74.0%). The floorplan check judges the north
+  strip alone. The outline and the south strip's spare groups were reviewed before layout (Design review, Review of
+  the outline of release 1.3).
+- Routing margin. The top's placed database, globally routed with every signal layer's usable capacity 10% below
+  the flow's, holds no gcell edge over capacity (14 before); ``make routing-margin`` holds the layout to this in CI.
+  The top is placed at a density of 0.68, and its clock trunks keep the flow's own spacing.
+- Spare cells. The top's south strip holds five groups in its fourth row beneath each slice, without a flip-flop,
+  so that every cell of the top, port cells included, lies within 150 um of a group; the top has 47 groups (31
+  before). ``make check-spares`` holds every cell of the top to the distance.
+- Repairs. The repair after the tree aims at +0.7 ns, the global-route repair at zero, and the repair on the routed
+  wires at +0.9 ns with the lockup latches left out, which it had taken for its worst ends. The top's wire figures
+  were fitted again to its new layout (``make layer-rc-merge_top``).
+- Channel ports. The inputs' delay cells are ``sg13g2_dlygate4sd2_1`` (``sg13g2_dlygate4sd3_1`` before), which
+  gives the inputs 0.33 ns more of their 3.5 ns budget, and the outputs' port cells are ``sg13g2_dlygate4sd1_1``.
+  The route stage times the routed top at the fast corner alone, as sign-off does, and gives each port path under
+  its hold margin a longer port cell or a delay cell (Runs, Causes of the top's area and routing margin).
+- Grid. The band straps keep every stack to the south strip's rails, which they fed at one in four before.
+- Measurement. ``make cell-area`` gives the top's own cells by origin and by region, ``make gcell-usage`` the gcell
+  usage per layer of both global routes and of the routed wires with pictures of the north strip, and ``make
+  model-allowances`` measures every source of the model accuracy allowances, which were derived again.
 
 Contents
 --------
@@ -58,21 +59,26 @@ Sign-off
 --------
 
 ``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30, the top's
-DRC with the kit's extra rules), and so does ``signoff run --release`` (slice 30 checks, top 31, each with its
-record check; a release of this size runs the DRC without the extra rules). ``make signoff`` on a fresh clone of
-a2c826d with an empty HOME gave SIGNOFF PASS at both levels with their record checks, passed every project check
-with its bad input, the hand-off and the timing model check, and built the hand-off folder from a clean tree.
-``signoff/pending`` is empty (Runs, Release 1.2).
+DRC with the kit's extra rules), and so does ``signoff run --release`` (@RELCHECKS@). @FRESH@
+``signoff/pending`` lists one target, the top's setup on its repaired global routes against its routed slack
+(Runs, Release 1.3).
 
 Known weaknesses
 ----------------
 
-- The top's routing sits near its capacity: placed at a density of 0.70 instead of 0.72, its first global route
-  held 10 gcell edges one track over, over the north band of ``u_slice1``. Its own cells fill 70.4% of its strips
-  against 68% within 3 points.
-- The global routes read the top's long nets that detour into the slices' band 40 to 60% above their extraction,
-  so the top's last setup repair is made on the routed wires, which costs a second detailed route of the nets it
-  touches.
+- The top's setup on its repaired global routes (+0.242 ns) lies 0.67 ns under its slack on the routed wires
+  (+0.909 ns), against 0.1 ns, so the repair on the routed wires sizes and pads 2,611 nets, most of them for hold.
+  The estimate prices the clock trees at the per-layer figures of signal wires. The three attempts that missed it
+  are in Runs, Causes of the top's area and routing margin.
+- The top's results move with small placement changes: across the trials of release 1.3 its worst flip-flop setup
+  in the flow ran from +0.42 to +0.96 ns, and the global route at 10% less capacity held 0 to 9 edges over, none at
+  the density of 0.68. The routed Metal5 over slices 1 and 2 uses over 95% of its tracks in 623 gcells.
+- Every channel port carries a delay cell. The register that the port budgets count from moves between layouts and
+  between the flow's extraction and sign-off's (0.053 ns at the fast corner), and no clock arrival of the slices
+  leaves 0.124 ns of hold at both the inputs and the outputs with plain buffers. The port cells and the hold padding
+  on the routed wires took the top's own cells 7,700 um2 above release 1.2's.
+- The reset reaches the far registers through chains of up to 45 buffers that the repairs build; its recovery
+  checks keep +1.366 ns on this layout, and ranged from +0.53 to +2.36 ns across the trials.
 - The GDS holds no fill, and the kit's density rules fail on it (Integration notes, Fill). Sign-off does not
   check density.
 - Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own run.
@@ -80,10 +86,8 @@ Known weaknesses
 - Sign-off prices the macros' power from the timer's view of their enables, about 8% under a count of accesses.
 - The Liberty models hold no dynamic power. In func mode they time the resets through the scan-mode path to every
   register's clear, which is pessimistic, and the resets' maximum delays are to be taken from the hand-off
-  constraints. Two sources of the model accuracy allowances (the derate on the views' arcs and the other mode's
-  arcs) were measured by hand, not by a committed script.
-- No metal-only fix has been made with the spares. In the slice's through band a fix keeps to Metal1 to Metal3, and
-  a port cell beneath the middle of a slice lies 589 um from the nearest spare group of the south strip.
+  constraints.
+- No metal-only fix has been made with the spares. In the slice's through band a fix keeps to Metal1 to Metal3.
 - Three mutants survive at the top and four at the slice (Specification, Mutants that survive).
 - The host port's pins lie above the ingress and the completion unit, and the chip's host buffer manager must
   accept these positions (Integration notes, Pins).

@@ -61,7 +61,7 @@ With the outline, the density and the trunks settled, the setup repair after the
 
 ==================================================== ====== ========= ========= ========= ======
 run (density 0.70)                                   margin data      recovery  slices'   hold
-                                                                              pins
+                                                                                pins
 ==================================================== ====== ========= ========= ========= ======
 repair after the tree to +0.3 ns                     2      +0.938    +1.026    +0.724    +0.12
 the same, trunks at single spacing                   0      +0.898    +1.032    +0.681    +0.12

@@ -1142,6 +1142,77 @@ the fix and the figures before and after.
      - make -j 4 model-allowances, 26 December, 07:52 to 07:54, 576607b
      - 26
 
+   * - top, release 1.2's layout measured again (18a8ff3's flow with guides written)
+     - routed, same DEF
+     - +0.783 routed, +0.166 repaired global routes
+     - 0
+     - +0.123
+     - none; 14 edges at 10% less capacity
+     - 0
+     - 5,751,768
+     - route stage of flow/top/route.tcl with guides, 26 December, 07:40 to 07:44
+     - 27
+   * - top trials, outline and placement (31 and 4 rows)
+     - routed, 16 layouts
+     - +0.42 to +0.96 to flip-flops
+     - 0
+     - +0.10 to +0.13
+     - none; 0 to 9 edges at 10% less capacity
+     - 0
+     - 5,747,749 to 5,768,413
+     - laypnr runs from the floorplan, tree or route stage, 26 December, 07:45 to 09:20
+     - 28
+   * - top, release 1.3 (ea282e6)
+     - routed
+     - +0.910 to flip-flops
+     - 0
+     - +0.162
+     - none, none; none at 10% less capacity
+     - 0
+     - 5,761,112
+     - make gds-merge_top report-merge_top, 26 December, 11:01 to 11:08
+     - 29
+   * - top sign-off, -j 8 --record, 0d51a8a
+     - stopped, IR 1.41% on VDD
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,243,060 die
+     - signoff run --record, 26 December, 09:23 to 09:55
+     - 29
+   * - top sign-off, -j 8 --record, 3509abc
+     - SIGNOFF PASS, 30 checks; hold under release 1.2's
+     - 0.000 latches
+     - 0
+     - +0.113 (shift)
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 26 December, 10:13 to 10:55
+     - 29
+   * - slice sign-off, -j 4 --record, release 1.2's layout
+     - SIGNOFF PASS, 29 checks
+     - +0.629
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --record, 26 December, 09:23 to 09:41
+     - 29
+   * - top sign-off, -j 12 --record, ea282e6
+     - SIGNOFF PASS, 30 checks
+     - 0.000 latches, +0.957 flip-flops
+     - 0
+     - +0.154
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 26 December, 11:09 to 11:50
+     - 29
+@MORE@
 Records
 -------
 
@@ -1174,6 +1245,9 @@ file                           record
 ``24_flow_parasitics.rst``     Flow parasitics of sign-off
 ``25_release_1_2.rst``         Release 1.2
 ``26_model_allowances.rst``    Derate and other mode over every arc
+``27_top_measured.rst``        Area and routing of the top at release 1.2
+``28_top_margin_causes.rst``   Causes of the top's area and routing margin
+``29_release_1_3.rst``         Release 1.3
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
