@@ -105,6 +105,10 @@ pdngen -dont_add_pins -failed_via_report $::env(RESULTS)/pdn_failed_vias.rpt
 set strap_width [expr {round($band_strap_width * 1000)}]
 set core_bottom_dbu [[$block getCoreArea] yMin]
 set south_top_dbu [expr {$core_bottom_dbu + $south_rows * 3780}]
+# the north_dense_rows rows along the north edge hold the host ingress queues and draw about twice the power
+# of a row further south (1.0 against 0.5 mW at the MBIST peak), and the rails there carried the largest currents
+# of the grid into their stacks: their rails keep a stack at one band strap of their net in north_rail_stack_step
+set north_dense_dbu [expr {[[$block getCoreArea] yMax] - round(($north_dense_rows + 0.5) * 3780)}]
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -135,7 +139,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       set rail [expr {round((([$shape yMin] + [$shape yMax]) / 2 - $core_bottom_dbu) / 3780.0) / 2}]
-      if {($rail + $strap) % $rail_stack_step == 0 || [$shape yMax] < $south_top_dbu} {
+      if {($rail + $strap) % $rail_stack_step == 0 || [$shape yMax] < $south_top_dbu ||
+          (([$shape yMin] + [$shape yMax]) / 2 > $north_dense_dbu && ($rail + $strap) % $north_rail_stack_step == 0)} {
         incr kept
       } else {
         odb::dbSBox_destroy $shape

@@ -49,6 +49,11 @@ set supply_pin_layer TopMetal2
 # one in four, which feeds a rail every 212 um
 set band_strap_width 5.5
 set rail_stack_step 4
+# the rows along the north edge whose rails keep one stack in two, every 106 um: at one in four the worst current
+# density of release 1.3's first layout, 42.7% of the DC limit, lay on a rail there; at every stack the global route
+# at 10% less capacity held an edge over
+set north_dense_rows 4
+set north_rail_stack_step 2
 
 # placement and routing
 set signal_layers Metal2-Metal5
