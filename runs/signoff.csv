@@ -28,16 +28,16 @@ merge_top,bench_mbist_from_ns,19430
 merge_top,bench_mbist_to_ns,62482
 merge_top,bench_workload_from_ns,169
 merge_top,bench_workload_to_ns,201507
-merge_top,cell_area_um2,431537
+merge_top,cell_area_um2,437593
 merge_top,core_area_um2,6.20612e+06
 merge_top,die_area_um2,6.24306e+06
 merge_top,excepted_endpoints,1890
 merge_top,exceptions,12
-merge_top,hold_slack_ns,0.153677
+merge_top,hold_slack_ns,0.162409
 merge_top,max_delays_ns,97.692
 merge_top,period_ns,7.692
-merge_top,power_mw,185.043
+merge_top,power_mw,185.254
 merge_top,setup_slack_ns,0
 merge_top,synth_cells,14471
 merge_top,timed_endpoints,20798
-merge_top,wire_length_um,2.22422e+06
+merge_top,wire_length_um,2.21721e+06
