@@ -98,7 +98,8 @@ Pin list gives every port group by edge, with its bits, layers, pin size, first 
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
 folder, ``build/handoff/merge_top/merge_top.lef``; it was written again from the abstract of the layouts of
 ea282e6 (26 December), whose die is 11.34 um taller; the pins were placed again on it, so the positions of the
-north and west edges' pins differ from those of release 1.2 (the host port's groups keep their spans).
+north and west edges' pins differ from those of release 1.2 (the host port's groups keep their spans). The
+layouts of e73c057 keep the same pins, and ``make check-pin-list`` passes on their abstract.
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
 from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
@@ -159,11 +160,11 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.54 mW, against
-79.51 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of ea282e6). The figures below are for those layouts. They were made by ``make grid-report`` at
-b149fae (26 December, 11:51 to 12:06) and ``make grid-picture``, which read the peak from the summaries of the two
-peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.76 mW, against
+79.61 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of e73c057). The figures below are for those layouts. They were made by ``make grid-report`` at
+e73c057 (26 December, in the project checks from 14:23 to 14:58) and ``make grid-picture``, which read the peak from
+the summaries of the two peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -178,14 +179,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.54 mW by class, as for the estimate                                        measured total,
+measured    188.76 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.54 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.76 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 19.2 mW and each slice 42.3 mW at the peak. The class split gives
-15.4 mW and 43.3 mW for the same total, and 20.4 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 19.4 mW and each slice 42.3 mW at the peak. The class split gives
+15.5 mW and 43.3 mW for the same total, and 20.5 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -201,37 +202,37 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 7.57 = 10.09, 0.84%     3.16 + 9.46 = 12.61, 1.05%
-estimate    VSS   3.29 + 7.94 = 11.23, 0.94%     4.11 + 9.92 = 14.03, 1.17%
-measured    VDD   1.90 + 5.71 = 7.61, 0.63%      2.38 + 7.13 = 9.51, 0.79%
-measured    VSS   2.48 + 5.99 = 8.47, 0.71%      3.10 + 7.48 = 10.58, 0.88%
-activity    VDD   2.42 + 7.85 = 10.26, 0.86%     3.02 + 9.81 = 12.83, 1.07%
-activity    VSS   2.79 + 6.71 = 9.50, 0.79%      3.49 + 8.38 = 11.88, 0.99%
+estimate    VDD   2.52 + 7.56 = 10.08, 0.84%     3.16 + 9.45 = 12.61, 1.05%
+estimate    VSS   3.29 + 7.68 = 10.97, 0.91%     4.11 + 9.60 = 13.71, 1.14%
+measured    VDD   1.91 + 5.71 = 7.61, 0.63%      2.38 + 7.13 = 9.52, 0.79%
+measured    VSS   2.48 + 5.80 = 8.28, 0.69%      3.10 + 7.25 = 10.35, 0.86%
+activity    VDD   2.42 + 7.84 = 10.26, 0.85%     3.02 + 9.80 = 12.82, 1.07%
+activity    VSS   2.79 + 6.18 = 8.98, 0.75%      3.49 + 7.73 = 11.22, 0.93%
 =========== ===== ============================== ==============================
 
 At the measured peak the worst rail is VDD, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
 At the peak the top takes 0.65% of its 1.0% and the slice 0.20% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 19.2 mW rather than 15.4 mW and most of
+larger than spread by class at the same total, because its own cells draw 19.4 mW rather than 15.5 mW and most of
 them lie in the north strip. Its worst VDD terminal lies in the south strip beneath slice 0, on the rail between the
-two rows of port cells, and its worst VSS terminal among the ingress's cells at the north edge of the strip's east
-half, whose rails are fed from a via stack every 212 um (Specification, Power grid).
+two rows of port cells, and its worst VSS terminal in the north strip over slice 0, whose rails are fed from a via
+stack every 212 um (Specification, Power grid).
 
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
 estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
 estimate  VDD   top         ``u_slice3`` (its supply terminal)                    (4294.6, 1132.9)
-estimate  VSS   slice       ``FILLER_7_1182``                                     (567.6, 34.0)
-estimate  VSS   top         ``u_hazard.g_entry[30].stored_id[1]``                 (521.3, 1183.4)
+estimate  VSS   slice       ``FILLER_7_1211``                                     (583.2, 34.0)
+estimate  VSS   top         ``FILLER_11_1032``                                    (495.6, 1183.1)
 activity  VDD   slice       ``_09227_``                                           (440.5, 325.4)
-activity  VDD   top         ``FILLER_1_1078``                                     (517.9, 7.6)
+activity  VDD   top         ``FILLER_0_1083``                                     (520.3, 7.6)
 activity  VSS   slice       ``FILLER_83_930``                                     (446.9, 321.3)
-activity  VSS   top         ``FILLER_33_8694``                                    (4173.4, 1266.3)
+activity  VSS   top         ``FILLER_15_1788``                                    (858.5, 1198.3)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 22.7) um in the top. The
-measured analysis by class has the worst terminals of the estimate, but for the slice's VSS (``FILLER_7_1211`` at
-(583.2, 34.0)). A filler's terminal stands for the rail that it joins.
+measured analysis by class has the worst terminals of the estimate. A filler's terminal stands for the rail that it
+joins.
 
 .. figure:: pictures/merge_top_ir.png
 
@@ -240,7 +241,7 @@ measured analysis by class has the worst terminals of the estimate, but for the 
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 10.01 mV on VDD and 9.77 mV on VSS, in the lower half of the slices' macro columns. Both lie
+The map's worst is 10.13 mV on VDD and 9.86 mV on VSS, in the lower half of the slices' macro columns. Both lie
 below the sums of the table, which add the two levels' worsts at different places.
 
 Tap currents
@@ -253,20 +254,20 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1256.3)    30.74            38.43            51.03
-VDD 1 (1453.4, 1256.3)   29.62            37.03            49.26
-VDD 2 (2430.7, 1256.3)   33.10            41.37            55.18
-VDD 3 (3408.0, 1256.3)   30.91            38.64            51.36
-VDD 4 (4385.3, 1256.3)   32.47            40.59            53.58
-VSS 0 (501.1, 1256.3)    32.03            40.04            53.22
-VSS 1 (1478.4, 1256.3)   30.13            37.67            50.12
-VSS 2 (2455.7, 1256.3)   33.35            41.69            55.55
-VSS 3 (3433.0, 1256.3)   29.86            37.33            49.59
-VSS 4 (4410.3, 1256.3)   31.47            39.33            51.94
+VDD 0 (476.1, 1267.6)    30.73            38.42            50.87
+VDD 1 (1453.4, 1267.6)   29.63            37.04            49.14
+VDD 2 (2430.7, 1267.6)   33.60            41.99            55.86
+VDD 3 (3408.0, 1267.6)   30.87            38.59            51.15
+VDD 4 (4385.3, 1267.6)   32.47            40.59            53.40
+VSS 0 (501.1, 1267.6)    32.22            40.28            53.40
+VSS 1 (1478.4, 1267.6)   30.69            38.36            50.91
+VSS 2 (2455.7, 1267.6)   32.32            40.40            53.69
+VSS 3 (3433.0, 1267.6)   30.32            37.90            50.21
+VSS 4 (4410.3, 1267.6)   31.75            39.69            52.21
 ===== ================== ================ ================ =================
 
-Each rail carries 156.8 mA at the measured peak. The centre pair carries the most, 6% above the mean of a tap, and
-the largest current of a tap at 1.25 times the estimate is 55.6 mA, against the 85 mA for which the straps and
+Each rail carries 157.3 mA at the measured peak. The centre VDD tap carries the most, 7% above the mean of a tap,
+and the largest current of a tap at 1.25 times the estimate is 55.9 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
 Current density
@@ -282,20 +283,21 @@ level       element     layer     net   location (um)        activity  estimate
 slice       strap       Metal1    VSS   (758.7, 328.9)       17.5%     13.9%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.8%      3.5%
 slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.7%      7.8%
-top         strap       Metal1    VDD   (4174.4, 1270.1)     42.7%     29.0%
-top         via         Via4      VDD   (4175.4, 1270.1)     12.1%     8.7%
+top         strap       Metal1    VDD   (3595.7, 1270.1)     38.9%     24.2%
+top         via         Via1      VSS   (4307.8, 1266.3)     8.3%      8.2%
 top         macro pin   TopMetal1 VDD   (2402.4, 1125.2)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
 under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VSS rail at (2559.0, 1266.3) um, and the worst via of the
-top a TopVia2 array at (455.3, 1119.0) um (11.0%, and 8.2% in the activity analysis). The top's worst rail, 42.7%
-against 40.1% in release 1.2, is the VDD rail of its northmost row beside a via stack of the band straps, among the
-ingress's cells. The worst macro pins are
-``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of
-the straps that the top's grid adds, TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity analysis. The report
-gives every layer.
+(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (4333.8, 1186.9) um, and the worst via of the
+top a TopVia2 array at (455.3, 1119.0) um (10.9%, and 8.1% in the activity analysis). The top's worst rail, 38.9%
+against 40.1% in release 1.2, is a VDD rail of its northmost row beside a via stack of the band straps, among the
+ingress's cells: the four northmost rows draw about twice the power of a row further south, and their rails have a
+stack every 106 um where the other rows of the north strip have one every 212 um (Specification, Power grid). The
+worst macro pins are ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in
+every analysis. Of the straps that the top's grid adds, TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity
+analysis. The report gives every layer.
 
 Limits of these figures
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -303,7 +305,7 @@ Limits of these figures
 - The power is the average over the MBIST run's window (19,449 to 58,901 ns) at the typical corner. The drop at
   the slow corner and the dynamic drop within a cycle were not analysed.
 - The activity analysis gives each cell the power that the timer gives it from that window. The timer's leakage
-  is slightly negative for 22 cells (0.25 nW in all), which the analysis takes as zero.
+  is slightly negative for 22 cells (0.14 nW in all), which the analysis takes as zero.
 - The sum of the two levels' worsts is an upper bound of the drop at any one cell.
 
 Test
@@ -466,8 +468,8 @@ sign-off's capacitance), and no endpoint was added or lost in either mode (Runs,
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of ea282e6 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
-slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 127.7, 25.4 and
+slice's from its own model. On the layouts of e73c057 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
+slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 128.1, 25.5 and
 56.7 uW, the spare cells included. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
@@ -694,40 +696,44 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 2 check-model-accuracy`` passed in all four sessions on the layouts of release 1.3 (ea282e6, 26 December,
-11:12 to 11:39), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
-from the same layouts as ``make flat-timing`` extracts them, and the allowances above. The register nearest the mean
-clock arrival of ``tck`` at the fast corner is now ``u_tap.u_busy_sync.stage1``, the first stage of a synchroniser
-from ``clk``, whose data pin has no timed check (its hold is a false path), so the check takes that register's
-clock arrival at its clock pin, early in setup and late in hold, where it took it from its checks before. Every
+``make -j 4 check-model-accuracy`` passed in all four sessions on the layouts of release 1.3 (e73c057, 26 December,
+15:05 to 15:23), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
+from the same layouts as ``make flat-timing`` extracts them, and the allowances above. On the first layout of release
+1.3 the register nearest the mean clock arrival of ``tck`` at the fast corner was ``u_tap.u_busy_sync.stage1``, the
+first stage of a synchroniser from ``clk``, whose data pin has no timed check (its hold is a false path), so the
+check takes a reference register's clock arrival at its clock pin, early in setup and late in hold, where its data
+pin has no timed check. On the layouts of e73c057 that register is ``u_tap.data_shift[19]``, which has one (for
+``clk``, ``u_ingress.g_queue[2].stored[45]``). Every
 slice pin and every port had a path in both timings or in neither, in both modes, so no pin passed on an arc of the
 other mode. The largest differences, model minus true, were the following. For the top the allowance is that of
 the kind of port where the difference lies.
 
-====== ===== ====== ===== ========================================= ========================================= ===========
-level  mode  corner check largest optimistic, ns                    largest pessimistic, ns                   allowed, ns
-====== ===== ====== ===== ========================================= ========================================= ===========
-slices func  slow   setup +0.002 ``u_slice1/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
-slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice2/flash_ret_tag[6]``      0.19 / 0.35
-slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice0/flash_prog_cmd_tag[7]`` 0.07 / 0.14
-slices func  fast   hold  +0.001 ``u_slice2/flash_rd_cmd_unit[18]`` -0.002 ``u_slice1/flash_ret_tag[0]``      0.07 / 0.14
-slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[0]``      -0.003 ``u_slice0/flash_prog_data[18]``   0.19 / 0.35
-slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[1]``      -0.002 ``u_slice2/flash_ret_tag[6]``      0.19 / 0.35
-slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``      -0.002 ``u_slice1/flash_prog_valid``      0.07 / 0.14
-slices shift fast   hold  +0.001 ``u_slice2/flash_rd_cmd_unit[18]`` -0.002 ``u_slice1/flash_ret_tag[0]``      0.07 / 0.14
-top    func  slow   setup +0.002 ``host_in_crc[12]``                -0.006 ``ch2_prog_data[1]``               0.05 / 0.05
-top    func  slow   hold  +0.038 ``scan_in[5]``                     -0.007 ``scan_out[4]``                    0.51 / 0.05
-top    func  fast   setup +0.001 ``host_cpl_ready``                 -0.003 ``ch3_prog_sector[2]``             0.02 / 0.02
-top    func  fast   hold  +0.021 ``scan_in[13]``                    -0.001 ``ch0_ret_crc[19]``                0.16 / 0.02
-top    shift slow   setup +0.002 ``host_in_crc[12]``                -0.009 ``scan_out[1]``                    0.05 / 0.05
-top    shift slow   hold  +0.038 ``scan_in[5]``                     -0.007 ``scan_out[4]``                    0.51 / 0.05
-top    shift fast   setup +0.001 ``host_cpl_ready``                 -0.004 ``scan_out[15]``                   0.02 / 0.02
-top    shift fast   hold  +0.021 ``scan_in[13]``                    -0.001 ``ch0_ret_crc[19]``                0.16 / 0.02
-====== ===== ====== ===== ========================================= ========================================= ===========
+====== ===== ====== ===== =========================================== =========================================== ===========
+level  mode  corner check largest optimistic, ns                      largest pessimistic, ns                     allowed, ns
+====== ===== ====== ===== =========================================== =========================================== ===========
+slices func  slow   setup +0.002 ``u_slice0/flash_ret_tag[4]``        -0.003 ``u_slice3/flash_prog_data[18]``     0.19 / 0.35
+slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[0]``        -0.002 ``u_slice3/flash_ret_tag[6]``        0.19 / 0.35
+slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``        -0.002 ``u_slice1/flash_prog_cmd_tag[7]``   0.07 / 0.14
+slices func  fast   hold  +0.001 ``u_slice1/flash_prog_cmd_unit[1]``  -0.002 ``u_slice1/flash_ret_tag[0]``        0.07 / 0.14
+slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[4]``        -0.003 ``u_slice0/flash_prog_crc[18]``      0.19 / 0.35
+slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[0]``        -0.002 ``u_slice3/flash_ret_tag[6]``        0.19 / 0.35
+slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``        -0.002 ``u_slice1/flash_prog_valid``        0.07 / 0.14
+slices shift fast   hold  +0.001 ``u_slice1/flash_prog_cmd_unit[1]``  -0.002 ``u_slice1/bist_addr[2]``            0.07 / 0.14
+top    func  slow   setup +0.008 ``ch1_ret_crc[17]``                  -0.012 ``ch1_prog_crc[5]``                  0.05 / 0.05
+top    func  slow   hold  +0.031 ``scan_in[7]``                       -0.009 ``ch1_ret_crc[15]``                  0.51 / 0.05
+top    func  fast   setup +0.005 ``host_in_data[10]``                 -0.007 ``ch1_prog_crc[5]``                  0.02 / 0.02
+top    func  fast   hold  +0.017 ``scan_in[7]``                       -0.006 ``host_in_data[0]``                  0.16 / 0.02
+top    shift slow   setup +0.008 ``ch1_ret_crc[17]``                  -0.012 ``scan_out[12]``                     0.05 / 0.05
+top    shift slow   hold  +0.031 ``scan_in[7]``                       -0.009 ``ch1_ret_crc[15]``                  0.51 / 0.05
+top    shift fast   setup +0.005 ``host_in_data[10]``                 -0.007 ``scan_out[14]``                     0.02 / 0.02
+top    shift fast   hold  +0.017 ``scan_in[7]``                       -0.006 ``host_in_data[0]``                  0.16 / 0.02
+====== ===== ====== ===== =========================================== =========================================== ===========
 
-On the layouts of release 1.2 (18a8ff3, 26 December, 04:19 to 04:50) the same check had passed in all four
-sessions with the allowances of c55de16, the largest differences +0.072 ns in hold at ``scan_in[11]`` (slow) and
-+0.031 ns (fast), and at most 0.003 ns at the slices.
+On the first layout of release 1.3 (ea282e6, 26 December, 11:12 to 11:39) the same check had passed in all four
+sessions with the same allowances, the top's largest +0.038 ns in hold at ``scan_in[5]``. On the layouts of release
+1.2 (18a8ff3, 26 December, 04:19 to 04:50) it had passed in all four sessions with the allowances of c55de16, the
+largest differences +0.072 ns in hold at ``scan_in[11]`` (slow) and +0.031 ns (fast), and at most 0.003 ns at the
+slices.
 
 The same check at 200ba1c on the layouts of c55de16 (02:38 to 02:52) had passed with differences of the same size,
 the top's largest +0.089 ns in hold at ``scan_in[11]``.
@@ -739,9 +745,9 @@ model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, again
 slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
 The resets, shown and not judged, differ most. On the layouts of release 1.3, in func mode the models' reset arcs
-through the scan-mode path make a slice's ``rst_n`` 3.233 ns pessimistic at the slow corner (model +1.790 ns, true
-+5.022 ns at ``u_slice2/rst_n``). In shift mode the models are optimistic at the resets, by 1.249 ns at a slice's
-``rst_n`` and 2.237 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
+through the scan-mode path make a slice's ``rst_n`` 3.233 ns pessimistic at the slow corner (model +1.164 ns, true
++4.397 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.250 ns at a slice's
+``rst_n`` and 2.120 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
 ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
 model. ``make check-model-accuracy-case`` failed as it must (in the same run), with ``u_slice0/bist_res_valid``
 0.525 ns optimistic in setup against 0.19 ns.
@@ -805,13 +811,14 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from ea282e6 (release 1.3),
+Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from e73c057 (release 1.3),
 with the spare cells in place. ``signoff run --record`` and ``--release`` give SIGNOFF PASS at both levels (Runs,
-Release 1.3). Both levels route without router violations, and every global route of both ends with no gcell edge
-over its adjusted capacity. The top's sign-off gives +0.957 ns of setup to its worst flip-flop (func, slow corner),
-0.000 ns on the scan lockup latches, which borrow time, and +0.154 ns of hold (fast corner); the slice's gives
-+0.629 ns and +0.124 ns. The IR drop and current density figures are those of Grid at peak workload; the MBIST run
-on the routed netlists draws 189 mW and the full-load run 80 mW (``make peak-power`` at b149fae).
+Rail stacks of the top's north rows). Both levels route without router violations, and every global route of both
+ends with no gcell edge over its adjusted capacity. The top's sign-off gives +0.903 ns of setup to its worst
+flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.162 ns of hold (fast
+corner); the slice's gives +0.629 ns and +0.124 ns. The IR drop and current density figures are those of Grid at
+peak workload; the MBIST run on the routed netlists draws 189 mW and the full-load run 80 mW (``make peak-power``
+at e73c057).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -819,7 +826,7 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
 the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of ea282e6 every flip-flop path has at least +0.628 ns of setup
+includes the slices' registers. On the layouts of e73c057 every flip-flop path has at least +0.628 ns of setup
 (func, slow, a slice's read path from ``u_bank1``) and +0.133 ns of hold (fast). The flow's own SPEF (``final.spef``
 and one file a corner in the layout folder), which peak power and the clock checks read, is extracted with the
 kit's rules and the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).

@@ -232,9 +232,11 @@ Port budgets
 Each port is registered at the boundary, with no logic between the pin and its register. The budgets below are the
 input and output delays that the chip outside takes, measured from the mean clock arrival at the port registers.
 The ``chk_`` registers are inside the slices, and the top adds only a port cell and an antenna diode in the south
-strip. The port cell of an input is a delay cell (``sg13g2_dlygate4sd3_1``), because the slices' registers are
-clocked after the top's reference register at the fast corner, and hold at the inputs otherwise missed by 0.05 ns.
-It takes 0.5 ns of the 3.5 ns input budget at the slow corner. That of an output is a buffer.
+strip. Every port cell is a delay cell, because the register that the budgets count from and the slices' clocks
+leave the inputs and outputs together too little hold at the fast corner for plain buffers. An input's is
+``sg13g2_dlygate4sd2_1`` (0.13 ns at the fast corner, 0.30 ns of the 3.5 ns budget at the slow one) and an output's
+``sg13g2_dlygate4sd1_1``. The route stage makes a port cell the next longer delay cell where its path misses the hold
+margin at the fast corner on the routed wires.
 
 =============================== ============== =============
 ports                           edge           budget
@@ -748,7 +750,7 @@ rows, 623,400 um2                423,900 um2 / 0.68
 south strip, 4 rows (15.1 um)    port cells in the lowest two rows by turns, diodes in the third, and spare groups
                                  in the fourth, next to the slices, one row deep
 north strip, 31 rows (117.2 um)  the routing margin: at 29 rows the global route at 10% less capacity held 14
-                                 edges over, at 31 rows none (Runs, Release 1.3)
+                                 edges over, at 31 rows none (Runs, Release 1.3, first layout)
 north strip tracks, 390          70% of Metal3 and Metal5 over 31 rows at 0.42 um
 die height, 1,277.6 um           338 rows: 2 edge rows, 4 south rows, two gap rows, the slices' 299 rows and 31
                                  north rows
@@ -895,7 +897,12 @@ lies on a Metal5 track, so it closes that track and both beside it, 3 of the 14 
 router's adjustment. Each strap therefore has a stack on only one rail of its net in four, one rail further south
 from each strap to the next, so that a rail is fed every 212 um and a line across the north strip meets a stack in
 one row in four. With a stack on every rail the straps took 12% of the north strip's horizontal tracks at every
-strap, and its global route overflowed (Runs, record 14).
+strap, and its global route overflowed (Runs, record 14). The south strip's rails keep a stack at every strap of
+their net, and the rails of the four northmost rows, where the host ingress draws about twice the power of a row
+further south, one in two, every 106 um; at one in four the worst current density of the grid lay on those rails
+(Runs, Rail stacks of the top's north rows). The straps beneath the taps are 20 um wide, wider than the grid
+generator builds a stack to, so no rail has a stack beneath a tap; stacks added there draw the nearest rails' current
+at the lowest resistance and raised the worst current density, and are left out.
 
 Peak power
 ^^^^^^^^^^

@@ -113,7 +113,7 @@ density 0.68                                 0      +0.907    +0.140    421,300 
 ============================================ ====== ========= ========= ========= ======
 
 Setup is the flow's worst to flip-flops, recovery included, on the final wires, and hold the fast corner's worst in
-a session of that corner alone. The layout at 0.68 is release 1.3's (Release 1.3).
+a session of that corner alone. The layout at 0.68 is the first layout of release 1.3 (Release 1.3, first layout).
 
 Taken back
 ----------

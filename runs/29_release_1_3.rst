@@ -1,10 +1,12 @@
-Release 1.3
-===========
+Release 1.3, first layout
+=========================
 
-Release 1.3 takes the layouts that the flow builds from ea282e6 to sign-off: the top at the outline of release 1.3,
+This record takes the layouts that the flow builds from ea282e6 to sign-off: the top at the outline of release 1.3,
 with the changes of the records Area and routing of the top at release 1.2 and Causes of the top's area and routing
 margin, and the slice as release 1.2 left it. The runs below were made on 26 December 2026 in one build folder, and
-the release run and CI on clean clones.
+the release run and CI on clean clones. They met every target of the release but the current density, which the
+grid change of Rail stacks of the top's north rows then brought under release 1.2's; release 1.3 takes the layouts
+of that record, and the figures here are those of the first layout.
 
 Layouts
 -------
@@ -24,13 +26,13 @@ flow's last setup / hold               +0.632 / +0.087 ns             +0.910 ns 
 spare cells                            24 groups, 336 cells           47 groups, 618 cells
 ====================================== ============================== ==============================
 
-Release 1.2 against release 1.3
--------------------------------
+Release 1.2 against the first layout
+------------------------------------
 
 The top's own cells by origin (``make cell-area``), spares apart:
 
 ================================================ ========== ==========
-origin, um2                                      1.2        1.3
+origin, um2                                      1.2        ea282e6
 ================================================ ========== ==========
 synthesized logic and its scan swap              338,357    338,357
 resizing, and synthesized cells removed          -9,727     -13,276
@@ -42,13 +44,13 @@ clock trees                                      11,607     12,672
 placement repair                                 29,299     24,268
 tree stage repair                                15,696     13,107
 global-route repair                              1,958      7,408
-repair on the routed wires                       1,002      8,221
+repair on the routed wires                       1,002      8,236
 **own cells**                                    416,343    424,083
 spare cells                                      5,850      7,454
 ================================================ ========== ==========
 
 ================================================ ======================== ========================
-figure                                           release 1.2 (18a8ff3)    release 1.3 (3509abc)
+figure                                           release 1.2 (18a8ff3)    first layout (ea282e6)
 ================================================ ======================== ========================
 die                                              4,886.4 x 1,266.3 um,    4,886.4 x 1,277.6 um,
                                                  6,187,648 um2            6,243,060 um2
@@ -68,7 +70,7 @@ sign-off setup, worst flip-flop (func, slow)     +0.868 ns                +0.957
 sign-off hold (fast)                             +0.124 ns                +0.154 ns
 sign-off static IR drop, VDD / VSS               0.64% / 0.67%            0.70% / 0.62%
 grid report at 1.25 x the measured peak          VDD 1.07%, VSS 1.05%     VDD 1.07%, VSS 0.99%
-worst current density                            40.1%                    42.7% (listed in signoff/pending)
+worst current density                            40.1%                    42.7%
 wire length (sign-off)                           2,223,192 um             2,224,220 um
 ================================================ ======================== ========================
 
@@ -108,4 +110,55 @@ Three record runs of the top went before the one that the release takes, and eac
 The slice's record run on its unchanged layout passed from 09:23 to 09:41 (``-j 4``, 29 checks) with the figures
 of release 1.2.
 
-@RELEASE@
+``signoff run --release`` then passed at both levels, each with its record check against ``runs/signoff.csv`` as the
+record runs wrote it (b149fae): the slice from 11:50 to 12:03 (``-j 3``) and the top from 12:41 to 12:58 (``-j 8``).
+A first release run of the top, from 11:50 to 12:33, failed DRC and LVS, because the slice's release run had
+emptied the slice's sign-off folder when the top came to take the slices as black boxes, so the top's DRC read
+their insides with its own rules (5,152 of M2.b and 16,384 of metal1_pin_Offgrid, all inside ``u_slice3``). Run
+again after the slice's, it passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS merge_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make signoff SIGNOFF_JOBS=6`` on a fresh clone of b149fae with an empty HOME, from 11:50 to 13:30, rebuilt both
+levels, whose DEF and GDS came out byte for byte those of the record runs, and gave SIGNOFF PASS at both with their
+record checks (slice 30 checks, top 31), every project check with its bad input but one, the hand-off and the model
+accuracy check (4 sessions). It exited with status 2, because ``check-pin-list`` failed: the ``doc/pin_list.rst`` of
+b149fae was still release 1.2's list (90 lines of difference from the hand-off LEF), and the list of release 1.3 was
+committed after it (518cf5b).
+
+Project checks
+--------------
+
+On the layouts of ea282e6 in the build folder of the record runs: the floorplan check (top 0.678 over the north
+strip, slice 0.628), utilization (slice 64.5%, top 65.6%), the spare check (47 groups, every one of 23,232 cells
+within 147.2 um of a group), the wire figures' check (top +1.2%, slice -1.5%), the routing margin (no edge over) with
+its tight case (8,505 over), flat timing in four sessions, peak power (MBIST 188.5 mW), the grid report, the hand-off
+(24 views) and the model accuracy check in four sessions (Integration notes, Model accuracy, Results), with
+``make model-allowances`` giving the allowances of the document again. CI on a clean clone of 518cf5b passed 47 of
+47 steps from 12:18 to 12:35.
+
+Runs
+----
+
+=================================== ================= ==================================================================
+run                                 time              result
+=================================== ================= ==================================================================
+slice layout, views (release 1.2's  08:14 to 08:25    DEF byte for byte that of release 1.2
+layout built again)
+top layout, ea282e6                 11:01 to 11:08    no gcell edge over in either global route, none at 10% less
+                                                      capacity; router DRC 0, antenna nets 0; +0.910 / +0.162 ns
+slice sign-off, ``-j 4 --record``   09:23 to 09:41    SIGNOFF PASS, 29 checks
+top sign-off, ``-j 12 --record``    11:09 to 11:50    SIGNOFF PASS, 30 checks; extra DRC rules in 2,144 s
+slice sign-off, ``-j 3 --release``  11:50 to 12:03    SIGNOFF PASS, 30 checks, record included
+top sign-off, ``-j 4 --release``    11:50 to 12:33    SIGNOFF FAIL, DRC and LVS: the slices' sign-off folder was emptied
+top sign-off, ``-j 8 --release``    12:41 to 12:58    SIGNOFF PASS, 31 checks, record included
+model accuracy, ``-j 2``            11:12 to 11:39    passed in four sessions
+grid report                         11:51 to 12:06    VDD 1.07%, VSS 0.99% at 1.25 x 188.5 mW; current density 42.7%
+CI, 518cf5b                         12:18 to 12:35    47 of 47 steps passed
+``make signoff`` on a fresh clone   11:50 to 13:30    exit 2: SIGNOFF PASS at both levels, check-pin-list failed
+of b149fae                                            on the pin list of release 1.2
+=================================== ================= ==================================================================

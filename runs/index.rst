@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made on 24 December 2026, except those of records 13 to 21 and the density run at b9ac7fc, made
-on 25 December, and those of records 22 to 24, made on 26 December. "After 8ed5beb" means the working tree at commit
+on 25 December, and those of records 22 to 30, made on 26 December. "After 8ed5beb" means the working tree at commit
 8ed5beb with changes that were committed later. Setup figures are at the slow corner. Hold figures are the worst of
 the corners that the stage times, the slow corner alone at placement and the slow and fast corners from the clock
 tree on. Placement times with ideal clocks, so its hold figure says little. Overflow is that of the global route,
@@ -1212,7 +1212,157 @@ the fix and the figures before and after.
      - 6,243,060 die
      - signoff run --record, 26 December, 11:09 to 11:50
      - 29
-@MORE@
+   * - slice sign-off, -j 3 --release, release 1.2's layout
+     - SIGNOFF PASS, 30 checks
+     - +0.629
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --release, 26 December, 11:50 to 12:03
+     - 29
+   * - top sign-off, -j 4 --release, ea282e6
+     - SIGNOFF FAIL, DRC and LVS (slices read flat)
+     - 0.000 latches, +0.957 flip-flops
+     - 0
+     - +0.154
+     - none
+     - 5,152 and 16,384 inside u_slice3
+     - 6,243,060 die
+     - signoff run --release, 26 December, 11:50 to 12:33
+     - 29
+   * - top sign-off, -j 8 --release, ea282e6
+     - SIGNOFF PASS, 31 checks
+     - 0.000 latches, +0.957 flip-flops
+     - 0
+     - +0.154
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --release, 26 December, 12:41 to 12:58
+     - 29
+   * - CI, 518cf5b
+     - 47 of 47 steps passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - .ci/run on a clean clone, 26 December, 12:18 to 12:35
+     - 29
+   * - make signoff on a fresh clone of b149fae, empty HOME
+     - exit 2: SIGNOFF PASS at both levels, check-pin-list failed (the pin list of release 1.2)
+     - 0.000 latches, +0.957 flip-flops
+     - 0
+     - +0.154
+     - none
+     - 0
+     - 6,243,060 die
+     - make signoff SIGNOFF_JOBS=6, 26 December, 11:50 to 13:30
+     - 29
+   * - top, six grids of the north rows' and taps' stacks
+     - routed; grid analysis
+     - +0.869 to +0.923 (flow)
+     - 0
+     - +0.144 to +0.165
+     - none; 0 to 9 edges at 10% less capacity
+     - 0 (3 in the first, fixed)
+     - \-
+     - make route-merge_top PNR_DIR=..., peak-power, grid-analysis-activity, 26 December, 13:14 to 14:05
+     - 30
+   * - top, e73c057
+     - routed
+     - +0.880 (flow)
+     - 0
+     - +0.162
+     - none; none at 10% less capacity
+     - 0
+     - 430,140 own cells
+     - make route-merge_top routing-margin, 26 December, 14:04 to 14:05
+     - 30
+   * - top sign-off, -j 8 --record, e73c057
+     - stopped: LVS read the slice before its sign-off inside the run had passed
+     - \-
+     - \-
+     - \-
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 26 December, 14:05 to 14:20
+     - 30
+   * - top sign-off, -j 8 --record, e73c057
+     - SIGNOFF PASS, 30 checks
+     - 0.000 latches, +0.903 flip-flops
+     - 0
+     - +0.162
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 26 December, 14:23 to 15:05
+     - 30
+   * - project checks, e73c057
+     - every check of make signoff and its bad input passed
+     - +0.628 flat
+     - 0
+     - +0.133 flat
+     - none
+     - 0
+     - \-
+     - make -k (the checks of make signoff), 26 December, 14:23 to 14:58
+     - 30
+   * - slice sign-off, -j 4 --release, release 1.2's layout
+     - SIGNOFF PASS, 30 checks
+     - +0.629
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --release, 26 December, 15:05 to 15:16
+     - 30
+   * - top sign-off, -j 8 --release, e73c057
+     - SIGNOFF PASS, 31 checks
+     - 0.000 latches, +0.903 flip-flops
+     - 0
+     - +0.162
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --release, 26 December, 15:16 to 15:26
+     - 30
+   * - model accuracy, e73c057
+     - passed in four sessions, bad input failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make -j 4 check-model-accuracy check-model-accuracy-case, 26 December, 15:05 to 15:28
+     - 30
+   * - make signoff on a fresh clone of 83d6cfd, empty HOME
+     - ended with the session during the top's sign-off, after the slice's SIGNOFF PASS; no result
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make signoff SIGNOFF_JOBS=6, 26 December, 15:08 to the session's end
+     - 30
+   * - CI, 83d6cfd
+     - passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - .ci/run on a clean clone, 895 s
+     - 30
+
 Records
 -------
 
@@ -1247,9 +1397,11 @@ file                           record
 ``26_model_allowances.rst``    Derate and other mode over every arc
 ``27_top_measured.rst``        Area and routing of the top at release 1.2
 ``28_top_margin_causes.rst``   Causes of the top's area and routing margin
-``29_release_1_3.rst``         Release 1.3
+``29_release_1_3.rst``         Release 1.3, first layout
+``30_top_rail_stacks.rst``     Rail stacks of the top's north rows
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
 3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21), and release 1.2, with spare
-cells and the flow on sign-off's wire parasitics, in record 25.
+cells and the flow on sign-off's wire parasitics, in record 25, and release 1.3 at the outline of 3.82:1 in records
+29 and 30.
