@@ -57,6 +57,7 @@ module fill_stream #(
   logic        final_valid;
   logic [1:0]  final_bank;
   logic [2:0]  final_sector;
+  logic        final_check;
   logic [31:0] final_crc;
 
   // port registers
@@ -141,7 +142,7 @@ module fill_stream #(
     write_data <= dispatch_data;
   end
 
-  // host crc check
+  // host crc check, under the setting that came with the sector's last beat
   assign crc_seed = dispatch_sos ? 32'hFFFFFFFF : crc_state;
 
   crc32_beat u_crc (
@@ -156,6 +157,7 @@ module fill_stream #(
       final_valid <= 1'b0;
       final_bank <= 2'd0;
       final_sector <= 3'd0;
+      final_check <= 1'b1;
       check_valid <= 1'b0;
       check_bank <= 2'd0;
       check_sector <= 3'd0;
@@ -168,12 +170,13 @@ module fill_stream #(
       if (beat_valid && dispatch_eos) begin
         final_bank <= dispatch_bank;
         final_sector <= dispatch_sector;
+        final_check <= check_host;
       end
       check_valid <= final_valid;
       if (final_valid) begin
         check_bank <= final_bank;
         check_sector <= final_sector;
-        check_error <= check_host && ~crc_state != final_crc;
+        check_error <= final_check && ~crc_state != final_crc;
       end
     end
   end

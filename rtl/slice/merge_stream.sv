@@ -56,6 +56,7 @@ module merge_stream #(
   logic            final_valid;
   logic [1:0]      final_bank;
   logic [2:0]      final_sector;
+  logic            final_check;
   logic [31:0]     final_crc;
 
   // port registers
@@ -159,6 +160,7 @@ module merge_stream #(
       final_valid <= 1'b0;
       final_bank <= 2'd0;
       final_sector <= 3'd0;
+      final_check <= 1'b1;
       check_valid <= 1'b0;
       check_bank <= 2'd0;
       check_sector <= 3'd0;
@@ -171,12 +173,13 @@ module merge_stream #(
       if (accepted && return_eos) begin
         final_bank <= tag_bank;
         final_sector <= return_sector;
+        final_check <= check_flash;
       end
       check_valid <= final_valid;
       if (final_valid) begin
         check_bank <= final_bank;
         check_sector <= final_sector;
-        check_error <= check_flash && ~crc_state != final_crc;
+        check_error <= final_check && ~crc_state != final_crc;
       end
     end
   end
