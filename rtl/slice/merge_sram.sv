@@ -36,7 +36,6 @@ module merge_sram (
       memory_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      test_enable <= 1'b0;
       test_memory_enable <= 1'b0;
       test_write_enable <= 1'b0;
       test_read_enable <= 1'b0;
@@ -45,12 +44,17 @@ module merge_sram (
       memory_enable <= access_valid;
       write_enable <= access_valid & access_write;
       read_enable <= access_valid & ~access_write;
-      test_enable <= bist_enable;
       test_memory_enable <= bist_valid;
       test_write_enable <= bist_valid & bist_write;
       test_read_enable <= bist_valid & ~bist_write;
       read_pending <= read_enable | test_read_enable;
     end
+  end
+
+  // the macro's test select has no reset: a reset clears the enables at once and this register at the next edge,
+  // so that no access stands at the edges on either side of its change
+  always_ff @(posedge clk) begin
+    test_enable <= bist_enable;
   end
 
   // address registers
