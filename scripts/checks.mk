@@ -26,7 +26,8 @@ CHECK_PEAK_POWER_W ?= 0.25
 CHECK_PEAK_POWER_ORIGIN ?= the specification's estimate, above the MBIST run's measured peak (make peak-power)
 CHECK_PEAK_POWER_RUNS ?=
 
-OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree utilization spares latency-figures layer-rc
+OWN_CHECKS := ir-drop current-density tm2-spacing clock-slew clock-tree bist-read utilization spares latency-figures \
+    layer-rc
 .PHONY: check-antenna-strict check-antenna-strict-case own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 own-checks-cases: $(addsuffix -case,$(addprefix check-,$(OWN_CHECKS)))
@@ -121,6 +122,11 @@ check-clock-slew: $(CHECKS_CLOCK_SESSIONS)
 check-clock-tree: $(filter %-func-slow %-func-fast,$(CHECKS_CLOCK_SESSIONS))
 	$(CHECKS_PYTHON) scripts/clock_tree.py --sessions $(CHECKS_DIR)/clocks
 
+# a March read launches A_DOUT from A_BIST_CLK, which the kit's Liberty does not time: the slice's read paths from
+# A_CLK are moved by the arrival of A_BIST_CLK against A_CLK, at both corners
+check-bist-read: checks-clocks-merge_slice-func-slow checks-clocks-merge_slice-func-fast
+	$(CHECKS_PYTHON) scripts/bist_read.py --sessions $(CHECKS_DIR)/clocks
+
 # the flow's wire figures against each routed level's own nominal extraction
 CHECKS_RC_CELLS := $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 check-layer-rc:
@@ -207,6 +213,9 @@ check-clock-slew-case:
 check-clock-tree-case:
 	$(call checks_expect_failure,clock_tree_late_macro,$(CHECKS_PYTHON) scripts/clock_tree.py \
 	    --sessions tests/cases/clock_tree_late_macro --corners slow)
+
+check-bist-read-case:
+	$(call checks_expect_failure,bist_read_late,$(CHECKS_PYTHON) scripts/bist_read.py --sessions tests/cases/bist_read_late)
 
 check-utilization-case:
 	$(call checks_expect_failure,utilization_bad,$(CHECKS_PYTHON) scripts/utilization.py \

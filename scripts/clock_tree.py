@@ -10,7 +10,7 @@ from clock_slew import CheckError, read_session
 CORNERS = ("slow", "fast")
 MODE = "func"
 # the read path leaves about 0.32 ns after clock to A_DOUT, so each macro is clocked this much ahead of its
-# capture registers at the slow corner
+# capture registers at the slow corner, at A_BIST_CLK as at A_CLK
 MACRO_LEAD_NS = 0.2
 # the top's tree is balanced against the slice's timing model; a slice whose registers are reached further than
 # this from the mean of the top's registers was balanced against another model (sign-off's window for registers
@@ -63,7 +63,7 @@ def main():
             for capture in captures:
                 if capture["macro_pin"] not in arrival or capture["register_pin"] not in arrival:
                     raise CheckError(f"{stem}: {capture['macro_pin']} or {capture['register_pin']} is not on the tree")
-                if capture["macro_pin"].endswith("/A_CLK"):
+                if capture["macro_pin"].endswith(("/A_CLK", "/A_BIST_CLK")):
                     lead = arrival[capture["register_pin"]] - arrival[capture["macro_pin"]]
                     leads[capture["macro_pin"]] = min(lead, leads.get(capture["macro_pin"], lead))
             if not leads:

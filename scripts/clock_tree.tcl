@@ -151,6 +151,23 @@ foreach clock [all_clocks] {
 close $out
 close $captures
 
+# each macro's worst read path from A_CLK, the only clock of A_DOUT in the kit's Liberty, at the corner loaded
+set reads [open $::env(OUT).reads.csv w]
+puts $reads "macro,setup_ns,hold_ns"
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    continue
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set slacks {}
+  foreach delay {max min} {
+    set path [find_timing_paths -through $outputs -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    lappend slacks [expr {[llength $path] == 1 ? [figure [get_property $path slack]] : ""}]
+  }
+  puts $reads [join [list [get_full_name $cell] {*}$slacks] ,]
+}
+close $reads
+
 # a tree net that the parasitics left out makes its figures unsound
 set unannotated 0
 if {[file exists $::env(SPEF).dropped]} {

@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]]
 
-# the macros leave the clock while the tree is built, and join it afterwards ahead of their capture registers
+# the macros leave the clock while the tree is built, and join it afterwards ahead of their capture registers;
+# A_BIST_CLK launches A_DOUT in a March read, so it takes the same early clock as A_CLK
+set macro_clock_pins {A_CLK A_BIST_CLK}
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -21,7 +23,9 @@ foreach inst [$block getInsts] {
 }
 set clock_net [[[lindex $macros 0] findITerm A_CLK] getNet]
 foreach macro $macros {
-  [$macro findITerm A_CLK] disconnect
+  foreach pin $macro_clock_pins {
+    [$macro findITerm $pin] disconnect
+  }
 }
 
 # clock tree: the libraries' fanout limit of 8 binds the tree too
@@ -102,7 +106,9 @@ foreach macro $macros {
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
-  [$macro findITerm A_CLK] connect $net
+  foreach pin $macro_clock_pins {
+    [$macro findITerm $pin] connect $net
+  }
   set box [$macro getBBox]
   $buffer setLocation [expr {$pin_x - 2000}] [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? $pin_y - 8000 : $pin_y + 4000}]
   $buffer setPlacementStatus PLACED
@@ -115,10 +121,12 @@ detailed_placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 foreach {macro capture} $macro_captures {
-  set lead [expr {$capture - [clock_arrival [$macro getName]/A_CLK]}]
-  puts [format "%s: clock %.3f ns ahead of its capture registers" [$macro getName] $lead]
-  if {$lead < $macro_lead} {
-    error "[$macro getName] is clocked [format %.3f $lead] ns ahead of its capture registers, under $macro_lead"
+  foreach pin $macro_clock_pins {
+    set lead [expr {$capture - [clock_arrival [$macro getName]/$pin]}]
+    puts [format "%s/%s: clock %.3f ns ahead of its capture registers" [$macro getName] $pin $lead]
+    if {$lead < $macro_lead} {
+      error "[$macro getName]/$pin is clocked [format %.3f $lead] ns ahead of its capture registers, under $macro_lead"
+    }
   }
 }
 
