@@ -26,11 +26,11 @@ both resets       asserted together, ending in either order                     
 ================= ============================================================================ ====================
 
 The minimum lengths are those of Interface, Resets. ``rst_n`` clears the whole ``clk`` domain, the MBIST start
-toggle and the status crossing on the TAP side. ``host_in_ready`` and every ``chk_ready`` are low from its
-assertion until the slices are ready again, and ``host_in_ready`` rises no earlier than 4 cycles after the release.
-Writes in flight when ``rst_n`` asserts are lost without completion, so the host buffer manager must treat every
-write without a completion as not done and send it again after ``host_in_ready`` rises. A ``rst_n`` during an MBIST
-run abandons the run (Specification, Resets). ``jtag_trst_n`` puts the TAP into Test-Logic-Reset with IDCODE
+toggle and the status crossing on the TAP side. ``host_in_ready`` and every ``chk_ready`` are low from its assertion
+until the slices are ready again, and ``host_in_ready`` is low at the first four rising edges of ``clk`` after the
+release. Writes in flight when ``rst_n`` asserts are lost without completion, so the host buffer manager must treat
+every write without a completion as not done and send it again after ``host_in_ready`` rises. A ``rst_n`` during an
+MBIST run abandons the run (Specification, Resets). ``jtag_trst_n`` puts the TAP into Test-Logic-Reset with IDCODE
 selected, and function and an MBIST run go on.
 
 The block synchronizes the release of ``rst_n`` itself, in the top and in each slice, so the chip may drive it from
@@ -79,8 +79,8 @@ Commands and credits. At the chip level they mean the following.
 - The sequencer grants credits only while ``chk_ready`` is high, and takes their generation from ``chk_gen``.
   Initial program credits have ``prog_credit_init`` high. ``chk_gen`` has no reset, and it is defined only while
   ``chk_ready`` is high. A four-state simulation of the netlist shows it unknown until then.
-- Every channel port passes through a delay cell in the south strip, 0.15 to 0.6 ns at the slow corner, which the
-  3.5 ns budgets allow for.
+- Every channel port passes through a delay cell in the south strip, inside the 3.5 ns budgets (Specification,
+  Port budgets).
 - It keeps a record of every read and program command that it has taken from the slice. When ``chk_ready`` falls,
   it finishes or cancels each of them and drops their returns and credits before it grants a new credit. The
   generation in the tags is a second guard and does not replace this.
@@ -333,9 +333,9 @@ chain     ports                      clock in shift        flip-flops of        
 
 No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
 cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of 18a8ff3 (26
-December), which traced all 13,364 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each chain's pattern after exactly its
-number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops, since it starts
-with the TAP's falling-edge flip-flops (Specification, Scan).
+December), which traced all 13,364 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each
+chain's pattern after exactly its number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops,
+since it starts with the TAP's falling-edge flip-flops (Specification, Scan).
 
 MBIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^
@@ -358,9 +358,11 @@ BYPASS       1111 and every 1
 A run is started by Update-DR of MBIST_CTRL with bit 0 set, unless a run is already pending or running. The
 algorithm is 0 for March C- (10N, 5,120 cycles, 39.4 us at 130 MHz), 1 for MATS+ (5N, 19.7 us) and 2 for March X
 (6N, 23.6 us), and any other value runs March C-. The backgrounds are given in Interface, Test access. The run
-closes the host port at the next write boundary, lets every write in flight finish with its completion and waits
-for every bank to be free, so the host buffer manager sees ``host_in_ready`` low for the run and that wait. It then
-tests all 16 macros at once at the speed of ``clk`` and reopens the host port.
+closes the host port at the next write boundary, lets every write in flight finish with its completion and waits for
+every bank to be free. For that wait and the run, the first sector of each write waits at its lookup, and
+``host_in_ready`` falls once that write fills the ingress queue. Configuration packets ahead of it are answered
+during the run, with ``STATUS`` bit 22 set. The run tests all 16 macros at once at the speed of ``clk`` and then
+reopens the host port.
 
 MBIST_STAT is captured at Capture-DR.
 
@@ -489,10 +491,10 @@ Sign-off times the top with each slice as its Liberty view, and chip integration
 own Liberty view. ``make -j 4 check-model-accuracy`` measures how far both models stand from the timing that they
 replace, at the slow and fast corners and in func and shift mode, and fails where a difference is over the allowance
 derived below, where a pin or port has a path in one timing and none in the other (but for an arc of the other mode,
-below), or where a session, file or line is missing or can't be read. It reads the routed levels, the corner parasitics of ``make flat-timing`` and the
-hand-off's top models as they are, and builds none of them. It writes every compared pin and port with both slacks
-to ``build/checks/model_accuracy/table.tsv``. ``make check-model-accuracy-case`` shows it failing on a slice view
-whose ``bist_res_valid`` arcs are 0.5 ns faster.
+below), or where a session, file or line is missing or can't be read. It reads the routed levels, the corner
+parasitics of ``make flat-timing`` and the hand-off's top models as they are, and builds none of them. It writes
+every compared pin and port with both slacks to ``build/checks/model_accuracy/table.tsv``. ``make
+check-model-accuracy-case`` shows it failing on a slice view whose ``bist_res_valid`` arcs are 0.5 ns faster.
 
 How the check times
 ^^^^^^^^^^^^^^^^^^^
@@ -738,19 +740,19 @@ slices.
 The same check at 200ba1c on the layouts of c55de16 (02:38 to 02:52) had passed with differences of the same size,
 the top's largest +0.089 ns in hold at ``scan_in[11]``.
 
-The first run on the models of both modes, at 49e0d07 (02:24 to 02:38, layouts of c55de16), failed on 32 items: the setup of ``scan_in[0]`` to
-``scan_in[15]`` in shift mode at both corners, where the top ends the path at a lockup latch that borrows and the
-model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, against 16.933 ns at
-``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the lockup
-slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
+The first run on the models of both modes, at 49e0d07 (02:24 to 02:38, layouts of c55de16), failed on 32 items: the
+setup of ``scan_in[0]`` to ``scan_in[15]`` in shift mode at both corners, where the top ends the path at a lockup
+latch that borrows and the model gives the slack behind it (16.921 ns at ``scan_in[0]``, slow corner, against 16.933
+ns at ``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the
+lockup slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
 The resets, shown and not judged, differ most. On the layouts of release 1.3, in func mode the models' reset arcs
 through the scan-mode path make a slice's ``rst_n`` 3.233 ns pessimistic at the slow corner (model +1.164 ns, true
 +4.397 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.250 ns at a slice's
 ``rst_n`` and 2.120 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
-ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from either
-model. ``make check-model-accuracy-case`` failed as it must (in the same run), with ``u_slice0/bist_res_valid``
-0.525 ns optimistic in setup against 0.19 ns.
+ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from
+either model. ``make check-model-accuracy-case`` failed as it must (in the same run), with
+``u_slice0/bist_res_valid`` 0.525 ns optimistic in setup against 0.19 ns.
 
 With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
 differences up to +0.147 ns in setup and -0.120 ns in hold at the slices at the slow corner, mostly from the 12% of

@@ -1,10 +1,11 @@
 Interface
 =========
 
-The write merge engine (``merge_top``) has one clock domain for function, ``clk``, and a TAP on ``jtag_tck``.
-Every port is registered at the boundary. A valid/ready transfer takes place on a rising edge of ``clk`` where both
-are high. Command and credit ports that have no ready are single-cycle pulses, each pulse one message. Widths in
-the tables are in bits, and a range such as ``[27:0]`` is given where it is not one bit.
+The write merge engine (``merge_top``) has one clock domain for function, ``clk``, and a TAP on ``jtag_tck``. Every
+port is registered at the boundary. A valid/ready transfer takes place on a rising edge of ``clk`` where both are
+high. An output that is offered keeps its valid and its fields until it is taken. Command and credit ports that have
+no ready are single-cycle pulses, each pulse one message. Widths in the tables are in bits, and a range such as
+``[27:0]`` is given where it is not one bit.
 
 The hardened slice ``merge_slice`` is placed four times (``u_slice0`` to ``u_slice3``). Its ports are listed after
 the top's, because integration of the block needs only the top's ports.
@@ -31,15 +32,15 @@ port                         dir   width  meaning
 ``host_cpl_ready``           in    1      completion taken
 ``host_cpl_id``              out   8      id of the write or configuration packet
 ``host_cpl_status``          out   2      0 done, 1 CRC error in the unit, 2 configuration error, 3 not used
-``host_cpl_data``            out   64     register value of a configuration read, else 0
+``host_cpl_data``            out   64     register value of a configuration read with status 0, else 0
 ============================ ===== ====== ==========================================================================
 
 Channel group ports (south edge)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Channel group k (0 to 3) lies beneath ``u_slicek`` and has the ports below with the prefix ``chk_`` (``ch0_`` to
-``ch3_``). The slice has the same ports with the prefix ``flash_``, and the top passes them through a port buffer (a delay
-cell on outputs).
+``ch3_``). The slice has the same ports with the prefix ``flash_``, and the top passes them through a delay cell
+(Specification, Port budgets).
 
 ============================ ===== ====== ==========================================================================
 port (after ``chk_``)        dir   width  meaning
@@ -116,12 +117,14 @@ bits       field        meaning
 [47:44]    (reserved)   0
 ========== ============ ==========================================================================================
 
-A write is one to eight sectors of one unit with one id, sent back to back from its first to its last sector,
-each sector index at most once. A write of one sector has both ``first`` and ``last`` set. No other sector or
-packet comes between two sectors of a write. The unit's channel group, and so its slice, is ``unit[1:0]``.
+A write is one to eight sectors of one unit with one id, sent back to back from its first to its last sector, each
+sector index at most once. The host may leave idle cycles between any two beats. Back to back means that no other
+sector or packet comes between them. A write of one sector has both ``first`` and ``last`` set. The unit's channel
+group, and so its slice, is ``unit[1:0]``.
 
-A packet of kind 1 is taken in full and dropped, and counted in register ``DROPPED``. The host must keep to the
-sector length of 64 beats; a sector of another length gives undefined data but never blocks the port.
+A packet of kind 1, of any length from its ``host_in_sos`` beat to its ``host_in_eos`` beat, is taken in full and
+dropped, and counted in register ``DROPPED``. The host must keep to the sector length of 64 beats; a sector of
+another length gives undefined data but never blocks the port.
 
 Write completion
 ^^^^^^^^^^^^^^^^
@@ -144,10 +147,10 @@ been sent. The first sector of a write takes an entry only when all of these hol
 - the unit's slice has a free bank and all four slices are ready,
 - no MBIST run is pending or running.
 
-Otherwise the write is held at the lookup stage and ``host_in_ready`` falls until the condition clears. The
-sectors after the first use the write's own entry without a lookup. The table ends a fill by itself: in the cycle
-in which it dispatches the last sector of a write it marks the entry closed, and it sends a close command to the
-slice behind that sector.
+Otherwise the write is held at the lookup stage until the condition clears. The beats behind it wait in the ingress
+queue, and ``host_in_ready`` falls once that queue fills. The sectors after the first use the write's own entry
+without a lookup. The table ends a fill by itself: in the cycle in which it dispatches the last sector of a write it
+marks the entry closed, and it sends a close command to the slice behind that sector.
 
 Cases where requests meet on one unit, bank, credit or port:
 
@@ -162,9 +165,11 @@ one cycle                                                 so the write is held; 
 lookup and any slice event, one cycle                     events take effect for the next cycle's lookup
 two lookups on one unit in consecutive cycles             the second sees the entry that the first allocated
 last sector of a write and the close command              the close command reaches the slice after the sector's
-                                                          last beat; it takes one dispatch cycle of its slice, so
+                                                          last beat. It takes one dispatch cycle of its slice, so
                                                           a first sector for that slice in the next cycle waits
-                                                          one cycle
+                                                          one cycle at the lookup stage. At the port, behind the
+                                                          ingress queue, ``host_in_ready`` is then low for 0 or 2
+                                                          cycles, one on average.
 two program credits for one slice, one cycle              not possible: a slice port carries one credit a cycle
 program credits of several slices, one cycle              each marks its entry done; completions leave one every
                                                           second cycle, lowest entry first
@@ -177,8 +182,10 @@ Latency
 
 The header and first beat of a sector are taken in cycle 0. Without contention, the first beat is written to the
 bank's macro on the clock edge that ends cycle 7 (input register 1, decode 1, hazard 2, dispatch 3 and 4, slice
-input 5, crossbar and CRC 6, macro write 7). The register ``LATENCY`` gives the measured figure of the last
-sector. Beats follow one a cycle, so the port takes one sector in 64 cycles while no write is held.
+input 5, crossbar and CRC 6, macro write 7). Without contention means no hold at the lookup and an empty ingress
+queue. A sector that follows an earlier hold in an unbroken stream can wait in that queue, and its figure is then 8
+or 9. The register ``LATENCY`` gives the measured figure of the last sector. Beats follow one a cycle, so the port
+takes one sector in 64 cycles while no write is held.
 
 CRC
 ---
@@ -204,10 +211,10 @@ Tags
 ^^^^
 
 A tag is eight bits: [1:0] bank, [6:2] hazard entry, [7] generation. The generation toggles at every end of the
-slice's reset and is given on ``chk_gen``. A read return, a read credit or a program credit whose generation
-differs from ``chk_gen`` is stale, and is taken and dropped. A return is also dropped where its bank is not
-waiting for a return or its entry differs from the bank's. A returned sector that repeats one already taken under its tag is
-taken and dropped.
+slice's reset and is given on ``chk_gen``. A read return, a read credit or a program credit whose generation differs
+from ``chk_gen`` is stale, and is taken and dropped. A return is also dropped where its bank is not waiting for a
+return or its entry differs from the bank's. A returned sector that repeats one already taken under its tag is taken
+and dropped.
 
 Commands and credits
 ^^^^^^^^^^^^^^^^^^^^
@@ -245,8 +252,8 @@ program command is sent, then 512 beats. The bank is FREE after its last beat ha
 Configuration registers
 -----------------------
 
-Configuration packets carry the register address in ``unit[7:0]`` of the header and the write data in
-``host_in_data``. Registers are 64 bits. Fields that a table leaves out read as 0.
+Configuration packets carry the register address in ``unit[7:0]`` of the header, and ``unit[27:8]`` is ignored.
+The write data is in ``host_in_data``. Registers are 64 bits. Fields that a table leaves out read as 0.
 
 ========= ============ ====== ======================================================================================
 address   name         access content
@@ -257,12 +264,23 @@ address   name         access content
                               pending or running, [23] host port closed for MBIST
 0x03      WRITES       RO     [31:0] write completions sent, wraps
 0x04      ERRORS       RO     [31:0] write completions with status 1, wraps
-0x05      LATENCY      RO     [7:0] header-to-bank-write cycles of the last sector written
+0x05      LATENCY      RO     [7:0] header-to-bank-write cycles of the last sector written, a wait in the ingress
+                              queue or at the lookup included, 255 when longer
 0x06      DROPPED      RO     [15:0] packets of kind 1 dropped, wraps
 ========= ============ ====== ======================================================================================
 
-A configuration write takes effect in the cycle after its packet passes the decode stage, so a later write is
-checked under the new setting. Counters count from reset.
+A configuration packet is taken at the lookup stage. It waits there until the completion of the configuration packet
+before it has reached the output register, and the sectors and configuration packets behind it wait with it. A read
+takes the register's value when it is taken at the lookup stage, so ``DROPPED`` may count kind 1 packets sent after
+the read while the read waited there.
+
+A host sector is checked under the ``CTRL`` value in force when it passed the lookup stage, so a configuration write
+applies to the packets behind it and to none before it. A returned flash sector is checked under the value in force
+when its last beat is taken: the old value before the configuration write is accepted, the new one from the cycle
+in which its completion is offered, either in between.
+
+Counters count from reset. ``LATENCY`` counts cycles modulo 65,536 before it limits the figure to 255, so a sector
+that waited 65,536 cycles or more can read low.
 
 Test access
 -----------
@@ -274,16 +292,18 @@ EXTEST select BYPASS.
 instruction  code           length  data register
 ============ ============== ======= ================================================================================
 IDCODE       0001 (reset)   32      0x0524D001: version 0, part 0x524D, manufacturer field 0x000 until assigned
-MBIST_CTRL   1000           8       [0] start, [3:1] algorithm, [5:4] background, [7:6] 0
+MBIST_CTRL   1000           8       [0] start, [3:1] algorithm, [5:4] background, [7:6] 0. Capture-DR loads [0]
+                                    busy (a run pending or running), the held algorithm in [3:1] and background in
+                                    [5:4], and 0 in [7:6].
 MBIST_STAT   1001           32      see below
 BYPASS       1111 and rest  1
 ============ ============== ======= ================================================================================
 
-Update-DR of MBIST_CTRL with [0] set requests a run, unless a run is pending or running, in which case the write is
-ignored. Algorithms: 0 March C- (10N), 1 MATS+ (5N), 2 March X (6N); others as 0. Backgrounds for the 64-bit word at
-address a: 0 all zeros, 1 checkerboard (0x5555... where a[0] is 0, else 0xAAAA...), 2 row stripe (all zeros where
-a[0] is 0, else all ones), 3 column stripe (0x5555...). A March element's inverted background is the bitwise
-complement.
+Update-DR of MBIST_CTRL loads the algorithm and background and, with [0] set, requests a run, unless a run is
+pending or running, in which case the write is ignored. Algorithms: 0 March C- (10N), 1 MATS+ (5N), 2 March X (6N);
+others as 0. Backgrounds for the 64-bit word at address a: 0 all zeros, 1 checkerboard (0x5555... where a[0] is 0,
+else 0xAAAA...), 2 row stripe (all zeros where a[0] is 0, else all ones), 3 column stripe (0x5555...). A March
+element's inverted background is the bitwise complement.
 
 MBIST_STAT, captured at Capture-DR: [0] done (a run has ended since reset), [1] busy, [2] any fail, [18:3] fail per
 macro (slice k, bank b at 3+4k+b), [20:19] first failing slice, [22:21] first failing bank, [31:23] first failing
@@ -294,10 +314,12 @@ read of the run, in the order of the algorithm's elements and addresses, whose w
 in any macro. Where several macros differ in that read, the lowest macro number (4k+b) is reported. A stuck cell
 fails only reads of its own word, so its own address is reported.
 
-A run closes the host port at the next write boundary, lets every write in flight finish (completions included),
-and waits until every bank is free and the table is empty. It then runs the algorithm on all 16 macros at once
-through their BIST ports, and reopens the port. The start request crosses to ``clk`` as a toggle, and the toggle,
-its synchronizer and the copy it is compared with are reset by ``rst_n`` only.
+A run closes the host port to writes at the next write boundary, so that the first sector of each later write waits
+at its lookup (Hazard rules). It lets every write in flight finish (completions included), and waits until every
+bank is free and the table is empty. It then runs the algorithm on all 16 macros at once through their BIST ports,
+and reopens the port. The start request crosses to ``clk`` as a toggle, and the toggle, its synchronizer and the
+copy it is compared with are reset by ``rst_n`` only. MBIST_CTRL takes a request from the second rising edge of
+``jtag_tck`` after ``rst_n`` rises, and one made earlier starts no run.
 
 Resets
 ------
@@ -313,8 +335,8 @@ reset                     minimum     effect
 both                      the longer  as both rows
 ========================= =========== ==============================================================================
 
-``host_in_ready`` rises no earlier than 4 cycles after ``rst_n`` rises, once all four slices report ready. Writes
-in flight at reset are lost without completion.
+``host_in_ready`` is low at the first four rising edges of ``clk`` after ``rst_n`` rises, and rises once all four
+slices report ready. Writes in flight at reset are lost without completion.
 
 Slice ports
 -----------
@@ -364,7 +386,7 @@ port                         dir   width  meaning
 A close command for bank b arrives after the last beat of the write's last sector and carries the write's entry
 and unit. ``evt_err_valid`` pulses at least once for a unit that has a sector marked, no later than the cycle in
 which its program command leaves. ``evt_free_valid`` pulses once at the end of each drain. At most one pulse of each
-event port leaves a cycle. With a uncontended first beat taken at the top in cycle 0, the slice's input register
+event port leaves a cycle. With an uncontended first beat taken at the top in cycle 0, the slice's input register
 holds it in cycle 5 and ``evt_write_valid`` is high in cycle 8.
 
 During ``bist_en`` the slice's functional side is idle, because the top starts MBIST only with every bank free.

@@ -130,22 +130,22 @@ Decisions
 Channel after a reset
 ^^^^^^^^^^^^^^^^^^^^^
 
-Interface, Commands and credits asks the channel to finish or cancel every earlier read and
-program and discard their returns and credits before it grants a new credit. Read that way, a program credit of a
-program sent before two resets can still reach the slice after the second one ends, with the current generation,
-before the channel grants again. The models therefore read the rule more strictly. No return or credit of a read
-or program sent before ``chk_ready`` fell reaches the slice after ``chk_ready`` rises again, and every such program
-has finished or been cancelled before the next grant. The channel must stop offering them within the 16-cycle minimum reset. The
-one-bit generation then covers a channel that sends them late after a single reset.
+Interface, Commands and credits asks the channel to finish or cancel every earlier read and program and discard
+their returns and credits before it grants a new credit. Read that way, a program credit of a program sent before
+two resets can still reach the slice after the second one ends, with the current generation, before the channel
+grants again. The models therefore read the rule more strictly. No return or credit of a read or program sent before
+``chk_ready`` fell reaches the slice after ``chk_ready`` rises again, and every such program has finished or been
+cancelled before the next grant. The channel must stop offering them within the 16-cycle minimum reset. The one-bit
+generation then covers a channel that sends them late after a single reset.
 
 Close command
 ^^^^^^^^^^^^^
 
-A close command occupies the slice's dispatch port for one cycle (``disp_valid`` with
-``disp_close``). When the next write's first sector is for the same slice, it waits at the lookup stage for that
-cycle and is not looked up. The run with the close lane instead gives the close a path of its own, as for heads of
-other slices, and so reaches two lookups in consecutive cycles. Both runs pass. When the next write follows at
-once, a write of n sectors to one slice therefore holds the host port for 64n + 1 cycles.
+A close command occupies the slice's dispatch port for one cycle (``disp_valid`` with ``disp_close``). When the next
+write's first sector is for the same slice, it waits at the lookup stage for that cycle and is not looked up. The
+run with the close lane instead gives the close a path of its own, as for heads of other slices, and so reaches two
+lookups in consecutive cycles. Both runs pass. When the next write follows at once, a write of n sectors to one
+slice therefore holds the host port for 64n + 1 cycles on average (64n or 64n + 2 for each write).
 
 Other decisions
 ^^^^^^^^^^^^^^^
@@ -188,8 +188,9 @@ pipeline_close_lane              close command on a lane of its own            2
 pipeline_slice_ends_fill         slice ends the fill, table joins open fills   5,127      0.0     fails as expected
 ================================ ============================================= ========== ======= =================
 
-The runs that must pass found no error. The message model took 109 s of checking and the pipeline model 33 s. Each counterexample below is a test for the bench, which replays its events
-against the RTL and expects the outcome that the rules give.
+The runs that must pass found no error. The message model took 109 s of checking and the pipeline model 33 s. Each
+counterexample below is a test for the bench, which replays its events against the RTL and expects the outcome that
+the rules give.
 
 Counterexamples
 ---------------
