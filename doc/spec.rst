@@ -46,7 +46,7 @@ Units
 ========= ======================== ==================================================================================
 level     unit                     function
 ========= ======================== ==================================================================================
-top       host ingress             host port registers, header decode, skid buffer, back-pressure
+top       host ingress             host port registers, header decode, ingress queue, back-pressure
 top       configuration            decodes configuration packets, holds the registers, answers reads as completions
 top       hazard table             32 entries in flip-flops, lookup and update in one cycle, bank allocation
 top       dispatch                 registered broadcast of host beats and close commands to the slices
@@ -136,7 +136,9 @@ CRC and configuration
 
 The CRC (polynomial, initial value, bit and byte order) is defined in Interface, CRC. Each slice computes it over
 one 64-bit beat a cycle and has the CRC of a sector in the cycle after its last beat. Checking is enabled by
-register ``CTRL``, and a configuration write takes effect for the next packet that passes the decode stage.
+register ``CTRL``. Its two bits reach each slice through registers in step with the dispatched beats, and the slice
+keeps the bit that it holds when it takes a sector's last beat for that sector's check. Which setting a sector is
+checked under around a configuration write is given in Interface, Configuration registers.
 
 Configuration arrives as one-beat packets on the host port. The packet format and the registers are given in
 Interface, Sectors and packets and Interface, Configuration registers. There is no register bus.
@@ -233,10 +235,9 @@ Each port is registered at the boundary, with no logic between the pin and its r
 input and output delays that the chip outside takes, measured from the mean clock arrival at the port registers.
 The ``chk_`` registers are inside the slices, and the top adds only a port cell and an antenna diode in the south
 strip. Every port cell is a delay cell, because the register that the budgets count from and the slices' clocks
-leave the inputs and outputs together too little hold at the fast corner for plain buffers. An input's is
-``sg13g2_dlygate4sd2_1`` (0.13 ns at the fast corner, 0.30 ns of the 3.5 ns budget at the slow one) and an output's
-``sg13g2_dlygate4sd1_1``. The route stage makes a port cell the next longer delay cell where its path misses the hold
-margin at the fast corner on the routed wires.
+leave the inputs and outputs together too little hold at the fast corner for plain buffers. Placement puts
+``sg13g2_dlygate4sd2_1`` on each channel input (0.13 ns at the fast corner, 0.30 ns of the 3.5 ns budget at the slow
+one) and ``sg13g2_dlygate4sd1_1`` on each channel output (0.1 ns at the fast corner).
 
 =============================== ============== =============
 ports                           edge           budget
@@ -246,6 +247,14 @@ ports                           edge           budget
 ``jtag_tms``, ``tdi``, ``tdo``  west           20 ns
 ``scan_*`` (shift mode)         west           20 ns
 =============================== ============== =============
+
+After routing, the route stage times the fast corner alone in each mode on the extracted wires, and pads every port
+path with less than 0.20 ns of hold, which is the routed hold margin of 0.14 ns and 0.06 ns for another register
+that sign-off's extraction can count the budgets from. A channel port's cell becomes the next longer delay cell
+(``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd3_1``). Any
+other port gets an ``sg13g2_dlygate4sd1_1``, on an input before the register that its path ends at and on an output
+before the buffer that drives it. An input is padded only where its path keeps 1.2 ns of setup, which covers the
+0.33 ns that ``sg13g2_dlygate4sd3_1`` (0.63 ns at the slow corner) adds to an input's cell.
 
 The budgets of the slice ports follow from the routing of the top and are kept in the unlocked sign-off
 configuration of the slice.
@@ -282,24 +291,29 @@ The effect and minimum length of each reset are given in Interface, Resets. This
 them.
 
 Both resets assert asynchronously. All control registers (states, valid bits, counters, pointers, credit counters
-and the valid bits of the table) have an asynchronous reset and clear at assertion without a clock edge. Data
-registers have no reset. Each of them is qualified by a valid bit that has one, and no pipeline needs clock edges
-to empty. The clock gates have no reset either, but their enables come from registers that clear, and each gate
-closes at the first low phase of the clock. A macro access launched on the last edge before assertion completes,
-and none follows, because the macro enables clear with the registers that drive them. No port takes a transfer
-while the logic behind it is in reset.
+and the valid bits of the table) have an asynchronous reset and clear at assertion without a clock edge, except the
+generation register and the register beside each macro that drives its ``A_BIST_EN`` (both below). Data registers
+have no reset. Each of them is qualified by a valid bit that has one, and no pipeline needs clock edges to empty.
+The clock gates have no reset either, but their enables come from registers that clear, and each gate closes at the
+first low phase of the clock. A macro access launched on the last edge before assertion completes, and none follows,
+because the macro enables clear with the registers that drive them. No port takes a transfer while the logic behind
+it is in reset.
 
 ``rst_n`` alone clears the whole ``clk`` domain. It is released through a synchronizer in the top and one in each
 slice (asynchronous assertion, release after two edges, bypassed by ``scan_mode``). Each slice toggles its
 generation when its reset ends, then raises ``evt_ready`` and ``chk_ready``, and the top opens the host port when
-all four slices are ready. The generation register is the only control register without a reset, because it must
-keep its value across a reset. Its power-up value is arbitrary. The RTL writes the toggle so that an unknown value
-becomes known at the first end of reset, but synthesis makes the toggle an inverter, so in a four-state simulation
-of a netlist ``chk_gen`` stays unknown. It is defined only while ``chk_ready`` is high, and the channel sequencer
-reads it only then. An MBIST run
-in progress is abandoned. ``A_BIST_EN`` falls together with the BIST enables, so no access follows the change, but
-the operation of the edge before it may still be in progress, which the datasheet forbids (Test, Model of the
-macro). The contents of the macros are then undefined, which is harmless because all banks are empty after reset.
+all four slices are ready. The generation register has no reset, because it must keep its value across a reset. Its
+power-up value is arbitrary. The RTL writes the toggle so that an unknown value becomes known at the first end of
+reset, but synthesis makes the toggle an inverter, so in a four-state simulation of a netlist ``chk_gen`` stays
+unknown. It is defined only while ``chk_ready`` is high, and the channel sequencer reads it only then. An MBIST run
+in progress is abandoned.
+
+The register that drives a macro's ``A_BIST_EN`` has no reset. It loads the slice's BIST mode register, which clears
+at assertion with the BIST enables, so ``A_BIST_EN`` clears at the first rising edge of ``clk`` after them. No access
+therefore stands at the edge before or the edge after its change (Memories), even when ``rst_n`` comes during an
+MBIST run. With ``clk`` stopped during the reset, ``A_BIST_EN`` clears at the first edge once the clock runs, while
+the enables are already low. At power-up it is unknown until the first edge of ``clk`` under reset, with the
+enables low.
 
 The minimum of 16 ``clk`` cycles (123 ns) is set by the one crossing that clears only with clock edges. The
 ``done`` and ``busy`` synchronizer on the TAP side is reset with the start crossing, by ``rst_n`` through a
@@ -310,9 +324,9 @@ not ``jtag_tck`` ran during the reset. ``done`` means that a run has ended since
 ``jtag_trst_n`` alone puts the TAP into Test-Logic-Reset with IDCODE selected and clears all TAP registers at
 assertion. Nothing in the ``clk`` domain is touched. Because the start toggle and the held settings are reset by
 ``rst_n`` only, a run requested before the TAP reset starts with the settings that were requested, and a run in
-progress finishes and sets ``done``. The status synchronizer is not touched by the TAP reset and keeps following
-the ``clk`` domain. No crossing therefore needs ``jtag_tck`` edges during this reset. The minimum of 2 ``jtag_tck`` cycles
-(100 ns) is far above the minimum reset pulse of the flip-flops and the skew of the TAP's reset net.
+progress finishes and sets ``done``. The status synchronizer is not touched by the TAP reset and keeps following the
+``clk`` domain. No crossing therefore needs ``jtag_tck`` edges during this reset. The minimum of 2 ``jtag_tck``
+cycles (100 ns) is far above the minimum reset pulse of the flip-flops and the skew of the TAP's reset net.
 
 Both resets together clear both domains as above, and the longer minimum applies, which is the 123 ns of ``rst_n``.
 They may end in either order. After both have ended, the toggle, its synchronizer and its copy agree, so no run
@@ -349,7 +363,8 @@ macro clock, each of the 152 inputs of a macro needs about one delay cell (``sg1
 counted in the pin channel.
 
 The datasheet forbids an access in the cycle before and after ``A_BIST_EN`` changes, and the macro ignores its
-functional pins while ``A_BIST_EN`` is high. MBIST therefore starts only on a quiet block.
+functional pins while ``A_BIST_EN`` is high. MBIST therefore starts only on a quiet block, and a ``rst_n`` during a
+run keeps the rule as well (Resets).
 
 Test
 ----
@@ -358,17 +373,16 @@ Scan
 ^^^^
 
 Every flip-flop is a scan flip-flop, and ``scan_mode`` bypasses the reset synchronizers. There are 21 chains: four
-in each slice, four in the top and one through the TAP, numbered as in Interface, TAP and scan. Chains 0 to 19
-shift on ``clk`` at 25 MHz. The TAP's flip-flops form chain 20, shifted on ``jtag_tck``. No shift path therefore
-joins the two clocks. Lockup latches stand in the top where a chain enters or leaves a slice, beside the slice's
-pins. The entry latches are in the RTL (``scan_lockup``), so that the comparison with the RTL sees each slice's scan
-inputs as the layout drives them; the flow adds the exit latches with the chains. The entry latch is open while
-``clk`` is low, so the slice's first flip-flop, clocked later than the
-top's, cannot take the next bit early. The exit latch is open while ``clk`` is high. One open while ``clk`` is low
-would pass data only at the falling edge, 20 ns into the 40 ns shift cycle, which leaves nothing of the 20 ns
-output budget for the wire back to the west edge. Falling-edge flip-flops, which only the TAP has, lead their chain,
-and no chain ends on the first stage of a synchronizer. Chains are stitched by location after the first global placement and are balanced
-within each level.
+in each slice, four in the top and one through the TAP, numbered as in Interface, TAP and scan. Chains 0 to 19 shift
+on ``clk`` at 25 MHz. The TAP's flip-flops form chain 20, shifted on ``jtag_tck``. No shift path therefore joins the
+two clocks. Lockup latches stand in the top where a chain enters or leaves a slice, beside the slice's pins. The
+entry latches are in the RTL (``scan_lockup``), so that the comparison with the RTL sees each slice's scan inputs as
+the layout drives them; the flow adds the exit latches with the chains. The entry latch is open while ``clk`` is
+low, so the slice's first flip-flop, clocked later than the top's, cannot take the next bit early. The exit latch is
+open while ``clk`` is high. One open while ``clk`` is low would pass data only at the falling edge, 20 ns into the
+40 ns shift cycle, which leaves nothing of the 20 ns output budget for the wire back to the west edge. Falling-edge
+flip-flops, which only the TAP has, lead their chain, and no chain ends on the first stage of a synchronizer. Chains
+are stitched by location after the first global placement and are balanced within each level.
 
 MBIST
 ^^^^^
@@ -422,14 +436,14 @@ no access in the cycle after a change of   Operation Tables, the same     ``A_ME
 ========================================== ============================== ==========================================
 
 An unknown enable counts as high and an unknown ``A_BIST_EN`` as a change. The checks start after the first edge
-with ``A_BIST_EN``, ``A_MEN`` and ``A_BIST_MEN`` all low, which the reset gives, so that a random start state
-before the reset is not judged. ``make sram-model-rules-case`` runs the design's sequence around an MBIST run
-without an error, then breaks it at one edge in each run: an enable at the edge before and at the edge after a
-rise and a fall of ``A_BIST_EN``, and ``A_DLY`` low. Each run must fail with the message of its own rule. The
-model does not judge the datasheet's timing rules (setup, hold and the clock's pulse width), which the macro's
-Liberty gives to the timing analysis.
+with ``A_BIST_EN``, ``A_MEN`` and ``A_BIST_MEN`` all low, which a reset gives from its second ``clk`` edge, so that
+a random start state before the reset is not judged. ``make sram-model-rules-case`` runs the design's sequence
+around an MBIST run without an error, then breaks it at one edge in each run: an enable at the edge before and at
+the edge after a rise and a fall of ``A_BIST_EN``, and ``A_DLY`` low. Each run must fail with the message of its own
+rule. The model does not judge the datasheet's timing rules (setup, hold and the clock's pulse width), which the
+macro's Liberty gives to the timing analysis.
 
-A ``rst_n`` during an MBIST run breaks the first rule (Resets). No bench run asserts a reset during an MBIST run.
+No bench run asserts a reset during an MBIST run.
 
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
@@ -491,11 +505,11 @@ Floorplan
 
 The outline is long, between the host buffer manager to the north and the four channel sequencers to the south,
 which fix its height. The slices sit in a row, west to east, above a south strip, and the top's logic lies in a
-north strip. The host port is on the north edge, its inputs 1,100 to 2,350 um east of the centre and its
-completions 100 to 800 um from the west end, with ``clk`` and ``rst_n`` at the centre. The channel ports of each slice are on the south edge beneath it, and the TAP and scan ports are on the west
-edge. Signals use Metal1 to Metal5 at both levels. The sizes below are the first estimate, and the final outline is set from the first
-synthesis at RTL freeze by the utilization targets. Outline from the first synthesis gives the outline that
-followed.
+north strip. The host port is on the north edge, its inputs 1,100 to 2,350 um east of the centre and its completions
+100 to 800 um from the west end, with ``clk`` and ``rst_n`` at the centre. The channel ports of each slice are on
+the south edge beneath it, and the TAP and scan ports are on the west edge. Signals use Metal1 to Metal5 at both
+levels. The sizes below are the first estimate, and the final outline is set from the first synthesis at RTL freeze
+by the utilization targets. Outline from the first synthesis gives the outline that followed.
 
 Utilization counts cells and macros over the region, as sign-off does. The area estimates take a scan flip-flop at
 63.5 um2 (``sg13g2_sdfrbpq_1``) and the other cells at 10 um2 on average.
@@ -542,12 +556,12 @@ Top
 The north strip holds the host ingress beneath the host inputs, east of the centre, the completion unit and the
 MBIST controller at its west end beneath the completions, the hazard table and the dispatch root between them, and
 each slice's dispatch and event stage in 10 rows of 430 um above the slice's logic column, where the slice's north
-pins lie. The TAP sits at its west end beside its pins. The south strip holds a port cell and an antenna diode for each of the 1,208
-channel ports, each fixed straight beneath its pin: port cells in the lowest two rows by turns, diodes in the third.
-The slice spaces its south pins at least 2.4 um apart, so at most 21 fall in any 50 um, and every net runs straight
-up from port to slice. With pins 1.1 um apart and two buffers on each output, the strip beneath slice 3 had left
-2,101 router violations. The channels between slices and the edge margins are plain apart from narrow
-TopMetal1 supply straps.
+pins lie. The TAP sits at its west end beside its pins. The south strip holds a port cell and an antenna diode for
+each of the 1,208 channel ports, each fixed straight beneath its pin: port cells in the lowest two rows by turns,
+diodes in the third. The slice spaces its south pins at least 2.4 um apart, so at most 21 fall in any 50 um, and
+every net runs straight up from port to slice. With pins 1.1 um apart and two buffers on each output, the strip
+beneath slice 3 had left 2,101 router violations. The channels between slices and the edge margins are plain apart
+from narrow TopMetal1 supply straps.
 
 The busiest point of the north strip, west of the centre, carries about 250 through nets: the dispatch trunk (138
 bits), the MBIST broadcast and results, the events of the slices beyond, the scan chains of the slices further
@@ -602,11 +616,11 @@ through band, 80 um              Metal4 and Metal5 along the north edge carry on
 ================================ ===================================================================================
 top                              derivation
 ================================ ===================================================================================
-own cells, 331,900 um2           standard cells after placement, the port buffers and antenna diodes included
+own cells, 331,900 um2           standard cells after placement, the port cells and antenna diodes included
 rows, 488,100 um2                331,900 um2 / 0.68
 29 rows                          488,100 um2 / (3.78 um x 4,456.3 um), 26 in the north strip and 3 in the south
                                  strip
-south strip, 3 rows (11.3 um)    the 1,208 port buffers and as many diodes take 15,300 um2, a third of the strip
+south strip, 3 rows (11.3 um)    the 1,208 port cells and as many diodes take 15,300 um2, a third of the strip
 north strip, 26 rows (98.3 um)   the rest of the 29 rows
 channels, 20.2 um                42 sites, a TopMetal1 pair and its spacing to the slices (limit 50 um)
 centre channel, 36.5 um          76 sites, for the TopMetal1 feeders of the centre tap
@@ -721,8 +735,8 @@ slice's stage across the slice's width, the busiest cuts carried about 680 wires
 thousand gcell edges over their capacity. The host pins now lie over the logic that takes them, and the stages over
 the slices' pins, which took the routed wire length from 2,951,000 to about 2,120,000 um. Global routing leaves the
 platform's 5% of each layer to detailed routing, at every stage of the top and in the slice's route stage. The
-slice's placement and tree keep 50% of Metal2, 30% of Metal3 and 15% above. Both levels' global routes then end with no edge
-over its capacity (Runs, Global route without overflow at 3.86:1, and Release 1.1).
+slice's placement and tree keep 50% of Metal2, 30% of Metal3 and 15% above. Both levels' global routes then end with
+no edge over its capacity (Runs, Global route without overflow at 3.86:1, and Release 1.1).
 
 The grid keeps the taps at (2i+1)/10 of the new width (489 um to 4,398 um, 977 um apart). The north strip holds three
 TopMetal2 pairs of 10 um lines 5 um apart at a pitch of 30 um, which end 5 um short of the taps, in place of four.
@@ -829,9 +843,10 @@ cell area of release 1.1         233,695 um2 placed                          412
 share                            1.94%                                       1.81%
 ================================ =========================================== ===================================
 
-At 200 um the top would take 22 groups (1.0%) and at 150 um the slice 38 (3.1%). A slice group lies in two rows
-and a top group in three, or in one in the south strip. Groups of three rows in the slice tipped its global route over its capacity at the
-pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs, Spare cells).
+At 200 um the top would take 22 groups (1.0%) and at 150 um the slice 38 (3.1%). A slice group lies in two rows and
+a top group in three, or in one in the south strip. Groups of three rows in the slice tipped its global route over
+its capacity at the pin channels' east ends, by one track on 16 gcell edges, where two rows left none over (Runs,
+Spare cells).
 
 Each instance is named ``spare_<area>_<index>_<cell>_<n>`` (``spare_column_4_nand2_1_0``) and each tie net
 ``spare_<area>_<index>_low_<n>`` or ``_high_<n>``, so ``get_cells spare_*`` finds them all. The floorplan stage
@@ -857,17 +872,18 @@ the top places one slice layout four times, and its timing views must be written
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-============================================ ===================================================== ===============
-change                                       report that called for it                             commit
-============================================ ===================================================== ===============
-the 16 lockup latches where the chains       top sign-off, equiv: "16 of 1144 macro inputs         c671da8
-enter the slices move from the layout into   differ from the synthesised netlist:
-the top's RTL, behind the ``scan_lockup``    u_slice3/scan_in[0], ..."; rtl: two registers of
-wrapper                                      ``u_config.latency`` undecided behind them
-============================================ ===================================================== ===============
+================================================== ============================================================ =======
+change                                             reason                                                       commit
+================================================== ============================================================ =======
+the 16 lockup latches where the chains enter the   top sign-off, equiv: "16 of 1144 macro inputs differ from    c671da8
+slices move from the layout into the top's RTL,    the synthesised netlist: u_slice3/scan_in[0], ..."; rtl: two
+behind the ``scan_lockup`` wrapper                 registers of ``u_config.latency`` undecided behind them
+CRC checks take ``CTRL`` with the last beat        a ``CTRL`` write a cycle after a sector changed its check    296761f
+``A_BIST_EN`` clears one edge after the enables    a reset during MBIST broke the datasheet's access rule       1f11d0e
+================================================== ============================================================ =======
 
-The change adds no logic to function mode, where the slices ignore their scan inputs, and the bench passes
-unchanged.
+The lockup latches add no logic to function mode, where the slices ignore their scan inputs, and the bench passes
+unchanged with them.
 
 Power grid
 ----------
