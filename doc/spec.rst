@@ -224,8 +224,8 @@ registers and the clock pin of each slice, which builds its own tree. The top ba
 insertion delay that the timing model of the slice gives, and then puts one buffer before each slice's clock pin,
 since its tree balances the pin against the stage registers above the slice, which are clocked ahead of the mean
 of the top's registers. The slices' registers must lie within 0.3 ns of that mean (the project's clock tree
-check). In each slice the clock pins of the macros are clocked at
-least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1`` behind the
+check). In each slice both clock pins of each macro, ``A_CLK`` and ``A_BIST_CLK``, take one buffer off the tree
+and are clocked at least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Port budgets
@@ -342,7 +342,7 @@ crosses it. ``A_BM`` and ``A_BIST_BM`` are tied high, since merges are whole sec
 the datasheet of the macro requires.
 
 The read path sets the floorplan of the slice. ``A_DOUT`` goes straight into capture registers placed within 40 um
-of the pins, with no logic between, and the clock pin of the macro is clocked at least 0.2 ns before them.
+of the pins, with no logic between, and the clock pins of the macro are clocked at least 0.2 ns before them.
 
 ========================================================================================== =======
 read path item, from the slow Liberty of the macro and of the cells                        ns
@@ -356,6 +356,13 @@ left for the wire and the clock skew, before the early macro clock              
 
 The 10 fF load allows the input pin of the register and about 40 um of wire, which is why the capture registers sit
 that close. The early macro clock adds its 0.2 ns to the margin and covers the OCV of the unshared clock branches.
+
+In a March read ``A_BIST_EN`` is high and the macro launches ``A_DOUT`` from ``A_BIST_CLK``. The Liberty of the
+macro has no arc from that pin, so timing analysis sees only the functional read. ``A_BIST_CLK`` therefore shares
+the early buffer of ``A_CLK``, and the project's BIST read check takes the clock-to-output from ``A_BIST_CLK`` as
+the Liberty's ``A_CLK`` to ``A_DOUT`` arc, since the macro's Verilog model gives both clocks the same delay to
+``A_DOUT``. The check moves each macro's worst read path from ``A_CLK`` by the arrival of ``A_BIST_CLK`` against
+``A_CLK``, late for setup and early for hold, at the slow and fast corners, and fails on a margin under 0 ns.
 
 The write side (address, data, enables and their BIST counterparts) is registered in the same pin channel. The hold
 requirement of the macro is large (1.05 ns for ``A_DIN`` at the slow corner with sharp slews). Even with the early
@@ -872,15 +879,24 @@ the top places one slice layout four times, and its timing views must be written
 Changes after RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-================================================== ============================================================ =======
-change                                             reason                                                       commit
-================================================== ============================================================ =======
-the 16 lockup latches where the chains enter the   top sign-off, equiv: "16 of 1144 macro inputs differ from    c671da8
-slices move from the layout into the top's RTL,    the synthesised netlist: u_slice3/scan_in[0], ..."; rtl: two
-behind the ``scan_lockup`` wrapper                 registers of ``u_config.latency`` undecided behind them
-CRC checks take ``CTRL`` with the last beat        a ``CTRL`` write a cycle after a sector changed its check    296761f
-``A_BIST_EN`` clears one edge after the enables    a reset during MBIST broke the datasheet's access rule       1f11d0e
-================================================== ============================================================ =======
+.. list-table::
+   :header-rows: 1
+   :widths: 38 50 12
+
+   * - change
+     - reason
+     - commit
+   * - the 16 lockup latches where the chains enter the slices move from the layout into the top's RTL, behind the
+       ``scan_lockup`` wrapper
+     - top sign-off, equiv: "16 of 1144 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0],
+       ..."; rtl: two registers of ``u_config.latency`` undecided behind them
+     - c671da8
+   * - CRC checks take ``CTRL`` with the last beat
+     - a ``CTRL`` write a cycle after a sector changed its check
+     - 296761f
+   * - ``A_BIST_EN`` clears one edge after the enables
+     - a reset during MBIST broke the datasheet's access rule
+     - 1f11d0e
 
 The lockup latches add no logic to function mode, where the slices ignore their scan inputs, and the bench passes
 unchanged with them.
