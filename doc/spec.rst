@@ -450,7 +450,8 @@ the edge after a rise and a fall of ``A_BIST_EN``, and ``A_DLY`` low. Each run m
 rule. The model does not judge the datasheet's timing rules (setup, hold and the clock's pulse width), which the
 macro's Liberty gives to the timing analysis.
 
-No bench run asserts a reset during an MBIST run.
+Bench run ``test=reset_clk`` asserts ``rst_n`` for 16 cycles at three points of a MATS+ run, with these rules on, and
+then checks that no run starts, that ``done`` and ``busy`` are clear and that writes complete.
 
 Mutants that survive
 ^^^^^^^^^^^^^^^^^^^^
