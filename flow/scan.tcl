@@ -102,11 +102,11 @@ proc scan_stitch {clock ports} {
     set trailing [lmap inst $order {if {[dict exists $falling $inst]} {continue} else {set inst}}]
     set order [concat $leading $trailing]
 
-    # a flip-flop with reset value 1 holds its complement on a cell with a clear; the equivalence check of the
-    # routed slice leaves such a flip-flop undecided where it feeds the scan input of some others, so these
-    # flip-flops end the chain
-    set plain [lmap inst $order {if {[regexp {\$_DFFE?_[PN][PN]1[PN]?_$} [$inst getName]]} {continue} else {set inst}}]
-    set order [concat $plain [lmap inst $order {if {[regexp {\$_DFFE?_[PN][PN]1[PN]?_$} [$inst getName]]} {set inst} else {continue}}]]
+    if {$::scan_complement_last} {
+      set pattern {\$_DFFE?_[PN][PN]1[PN]?_$}
+      set plain [lmap inst $order {if {[regexp $pattern [$inst getName]]} {continue} else {set inst}}]
+      set order [concat $plain [lmap inst $order {if {[regexp $pattern [$inst getName]]} {set inst} else {continue}}]]
+    }
 
     # a chain never ends on the first stage of a synchronizer
     if {[llength $order] > 1 && [regexp {stage1} [[lindex $order end] getName]]} {

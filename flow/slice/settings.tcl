@@ -70,6 +70,9 @@ set signal_layers Metal2-Metal5
 # placement and the tree keep a larger reserve
 set layer_adjustment 0.05
 set scan_chains 4
+# flip-flops of reset value 1, which synthesis keeps as their complement, end each chain: the routed slice's
+# equivalence check, which judges pulses, left one undecided where it fed the scan input of another flip-flop
+set scan_complement_last 1
 
 # clock tree
 set tree_cluster 8

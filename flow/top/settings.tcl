@@ -76,6 +76,9 @@ set port_delay_cell sg13g2_dlygate4sd2_1
 set tie_fanout 8
 set tie_bin 30.0
 set scan_chains {clk {16 17 18 19} tck {20}}
+# the top's equivalence check runs without the pulse rule, since the slices are black boxes to it, so its chains
+# keep the order of their locations
+set scan_complement_last 0
 
 # clock trees
 set tree_cluster 8
