@@ -225,8 +225,8 @@ insertion delay that the timing model of the slice gives, and then puts one buff
 since its tree balances the pin against the stage registers above the slice, which are clocked ahead of the mean
 of the top's registers. The slices' registers must lie within 0.3 ns of that mean (the project's clock tree
 check). In each slice both clock pins of each macro, ``A_CLK`` and ``A_BIST_CLK``, take one buffer off the tree
-and are clocked at least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1`` behind the
-``clock_gate`` wrapper, with their test enable on ``scan_en``.
+and are clocked at least 0.2 ns before their capture registers (see Memories). Clock gates are ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -458,9 +458,9 @@ Mutants that survive
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``, as ``make mutants`` runs it) at each level, numbered as in that level's mutant
-report. The runs of 25 December at fd4a3cb caught 28 of 30 mutants and 19 of 20 in control logic at the top, and
-27 of 30 and 19 of 20 at the slice. None of the survivors changes a port in a state that the block can reach under
-this specification, so no test can catch them.
+report. The record runs of release 1.4 (27 December, the slice's at bf68aa3 and the top's at bae5349) caught 28 of
+30 mutants and 19 of 20 in control logic at the top, and 27 of 30 and 19 of 20 at the slice. None of the survivors
+changes a port in a state that the block can reach under this specification, so no test can catch them.
 
 ========= ======================================= ===========================================================
 mutant    change                                  why no port shows it
@@ -473,7 +473,7 @@ top 22    first stage of the MBIST start          ``rst_n`` also clears the star
                                                   edge), while the ``clk`` side leaves reset two ``clk`` edges
                                                   (15.4 ns) after it. The stage therefore takes 0 in reset
                                                   either way.
-top 103   MBIST background loaded in every idle   The background is used only in a run, and it holds the value
+top 102   MBIST background loaded in every idle   The background is used only in a run, and it holds the value
           cycle                                   loaded at the start either way.
 slice 3   bank 0 closed by a close command for    A slice takes one write at a time, and the write's close
           bank 2 (``close_bank[1]`` stuck at 0)   command comes before the next write's first beat (Interface,
