@@ -160,11 +160,12 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.76 mW, against
-79.61 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of e73c057). The figures below are for those layouts. They were made by ``make grid-report`` at
-e73c057 (26 December, in the project checks from 14:23 to 14:58) and ``make grid-picture``, which read the peak from
-the summaries of the two peak-power runs and write the tables to ``build/checks/grid_peak/report.rst``.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.60 mW, against
+79.26 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
+the layouts of bae5349). The figures below are for those layouts. They were made by ``make grid-report`` at
+bae5349 (27 December, in the project checks from 00:18 to 00:50), which reads the peak from the summaries of the two
+peak-power runs and writes the tables to ``build/checks/grid_peak/report.rst``. The drop map below is that of the
+layouts of e73c057, drawn by ``make grid-picture`` from their activity analysis, and was not drawn again.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -179,14 +180,14 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.76 mW by class, as for the estimate                                        measured total,
+measured    188.60 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.76 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.60 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 19.4 mW and each slice 42.3 mW at the peak. The class split gives
-15.5 mW and 43.3 mW for the same total, and 20.5 mW and 57.4 mW for the estimate. The four
+The activity analysis gives the top's own cells 18.5 mW and each slice 42.5 mW at the peak. The class split gives
+15.4 mW and 43.3 mW for the same total, and 20.5 mW and 57.4 mW for the estimate. The four
 slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
 any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
@@ -202,17 +203,17 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.52 + 7.56 = 10.08, 0.84%     3.16 + 9.45 = 12.61, 1.05%
-estimate    VSS   3.29 + 7.68 = 10.97, 0.91%     4.11 + 9.60 = 13.71, 1.14%
-measured    VDD   1.91 + 5.71 = 7.61, 0.63%      2.38 + 7.13 = 9.52, 0.79%
-measured    VSS   2.48 + 5.80 = 8.28, 0.69%      3.10 + 7.25 = 10.35, 0.86%
-activity    VDD   2.42 + 7.84 = 10.26, 0.85%     3.02 + 9.80 = 12.82, 1.07%
-activity    VSS   2.79 + 6.18 = 8.98, 0.75%      3.49 + 7.73 = 11.22, 0.93%
+estimate    VDD   2.53 + 8.00 = 10.54, 0.88%     3.17 + 10.01 = 13.17, 1.10%
+estimate    VSS   3.32 + 7.72 = 11.03, 0.92%     4.15 + 9.65 = 13.79, 1.15%
+measured    VDD   1.91 + 6.04 = 7.95, 0.66%      2.39 + 7.55 = 9.94, 0.83%
+measured    VSS   2.50 + 5.82 = 8.32, 0.69%      3.13 + 7.28 = 10.40, 0.87%
+activity    VDD   2.25 + 7.75 = 10.00, 0.83%     2.81 + 9.69 = 12.50, 1.04%
+activity    VSS   2.77 + 6.07 = 8.84, 0.74%      3.46 + 7.59 = 11.05, 0.92%
 =========== ===== ============================== ==============================
 
-At the measured peak the worst rail is VDD, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
-At the peak the top takes 0.65% of its 1.0% and the slice 0.20% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 19.4 mW rather than 15.5 mW and most of
+At the measured peak the worst rail is VDD, at 1.04% of 1.2 V at 1.25 times peak power against the limit of 2%.
+At the peak the top takes 0.65% of its 1.0% and the slice 0.19% of its 0.6%. Spread by instance, the top's drop is
+larger than spread by class at the same total, because its own cells draw 18.5 mW rather than 15.4 mW and most of
 them lie in the north strip. Its worst VDD terminal lies in the south strip beneath slice 0, on the rail between the
 two rows of port cells, and its worst VSS terminal in the north strip over slice 0, whose rails are fed from a via
 stack every 212 um (Specification, Power grid).
@@ -220,19 +221,20 @@ stack every 212 um (Specification, Power grid).
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
-estimate  VDD   slice       ``FILLER_64_0``                                       (1.9, 249.5)
-estimate  VDD   top         ``u_slice3`` (its supply terminal)                    (4294.6, 1132.9)
-estimate  VSS   slice       ``FILLER_7_1211``                                     (583.2, 34.0)
-estimate  VSS   top         ``FILLER_11_1032``                                    (495.6, 1183.1)
-activity  VDD   slice       ``_09227_``                                           (440.5, 325.4)
-activity  VDD   top         ``FILLER_0_1083``                                     (520.3, 7.6)
-activity  VSS   slice       ``FILLER_83_930``                                     (446.9, 321.3)
-activity  VSS   top         ``FILLER_15_1788``                                    (858.5, 1198.3)
+estimate  VDD   slice       ``input3613``                                         (577.7, 15.4)
+estimate  VDD   top         ``FILLER_18_9033``                                    (4336.3, 1209.6)
+estimate  VSS   slice       ``input3620``                                         (552.3, 11.5)
+estimate  VSS   top         ``_16748_``                                           (508.5, 1243.9)
+activity  VDD   slice       ``input3653``                                         (467.0, 7.4)
+activity  VDD   top         ``FILLER_1_1078``                                     (517.9, 7.6)
+activity  VSS   slice       ``input3654``                                         (465.1, 4.0)
+activity  VSS   top         ``clock_delay_u_slice08317``                          (862.9, 1197.9)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 22.7) um in the top. The
-measured analysis by class has the worst terminals of the estimate. A filler's terminal stands for the rail that it
-joins.
+measured analysis by class has the worst terminals of the estimate, but for the slice's VDD (``input3603`` at
+(592.6, 15.4)). The slice's worst terminals are buffers and delay cells on its inputs at its south edge. A
+filler's terminal stands for the rail that it joins.
 
 .. figure:: pictures/merge_top_ir.png
 
@@ -254,20 +256,20 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1267.6)    30.73            38.42            50.87
-VDD 1 (1453.4, 1267.6)   29.63            37.04            49.14
-VDD 2 (2430.7, 1267.6)   33.60            41.99            55.86
-VDD 3 (3408.0, 1267.6)   30.87            38.59            51.15
-VDD 4 (4385.3, 1267.6)   32.47            40.59            53.40
-VSS 0 (501.1, 1267.6)    32.22            40.28            53.40
-VSS 1 (1478.4, 1267.6)   30.69            38.36            50.91
-VSS 2 (2455.7, 1267.6)   32.32            40.40            53.69
-VSS 3 (3433.0, 1267.6)   30.32            37.90            50.21
-VSS 4 (4410.3, 1267.6)   31.75            39.69            52.21
+VDD 0 (476.1, 1267.6)    30.70            38.37            50.86
+VDD 1 (1453.4, 1267.6)   29.60            37.00            49.10
+VDD 2 (2430.7, 1267.6)   33.54            41.92            55.81
+VDD 3 (3408.0, 1267.6)   30.84            38.55            51.16
+VDD 4 (4385.3, 1267.6)   32.50            40.63            53.48
+VSS 0 (501.1, 1267.6)    32.21            40.26            53.40
+VSS 1 (1478.4, 1267.6)   30.65            38.31            50.87
+VSS 2 (2455.7, 1267.6)   32.28            40.35            53.67
+VSS 3 (3433.0, 1267.6)   30.28            37.85            50.23
+VSS 4 (4410.3, 1267.6)   31.75            39.69            52.25
 ===== ================== ================ ================ =================
 
-Each rail carries 157.3 mA at the measured peak. The centre VDD tap carries the most, 7% above the mean of a tap,
-and the largest current of a tap at 1.25 times the estimate is 55.9 mA, against the 85 mA for which the straps and
+Each rail carries 157.2 mA at the measured peak. The centre VDD tap carries the most, 7% above the mean of a tap,
+and the largest current of a tap at 1.25 times the estimate is 55.8 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
 Current density
@@ -280,24 +282,23 @@ straps, and the standard cells' own Metal1 pins are left out. A via's location i
 =========== =========== ========= ===== ==================== ========= ===========
 level       element     layer     net   location (um)        activity  estimate
 =========== =========== ========= ===== ==================== ========= ===========
-slice       strap       Metal1    VSS   (758.7, 328.9)       17.5%     13.9%
+slice       strap       Metal1    VSS   (757.9, 328.9)       17.1%     13.4%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.8%      3.5%
-slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.7%      7.8%
-top         strap       Metal1    VDD   (3595.7, 1270.1)     38.9%     24.2%
-top         via         Via1      VSS   (4307.8, 1266.3)     8.3%      8.2%
+slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.6%      7.8%
+top         strap       Metal1    VSS   (3667.7, 1266.3)     33.1%     27.2%
+top         via         TopVia2   VDD   (455.3, 1119.0)      8.2%      10.9%
 top         macro pin   TopMetal1 VDD   (2402.4, 1125.2)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
-The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer
-under the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at
-(792.2, 771.1) um, the worst strap of the top a Metal1 VDD rail at (4333.8, 1186.9) um, and the worst via of the
-top a TopVia2 array at (455.3, 1119.0) um (10.9%, and 8.1% in the activity analysis). The top's worst rail, 38.9%
-against 40.1% in release 1.2, is a VDD rail of its northmost row beside a via stack of the band straps, among the
-ingress's cells: the four northmost rows draw about twice the power of a row further south, and their rails have a
-stack every 106 um where the other rows of the north strip have one every 212 um (Specification, Power grid). The
-worst macro pins are ``VSS!`` of ``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in
-every analysis. Of the straps that the top's grid adds, TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity
-analysis. The report gives every layer.
+The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer under
+the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at (791.5,
+771.1) um, and the worst strap of the top a Metal1 VDD rail at (4439.4, 1202.0) um. The top's worst via is the same
+TopVia2 array in both analyses. The top's worst rail, 33.1%, is the VSS rail between the second and third rows from
+the north edge, beside a via stack of the band straps, among the ingress's cells. The four northmost rows draw about
+twice the power of a row further south, and their rails have a stack every 106 um where the other rows of the north
+strip have one every 212 um (Specification, Power grid). The worst macro pins are ``VSS!`` of ``u_bank1.u_macro`` in
+the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of the straps that the top's grid adds,
+TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity analysis. The report gives every layer.
 
 Limits of these figures
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -305,7 +306,7 @@ Limits of these figures
 - The power is the average over the MBIST run's window (19,449 to 58,901 ns) at the typical corner. The drop at
   the slow corner and the dynamic drop within a cycle were not analysed.
 - The activity analysis gives each cell the power that the timer gives it from that window. The timer's leakage
-  is slightly negative for 22 cells (0.14 nW in all), which the analysis takes as zero.
+  is slightly negative for 24 cells (0.15 nW in all), which the analysis takes as zero.
 - The sum of the two levels' worsts is an upper bound of the drop at any one cell.
 
 Test
@@ -321,8 +322,9 @@ flip-flop, and lockup latches stand where a chain enters or leaves a slice.
 ========= ========================== ===================== ======================= ==========================
 chain     ports                      clock in shift        flip-flops of           length, shift cycles
 ========= ========================== ===================== ======================= ==========================
-0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), 596 flip-flops and 2 lockup
-          ``scan_out[4k+3:4k]``                            four chains each        latches, 596 cycles
+0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), 596 flip-flops (597 on odd
+          ``scan_out[4k+3:4k]``                            four chains each        chains) and 2 lockup
+                                                                                   latches, as many cycles
 16 to 18  ``scan_in[18:16]`` and     ``clk``, 25 MHz       the top's logic         942 flip-flops, 942 cycles
           ``scan_out[18:16]``
 19        ``scan_in[19]`` and        ``clk``, 25 MHz       the top's logic         943 flip-flops, 943 cycles
@@ -332,10 +334,11 @@ chain     ports                      clock in shift        flip-flops of        
 ========= ========================== ===================== ======================= ==========================
 
 No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
-cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of 18a8ff3 (26
-December), which traced all 13,364 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each
+cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of bae5349 (27
+December), which traced all 13,372 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each
 chain's pattern after exactly its number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops,
-since it starts with the TAP's falling-edge flip-flops (Specification, Scan).
+since it starts with the TAP's falling-edge flip-flops (Specification, Scan). Inside each slice a chain ends with the
+slice's flip-flops of reset value 1, ahead of its exit lockup latch.
 
 MBIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^
@@ -363,6 +366,12 @@ every bank to be free. For that wait and the run, the first sector of each write
 ``host_in_ready`` falls once that write fills the ingress queue. Configuration packets ahead of it are answered
 during the run, with ``STATUS`` bit 22 set. The run tests all 16 macros at once at the speed of ``clk`` and then
 reopens the host port.
+
+Each macro's ``A_BIST_CLK`` shares the early buffer of its ``A_CLK``. In a March read the macro launches ``A_DOUT``
+from ``A_BIST_CLK``, which the kit's Liberty does not time, so ``make check-bist-read`` times the March read from the
+slice's read paths and fails on a margin under 0 ns (Specification, Memories). At bae5349 (27 December) it gives the
+worst read +0.775 ns of setup at the slow corner (``u_bank1.u_macro``) and +2.003 ns of hold at the fast corner
+(``g_bank2.u_bank2.u_macro``).
 
 MBIST_STAT is captured at Capture-DR.
 
@@ -470,9 +479,9 @@ sign-off's capacitance), and no endpoint was added or lost in either mode (Runs,
 
 A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
 die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of e73c057 (``make handoff``, 26 December) the slice leaks 26.0 uW at the
-slow corner, 5.0 uW at the typical and 11.3 uW at the fast, and the top with its four slices 128.1, 25.5 and
-56.7 uW, the spare cells included. The models hold no internal or switching power.
+slice's from its own model. On the layouts of bae5349 (``make handoff``, 27 December) the slice leaks 25.6 uW at the
+slow corner, 4.9 uW at the typical and 11.1 uW at the fast, and the top with its four slices 126.1, 25.1 and
+55.8 uW, the spare cells included. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
@@ -501,13 +510,14 @@ How the check times
 
 Each session is one corner and one mode in OpenROAD, with ``constraints/merge_top.sdc`` and ``TIMING_MODE``.
 
-======= ================================================================== =====================================================
+======= ================================================================== =============================================
 session design                                                             parasitics
-======= ================================================================== =====================================================
+======= ================================================================== =============================================
 models  the top's routed netlist, each slice as ``merge_slice_CORNER.lib`` the top's, as sign-off extracts them
-flat    both routed netlists in one network                                the top's and the slice's, joined at the slices' pins
+flat    both routed netlists in one network                                the top's and the slice's, joined at the
+                                                                           slices' pins
 wrapper an empty level with ``merge_top`` as ``merge_top_CORNER.lib``      none but the model's own
-======= ================================================================== =====================================================
+======= ================================================================== =============================================
 
 For each slice pin the check takes the worst setup and hold slack of the paths through it. Through the model a path
 ends at the check of a slice input or starts at the clock-to-output arc of a slice output. In the flat session the
@@ -560,7 +570,8 @@ The allowances below were derived from the sources of difference, each measured 
 They were first derived from the layouts of c55de16, before the check was run on the models that hold both modes.
 On the layouts of release 1.3 the slices' sources are larger than those of c55de16 and the top's smaller, so the
 allowances were derived again by the same rules. The figures come from release 1.3's layouts, parasitics and
-hand-off models (``make -j 4 model-allowances`` at 0d51a8a, 26 December, 09:33 to 09:35).
+hand-off models (``make -j 4 model-allowances`` at 0d51a8a, 26 December, 09:33 to 09:35). They were not derived
+again from the layouts of release 1.4, and the check on those layouts passed with them (Results).
 ``make model-allowances`` prints every figure: those that the models and the kit's Liberty give, the slice's clock
 common path, the derate on the views' arcs and the other mode. It reads the layouts, parasitics and hand-off
 models that ``MODEL_LAYOUTS``, ``MODEL_PARASITICS`` and ``MODEL_HANDOFF`` name, and fails where the derate or the
@@ -698,44 +709,44 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` passed in all four sessions on the layouts of release 1.3 (e73c057, 26 December,
-15:05 to 15:23), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
-from the same layouts as ``make flat-timing`` extracts them, and the allowances above. On the first layout of release
-1.3 the register nearest the mean clock arrival of ``tck`` at the fast corner was ``u_tap.u_busy_sync.stage1``, the
-first stage of a synchroniser from ``clk``, whose data pin has no timed check (its hold is a false path), so the
-check takes a reference register's clock arrival at its clock pin, early in setup and late in hold, where its data
-pin has no timed check. On the layouts of e73c057 that register is ``u_tap.data_shift[19]``, which has one (for
-``clk``, ``u_ingress.g_queue[2].stored[45]``). Every
-slice pin and every port had a path in both timings or in neither, in both modes, so no pin passed on an arc of the
-other mode. The largest differences, model minus true, were the following. For the top the allowance is that of
-the kind of port where the difference lies.
+``make -j 4 check-model-accuracy`` passed in all four sessions on the layouts of release 1.4 (bae5349, 27 December,
+00:54 to 01:14), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
+from the same layouts as ``make flat-timing`` extracts them, and the allowances above. On the first layout of
+release 1.3 the register nearest the mean clock arrival of ``tck`` at the fast corner was
+``u_tap.u_busy_sync.stage1``, the first stage of a synchroniser from ``clk``, whose data pin has no timed check (its
+hold is a false path), so the check takes a reference register's clock arrival at its clock pin, early in setup and
+late in hold, where its data pin has no timed check. On the layouts of bae5349 that register is
+``u_tap.data_shift[24]``, which has one (for ``clk``, ``u_dispatch0.disp_crc[12]``). Every slice pin and every port
+had a path in both timings or in neither, in both modes, so no pin passed on an arc of the other mode. The largest
+differences, model minus true, were the following. For the top the allowance is that of the kind of port where the
+difference lies.
 
-====== ===== ====== ===== =========================================== =========================================== ===========
-level  mode  corner check largest optimistic, ns                      largest pessimistic, ns                     allowed, ns
-====== ===== ====== ===== =========================================== =========================================== ===========
-slices func  slow   setup +0.002 ``u_slice0/flash_ret_tag[4]``        -0.003 ``u_slice3/flash_prog_data[18]``     0.19 / 0.35
-slices func  slow   hold  +0.002 ``u_slice1/evt_err_entry[0]``        -0.002 ``u_slice3/flash_ret_tag[6]``        0.19 / 0.35
-slices func  fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``        -0.002 ``u_slice1/flash_prog_cmd_tag[7]``   0.07 / 0.14
-slices func  fast   hold  +0.001 ``u_slice1/flash_prog_cmd_unit[1]``  -0.002 ``u_slice1/flash_ret_tag[0]``        0.07 / 0.14
-slices shift slow   setup +0.002 ``u_slice1/flash_ret_tag[4]``        -0.003 ``u_slice0/flash_prog_crc[18]``      0.19 / 0.35
-slices shift slow   hold  +0.002 ``u_slice1/evt_err_entry[0]``        -0.002 ``u_slice3/flash_ret_tag[6]``        0.19 / 0.35
-slices shift fast   setup +0.002 ``u_slice1/flash_ret_tag[6]``        -0.002 ``u_slice1/flash_prog_valid``        0.07 / 0.14
-slices shift fast   hold  +0.001 ``u_slice1/flash_prog_cmd_unit[1]``  -0.002 ``u_slice1/bist_addr[2]``            0.07 / 0.14
-top    func  slow   setup +0.008 ``ch1_ret_crc[17]``                  -0.012 ``ch1_prog_crc[5]``                  0.05 / 0.05
-top    func  slow   hold  +0.031 ``scan_in[7]``                       -0.009 ``ch1_ret_crc[15]``                  0.51 / 0.05
-top    func  fast   setup +0.005 ``host_in_data[10]``                 -0.007 ``ch1_prog_crc[5]``                  0.02 / 0.02
-top    func  fast   hold  +0.017 ``scan_in[7]``                       -0.006 ``host_in_data[0]``                  0.16 / 0.02
-top    shift slow   setup +0.008 ``ch1_ret_crc[17]``                  -0.012 ``scan_out[12]``                     0.05 / 0.05
-top    shift slow   hold  +0.031 ``scan_in[7]``                       -0.009 ``ch1_ret_crc[15]``                  0.51 / 0.05
-top    shift fast   setup +0.005 ``host_in_data[10]``                 -0.007 ``scan_out[14]``                     0.02 / 0.02
-top    shift fast   hold  +0.017 ``scan_in[7]``                       -0.006 ``host_in_data[0]``                  0.16 / 0.02
-====== ===== ====== ===== =========================================== =========================================== ===========
+====== ===== ====== ===== ======================================= ======================================= ===========
+level  mode  corner check largest optimistic, ns                  largest pessimistic, ns                 allowed, ns
+====== ===== ====== ===== ======================================= ======================================= ===========
+slices func  slow   setup +0.003 ``u_slice0/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
+slices func  slow   hold  +0.002 ``u_slice1/evt_prog_entry[0]``   -0.003 ``u_slice0/disp_crc[17]``        0.19 / 0.35
+slices func  fast   setup +0.002 ``u_slice0/flash_ret_tag[2]``    -0.002 ``u_slice0/flash_prog_crc[12]``  0.07 / 0.14
+slices func  fast   hold  +0.001 ``u_slice0/flash_prog_crc[17]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
+slices shift slow   setup +0.002 ``u_slice0/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
+slices shift slow   hold  +0.002 ``u_slice1/evt_prog_entry[0]``   -0.003 ``u_slice0/disp_crc[17]``        0.19 / 0.35
+slices shift fast   setup +0.002 ``u_slice0/flash_ret_tag[2]``    -0.002 ``u_slice0/flash_prog_crc[25]``  0.07 / 0.14
+slices shift fast   hold  +0.001 ``u_slice0/flash_prog_crc[12]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
+top    func  slow   setup +0.008 ``ch2_prog_credit_tag[4]``       -0.013 ``ch2_prog_crc[4]``              0.05 / 0.05
+top    func  slow   hold  +0.024 ``scan_in[4]``                   -0.009 ``ch2_ret_tag[2]``               0.51 / 0.05
+top    func  fast   setup +0.007 ``host_in_crc[14]``              -0.009 ``host_cpl_id[7]``               0.02 / 0.02
+top    func  fast   hold  +0.013 ``scan_in[4]``                   -0.007 ``host_in_data[27]``             0.16 / 0.02
+top    shift slow   setup +0.008 ``ch2_ret_crc[10]``              -0.014 ``scan_out[14]``                 0.05 / 0.05
+top    shift slow   hold  +0.024 ``scan_in[4]``                   -0.009 ``ch2_ret_tag[2]``               0.51 / 0.05
+top    shift fast   setup +0.007 ``host_in_data[25]``             -0.012 ``scan_out[12]``                 0.02 / 0.02
+top    shift fast   hold  +0.013 ``scan_in[4]``                   -0.007 ``host_in_data[27]``             0.16 / 0.02
+====== ===== ====== ===== ======================================= ======================================= ===========
 
-On the first layout of release 1.3 (ea282e6, 26 December, 11:12 to 11:39) the same check had passed in all four
-sessions with the same allowances, the top's largest +0.038 ns in hold at ``scan_in[5]``. On the layouts of release
-1.2 (18a8ff3, 26 December, 04:19 to 04:50) it had passed in all four sessions with the allowances of c55de16, the
-largest differences +0.072 ns in hold at ``scan_in[11]`` (slow) and +0.031 ns (fast), and at most 0.003 ns at the
-slices.
+On the layouts of release 1.3 (e73c057, 26 December, 15:05 to 15:23) and on the first layout of that release
+(ea282e6, 11:12 to 11:39) the same check had passed in all four sessions with the same allowances, the top's largest
++0.031 and +0.038 ns in hold at ``scan_in[7]`` and ``scan_in[5]``. On the layouts of release 1.2 (18a8ff3, 26
+December, 04:19 to 04:50) it had passed in all four sessions with the allowances of c55de16, the largest differences
++0.072 ns in hold at ``scan_in[11]`` (slow) and +0.031 ns (fast), and at most 0.003 ns at the slices.
 
 The same check at 200ba1c on the layouts of c55de16 (02:38 to 02:52) had passed with differences of the same size,
 the top's largest +0.089 ns in hold at ``scan_in[11]``.
@@ -746,13 +757,13 @@ latch that borrows and the model gives the slack behind it (16.921 ns at ``scan_
 ns at ``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the
 lockup slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The resets, shown and not judged, differ most. On the layouts of release 1.3, in func mode the models' reset arcs
-through the scan-mode path make a slice's ``rst_n`` 3.233 ns pessimistic at the slow corner (model +1.164 ns, true
-+4.397 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.250 ns at a slice's
-``rst_n`` and 2.120 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
+The resets, shown and not judged, differ most. On the layouts of release 1.4, in func mode the models' reset arcs
+through the scan-mode path make a slice's ``rst_n`` 3.447 ns pessimistic at the slow corner (model +1.230 ns, true
++4.677 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.144 ns at a slice's
+``rst_n`` and 1.930 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
 ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from
 either model. ``make check-model-accuracy-case`` failed as it must (in the same run), with
-``u_slice0/bist_res_valid`` 0.525 ns optimistic in setup against 0.19 ns.
+``u_slice0/bist_res_valid`` 0.523 ns optimistic in setup against 0.19 ns.
 
 With the views written in func mode at the flow's nominal extraction, the same check at c55de16 (25 December) gave
 differences up to +0.147 ns in setup and -0.120 ns in hold at the slices at the slow corner, mostly from the 12% of
@@ -770,9 +781,10 @@ delay cell, with every input on a tie cell of the group and every output open. T
 of its south strip, five beneath each slice, hold no flip-flop, since that strip has no clock. The groups stand over
 the slice's logic column, the bands across its macro column, the top's north strip and its south strip; every
 register of the slice lies within 200 um of a group, and every cell of the top, port cells included, within 150 um,
-measured in x plus y to the group's centre. The netlists written from the layouts hold them, and they add no port,
-arc or scan chain. A fix inside the slice is made in all four slices, since the top places one slice layout four
-times, and changes the slice's views that the top reads.
+measured in x plus y to the group's centre (at most 192.4 and 147.2 um, ``make check-spares`` at bae5349). The
+netlists written from the layouts hold them, and they add no port, arc or scan chain. A fix inside the slice is made
+in all four slices, since the top places one slice layout four times, and changes the slice's views that the top
+reads.
 
 Fill
 ----
@@ -813,14 +825,15 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from e73c057 (release 1.3),
-with the spare cells in place. ``signoff run --record`` and ``--release`` give SIGNOFF PASS at both levels (Runs,
-Rail stacks of the top's north rows). Both levels route without router violations, and every global route of both
-ends with no gcell edge over its adjusted capacity. The top's sign-off gives +0.903 ns of setup to its worst
-flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.162 ns of hold (fast
-corner); the slice's gives +0.629 ns and +0.124 ns. The IR drop and current density figures are those of Grid at
-peak workload; the MBIST run on the routed netlists draws 189 mW and the full-load run 80 mW (``make peak-power``
-at e73c057).
+Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from bae5349 (release 1.4),
+with the spare cells in place. ``signoff run --record`` gives SIGNOFF PASS at both levels (27 December, the slice
+from 00:04 to 00:14 and the top from 00:18 to 00:52). Both levels route without router violations, and every global
+route of both ends with no gcell edge over its adjusted capacity. The top's global route, run again with 10% less
+capacity, also ends with none (``make routing-margin`` at bae5349). The top's sign-off gives +0.920 ns of setup to
+its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.157 ns of
+hold (fast corner). The slice's gives +0.771 ns and +0.094 ns. The IR drop and current density figures are those of
+Grid at peak workload. The MBIST run on the routed netlists draws 189 mW and the full-load run 79 mW (``make
+peak-power`` at bae5349).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -828,14 +841,15 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
 the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of e73c057 every flip-flop path has at least +0.628 ns of setup
-(func, slow, a slice's read path from ``u_bank1``) and +0.133 ns of hold (fast). The flow's own SPEF (``final.spef``
-and one file a corner in the layout folder), which peak power and the clock checks read, is extracted with the
-kit's rules and the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).
+includes the slices' registers. On the layouts of bae5349 (27 December) every flip-flop path has at least +0.743 ns
+of setup (func, slow, the top's path from ``u_events0.ready`` to ``u_ingress.head[24]``) and +0.094 ns of hold
+(fast, a slice's path from a bank's address register to its macro). The flow's own SPEF (``final.spef`` and one file
+a corner in the layout folder), which peak power and the clock checks read, is extracted with the kit's rules and
+the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).
 
 The nets that cross the slices' edges were checked for antennas with the kit's deck made stricter (``make
-check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins; it found
-none.
+check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins. At
+bae5349 it found none.
 
 Open and not checked
 --------------------
@@ -859,9 +873,6 @@ of the timing models is given in Model accuracy.
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
   (Pins). The chip's host buffer manager has not been checked against these positions.
-- The top's margins are small: +0.222 ns of setup in ``make flat-timing`` and +0.223 ns in the top's sign-off run,
-  both from the ingress's header queue to the dispatch root, and +0.059 ns of hold in sign-off (layouts of
-  c55de16).
 - Sign-off simulates each macro with the bench's model, which is compared with the kit's model in function only,
   not in timing.
 - The manifest marks a hand-off folder built in a working tree with changes, but does not name the changes or
