@@ -447,8 +447,8 @@ and Spare cells) were reviewed before the layouts of release 1.3, with the requi
 alone. The plan under review gave the north strip one row more (30) and the south strip a fourth row for 18 spare
 groups spread over the whole die. The review recomputed the rows, die area, aspect ratio, utilization, tracks,
 group counts and lengths, and the reach of a port fix from the kit's LEF and Liberty. Those held where not listed
-below. The state column gives the layouts of release 1.3 (Runs, Release 1.3, first layout, and Rail stacks of the
-top's north rows).
+below. The state column gives the layouts of releases 1.3 and 1.4 (Runs, Release 1.3, first layout, Rail stacks of
+the top's north rows, and Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +469,8 @@ top's north rows).
        global route at 10% less capacity was run on the candidates before the outline was fixed (Runs, Release
        1.3).
      - ``make routing-margin`` in CI, with ``routing-margin-case``.
-     - passed at ea282e6 and at e73c057: no gcell edge over at 10% less capacity (14 at 29 north rows, 1 to 9 at
-       31 rows and densities of 0.69 to 0.74, Runs, Causes of the top's area and routing margin)
+     - passed at ea282e6, e73c057 and bae5349: no gcell edge over at 10% less capacity (14 at 29 north rows, 1 to
+       9 at 31 rows and densities of 0.69 to 0.74, Runs, Causes of the top's area and routing margin)
    * - A2
      - The floorplan check counted the south strip's port cells, diodes and spare row, which thin the figure out by
        4 points. The north strip, where the placer works, could stand above 0.70 placed while the check read
@@ -510,7 +510,7 @@ top's north rows).
      - The band straps keep every stack to the south strip's rails, where the north strip keeps one in four, so
        each south rail is fed every 53 um; the south strip is a placement blockage during global placement.
      - The IR drop check, and ``make cell-area`` (no own cell in the fourth row).
-     - passed at ea282e6 and at e73c057: the south strip holds only the port cells, their diodes and the spares,
+     - passed at ea282e6, e73c057 and bae5349: the south strip holds only the port cells, their diodes and the spares,
        and sign-off's IR check passed once the band straps kept every stack in the south strip (Runs, Release 1.3,
        first layout)
    * - A4

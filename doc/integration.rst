@@ -96,10 +96,10 @@ Pins
 
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
-folder, ``build/handoff/merge_top/merge_top.lef``; it was written again from the abstract of the layouts of
-ea282e6 (26 December), whose die is 11.34 um taller; the pins were placed again on it, so the positions of the
-north and west edges' pins differ from those of release 1.2 (the host port's groups keep their spans). The
-layouts of e73c057 keep the same pins, and ``make check-pin-list`` passes on their abstract.
+folder, ``build/handoff/merge_top/merge_top.lef``. It was written again from the abstract of the layouts of
+bae5349 (27 December): the channel pins of the south edge lie straight beneath the slice's own pins, which follow
+its layout, so their positions differ from those of release 1.3 within each slice's span. The north and west
+edges keep the pins of release 1.3. ``make check-pin-list`` passes on that abstract.
 ``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
 read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
 from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
@@ -164,8 +164,8 @@ The peak workload of the block is MBIST on all 16 macros. On the routed netlists
 79.26 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
 the layouts of bae5349). The figures below are for those layouts. They were made by ``make grid-report`` at
 bae5349 (27 December, in the project checks from 00:18 to 00:50), which reads the peak from the summaries of the two
-peak-power runs and writes the tables to ``build/checks/grid_peak/report.rst``. The drop map below is that of the
-layouts of e73c057, drawn by ``make grid-picture`` from their activity analysis, and was not drawn again.
+peak-power runs and writes the tables to ``build/checks/grid_peak/report.rst``. The drop map below was drawn by
+``make grid-picture`` from the activity analysis of the same run.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -243,7 +243,7 @@ filler's terminal stands for the rail that it joins.
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 10.13 mV on VDD and 9.86 mV on VSS, in the lower half of the slices' macro columns. Both lie
+The map's worst is 9.94 mV on VDD and 9.83 mV on VSS, in the lower half of the slices' macro columns. Both lie
 below the sums of the table, which add the two levels' worsts at different places.
 
 Tap currents
@@ -869,7 +869,7 @@ of the timing models is given in Model accuracy.
   parasitics), and ``make check-layer-rc`` holds each routed level within 5% of them. The global routes still read
   the top's long nets that detour into the slices' band 40 to 60% above their extraction, so the flow repairs the
   top's last setup on the routed wires.
-- Three mutants survive at the top and four at the slice (``make mutants`` at fd4a3cb). None changes a port in a
+- Three mutants survive at the top and four at the slice (the record runs of release 1.4). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
   (Pins). The chip's host buffer manager has not been checked against these positions.

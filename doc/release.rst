@@ -1,53 +1,49 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 of ``merge_top`` is the block at the outline of 3.82:1 (4,886.4 x 1,277.6 um), with four hardened
+Release 1.4 of ``merge_top`` is the block at the outline of 3.82:1 (4,886.4 x 1,277.6 um), with four hardened
 ``merge_slice`` partitions of 1,178.9 x 1,130.2 um, each level holding spare cells for metal-only fixes. Its layouts
-are those that the flow builds from the sources of e73c057. The slice's layout is that of release 1.2, byte for
-byte. The figures of this release name their runs in the README's table and in Runs, Rail stacks of the top's north
-rows.
+are those that the flow builds from the sources of c721da9; the later commits of the release change documents,
+records and the list of pending targets only. The figures of this release name their runs in the README's table and
+in Runs, Release 1.4.
 
-Release 1.2 is the flow of 18a8ff3, and ``make`` at 18a8ff3 rebuilds its layouts (Runs, Release 1.2). Release 1.1 is
-the flow of c55de16 with the GDS written without its time at 1f223ea.
+Release 1.3 is the flow of e73c057, and ``make`` at e73c057 rebuilds its layouts (Runs, Rail stacks of the top's north
+rows). Release 1.2 is the flow of 18a8ff3, and release 1.1 the flow of c55de16 with the GDS written without its
+time at 1f223ea.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-The RTL, the constraints, the limits and the bench are those of release 1.2, and so is the slice's layout.
+The outline, the floorplans, the grids, the constraints and the limits are those of release 1.3. Both levels were
+laid out again, since the RTL of the slice changed.
 
-- Outline. The top's north strip has 31 rows (29 before) and its south strip 4 (3 before), so the die is 6,243,100
-  um2 against the goal of 6,260,000 um2 (Specification, Floorplan, Outline of release 1.3). The top's own cells fill
-  66.5% of its strips routed (70.4% before), the north strip 70.9% (74.0%). The floorplan check judges the north
-  strip alone. The outline and the south strip's spare groups were reviewed before layout (Design review, Review of
-  the outline of release 1.3).
-- Routing margin. The top's placed database, globally routed with every signal layer's usable capacity 10% below
-  the flow's, holds no gcell edge over capacity (14 before); ``make routing-margin`` holds the layout to this in CI.
-  The top is placed at a density of 0.68, and its clock trunks keep the flow's own spacing.
-- Spare cells. The top's south strip holds five groups in its fourth row beneath each slice, without a flip-flop,
-  so that every cell of the top, port cells included, lies within 150 um of a group; the top has 47 groups (31
-  before). ``make check-spares`` holds every cell of the top to the distance.
-- Repairs. The repair after the tree aims at +0.7 ns, the global-route repair at zero, and the repair on the routed
-  wires at +0.9 ns with the lockup latches left out, which it had taken for its worst ends. The top's wire figures
-  were fitted again to its new layout (``make layer-rc-merge_top``).
-- Channel ports. The inputs' delay cells are ``sg13g2_dlygate4sd2_1`` (``sg13g2_dlygate4sd3_1`` before), which
-  gives the inputs 0.33 ns more of their 3.5 ns budget, and the outputs' port cells are ``sg13g2_dlygate4sd1_1``.
-  The route stage times the routed top at the fast corner alone, as sign-off does, and gives each port path under
-  its hold margin a longer port cell or a delay cell (Runs, Causes of the top's area and routing margin).
-- Grid. The band straps keep every stack to the south strip's rails, which they fed at one in four before, and
-  one in two to the rails of the top's four northmost rows, where the host ingress draws twice a row's power: the
-  worst current density is 38.9% of the limit (40.1% before; Runs, Rail stacks of the top's north rows).
-- Measurement. ``make cell-area`` gives the top's own cells by origin and by region, ``make gcell-usage`` the gcell
-  usage per layer of both global routes and of the routed wires with pictures of the north strip, and ``make
-  model-allowances`` measures every source of the model accuracy allowances, which were derived again.
+- CRC checks. Each slice checks a host sector, and a returned flash sector, under the ``CTRL`` bit that comes with
+  the sector's last beat. A configuration write of ``CTRL`` taken in the cycle after a write's last beat changed
+  that write's check before (Interface, Configuration registers).
+- Reset during MBIST. The register that drives each macro's ``A_BIST_EN`` has no reset and clears at the first
+  ``clk`` edge after the BIST enables, so that a ``rst_n`` during a run keeps the macro's access rule
+  (Specification, Resets).
+- BIST read path. Each macro's ``A_BIST_CLK`` shares the early buffer of its ``A_CLK`` and is held to the same
+  0.2 ns lead, and ``make check-bist-read`` times the March read from ``A_BIST_CLK``, which the kit's Liberty does not
+  (Specification, Memories).
+- Bench. ``test=config`` holds eight cases of a ``CTRL`` write right behind a write with a bad CRC, and
+  ``test=reset_clk`` three resets during a MATS+ run with the macro model's access rules on. Both fail on the RTL of
+  release 1.3.
+- Scan chains. The slice's chains end with its flip-flops of reset value 1, which synthesis keeps as their
+  complement, since the routed slice's equivalence check left such a flip-flop undecided where it fed the scan
+  input of a flip-flop behind a clock gate.
+- Documents. Interface and the integration notes settle the host port's open points: idle cycles between beats,
+  kind 1 packets, configuration reads and writes at the lookup stage, the ingress queue's effect on latency and on
+  ``host_in_ready``, held outputs, the cycles after a reset and the MBIST request's first ``jtag_tck`` edge.
 
 Contents
 --------
 
-- RTL of both levels (``rtl/``), frozen at 3d38725 with the one change of Specification, Changes after RTL
+- RTL of both levels (``rtl/``), frozen at 3d38725 with the three changes of Specification, Changes after RTL
   freeze, and the bench (``tb/``) with its SRAM model.
 - Constraints of both modes (``constraints/``), and the sign-off configurations and locked limits
   (``signoff/``).
-- Synthesis, floorplan, spare cells, power grid, placement, clock tree, routing, ECO and view scripts (``flow/``,
+- Synthesis, floorplan, spare cells, power grid, placement, clock tree, routing and view scripts (``flow/``,
   with the tool commands in ``tools/``), the flow's wire figures and their generator, and the project's own
   checks (``scripts/``) with their bad inputs (``tests/cases/``).
 - The specification, interface, integration notes with the pin list, design review and protocol models
@@ -61,33 +57,43 @@ Contents
 Sign-off
 --------
 
-``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30, the top's
-DRC with the kit's extra rules), and so does ``signoff run --release`` (slice 30 checks, top 31, each with its
-record check; a release of this size runs the DRC without the extra rules). A ``make signoff`` from a
-fresh clone of 83d6cfd began at 15:08 and ended with its session during the top's sign-off, after the slice's
-SIGNOFF PASS; no ``make signoff`` from a clean checkout is recorded for this release.
-``signoff/pending`` lists one target of this release, the top's setup on its repaired global routes against its
-routed slack (Runs, Rail stacks of the top's north rows).
+``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30, the top's DRC
+with the kit's extra rules), and so does ``signoff run --release`` (slice 30 checks, top 31, each with its record check;
+a release of this size runs the DRC without the extra rules). A ``make signoff`` from a fresh clone of 7b9c589 with an
+empty HOME began at 00:54, and its slice sign-off passed at 01:15; its top sign-off was under way at this commit. CI on
+a clean clone of 7b9c589 passed 48 of 48 steps. ``signoff/pending`` lists one target of this release, the top's setup on
+its repaired global routes against its routed slack (Runs, Release 1.4).
 
 Known weaknesses
 ----------------
 
-- The top's setup on its repaired global routes (+0.188 ns) lies 0.32 ns under its slack on the routed wires
-  before their repair (+0.506 ns), against 0.1 ns, so the repair on the routed wires sizes and pads 2,014 nets,
+- The top's setup on its repaired global routes (+0.233 ns) lies 0.43 ns under its slack on the routed wires
+  before their repair (+0.662 ns), against 0.1 ns, so the repair on the routed wires sizes and pads 2,023 nets,
   most of them for hold. The estimate prices the clock trees at the per-layer figures of signal wires. The three
   attempts that missed it are in Runs, Causes of the top's area and routing margin.
 - The grid generator builds no via stack from the rails to the 20 um TopMetal1 straps beneath the taps (185
   PDN-0110 warnings, ``pdn_failed_vias.rpt``); stacks added there by script raised the worst current density to
   61.5 to 65.0%, and were left out (Runs, Rail stacks of the top's north rows).
 - The top's results move with small placement changes: across the trials of release 1.3 its worst flip-flop setup
-  in the flow ran from +0.42 to +0.96 ns, and the global route at 10% less capacity held 0 to 9 edges over, none at
-  the layout of e73c057. The routed Metal5 uses more than its adjusted capacity in 583 gcells of the north strip.
+  in the flow ran from +0.42 to +0.96 ns, and the global route at 10% less capacity held 0 to 9 edges over. In
+  release 1.4 the top's chains in the slice's order gave its first global route one edge over. The routed Metal5
+  uses more than its adjusted capacity in 475 gcells of the north strip.
+- The March read is timed by the project's check on the assumption that the macro's clock-to-output from
+  ``A_BIST_CLK`` equals the Liberty's arc from ``A_CLK``, since the kit gives no figure for it.
+- The slice's equivalence check of release 1.4 left one scan link undecided for a cause inside the check that is not
+  known; the slice's chains now end with its flip-flops of reset value 1 to avoid such links.
+- The bench's reference model takes the flash check setting at a write's first beat, so it does not predict a
+  returned sector with a bad CRC while a ``CTRL`` write changes the setting during the write's read; no run sends
+  such a return.
+- In a netlist's simulation from a random start state the macro's test port can be enabled for one edge before the
+  reset reaches the slice's BIST mode register, with both enables low; the bench's macro model counts MBIST runs from
+  their first access for this reason.
 - Every channel port carries a delay cell. The register that the port budgets count from moves between layouts and
   between the flow's extraction and sign-off's (0.053 ns at the fast corner), and no clock arrival of the slices
   leaves 0.124 ns of hold at both the inputs and the outputs with plain buffers. The port cells and the hold padding
   on the routed wires took the top's own cells 11,400 um2 above release 1.2's, of 13,800 um2 in all.
 - The reset reaches the far registers through chains of up to 45 buffers that the repairs build; its recovery
-  checks keep +0.929 ns on this layout, and ranged from +0.53 to +2.36 ns across the trials.
+  checks keep +1.002 ns on this layout, and ranged from +0.53 to +2.36 ns across the trials of release 1.3.
 - The GDS holds no fill, and the kit's density rules fail on it (Integration notes, Fill). Sign-off does not
   check density.
 - Sign-off's DRC and LVS of the top take the slices as black boxes, on the strength of the slice's own run.

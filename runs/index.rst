@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run below was made on 24 December 2026, except those of records 13 to 21 and the density run at b9ac7fc, made
-on 25 December, and those of records 22 to 30, made on 26 December. "After 8ed5beb" means the working tree at commit
+on 25 December, those of records 22 to 30, made on 26 December, and those of record 31, made on 26 and 27
+December. "After 8ed5beb" means the working tree at commit
 8ed5beb with changes that were committed later. Setup figures are at the slow corner. Hold figures are the worst of
 the corners that the stage times, the slow corner alone at placement and the slow and fast corners from the clock
 tree on. Placement times with ideal clocks, so its hold figure says little. Overflow is that of the global route,
@@ -1362,6 +1363,116 @@ the fix and the figures before and after.
      - \-
      - .ci/run on a clean clone, 895 s
      - 30
+   * - layouts of 147b295, release 1.4's first
+     - routed, both levels
+     - +0.694 top, +0.587 slice (flow)
+     - 0
+     - +0.158 top, +0.105 slice
+     - none
+     - 0
+     - \-
+     - make all, 26 December, 22:17 to 22:19
+     - 31
+   * - top sign-off, -j 8 --record, 147b295
+     - SIGNOFF FAIL, gatesim: the stuck cell a run early
+     - +0.788 slice pins
+     - 0
+     - +0.158
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 26 December, 22:45 to 23:35
+     - 31
+   * - CI, c721da9
+     - 47 of 48 steps; the slice's routed equivalence undecided
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - .ci/run on a clean clone, 26 December, 23:03 to 23:20
+     - 31
+   * - layouts of bae5349, release 1.4
+     - routed, both levels
+     - +0.882 top, +0.775 slice (flow)
+     - 0
+     - +0.158 top, +0.096 slice
+     - none, none at 10% less capacity
+     - 0
+     - \-
+     - make all, 27 December, 00:17 to 00:18
+     - 31
+   * - slice sign-off, -j 8 --record, bf68aa3
+     - SIGNOFF PASS, 29 checks
+     - +0.771
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --record, 27 December, 00:05 to 00:14
+     - 31
+   * - top sign-off, -j 8 --record, bae5349
+     - SIGNOFF PASS, 30 checks
+     - 0.000 latches, +0.920 flip-flops
+     - 0
+     - +0.157
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 27 December, 00:18 to 00:52
+     - 31
+   * - project checks, bae5349
+     - every check and bad input, check-pin-list after the list was written again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make -k, 27 December, 00:18 to 00:54
+     - 31
+   * - slice sign-off, -j 4 --release
+     - SIGNOFF PASS, 30 checks
+     - +0.771
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --release, 27 December, 00:55 to 01:10
+     - 31
+   * - top sign-off, -j 8 --release
+     - SIGNOFF PASS, 31 checks
+     - 0.000 latches, +0.920 flip-flops
+     - 0
+     - +0.157
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --release, 27 December, 01:17 to 01:27
+     - 31
+   * - model accuracy, bae5349
+     - passed in four sessions, bad input failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make -j 4 check-model-accuracy check-model-accuracy-case, 27 December, 00:55 to 01:19
+     - 31
+   * - CI, 7b9c589
+     - 48 of 48 steps passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - .ci/run on a clean clone, 27 December, 00:56 to 01:17
+     - 31
 
 Records
 -------
@@ -1399,9 +1510,10 @@ file                           record
 ``28_top_margin_causes.rst``   Causes of the top's area and routing margin
 ``29_release_1_3.rst``         Release 1.3, first layout
 ``30_top_rail_stacks.rst``     Rail stacks of the top's north rows
+``31_release_1_4.rst``         Release 1.4
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
 3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21), and release 1.2, with spare
 cells and the flow on sign-off's wire parasitics, in record 25, and release 1.3 at the outline of 3.82:1 in records
-29 and 30.
+29 and 30, and release 1.4 in record 31.
