@@ -170,8 +170,10 @@ a rebuild of 83d6cfd, as above.
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-A ``make signoff`` from a fresh clone of 7b9c589 with an empty HOME began at 00:54, and its slice sign-off passed at
-01:15; its top sign-off was under way at this commit.
+A ``make signoff`` from a fresh clone of 7b9c589 with an empty HOME passed from 00:54 to 02:40 (exit 0): SIGNOFF PASS at
+both levels with their record checks (slice 29 checks, top 30; the lock check does not apply outside this machine's
+project folder), every project check with its bad input and the model accuracy check, on DEF and GDS byte for byte those
+of the record runs.
 
 Project checks
 --------------
@@ -209,6 +211,6 @@ model accuracy, ``-j 4``            00:55 to 01:19    four sessions passed; the 
 slice sign-off, ``-j 4 --release``  00:55 to 01:10    SIGNOFF PASS, 30 checks, record included
 top sign-off, ``-j 8 --release``    01:17 to 01:27    SIGNOFF PASS, 31 checks, record included
 CI, clean clone of 7b9c589          00:56 to 01:17    48 of 48 steps passed
-``make signoff``, fresh clone of    00:54             slice SIGNOFF PASS at 01:15; the top's sign-off under way
-7b9c589, ``SIGNOFF_JOBS=6``
+``make signoff``, fresh clone of    00:54 to 02:40    exit 0: SIGNOFF PASS at both levels, every project check and the
+7b9c589, ``SIGNOFF_JOBS=6``                           model accuracy check; DEF and GDS as the record runs'
 =================================== ================= ==================================================================

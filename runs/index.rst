@@ -1473,6 +1473,16 @@ the fix and the figures before and after.
      - \-
      - .ci/run on a clean clone, 27 December, 00:56 to 01:17
      - 31
+   * - make signoff on a fresh clone of 7b9c589, empty HOME
+     - exit 0: SIGNOFF PASS at both levels with record checks, every project check, model accuracy
+     - 0.000 latches, +0.920 flip-flops
+     - 0
+     - +0.157
+     - none
+     - 0
+     - 6,243,060 die
+     - make signoff SIGNOFF_JOBS=6, 27 December, 00:54 to 02:40
+     - 31
 
 Records
 -------
