@@ -279,8 +279,7 @@ applies to the packets behind it and to none before it. A returned flash sector 
 when its last beat is taken: the old value before the configuration write is accepted, the new one from the cycle
 in which its completion is offered, either in between.
 
-Counters count from reset. ``LATENCY`` counts cycles modulo 65,536 before it limits the figure to 255, so a sector
-that waited 65,536 cycles or more can read low.
+Counters count from reset.
 
 Test access
 -----------

@@ -20,10 +20,11 @@ module config_registers (
 
   input  logic        sector_dispatch,
   input  logic [1:0]  sector_slice,
-  input  logic [15:0] sector_stamp,
+  input  logic [7:0]  sector_stamp,
+  input  logic        sector_late,
   input  logic [3:0]  sector_written,
 
-  output logic [15:0] cycle_count,
+  output logic [7:0]  cycle_count,
   output logic        check_host,
   output logic        check_flash
 );
@@ -39,10 +40,12 @@ module config_registers (
 
   logic [7:0]       latency;
   logic [15:0]      dropped;
-  logic [3:0][15:0] stamp;
+  logic [3:0][7:0]  stamp;
+  logic [3:0]       stamp_late;
   logic [3:0]       stamp_clk;
-  logic [15:0]      written_stamp;
-  logic [15:0]      elapsed;
+  logic [7:0]       written_stamp;
+  logic             written_late;
+  logic [7:0]       elapsed;
   logic [63:0]      read_data;
   logic             known;
 
@@ -95,9 +98,9 @@ module config_registers (
   // header time of the last sector sent to each slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= 16'd0;
+      cycle_count <= 8'd0;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
+      cycle_count <= cycle_count + 8'd1;
     end
   end
 
@@ -109,33 +112,47 @@ module config_registers (
       .gated_clk (stamp_clk[slice])
     );
 
-    logic [15:0] stored;
+    logic [7:0] stored;
+    logic       late;
 
     always_ff @(posedge stamp_clk[slice]) begin
       stored <= sector_stamp;
     end
 
-    assign stamp[slice] = stored;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        late <= 1'b0;
+      end else if (sector_dispatch && sector_slice == 2'(slice)) begin
+        late <= sector_late || sector_stamp == cycle_count;
+      end else if (stored == cycle_count) begin
+        late <= 1'b1;
+      end
+    end
+
+    assign stamp[slice]      = stored;
+    assign stamp_late[slice] = late;
   end
 
   always_comb begin
     written_stamp = stamp[0];
+    written_late  = stamp_late[0];
     for (int slice = 3; slice >= 0; slice--) begin
       if (sector_written[slice]) begin
         written_stamp = stamp[slice];
+        written_late  = stamp_late[slice];
       end
     end
   end
 
   // the stamp is taken a cycle after the header, and the write event is seen two cycles after the
   // macro write edge, so the measured distance is one more than the latency
-  assign elapsed = cycle_count - written_stamp - 16'd1;
+  assign elapsed = cycle_count - written_stamp - 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency <= 8'd0;
     end else if (|sector_written) begin
-      latency <= (|elapsed[15:8]) ? 8'hff : elapsed[7:0];
+      latency <= written_late ? 8'hff : elapsed;
     end
   end
 

@@ -11,7 +11,7 @@ module host_ingress (
   input  logic [31:0] host_in_crc,
 
   input  logic        slices_ready,
-  input  logic [15:0] cycle_count,
+  input  logic [7:0]  cycle_count,
 
   output logic        head_valid,
   output logic        head_config,
@@ -25,14 +25,15 @@ module host_ingress (
   output logic [2:0]  head_sector,
   output logic [7:0]  head_id,
   output logic [27:0] head_unit,
-  output logic [15:0] head_stamp,
+  output logic [7:0]  head_stamp,
+  output logic        head_late,
   input  logic        head_take,
 
   output logic        dropped_packet
 );
 
   localparam int DEPTH = 4;
-  localparam int WIDTH = 157;
+  localparam int WIDTH = 149;
 
   logic        port_valid;
   logic        port_ready;
@@ -61,6 +62,7 @@ module host_ingress (
   logic [WIDTH-1:0] beat;
 
   logic [WIDTH-1:0] queue [DEPTH];
+  logic [DEPTH-1:0] queue_late;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
@@ -193,6 +195,35 @@ module host_ingress (
   always_ff @(posedge clk) begin
     if (head_load) begin
       head <= queue_empty ? beat : queue[read_pointer];
+    end
+  end
+
+  // waits of 256 cycles or more
+  // The stamps count modulo 256, so each beat keeps a flag that is set once its stamp comes round again, and
+  // LATENCY then reads 255 however long the beat waited.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_late
+    logic late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        late <= 1'b0;
+      end else if (push_queue && write_pointer == 2'(slot)) begin
+        late <= 1'b0;
+      end else if (queue[slot][7:0] == cycle_count) begin
+        late <= 1'b1;
+      end
+    end
+
+    assign queue_late[slot] = late;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_late <= 1'b0;
+    end else if (head_load) begin
+      head_late <= !queue_empty && (queue_late[read_pointer] || queue[read_pointer][7:0] == cycle_count);
+    end else if (head_stamp == cycle_count) begin
+      head_late <= 1'b1;
     end
   end
 

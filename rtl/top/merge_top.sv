@@ -160,10 +160,11 @@ module merge_top (
   logic [2:0]             head_sector;
   logic [7:0]             head_id;
   logic [27:0]            head_unit;
-  logic [15:0]            head_stamp;
+  logic [7:0]             head_stamp;
+  logic                   head_late;
   logic                   head_take;
   logic                   dropped_packet;
-  logic [15:0]            cycle_count;
+  logic [7:0]             cycle_count;
 
   logic                   beat_go;
   logic [1:0]             beat_bank;
@@ -407,6 +408,7 @@ module merge_top (
     .head_id           (head_id),
     .head_unit         (head_unit),
     .head_stamp        (head_stamp),
+    .head_late         (head_late),
     .head_take         (head_take),
     .dropped_packet    (dropped_packet)
   );
@@ -515,6 +517,7 @@ module merge_top (
     .sector_dispatch (beat_go & head_sos),
     .sector_slice    (beat_unit[1:0]),
     .sector_stamp    (head_stamp),
+    .sector_late     (head_late),
     .sector_written  (write_valid),
     .cycle_count     (cycle_count),
     .check_host      (check_host),
