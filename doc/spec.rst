@@ -898,6 +898,10 @@ Changes after RTL freeze
    * - ``A_BIST_EN`` clears one edge after the enables
      - a reset during MBIST broke the datasheet's access rule
      - 1f11d0e
+   * - ``LATENCY`` stamps count modulo 256, with a flag set once a stamp comes round again, carried from the
+       ingress queue to the slice's stamp
+     - a sector held for 65,536 cycles or more read ``LATENCY`` low (76 in place of 255)
+     - 29330f8
 
 The lockup latches add no logic to function mode, where the slices ignore their scan inputs, and the bench passes
 unchanged with them.
