@@ -458,7 +458,7 @@ Mutants that survive
 
 The mutants below survive the mutant check of sign-off (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``, as ``make mutants`` runs it) at each level, numbered as in that level's mutant
-report. The record runs of release 1.4 (27 December, the slice's at bf68aa3 and the top's at bae5349) caught 28 of
+report. The record runs of release 1.5 (27 December, both at a380258, whose RTL is that of 29330f8) caught 28 of
 30 mutants and 19 of 20 in control logic at the top, and 27 of 30 and 19 of 20 at the slice. None of the survivors
 changes a port in a state that the block can reach under this specification, so no test can catch them.
 
