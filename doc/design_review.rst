@@ -394,8 +394,8 @@ Those held. The state column gives the layouts of release 1.2 (Runs, Release 1.2
      - fixed
    * - P3
      - The derivation said that the clock tree is estimated from the clock figure, but the estimator prices trunks
-       by the layer figures, as its log says. Fitted to signal nets, they put the clock wires' capacitance 11% (slice) to
-       26% (top) above the extraction, and 45% on the top's trunks of 500 to 1,000 um, with the delay to each sink
+       by the layer figures, as its log says. Fitted to signal nets, they put the clock wires' capacitance 11% (slice)
+       to 26% (top) above the extraction, and 45% on the top's trunks of 500 to 1,000 um, with the delay to each sink
        within 10% at the median.
      - minor
      - The specification says how the trunks are priced and what that gives. The figures stay, since the
@@ -447,8 +447,8 @@ and Spare cells) were reviewed before the layouts of release 1.3, with the requi
 alone. The plan under review gave the north strip one row more (30) and the south strip a fourth row for 18 spare
 groups spread over the whole die. The review recomputed the rows, die area, aspect ratio, utilization, tracks,
 group counts and lengths, and the reach of a port fix from the kit's LEF and Liberty. Those held where not listed
-below. The state column gives the layouts of releases 1.3 and 1.4 (Runs, Release 1.3, first layout, Rail stacks of
-the top's north rows, and Release 1.4).
+below. The state column gives the layouts of releases 1.3 to 1.5 (Runs, Release 1.3, first layout, Rail stacks of
+the top's north rows, Release 1.4 and Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +469,8 @@ the top's north rows, and Release 1.4).
        global route at 10% less capacity was run on the candidates before the outline was fixed (Runs, Release
        1.3).
      - ``make routing-margin`` in CI, with ``routing-margin-case``.
-     - passed at ea282e6, e73c057 and bae5349: no gcell edge over at 10% less capacity (14 at 29 north rows, 1 to
-       9 at 31 rows and densities of 0.69 to 0.74, Runs, Causes of the top's area and routing margin)
+     - passed at ea282e6, e73c057, bae5349 and 29330f8: no gcell edge over at 10% less capacity (14 at 29 north
+       rows, 1 to 9 at 31 rows and densities of 0.69 to 0.74, Runs, Causes of the top's area and routing margin)
    * - A2
      - The floorplan check counted the south strip's port cells, diodes and spare row, which thin the figure out by
        4 points. The north strip, where the placer works, could stand above 0.70 placed while the check read
@@ -510,9 +510,9 @@ the top's north rows, and Release 1.4).
      - The band straps keep every stack to the south strip's rails, where the north strip keeps one in four, so
        each south rail is fed every 53 um; the south strip is a placement blockage during global placement.
      - The IR drop check, and ``make cell-area`` (no own cell in the fourth row).
-     - passed at ea282e6, e73c057 and bae5349: the south strip holds only the port cells, their diodes and the spares,
-       and sign-off's IR check passed once the band straps kept every stack in the south strip (Runs, Release 1.3,
-       first layout)
+     - passed at ea282e6, e73c057, bae5349 and 29330f8: the south strip holds only the port cells, their diodes and
+       the spares, and sign-off's IR check passed once the band straps kept every stack in the south strip (Runs,
+       Release 1.3, first layout)
    * - A4
      - The own cells counted the 31 groups of release 1.2 while the plan had 45, the north and south cell areas
        did not add up, and the spare share stood above the stated 1 to 2%.

@@ -96,26 +96,26 @@ Pins
 
 Pin list gives every port group by edge, with its bits, layers, pin size, first and last position, pitch and bit
 order, and the supply taps and obstructions. ``make pin-list`` generates it from the top's abstract in the hand-off
-folder, ``build/handoff/merge_top/merge_top.lef``. It was written again from the abstract of the layouts of
-bae5349 (27 December): the channel pins of the south edge lie straight beneath the slice's own pins, which follow
-its layout, so their positions differ from those of release 1.3 within each slice's span. The north and west
-edges keep the pins of release 1.3. ``make check-pin-list`` passes on that abstract.
-``make check-pin-list`` fails where the list differs from what that abstract gives, where the abstract can't be
-read, or where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken
-from it. Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in
-layer and shape, and each of their shapes, the ten taps included, carried a label of its name on its own layer in
-the top's GDS; that comparison was not repeated on later layouts.
+folder, ``build/handoff/merge_top/merge_top.lef``, and it gives the pins of the top laid out from 29330f8 (27
+December), on whose abstract ``make check-pin-list`` passes. The channel pins of the south edge lie straight beneath
+the slice's own pins and follow the slice's layout. The pins of the north and west edges are placed by the top's
+flow within fixed spans of those edges, so a new layout of the top can move them within their spans. ``make
+check-pin-list`` fails where the list differs from what the abstract gives, where the abstract can't be read, or
+where a pin lies on no edge or on an edge that its group does not belong to. The figures below are taken from it.
+Compared by hand at 07bbe41, the abstract's 1,485 pins equalled the pins of the routed DEF of de8998d in layer and
+shape, and each of their shapes, the ten taps included, carried a label of its name on its own layer in the top's
+GDS; that comparison was not repeated on later layouts.
 
 ========== ================================ ======= =================== ==========================================
 edge       ports                            pins    layers              positions (um)
 ========== ================================ ======= =================== ==========================================
-north      ``host_*``, ``clk``, ``rst_n``   226     Metal2, Metal4      completions from 307.68 to 765.60,
+north      ``host_*``, ``clk``, ``rst_n``   226     Metal2, Metal4      completions from 303.84 to 748.32,
                                                                         inputs from 3,543.84 to 4,792.80,
                                                                         ``clk`` and ``rst_n`` at 2,423.52
 south      ``ch0_*`` to ``ch3_*``           1,208   Metal2              group 0 from 30.72 to 1,187.52, and
                                                                         groups 1 to 3 the same 1,219.20, 2,448.00
                                                                         and 3,667.20 further east
-west       ``jtag_*``, ``scan_*``           49      Metal3, Metal5      y from 1,153.74 to 1,254.54
+west       ``jtag_*``, ``scan_*``           49      Metal3, Metal5      y from 1,157.10 to 1,237.74
 east       none
 ========== ================================ ======= =================== ==========================================
 
@@ -127,12 +127,12 @@ channel pins lie on Metal2 at least 2.40 um apart. Two bits of each channel grou
 0, whose other pins start at 469.92 um).
 
 The bits of most buses do not lie in bit order along the edge, so the chip's wiring must take each bit's position
-from Pin list or the abstract, not from a bus order. Seventeen buses are in bit order (``host_cpl_status`` and each
-channel's ``ret_tag``, ``ret_sector``, ``rd_cmd_tag`` and ``prog_sector``). Each channel's ``ret_data``, ``ret_crc``
-and ``rd_cmd_unit`` lie in the order of their names as text (bit 0, bits 10 to 19, bit 1, bits 20 to 29, and so
-on). The rest, ``host_cpl_data``, ``host_cpl_id``, ``host_in_hdr``, ``host_in_data``, ``host_in_crc``, ``scan_in``,
-``scan_out`` and each channel's ``prog_cmd_tag``, ``prog_cmd_unit``, ``prog_data``, ``prog_crc`` and
-``prog_credit_tag``, are in no order.
+from Pin list or the abstract, not from a bus order. Thirteen buses are in bit order (``host_cpl_status`` and each
+channel's ``ret_tag``, ``ret_sector`` and ``rd_cmd_tag``). Each channel's ``ret_data``, ``ret_crc`` and
+``rd_cmd_unit`` lie in the order of their names as text (bit 0, bits 10 to 19, bit 1, bits 20 to 29, and so on).
+The rest, ``host_cpl_data``, ``host_cpl_id``, ``host_in_hdr``, ``host_in_data``, ``host_in_crc``, ``scan_in``,
+``scan_out`` and each channel's ``prog_cmd_tag``, ``prog_cmd_unit``, ``prog_data``, ``prog_crc``, ``prog_sector``
+and ``prog_credit_tag``, are in no order.
 
 The abstract gives each input's gate area and each output's diffusion area for the chip's antenna check. Five
 inputs have no gate area: ``host_in_hdr[7]`` and ``host_in_hdr[47:44]``, the header's reserved bits, reach no cell
@@ -160,12 +160,12 @@ keep the well and implant rules to them.
 Grid at peak workload
 ---------------------
 
-The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.60 mW, against
-79.26 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use (``make peak-power`` on
-the layouts of bae5349). The figures below are for those layouts. They were made by ``make grid-report`` at
-bae5349 (27 December, in the project checks from 00:18 to 00:50), which reads the peak from the summaries of the two
-peak-power runs and writes the tables to ``build/checks/grid_peak/report.rst``. The drop map below was drawn by
-``make grid-picture`` from the activity analysis of the same run.
+The peak workload of the block is MBIST on all 16 macros. On the routed netlists it draws 188.65 mW, against
+79.38 mW at full load, at the typical corner (1.20 V, 25 C) that the peak-power runs use. The figures below are for
+the top laid out from 29330f8 with the slice of bae5349. They were made by ``make peak-power`` and ``make
+grid-report`` at 29330f8 (27 December, in the project checks from 04:43 to 05:23). ``make grid-report`` reads the
+peak from the summaries of the two peak-power runs and writes the tables to ``build/checks/grid_peak/report.rst``.
+The drop map below was drawn by ``make grid-picture`` from the activity analysis of the same run.
 
 Each level is analysed on its own, statically, and fed at its own supply pins. The top is fed at its ten taps, with
 each slice drawing its power at its TopMetal1 pins, and the slice is fed at the pins of its north band. The drops of
@@ -180,16 +180,16 @@ analysis    peak      power of each cell                                        
 =========== ========= ==================================================================== =====================
 estimate    250 mW    by class: each macro, register and other cell draws in proportion    the specification's
                       to its energy in Specification, Peak power (MBIST column)            estimate
-measured    188.60 mW by class, as for the estimate                                        measured total,
+measured    188.65 mW by class, as for the estimate                                        measured total,
                                                                                            estimated spread
-activity    188.60 mW by instance: each cell's own power in the MBIST run's window,        measured activity
+activity    188.65 mW by instance: each cell's own power in the MBIST run's window,        measured activity
                       from the activity dumped in that run
 =========== ========= ==================================================================== =====================
 
-The activity analysis gives the top's own cells 18.5 mW and each slice 42.5 mW at the peak. The class split gives
-15.4 mW and 43.3 mW for the same total, and 20.5 mW and 57.4 mW for the estimate. The four
-slices draw the same power to within 0.01%, and the slice is analysed with each of its cells at its largest power in
-any of the four. The list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
+The activity analysis gives the top's own cells 18.6 mW and each slice 42.5 mW at the peak. The class split gives
+15.2 mW and 43.4 mW for the same total, and 20.1 mW and 57.5 mW for the estimate. The four slices draw the same
+power to within 0.01%, and the slice is analysed with each of its cells at its largest power in any of the four. The
+list of cell powers must sum to the peak run's total within 6 uW, or the analysis stops.
 
 Static drop
 ^^^^^^^^^^^
@@ -203,38 +203,38 @@ analysis    rail  at peak, mV                    at 1.25 x peak, mV
                   (slice + top = both, % of      (slice + top = both, % of
                   1.2 V)                         1.2 V)
 =========== ===== ============================== ==============================
-estimate    VDD   2.53 + 8.00 = 10.54, 0.88%     3.17 + 10.01 = 13.17, 1.10%
-estimate    VSS   3.32 + 7.72 = 11.03, 0.92%     4.15 + 9.65 = 13.79, 1.15%
-measured    VDD   1.91 + 6.04 = 7.95, 0.66%      2.39 + 7.55 = 9.94, 0.83%
-measured    VSS   2.50 + 5.82 = 8.32, 0.69%      3.13 + 7.28 = 10.40, 0.87%
-activity    VDD   2.25 + 7.75 = 10.00, 0.83%     2.81 + 9.69 = 12.50, 1.04%
-activity    VSS   2.77 + 6.07 = 8.84, 0.74%      3.46 + 7.59 = 11.05, 0.92%
+estimate    VDD   2.54 + 7.58 = 10.12, 0.84%     3.17 + 9.48 = 12.65, 1.05%
+estimate    VSS   3.32 + 7.98 = 11.30, 0.94%     4.15 + 9.97 = 14.12, 1.18%
+measured    VDD   1.92 + 5.72 = 7.64, 0.64%      2.39 + 7.15 = 9.55, 0.80%
+measured    VSS   2.51 + 6.02 = 8.53, 0.71%      3.13 + 7.52 = 10.66, 0.89%
+activity    VDD   2.25 + 7.50 = 9.75, 0.81%      2.81 + 9.37 = 12.18, 1.02%
+activity    VSS   2.77 + 7.55 = 10.32, 0.86%     3.46 + 9.44 = 12.90, 1.07%
 =========== ===== ============================== ==============================
 
-At the measured peak the worst rail is VDD, at 1.04% of 1.2 V at 1.25 times peak power against the limit of 2%.
-At the peak the top takes 0.65% of its 1.0% and the slice 0.19% of its 0.6%. Spread by instance, the top's drop is
-larger than spread by class at the same total, because its own cells draw 18.5 mW rather than 15.4 mW and most of
+At the measured peak the worst rail is VSS, at 1.07% of 1.2 V at 1.25 times peak power against the limit of 2%.
+At the peak the top takes 0.63% of its 1.0% and the slice 0.23% of its 0.6%. Spread by instance, the top's drop is
+larger than spread by class at the same total, because its own cells draw 18.6 mW rather than 15.2 mW and most of
 them lie in the north strip. Its worst VDD terminal lies in the south strip beneath slice 0, on the rail between the
-two rows of port cells, and its worst VSS terminal in the north strip over slice 0, whose rails are fed from a via
+two rows of port cells, and its worst VSS terminal in the north strip over slice 1, whose rails are fed from a via
 stack every 212 um (Specification, Power grid).
 
 ========= ===== =========== ===================================================== ====================
 analysis  rail  level       worst terminal                                        location (um)
 ========= ===== =========== ===================================================== ====================
-estimate  VDD   slice       ``input3613``                                         (577.7, 15.4)
-estimate  VDD   top         ``FILLER_18_9033``                                    (4336.3, 1209.6)
+estimate  VDD   slice       ``input3600``                                         (603.6, 15.4)
+estimate  VDD   top         ``u_slice3/VDD``                                      (4294.6, 1132.9)
 estimate  VSS   slice       ``input3620``                                         (552.3, 11.5)
-estimate  VSS   top         ``_16748_``                                           (508.5, 1243.9)
+estimate  VSS   top         ``_17205_``                                           (500.1, 1243.4)
 activity  VDD   slice       ``input3653``                                         (467.0, 7.4)
-activity  VDD   top         ``FILLER_1_1078``                                     (517.9, 7.6)
+activity  VDD   top         ``FILLER_1_1088``                                     (522.7, 7.6)
 activity  VSS   slice       ``input3654``                                         (465.1, 4.0)
-activity  VSS   top         ``clock_delay_u_slice08317``                          (862.9, 1197.9)
+activity  VSS   top         ``FILLER_15_4274``                                    (2051.8, 1198.3)
 ========= ===== =========== ===================================================== ====================
 
 The slice's locations are in its own coordinates. Slice k lies at (20.2 + 1,219.2 k, 22.7) um in the top. The
-measured analysis by class has the worst terminals of the estimate, but for the slice's VDD (``input3603`` at
-(592.6, 15.4)). The slice's worst terminals are buffers and delay cells on its inputs at its south edge. A
-filler's terminal stands for the rail that it joins.
+measured analysis by class has the worst terminals of the estimate, but for the slice's VSS (``FILLER_2_1023`` at
+(491.3, 11.3)). The slice's worst terminals are buffers and delay cells on its inputs at its south edge. A filler's
+terminal stands for the rail that it joins, and ``u_slice3/VDD`` is the TopMetal1 supply pin of slice 3.
 
 .. figure:: pictures/merge_top_ir.png
 
@@ -243,8 +243,9 @@ filler's terminal stands for the rail that it joins.
    supply terminal, and each macro is filled with the drop at its pins. Squares without a cell are white, and the
    taps are black.
 
-The map's worst is 9.94 mV on VDD and 9.83 mV on VSS, in the lower half of the slices' macro columns. Both lie
-below the sums of the table, which add the two levels' worsts at different places.
+The map's worst is 9.96 mV on VDD, at an input cell on the south edge of slice 3, and 9.83 mV on VSS, at one on the
+south edge of slice 0, both beneath the slices' macro columns. Both lie below the sums of the table, which add the
+two levels' worsts at different places.
 
 Tap currents
 ^^^^^^^^^^^^
@@ -256,20 +257,20 @@ rail carry the whole current that the top draws within 1%, or the report fails. 
 tap   centre (um)        activity, at     activity, at     estimate, at
                          peak (mA)        1.25 x (mA)      1.25 x (mA)
 ===== ================== ================ ================ =================
-VDD 0 (476.1, 1267.6)    30.70            38.37            50.86
-VDD 1 (1453.4, 1267.6)   29.60            37.00            49.10
-VDD 2 (2430.7, 1267.6)   33.54            41.92            55.81
-VDD 3 (3408.0, 1267.6)   30.84            38.55            51.16
-VDD 4 (4385.3, 1267.6)   32.50            40.63            53.48
-VSS 0 (501.1, 1267.6)    32.21            40.26            53.40
-VSS 1 (1478.4, 1267.6)   30.65            38.31            50.87
-VSS 2 (2455.7, 1267.6)   32.28            40.35            53.67
-VSS 3 (3433.0, 1267.6)   30.28            37.85            50.23
-VSS 4 (4410.3, 1267.6)   31.75            39.69            52.25
+VDD 0 (476.1, 1267.6)    30.77            38.47            51.02
+VDD 1 (1453.4, 1267.6)   29.50            36.87            49.00
+VDD 2 (2430.7, 1267.6)   33.47            41.83            55.67
+VDD 3 (3408.0, 1267.6)   30.83            38.54            51.09
+VDD 4 (4385.3, 1267.6)   32.64            40.80            53.64
+VSS 0 (501.1, 1267.6)    32.27            40.33            53.53
+VSS 1 (1478.4, 1267.6)   30.56            38.21            50.79
+VSS 2 (2455.7, 1267.6)   32.21            40.27            53.54
+VSS 3 (3433.0, 1267.6)   30.29            37.86            50.17
+VSS 4 (4410.3, 1267.6)   31.88            39.85            52.40
 ===== ================== ================ ================ =================
 
-Each rail carries 157.2 mA at the measured peak. The centre VDD tap carries the most, 7% above the mean of a tap,
-and the largest current of a tap at 1.25 times the estimate is 55.8 mA, against the 85 mA for which the straps and
+Each rail carries 157.2 mA at the measured peak. The centre VDD tap carries the most, 6% above the mean of a tap,
+and the largest current of a tap at 1.25 times the estimate is 55.7 mA, against the 85 mA for which the straps and
 vias beside each tap are sized (Specification, Strap sizing).
 
 Current density
@@ -282,23 +283,24 @@ straps, and the standard cells' own Metal1 pins are left out. A via's location i
 =========== =========== ========= ===== ==================== ========= ===========
 level       element     layer     net   location (um)        activity  estimate
 =========== =========== ========= ===== ==================== ========= ===========
-slice       strap       Metal1    VSS   (757.9, 328.9)       17.1%     13.4%
+slice       strap       Metal1    VSS   (757.9, 328.9)       17.1%     13.5%
 slice       via         TopVia1   VDD   (739.5, 746.5)       2.8%      3.5%
 slice       macro pin   Metal4    VSS   (773.2, 669.2)       6.6%      7.8%
-top         strap       Metal1    VSS   (3667.7, 1266.3)     33.1%     27.2%
-top         via         TopVia2   VDD   (455.3, 1119.0)      8.2%      10.9%
+top         strap       Metal1    VDD   (3688.8, 1270.1)     30.5%     27.7%
+top         via         TopVia2   VDD   (455.3, 1119.0)      8.1%      10.9%
 top         macro pin   TopMetal1 VDD   (2402.4, 1125.2)     3.7%      5.0%
 =========== =========== ========= ===== ==================== ========= ===========
 
 The locations are those of the activity analysis, and the estimate's column gives the worst of the same layer under
 the estimate, wherever it lies. Under the estimate the worst strap of the slice is a Metal1 VDD rail at (791.5,
-771.1) um, and the worst strap of the top a Metal1 VDD rail at (4439.4, 1202.0) um. The top's worst via is the same
-TopVia2 array in both analyses. The top's worst rail, 33.1%, is the VSS rail between the second and third rows from
-the north edge, beside a via stack of the band straps, among the ingress's cells. The four northmost rows draw about
-twice the power of a row further south, and their rails have a stack every 106 um where the other rows of the north
-strip have one every 212 um (Specification, Power grid). The worst macro pins are ``VSS!`` of ``u_bank1.u_macro`` in
-the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of the straps that the top's grid adds,
-TopMetal1 reaches 14.0% and TopMetal2 5.9% in the activity analysis. The report gives every layer.
+771.1) um, and the worst strap of the top a Metal1 VDD rail at (4438.2, 1171.8) um. The top's worst via is the same
+TopVia2 array in both analyses. The top's worst rail, 30.5%, is the VDD rail between the first and second rows from
+the north edge, 17 um east of a via stack, among the ingress's registers and input delay cells. The four northmost
+rows draw about twice the power of a row further south, and their rails have a stack every 106 um where the other
+rows of the north strip have one every 212 um (Specification, Power grid). The worst macro pins are ``VSS!`` of
+``u_bank1.u_macro`` in the slice and the ``VDD`` pin of ``u_slice1`` in the top, in every analysis. Of the straps
+that the top's grid adds, TopMetal1 reaches 13.9% and TopMetal2 5.9% in the activity analysis. The report gives
+every layer.
 
 Limits of these figures
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -306,7 +308,7 @@ Limits of these figures
 - The power is the average over the MBIST run's window (19,449 to 58,901 ns) at the typical corner. The drop at
   the slow corner and the dynamic drop within a cycle were not analysed.
 - The activity analysis gives each cell the power that the timer gives it from that window. The timer's leakage
-  is slightly negative for 24 cells (0.15 nW in all), which the analysis takes as zero.
+  is slightly negative for 26 antenna diodes (0.16 nW in all), which the analysis takes as zero.
 - The sum of the two levels' worsts is an upper bound of the drop at any one cell.
 
 Test
@@ -325,20 +327,18 @@ chain     ports                      clock in shift        flip-flops of        
 0 to 15   ``scan_in[4k+3:4k]`` and   ``clk``, 25 MHz       slice k (``u_slicek``), 596 flip-flops (597 on odd
           ``scan_out[4k+3:4k]``                            four chains each        chains) and 2 lockup
                                                                                    latches, as many cycles
-16 to 18  ``scan_in[18:16]`` and     ``clk``, 25 MHz       the top's logic         942 flip-flops, 942 cycles
-          ``scan_out[18:16]``
-19        ``scan_in[19]`` and        ``clk``, 25 MHz       the top's logic         943 flip-flops, 943 cycles
-          ``scan_out[19]``
+16 to 19  ``scan_in[19:16]`` and     ``clk``, 25 MHz       the top's logic         924 flip-flops (925 on odd
+          ``scan_out[19:16]``                                                      chains), as many cycles
 20        ``scan_in[20]`` and        ``jtag_tck``, 20 MHz  the TAP                 59 flip-flops, 58 cycles
           ``scan_out[20]``
 ========= ========================== ===================== ======================= ==========================
 
-No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 943
-cycles, 37.7 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of bae5349 (27
-December), which traced all 13,372 scan flip-flops onto the chains, the spare scan flip-flops apart, and saw each
-chain's pattern after exactly its number of shift cycles. Chain 20 shifts in one cycle fewer than it has flip-flops,
-since it starts with the TAP's falling-edge flip-flops (Specification, Scan). Inside each slice a chain ends with the
-slice's flip-flops of reset value 1, ahead of its exit lockup latch.
+No chain joins the two clocks. Chains are balanced within each level, so a load of the ``clk`` chains takes 925
+cycles, 37.0 us at 25 MHz. The lengths are those of ``make scan-shift`` on the routed netlists of 29330f8 (27
+December, in the project checks from 04:43 to 05:23), which traced all 13,301 scan flip-flops onto the chains, the
+spare scan flip-flops apart, and saw each chain's pattern after exactly its number of shift cycles. Chain 20 shifts
+in one cycle fewer than it has flip-flops, since it starts with the TAP's falling-edge flip-flops (Specification,
+Scan). Inside each slice a chain ends with the slice's flip-flops of reset value 1, ahead of its exit lockup latch.
 
 MBIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^
@@ -369,9 +369,9 @@ reopens the host port.
 
 Each macro's ``A_BIST_CLK`` shares the early buffer of its ``A_CLK``. In a March read the macro launches ``A_DOUT``
 from ``A_BIST_CLK``, which the kit's Liberty does not time, so ``make check-bist-read`` times the March read from the
-slice's read paths and fails on a margin under 0 ns (Specification, Memories). At bae5349 (27 December) it gives the
-worst read +0.775 ns of setup at the slow corner (``u_bank1.u_macro``) and +2.003 ns of hold at the fast corner
-(``g_bank2.u_bank2.u_macro``).
+slice's read paths and fails on a margin under 0 ns (Specification, Memories). On the slice's layout, that of
+bae5349 (release 1.4), it gives the worst read +0.775 ns of setup at the slow corner (``u_bank1.u_macro``) and
++2.003 ns of hold at the fast corner (``g_bank2.u_bank2.u_macro``).
 
 MBIST_STAT is captured at Capture-DR.
 
@@ -477,11 +477,11 @@ the slow corner, against +6.382 ns with the views written in func mode and +5.05
 endpoint moved by at most 0.148 ns (``ch2_rd_cmd_unit[2]``, output setup at the slow corner, from the slice's arcs at
 sign-off's capacitance), and no endpoint was added or lost in either mode (Runs, Timing models of both modes).
 
-A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the
-die's area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a
-slice's from its own model. On the layouts of bae5349 (``make handoff``, 27 December) the slice leaks 25.6 uW at the
-slow corner, 4.9 uW at the typical and 11.1 uW at the fast, and the top with its four slices 126.1, 25.1 and
-55.8 uW, the spare cells included. The models hold no internal or switching power.
+A model as the timer writes it gives the area of the cells alone and no leakage. The hand-off models give the die's
+area instead, and the leakage of every cell of the level at the model's corner from the kit's Liberty, a slice's
+from its own model. On the layouts of 29330f8 (``make handoff``, 27 December, in the project checks from 04:43 to
+05:23) the slice leaks 25.6 uW at the slow corner, 4.9 uW at the typical and 11.1 uW at the fast, and the top with
+its four slices 126.1, 25.1 and 55.8 uW, the spare cells included. The models hold no internal or switching power.
 
 The parasitics are extracted from the routed DEF with the kit's rules, as sign-off extracts them, with every
 capacitance 12% above nominal at the slow corner and 12% below at the fast corner. The top's SPEF ends at the
@@ -571,7 +571,7 @@ They were first derived from the layouts of c55de16, before the check was run on
 On the layouts of release 1.3 the slices' sources are larger than those of c55de16 and the top's smaller, so the
 allowances were derived again by the same rules. The figures come from release 1.3's layouts, parasitics and
 hand-off models (``make -j 4 model-allowances`` at 0d51a8a, 26 December, 09:33 to 09:35). They were not derived
-again from the layouts of release 1.4, and the check on those layouts passed with them (Results).
+again from the layouts of releases 1.4 and 1.5, and the check on the present layouts passed with them (Results).
 ``make model-allowances`` prints every figure: those that the models and the kit's Liberty give, the slice's clock
 common path, the derate on the views' arcs and the other mode. It reads the layouts, parasitics and hand-off
 models that ``MODEL_LAYOUTS``, ``MODEL_PARASITICS`` and ``MODEL_HANDOFF`` name, and fails where the derate or the
@@ -709,37 +709,37 @@ source in its own direction, and the other mode on the pessimistic side.
 Results
 ^^^^^^^
 
-``make -j 4 check-model-accuracy`` passed in all four sessions on the layouts of release 1.4 (bae5349, 27 December,
-00:54 to 01:14), with the slice's views and the top's hand-off models that hold both modes, parasitics extracted
-from the same layouts as ``make flat-timing`` extracts them, and the allowances above. On the first layout of
-release 1.3 the register nearest the mean clock arrival of ``tck`` at the fast corner was
+``make -j 4 check-model-accuracy`` passed in all four sessions on the layouts of release 1.5 (the top of 29330f8, 27
+December, 05:25 to 05:50), with the slice's views and the top's hand-off models that hold both modes, parasitics
+extracted from the same layouts as ``make flat-timing`` extracts them, and the allowances above. On the first layout
+of release 1.3 the register nearest the mean clock arrival of ``tck`` at the fast corner was
 ``u_tap.u_busy_sync.stage1``, the first stage of a synchroniser from ``clk``, whose data pin has no timed check (its
 hold is a false path), so the check takes a reference register's clock arrival at its clock pin, early in setup and
-late in hold, where its data pin has no timed check. On the layouts of bae5349 that register is
-``u_tap.data_shift[24]``, which has one (for ``clk``, ``u_dispatch0.disp_crc[12]``). Every slice pin and every port
-had a path in both timings or in neither, in both modes, so no pin passed on an arc of the other mode. The largest
-differences, model minus true, were the following. For the top the allowance is that of the kind of port where the
-difference lies.
+late in hold, where its data pin has no timed check. On the layouts of 29330f8 that register is
+``u_tap.instruction_shift[0]``, which has one (for ``clk``, ``u_hazard.entry_posted[20]``). Every slice pin and
+every port had a path in both timings or in neither, in both modes, so no pin passed on an arc of the other mode.
+The largest differences, model minus true, were the following. For the top the allowance is that of the kind of port
+where the difference lies.
 
 ====== ===== ====== ===== ======================================= ======================================= ===========
 level  mode  corner check largest optimistic, ns                  largest pessimistic, ns                 allowed, ns
 ====== ===== ====== ===== ======================================= ======================================= ===========
-slices func  slow   setup +0.003 ``u_slice0/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
-slices func  slow   hold  +0.002 ``u_slice1/evt_prog_entry[0]``   -0.003 ``u_slice0/disp_crc[17]``        0.19 / 0.35
-slices func  fast   setup +0.002 ``u_slice0/flash_ret_tag[2]``    -0.002 ``u_slice0/flash_prog_crc[12]``  0.07 / 0.14
-slices func  fast   hold  +0.001 ``u_slice0/flash_prog_crc[17]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
-slices shift slow   setup +0.002 ``u_slice0/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
-slices shift slow   hold  +0.002 ``u_slice1/evt_prog_entry[0]``   -0.003 ``u_slice0/disp_crc[17]``        0.19 / 0.35
-slices shift fast   setup +0.002 ``u_slice0/flash_ret_tag[2]``    -0.002 ``u_slice0/flash_prog_crc[25]``  0.07 / 0.14
-slices shift fast   hold  +0.001 ``u_slice0/flash_prog_crc[12]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
-top    func  slow   setup +0.008 ``ch2_prog_credit_tag[4]``       -0.013 ``ch2_prog_crc[4]``              0.05 / 0.05
-top    func  slow   hold  +0.024 ``scan_in[4]``                   -0.009 ``ch2_ret_tag[2]``               0.51 / 0.05
-top    func  fast   setup +0.007 ``host_in_crc[14]``              -0.009 ``host_cpl_id[7]``               0.02 / 0.02
-top    func  fast   hold  +0.013 ``scan_in[4]``                   -0.007 ``host_in_data[27]``             0.16 / 0.02
-top    shift slow   setup +0.008 ``ch2_ret_crc[10]``              -0.014 ``scan_out[14]``                 0.05 / 0.05
-top    shift slow   hold  +0.024 ``scan_in[4]``                   -0.009 ``ch2_ret_tag[2]``               0.51 / 0.05
-top    shift fast   setup +0.007 ``host_in_data[25]``             -0.012 ``scan_out[12]``                 0.02 / 0.02
-top    shift fast   hold  +0.013 ``scan_in[4]``                   -0.007 ``host_in_data[27]``             0.16 / 0.02
+slices func  slow   setup +0.002 ``u_slice1/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
+slices func  slow   hold  +0.002 ``u_slice1/evt_free_valid``      -0.002 ``u_slice1/disp_unit[11]``       0.19 / 0.35
+slices func  fast   setup +0.002 ``u_slice2/flash_ret_tag[2]``    -0.002 ``u_slice2/flash_prog_crc[29]``  0.07 / 0.14
+slices func  fast   hold  +0.001 ``u_slice2/flash_prog_crc[26]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
+slices shift slow   setup +0.002 ``u_slice1/bist_write``          -0.003 ``u_slice0/flash_prog_crc[27]``  0.19 / 0.35
+slices shift slow   hold  +0.002 ``u_slice1/evt_free_valid``      -0.002 ``u_slice0/disp_unit[27]``       0.19 / 0.35
+slices shift fast   setup +0.002 ``u_slice2/flash_ret_tag[2]``    -0.002 ``u_slice1/flash_prog_crc[30]``  0.07 / 0.14
+slices shift fast   hold  +0.001 ``u_slice0/flash_prog_crc[29]``  -0.002 ``u_slice0/flash_ret_tag[5]``    0.07 / 0.14
+top    func  slow   setup +0.003 ``host_in_data[22]``             -0.006 ``host_cpl_data[40]``            0.05 / 0.05
+top    func  slow   hold  +0.037 ``scan_in[11]``                  -0.005 ``jtag_tms``                     0.51 / 0.05
+top    func  fast   setup +0.001 ``host_in_hdr[30]``              -0.003 ``host_cpl_data[40]``            0.02 / 0.02
+top    func  fast   hold  +0.021 ``scan_in[9]``                   -0.001 ``host_in_hdr[19]``              0.16 / 0.02
+top    shift slow   setup +0.003 ``host_in_crc[3]``               -0.010 ``scan_out[8]``                  0.05 / 0.05
+top    shift slow   hold  +0.037 ``scan_in[11]``                  -0.005 ``jtag_tms``                     0.51 / 0.05
+top    shift fast   setup +0.001 ``host_in_data[49]``             -0.003 ``host_cpl_data[40]``            0.02 / 0.02
+top    shift fast   hold  +0.021 ``scan_in[9]``                   -0.001 ``host_in_hdr[19]``              0.16 / 0.02
 ====== ===== ====== ===== ======================================= ======================================= ===========
 
 On the layouts of release 1.3 (e73c057, 26 December, 15:05 to 15:23) and on the first layout of that release
@@ -757,10 +757,10 @@ latch that borrows and the model gives the slack behind it (16.921 ns at ``scan_
 ns at ``u_slice0/scan_in[0]`` in the same session). The check was changed to treat these ports as it treats the
 lockup slice pins (Lockup latches and resets), and their hold stays judged. No allowance was changed.
 
-The resets, shown and not judged, differ most. On the layouts of release 1.4, in func mode the models' reset arcs
-through the scan-mode path make a slice's ``rst_n`` 3.447 ns pessimistic at the slow corner (model +1.230 ns, true
-+4.677 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.144 ns at a slice's
-``rst_n`` and 1.930 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
+The resets, shown and not judged, differ most. On the layouts of release 1.5, in func mode the models' reset arcs
+through the scan-mode path make a slice's ``rst_n`` 3.446 ns pessimistic at the slow corner (model +1.793 ns, true
++5.239 ns at ``u_slice0/rst_n``). In shift mode the models are optimistic at the resets, by 1.147 ns at a slice's
+``rst_n`` and 2.145 ns at the top's, at the slow corner, because the models can't carry the maximum delay that
 ignores clock latency. Chip timing must take the resets' maximum delays from the hand-off constraints and not from
 either model. ``make check-model-accuracy-case`` failed as it must (in the same run), with
 ``u_slice0/bist_res_valid`` 0.523 ns optimistic in setup against 0.19 ns.
@@ -781,7 +781,7 @@ delay cell, with every input on a tie cell of the group and every output open. T
 of its south strip, five beneath each slice, hold no flip-flop, since that strip has no clock. The groups stand over
 the slice's logic column, the bands across its macro column, the top's north strip and its south strip; every
 register of the slice lies within 200 um of a group, and every cell of the top, port cells included, within 150 um,
-measured in x plus y to the group's centre (at most 192.4 and 147.2 um, ``make check-spares`` at bae5349). The
+measured in x plus y to the group's centre (at most 192.4 and 147.2 um, ``make check-spares`` at 29330f8). The
 netlists written from the layouts hold them, and they add no port, arc or scan chain. A fix inside the slice is made
 in all four slices, since the top places one slice layout four times, and changes the slice's views that the top
 reads.
@@ -825,15 +825,16 @@ capacitance that fill adds to the block's wires is in none of its views (Open an
 State of delivery
 -----------------
 
-Both levels are laid out at the outline of 3.82:1, on the layouts that the flow builds from bae5349 (release 1.4),
-with the spare cells in place. ``signoff run --record`` gives SIGNOFF PASS at both levels (27 December, the slice
-from 00:04 to 00:14 and the top from 00:18 to 00:52). Both levels route without router violations, and every global
+Both levels are laid out at the outline of 3.82:1 with the spare cells in place. The top's layout is the one that
+the flow builds from 29330f8 (release 1.5). The slice's sources are those of bae5349, and its layout, views and
+figures are those of release 1.4. ``signoff run --record`` gives SIGNOFF PASS at both levels (27 December, the slice
+from 04:42 to 04:53 and the top from 04:53 to 05:40). Both levels route without router violations, and every global
 route of both ends with no gcell edge over its adjusted capacity. The top's global route, run again with 10% less
-capacity, also ends with none (``make routing-margin`` at bae5349). The top's sign-off gives +0.920 ns of setup to
-its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.157 ns of
+capacity, also ends with none (``make routing-margin`` at 29330f8). The top's sign-off gives +0.911 ns of setup to
+its worst flip-flop (func, slow corner), 0.000 ns on the scan lockup latches, which borrow time, and +0.145 ns of
 hold (fast corner). The slice's gives +0.771 ns and +0.094 ns. The IR drop and current density figures are those of
 Grid at peak workload. The MBIST run on the routed netlists draws 189 mW and the full-load run 79 mW (``make
-peak-power`` at bae5349).
+peak-power`` at 29330f8).
 
 ``make flat-timing`` times both levels as routed, one session for each mode (func, shift) and corner (slow, fast),
 with the slices' routed netlists in place of their timing views. Each level's parasitics are extracted from its
@@ -841,15 +842,16 @@ routed DEF as sign-off extracts them, with the capacitance 12% above nominal at 
 fast one. The sessions judge the flip-flop paths across the slices' ports, every flip-flop path of the block, and
 the paths into and out of the 32 scan lockup latches, whose borrowed time is given apart. Paths from or to the
 block's ports are shown and not judged, because flat timing counts their budgets from a mean clock arrival that
-includes the slices' registers. On the layouts of bae5349 (27 December) every flip-flop path has at least +0.743 ns
-of setup (func, slow, the top's path from ``u_events0.ready`` to ``u_ingress.head[24]``) and +0.094 ns of hold
-(fast, a slice's path from a bank's address register to its macro). The flow's own SPEF (``final.spef`` and one file
-a corner in the layout folder), which peak power and the clock checks read, is extracted with the kit's rules and
-the LEF's cuts as sign-off extracts, and so are the hand-off SPEF (Hand-off views).
+includes the slices' registers. On the layouts of 29330f8 (27 December, in the project checks from 04:43 to 05:23)
+every flip-flop path has at least +0.772 ns of setup (func, slow, a slice's read path from the macro of ``u_bank1``
+to its read data register) and +0.094 ns of hold (fast, a slice's path from a bank's address register to its macro).
+The flow's own SPEF (``final.spef`` and one file a corner in the layout folder), which peak power and the clock
+checks read, is extracted with the kit's rules and the LEF's cuts as sign-off extracts, and so are the hand-off SPEF
+(Hand-off views).
 
 The nets that cross the slices' edges were checked for antennas with the kit's deck made stricter (``make
 check-antenna-strict``), since sign-off's antenna check counts a driver that only the top's metal joins. At
-bae5349 it found none.
+29330f8 it found none.
 
 Open and not checked
 --------------------
@@ -869,7 +871,7 @@ of the timing models is given in Model accuracy.
   parasitics), and ``make check-layer-rc`` holds each routed level within 5% of them. The global routes still read
   the top's long nets that detour into the slices' band 40 to 60% above their extraction, so the flow repairs the
   top's last setup on the routed wires.
-- Three mutants survive at the top and four at the slice (the record runs of release 1.4). None changes a port in a
+- Three mutants survive at the top and four at the slice (the record runs of release 1.5). None changes a port in a
   state that the block can reach (Specification, Mutants that survive), so no test can catch them.
 - The host port's pins lie above the ingress and the completion unit, no longer at the centre of the north edge
   (Pins). The chip's host buffer manager has not been checked against these positions.
