@@ -3,7 +3,7 @@ Runs
 
 Every run below was made on 24 December 2026, except those of records 13 to 21 and the density run at b9ac7fc, made
 on 25 December, those of records 22 to 30, made on 26 December, and those of record 31, made on 26 and 27
-December. "After 8ed5beb" means the working tree at commit
+December, and those of record 32, made on 27 December. "After 8ed5beb" means the working tree at commit
 8ed5beb with changes that were committed later. Setup figures are at the slow corner. Hold figures are the worst of
 the corners that the stage times, the slow corner alone at placement and the slow and fast corners from the clock
 tree on. Placement times with ideal clocks, so its hold figure says little. Overflow is that of the global route,
@@ -1483,6 +1483,96 @@ the fix and the figures before and after.
      - 6,243,060 die
      - make signoff SIGNOFF_JOBS=6, 27 December, 00:54 to 02:40
      - 31
+   * - layouts of 29330f8, release 1.5
+     - routed, top (the slice of bae5349 kept)
+     - +0.828 top (flow)
+     - 0
+     - +0.146 top
+     - none, none at 10% less capacity
+     - 0
+     - \-
+     - make all, 27 December, 03:35 to 03:36
+     - 32
+   * - top sign-off, -j 8 --record, d949271
+     - SIGNOFF FAIL, levels: the slice's report older than the top's RTL; a mutant of the new flag survived
+     - 0.000 latches
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 27 December, 03:43 to 04:28
+     - 32
+   * - slice sign-off, -j 8 --record, a380258
+     - SIGNOFF PASS, 29 checks
+     - +0.771
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --record, 27 December, 04:42 to 04:53
+     - 32
+   * - top sign-off, -j 8 --record, a380258
+     - SIGNOFF PASS, 30 checks
+     - 0.000 latches, +0.911 flip-flops
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --record, 27 December, 04:53 to 05:40
+     - 32
+   * - project checks, a380258
+     - every check and bad input, check-pin-list after the list was written again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make -k, 27 December, 04:43 to 05:25
+     - 32
+   * - model accuracy, a380258
+     - passed in four sessions, bad input failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - make -j 4 check-model-accuracy check-model-accuracy-case, 27 December, 05:25 to 05:50
+     - 32
+   * - slice sign-off, -j 4 --release, 3da6bf1
+     - SIGNOFF PASS, 30 checks
+     - +0.771
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 1,332,400 die
+     - signoff run --release, 27 December, 05:40 to 05:56
+     - 32
+   * - top sign-off, -j 8 --release, 3da6bf1
+     - SIGNOFF PASS, 31 checks
+     - 0.000 latches, +0.911 flip-flops
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 6,243,060 die
+     - signoff run --release, 27 December, 05:56 to 06:11
+     - 32
+   * - CI, 77c67ff
+     - 48 of 48 steps passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - .ci/run on a clean clone, 27 December, 06:12 to 06:33
+     - 32
 
 Records
 -------
@@ -1521,9 +1611,10 @@ file                           record
 ``29_release_1_3.rst``         Release 1.3, first layout
 ``30_top_rail_stacks.rst``     Rail stacks of the top's north rows
 ``31_release_1_4.rst``         Release 1.4
+``32_release_1_5.rst``         Release 1.5
 ============================== ======================================================
 
 Both levels were signed off at the outline of RTL freeze (records 09 and 12, and again in record 13), and at
 3.86:1 (records 15 and 19, and with the global routes of record 20 in record 21), and release 1.2, with spare
 cells and the flow on sign-off's wire parasitics, in record 25, and release 1.3 at the outline of 3.82:1 in records
-29 and 30, and release 1.4 in record 31.
+29 and 30, release 1.4 in record 31, and release 1.5 in record 32.
