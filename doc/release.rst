@@ -52,9 +52,12 @@ Sign-off
 
 ``signoff run --record`` passes at both levels on these layouts (SIGNOFF PASS, slice 29 checks, top 30, the top's DRC
 with the kit's extra rules), and so does ``signoff run --release`` (slice 30 checks, top 31, each with its record check;
-a release of this size runs the DRC without the extra rules). CI on a clean clone of 77c67ff passed 48 of 48 steps.
-``signoff/pending`` lists one target of this release, the top's setup on its repaired global routes against its
-routed slack (Runs, Release 1.5).
+a release of this size runs the DRC without the extra rules). A ``make signoff`` from a fresh clone of 3da6bf1 with an
+empty HOME passed from 05:40 to 08:02 (exit 0): SIGNOFF PASS at both levels with their record checks (slice 29 checks,
+top 30; the lock check does not apply outside this machine's project folder), every project check with its bad input and
+the model accuracy check, on DEF and GDS byte for byte those of the record runs. CI on a clean clone of 77c67ff passed
+48 of 48 steps. ``signoff/pending`` lists one target of this release, the top's setup on its repaired global routes
+against its routed slack (Runs, Release 1.5).
 
 Known weaknesses
 ----------------

@@ -137,6 +137,12 @@ grew by 4.6% and the routed Metal5 of the north strip holds 550 gcells over its 
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS merge_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+A ``make signoff`` from a fresh clone of 3da6bf1 with an empty HOME passed from 05:40 to 08:02 (exit 0): SIGNOFF PASS
+at both levels with their record checks (slice 29 checks, top 30, the top's DRC with the extra rules in 3,380 s; the
+lock check does not apply outside this machine's project folder), every project check with its bad input and the
+model accuracy check, on DEF and GDS byte for byte those of the record runs. CI on a clean clone of 77c67ff passed
+48 of 48 steps from 06:12 to 06:33, beside it.
+
 Project checks
 --------------
 
@@ -168,6 +174,8 @@ model accuracy, ``-j 4``            05:25 to 05:50    four sessions passed; the 
 slice sign-off, ``-j 4 --release``  05:40 to 05:56    SIGNOFF PASS, 30 checks, record included
 top sign-off, ``-j 8 --release``    05:56 to 06:11    SIGNOFF PASS, 31 checks, record included
 CI, clean clone of 77c67ff          06:12 to 06:33    48 of 48 steps passed
+``make signoff``, fresh clone of    05:40 to 08:02    exit 0: SIGNOFF PASS at both levels, every project check and the
+3da6bf1, ``SIGNOFF_JOBS=6``                           model accuracy check; DEF and GDS as the record runs'
 =================================== ================= ==================================================================
 
 Not checked

@@ -1573,6 +1573,16 @@ the fix and the figures before and after.
      - \-
      - .ci/run on a clean clone, 27 December, 06:12 to 06:33
      - 32
+   * - make signoff on a fresh clone of 3da6bf1, empty HOME
+     - exit 0: SIGNOFF PASS at both levels with record checks, every project check, model accuracy
+     - 0.000 latches, +0.911 flip-flops
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 6,243,060 die
+     - make signoff SIGNOFF_JOBS=6, 27 December, 05:40 to 08:02
+     - 32
 
 Records
 -------
