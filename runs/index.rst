@@ -1161,7 +1161,7 @@ the fix and the figures before and after.
      - none; 0 to 9 edges at 10% less capacity
      - 0
      - 5,747,749 to 5,768,413
-     - laypnr runs from the floorplan, tree or route stage, 26 December, 07:45 to 09:20
+     - layout runs from the floorplan, tree or route stage, 26 December, 07:45 to 09:20
      - 28
    * - top, release 1.3 (ea282e6)
      - routed
